@@ -172,12 +172,12 @@ The top module is ``linth_rts``.
      - scan mode: reset synchronizers bypassed
    * - ``scan_in``
      - in
-     - 77
+     - 78
      - shift
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 77
+     - 78
      - shift
      - scan chain outputs
 
@@ -187,9 +187,9 @@ top gates ``frag_ready``, ``alloc_valid`` and ``efree_ready`` with the core
 reset as it is asserted, so none of them is high from the edge at which
 ``rst_n`` falls.
 
-The 77 scan chains are 16 of each slice (chains ``16s`` to ``16s+15``), 8 of
-the buffer manager (64 to 71), 4 of the top's ``clk`` domain (72 to 75) and
-one of its ``ring_clk`` domain (76).
+The 78 scan chains are 16 of each slice (chains ``16s`` to ``16s+15``), 8 of
+the buffer manager (64 to 71), 5 of the top's ``clk`` domain (72 to 76) and
+one of its ``ring_clk`` domain (77).
 
 Slice ports
 -----------
@@ -704,8 +704,9 @@ request in flight at the core reset gets no response.
 
 A ring reset alone drops the ring request in flight, which gets no response,
 and leaves the core running: no register changes and no transfer on the core
-ports is lost. Ring requests are answered normally from the first
-``ring_clk`` cycle after ``ring_rst_n`` rises.
+ports is lost. Ring requests are answered normally once the ring side has
+left reset, a fixed number of ``ring_clk`` edges after ``ring_rst_n`` rises,
+which the specification gives.
 
 A core reset alone leaves the ring side running. It passes frames on, and
 answers requests for this node with status 1 until the core has initialized.

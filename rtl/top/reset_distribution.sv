@@ -1,0 +1,50 @@
+module reset_distribution (
+  input  logic       clk,
+  input  logic       ring_clk,
+  input  logic       rst_n,
+  input  logic       ring_rst_n,
+  input  logic       scan_mode,
+  output logic       core_rst_n,
+  output logic [4:0] partition_rst_n,
+  output logic [5:0] region_rst_n,
+  output logic       ring_side_rst_n,
+  output logic       core_on_ring_rst_n,
+  output logic       ring_on_core_rst_n
+);
+
+  reset_sync u_core_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (core_rst_n)
+  );
+
+  reset_sync u_ring_reset (
+    .clk        (ring_clk),
+    .rst_n      (ring_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (ring_side_rst_n)
+  );
+
+  // each side's copy is taken after the other side's synchronizer
+  reset_sync u_core_on_ring_reset (
+    .clk        (ring_clk),
+    .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (core_on_ring_rst_n)
+  );
+
+  reset_sync u_ring_on_core_reset (
+    .clk        (clk),
+    .rst_n      (ring_side_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (ring_on_core_rst_n)
+  );
+
+  // registered copies, one for each region
+  always_ff @(posedge clk) begin
+    partition_rst_n <= {5{core_rst_n}};
+    region_rst_n <= {6{core_rst_n}};
+  end
+
+endmodule
