@@ -172,12 +172,12 @@ The top module is ``linth_rts``.
      - scan mode: reset synchronizers bypassed
    * - ``scan_in``
      - in
-     - 78
+     - 79
      - shift
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 78
+     - 79
      - shift
      - scan chain outputs
 
@@ -187,9 +187,9 @@ top gates ``frag_ready``, ``alloc_valid`` and ``efree_ready`` with the core
 reset as it is asserted, so none of them is high from the edge at which
 ``rst_n`` falls.
 
-The 78 scan chains are 16 of each slice (chains ``16s`` to ``16s+15``), 8 of
-the buffer manager (64 to 71), 5 of the top's ``clk`` domain (72 to 76) and
-one of its ``ring_clk`` domain (77).
+The 79 scan chains are 16 of each slice (chains ``16s`` to ``16s+15``), 8 of
+the buffer manager (64 to 71), 6 of the top's ``clk`` domain (72 to 77) and
+one of its ``ring_clk`` domain (78).
 
 Slice ports
 -----------

@@ -504,12 +504,13 @@ registers have no reset, since a valid bit or a count qualifies them.
 Scan
 ----
 
-The 78 chains are those of Linth-RTS interface, section Top ports. The
+The 79 chains are those of Linth-RTS interface, section Top ports. The
 slices and the buffer manager take their chains straight from ``scan_in`` and
-to ``scan_out``. The top holds about 5,000 ``clk`` registers (section Size),
-so it has five chains of its ``clk`` registers (72 to 76) and one of its
-``ring_clk`` registers (77), which the layout flow stitches. In the RTL these
-six chains join ``scan_in`` straight to ``scan_out``.
+to ``scan_out``. The top holds about 5,040 ``clk`` registers (section Size),
+so it has six chains of its ``clk`` registers (72 to 77), which keeps each
+under 1,000, and one of its ``ring_clk`` registers (78). The layout flow
+stitches them. In the RTL these seven chains join ``scan_in`` straight to
+``scan_out``.
 
 ``scan_mode`` bypasses the four reset synchronizers, so that ``rst_n`` and
 ``ring_rst_n`` act straight from their pins, and the registered copies follow

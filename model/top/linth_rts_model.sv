@@ -25,8 +25,8 @@ module linth_rts_model (
   input  logic [5:0]    ring_node,
   input  logic          scan_en,
   input  logic          scan_mode,
-  input  logic [77:0]   scan_in,
-  output logic [77:0]   scan_out
+  input  logic [78:0]   scan_in,
+  output logic [78:0]   scan_out
 );
 
   localparam int SLICES = 4;
@@ -152,7 +152,7 @@ module linth_rts_model (
   );
 
   // the top's own chains are stitched by the layout flow
-  assign scan_out[77:72] = scan_in[77:72];
+  assign scan_out[78:72] = scan_in[78:72];
 
   // port gate
   logic efree_ready_held;

@@ -1,0 +1,261 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work
+began, by working concrete cases through it and recomputing its budgets.
+Rows R1 to R12 come from that review. Rows R13 to R16 were found later by
+reading the architecture, and rows R17 to R19 by the slice pipeline model
+(specification, chapter Protocol models). Every fix below is part of the
+specification, and R12 is the one finding that led to no change. A later
+change to the architecture is reviewed in the same way and adds its rows
+here.
+
+Bench runs are named as the benches name them (``test=NAME``), model runs as
+the chapter Protocol models names them, and directed tests by the names of
+their cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With a timeout of 8 ticks, contexts 9, 5 and 7 of port 0 open in
+       tick 100 and are pushed onto slot 108, which then lists 7, 5, 9.
+       Context 5 closes, reopens in the same tick and is pushed again with
+       its link pointing at 7. The list now cycles between 5 and 7, context
+       9 drops out, and the sweep never finishes slot 108, so abandoned
+       frames are not reclaimed. A reopen one tick later makes the walk of
+       slot 108 run on into slot 109, whose frames then expire a tick early.
+     - high
+     - Each context holds a filed bit and its deadline. A frame that opens
+       on a filed context rewrites the deadline only. The sweep refiles an
+       open context whose deadline lies ahead and unfiles an idle one.
+     - slice bench ``test=reopen``, with reopens in the same tick and the
+       next one and an abandoned frame; slice pipeline model
+   * - R2
+     - With all four ports loaded and port 0 sending a frame of several
+       fragments, the second fragment reaches the lock claim while the first
+       still holds the entry, and the merge waits behind it. The slice takes
+       four fragments in five cycles (0.8 a cycle, 3.2 at the top). A single
+       port's second fragment gets its link-write request 8 cycles after
+       acceptance, one over the limit.
+     - high
+     - A claim that hits an entry held by an arrival takes the entry over,
+       uses its updated context instead of the SRAM read and drops the
+       superseded write-back. Only an entry held by the sweep stalls a
+       claim, and the stalled descriptor waits in its port buffer while the
+       other ports are served.
+     - slice and top bench ``test=workload`` with back-to-back fragments of
+       one frame on every port; slice bench ``test=latency``
+   * - R3
+     - With a timeout of 800 ticks, every frame is refiled through level 1.
+       The cascade claims context 40 of port 1 in the same cycle as fragment
+       3 of a six-fragment frame. The sweep wins and fragment 3 is discarded,
+       but the frame is only refiled. Fragment 4 is then linked behind
+       fragment 2, and the queue manager receives a frame that looks
+       complete and lacks one buffer.
+     - high
+     - When the sweep wins a collision and does not expire the frame, the
+       frame is marked errored, and its last fragment returns the whole
+       chain instead of sending a frame descriptor.
+     - slice bench ``test=collide_refile`` on both revisions
+   * - R4
+     - After a completed ring write, every toggle of the ring crossing is 1.
+       A ring reset alone clears the ring side's toggles. A few core cycles
+       later the core sees a changed request toggle and repeats the write,
+       or writes zero to register 0, and the ring side takes a response to
+       no request. A core reset alone gives the mirror case.
+     - high
+     - A four-phase level handshake in which a response counts only while
+       its request is high. Each half of the crossing is also held in reset
+       by a synchronized copy of the other side's reset.
+     - top bench ``test=ring_reset`` and ``test=core_reset``, each in
+       mid-traffic with a ring access in flight and another in the first
+       cycle after the reset ends
+   * - R5
+     - The top's port delays count from the mean clock arrival at the top's
+       registers, while a slice's registers sit behind the slice's clock
+       tree. With an 85 ps offset, a slice output that meets its 525 ps
+       budget reaches the top's pin 85 ps late, and every frame descriptor
+       output misses. On the input side, a minimum delay of zero then needs
+       about 80 ps of hold padding on each of the 1,040 fragment inputs.
+     - high
+     - The top's clock tree reaches each partition's ``clk`` pin early by
+       that partition's insertion delay, so the partition's registers are
+       clocked within 10 ps of the top's mean. Hold padding for partition
+       inputs lies inside the partitions. The split is redone with the
+       measured offset.
+     - flat timing script at the slow and fast corners, with port-path slack
+       and each partition's offset from the top's mean
+   * - R6
+     - Under the revised policy with a timeout of 1, the sweep refiles a
+       yielded context into slot t+1 directly in the wheel SRAM while the
+       slot's head is held in registers for the current tick. At the end of
+       the tick the registers overwrite the SRAM head and the context falls
+       off the wheel. A cascade into the held slot after a lowered timeout
+       loses contexts the same way, and a timeout written in mid-tick gives
+       one tick two filing slots.
+     - medium
+     - Every push into the held slot, the sweep's included, goes through the
+       head registers. A timeout write applies from the next tick.
+     - slice bench ``test=timeout_one`` on both revisions, with a timeout
+       write in mid-tick and a cascade into the held slot
+   * - R7
+     - With one list in each slot, each sweep step is a claim, a read and a
+       link followed to the next claim, so chain-reclaim requests leave at
+       most once in three cycles instead of once a cycle. A port sending at
+       its full rate also takes all slots of its context SRAM, so the walk
+       stops at that port's first context and timeouts stop for the whole
+       slice.
+     - medium
+     - Each level-0 slot holds four lists, one for each port, and the sweep
+       walks them interleaved. Starvation by one port is handled as in R15,
+       and the empty list as in R14.
+     - slice bench ``test=sweep_rate``, in which a full slot expires on all
+       four ports and the reclaim rate is printed as a figure; slice bench
+       ``test=starve``
+   * - R8
+     - With sixteen ports loaded with one-buffer frames, 3.96 buffers a
+       cycle are allocated while the egress-free port returns one chain, and
+       so one buffer, a cycle. The pool is empty after about 1,400 cycles and
+       the block then accepts one fragment a cycle.
+     - medium
+     - No change to the design. The specification states that four
+       fragments a cycle hold only while frames average at least four
+       buffers, and the workload states its frame mix.
+     - top bench ``test=workload`` with its stated mix; top bench
+       ``test=one_buffer``, checked against the model
+   * - R9
+     - At the unit areas of the cell budget, 6,000 scan flops and 24,000
+       other cells of the buffer manager take 4,080 um2 instead of the
+       3,500 um2 first planned. In a 44 x 210 um outline with 3,718 um2 of
+       SRAMs and halos, placement would start at 74%, and the SRAMs' hold
+       buffers would take it near 80%.
+     - medium
+     - The buffer manager is widened to 48 um, the north band is set at
+       11 um and the die at about 458 x 227 um. These figures were redone
+       from the first synthesis (specification, floorplan chapter).
+     - floorplan check of starting utilization, channel widths and aspect
+       ratio
+   * - R10
+     - Each kit SRAM view charges 1.345 pJ on each clock edge, which is
+       3.16 mW for each clock pin at 1.175 GHz, and the bank SRAM has two
+       clock pins. The buffer manager's SRAMs draw 50 mW against the 12 mW
+       assumed, and a slice's 19 mW against 15 mW. Adding the assumed power
+       to each SRAM in the sign-off configuration would count it twice.
+     - medium
+     - The grids are sized on the views' figures, which sign-off uses and
+       which are at or above the assumption for every SRAM. No SRAM power is
+       added on top.
+     - static drop check at each level, with the SRAMs' power from the
+       power report set beside the assumption in the specification
+   * - R11
+     - ``rst_n`` falls between clock edges k and k+1, but the registered,
+       synchronously reset ``frag_ready`` and ``alloc_valid`` fall only at
+       edge k+2. In between, a framer takes buffer 0x040 and sends a
+       descriptor that the reset then drops. After initialization the
+       buffer is on its free list and in the framer's hands at once.
+     - medium
+     - The top gates ``frag_ready``, ``alloc_valid`` and ``efree_ready``
+       with the core reset as it is asserted. The framers and the queue
+       manager share ``rst_n`` with the block.
+     - top bench ``test=core_reset``, with ``rst_n`` asserted between edges
+       in mid-traffic and a check that no transfer completes until
+       initialization has ended
+   * - R12
+     - The locked cell counts are 120,000, 60,000 and 44,000, twice the
+       planned ones, so the size check lets a slice synthesize to 180,000
+       cells, well above the 110,000 that sign-off can run in one level.
+     - low
+     - Not adopted. The locked count is a ceiling at twice each level's
+       estimate, because synthesis settings alone move the count by half.
+       The sizing parameter brings the slice near 60,000 at the first
+       synthesis, and a level beyond the capacity fails its sign-off run
+       instead of passing.
+     - cell count of each synthesis against the estimates, in the README
+   * - R13
+     - For an errored last fragment the slice issues the link write
+       ``next[A] = B`` on ``lnk_*`` and the splice of A to B on ``rcl_*``,
+       which enter the crossbar separately. If the splice reaches an empty
+       free list first, A becomes its head, an allocation pops A and follows
+       the stale ``next[A]``, and one buffer is allocated twice. A chain that
+       the queue manager returns on ``efree_*`` at once has the same race.
+     - high
+     - The order rules of Linth-RTS interface, section Ordering. A splice or
+       frame descriptor leaves the slice only after the transfer of the
+       chain's last link write, and the top keeps each bank's requests in
+       their order of acceptance.
+     - top bench ``test=ordering``; model runs ``buffers``,
+       ``buffers_unordered_slice`` and ``buffers_unordered_top``; directed
+       tests ``splice_behind_link_write``,
+       ``frame_descriptor_behind_link_write`` and ``bank_order_in_top``
+   * - R14
+     - A level-0 wheel word packs four 8-bit list heads into 32 bits and has
+       no code for an empty list. Initialization clears every word to 0, so
+       context 0 is visited in each unused slot and refiled onto itself,
+       and the sweep loops. Taking 0 as empty instead means a list headed by
+       context 0 is never swept.
+     - high
+     - One non-empty flop for each level-0 list, 1,024 in each slice
+       (256 slots of four lists), cleared at initialization.
+     - slice bench ``test=context0``
+   * - R15
+     - The merge skipped a port for one cycle in eight while the sweep waited
+       on it. A port at its full rate on different contexts still takes
+       every read and write slot of its SRAM, because the skipped cycles fall
+       where the port is not eligible anyway, and timeouts on that port stop.
+     - medium
+     - After the sweep has waited 8 cycles for a port, the merge holds that
+       port out until the sweep's visit has been written back.
+     - slice bench ``test=starve``
+   * - R16
+     - After the timeout is lowered, a frame that opens on a context still
+       filed under the old timeout only rewrites the deadline and stays in
+       the old slot. It expires late by the difference between the two
+       timeouts, up to 16,382 ticks (about 2 s).
+     - medium
+     - After a lowering, every context is scanned once each tick until the
+       old timeout has elapsed, and each open frame whose deadline is the
+       current tick is expired in place.
+     - slice bench ``test=lowered_timeout``
+   * - R17
+     - The sweep candidate claimed only while the claim register held
+       another port. A key belongs to one port, so an arrival and the sweep
+       did not claim one context in one cycle. ``COLLIDED`` stayed 0,
+       ``sweep_yield`` could not be set, and the base and revised
+       revisions could not differ at any port.
+     - high
+     - The candidate also claims when the claim register holds an arrival
+       for the same key. A discarded arrival makes no SRAM read, so the
+       port's SRAM still takes one access a cycle.
+     - model run ``slice_port_rule``; directed test
+       ``sweep_claim_same_key``; slice bench ``test=collide_refile``
+   * - R18
+     - Under the revised policy with a timeout of 1, a frame opens in tick 1.
+       In tick 2 a middle fragment wins a collision with the sweep, and the
+       visit refiles the context into slot 3 with its deadline still 2. In
+       tick 3 that deadline reads as 16,383 ticks ahead, so the frame is
+       refiled a whole wheel turn on and expires about 2 s late.
+     - medium
+     - A yielded visit of an open frame due in the current tick ``T`` sets
+       the deadline to ``T + 1`` as it refiles the context into slot
+       ``T + 1``.
+     - model run ``slice_yield_keeps_deadline``; directed test
+       ``yielded_frame_expiry``
+   * - R19
+     - With a timeout of 2, a frame opens in tick 1 and reopens on its filed
+       context in tick 2, which moves its deadline to tick 4. The walk of
+       tick 3 refiles it into slot 4 through the wheel word. The write-back
+       engine picks the entry in S5 and releases it before the wheel unit
+       writes the new link into it, so the context SRAM keeps the old link
+       and the wheel list is broken.
+     - high
+     - An entry whose visit is in S5 with a refile is not ready for
+       write-back.
+     - model run ``slice_early_release``; directed test
+       ``refile_link_before_write_back``
