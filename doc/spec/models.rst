@@ -1,0 +1,410 @@
+Protocol models
+===============
+
+Two models in Murphi check the protocols on which the lock table and the
+banks rest. The buffer-ownership model follows every buffer through the
+messages between the framers, the slices, the crossbar and bank queues, the
+banks and the queue manager. The slice pipeline model runs one slice cycle by
+cycle, with its lock table, sweep, timing wheel and write-back engine, under
+both collision policies. Both are kept at the smallest size at which requests
+meet on one buffer, bank, context or wheel list.
+
+``make model`` turns each model into a C checker with rumur, compiles it with
+``cc -O2 -mcx16`` and runs it in ``build/model``, once for each run of section
+Runs. It is not part of CI. A checker visits every reachable state and fails
+on a broken invariant or assertion, on a state from which no rule leads to
+another state (deadlock), on a liveness property that some state cannot reach
+and on a cover that no state reaches. Fields that a state does not use are
+left undefined, so that states that differ only there count as one. A run
+that takes more than 300 s fails.
+
+Buffer ownership
+----------------
+
+The model holds one bank with three buffers and the two ports that draw from
+it, port 0 in slice 0 and port 8 in slice 2, each with one context. Every
+buffer is in one of the places below, and every message that moves a buffer
+is one rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - held in the model as
+   * - free list
+     - the bank's head, tail and count, and its links ``next[]``
+   * - allocation port
+     - one offer register for each port
+   * - framer
+     - the buffers that each framer holds
+   * - fragment descriptor
+     - one descriptor in flight for each port
+   * - frame's chain
+     - the slice's context: state, head, tail and buffer count
+   * - request in flight
+     - the slice's link-write, splice and frame-descriptor registers, the
+       top's queue for the bank (two entries), the frames that the queue
+       manager holds and one egress-free return
+
+Rules fire in any order, which covers every order that the cycles of the
+design can give. A framer sends any buffer that it holds with any first, last
+and error flags. The slice handles each fragment as Linth-RTS interface,
+section Frame handling, gives, once the registers for its requests are free.
+The sweep may expire an open frame at any time. It may also win the claim of
+any fragment, as under the base policy, which discards the fragment in a
+one-buffer splice and makes an open frame errored. The revised policy has no
+such discard, so its behaviour is contained in the model's. The queue manager
+returns its chains in any order. The top takes a request when the bank's
+queue has room, and the bank carries out the oldest request of its queue.
+
+Two constants switch the order rules of Linth-RTS interface, section
+Ordering, and both are true in the design. With ``LINK_FIRST`` the slice
+presents a splice or frame descriptor only after the link write to the
+chain's tail has left its register. The slice chapter (section Output queues)
+holds them behind every earlier link write, which includes that one. With
+``BANK_FIFO`` the top keeps one queue for the bank. Without it, link writes
+and splices wait in two queues and the bank takes from either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - ownership
+     - in every state each buffer is found exactly once, counting the free
+       list along ``next[]`` and every chain along the links that its slice
+       intends
+   * - data
+     - a splice reaches the bank only when every link of its chain is
+       written
+   * - order
+     - a link write never reaches a buffer on the free list and always
+       agrees with its chain, and the free list ends at its tail
+   * - deadlock
+     - every state has a rule that leads to another state
+   * - liveness
+     - from every state all buffers can return to the free list
+
+The model leaves out the staged register behind each offer register, which
+is one more place of the same kind, and the bank's bypass register. It leaves
+out frames of 1,023 buffers, descriptors whose buffer lies in another bank,
+the latencies of the slice, the top and the bank, the top's back-pressure
+levels and reset.
+
+Slice pipeline
+--------------
+
+The model holds the slice chapter for one port. One rule firing is one cycle
+of the whole slice, whose inputs are the rule's parameters: a descriptor for
+any context with any first and last flags, in the order of a frame, and a
+tick. It contains the following parts of the slice.
+
+- The two-entry input buffer and the merge, which takes the port at most
+  every other cycle, and not while the port waits for a sweep-held entry,
+  while the starvation guard holds it out or during the drain, flush, load
+  and head steps of a tick change.
+- The claims of the arrival and of the sweep candidate in one cycle, with
+  the takeover of an arrival-held entry, the wait on a sweep-held one, the
+  collision rule of either policy and the free entries chosen a cycle ahead.
+- The read, update and result stages, the takeover's copy from the entry or
+  from the result stage, and filing in cycle 4 with the filed bit and the
+  deadline.
+- The sweep's cursor and candidate, its stages S3 to S5, the push queue and
+  the wheel unit, which pushes into the held slot in one cycle and into any
+  other slot in three.
+- The write-back engine with its round-robin pick, its readiness rule and
+  the release that a takeover cancels.
+- The held slot-head registers and the tick change from the drain to the end
+  of the walk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - design
+     - model
+   * - ports of the slice
+     - 4
+     - 1
+   * - contexts of the port
+     - 256
+     - 1 in the deep runs, 2 in the wide runs
+   * - lock-table entries
+     - 24 to 80
+     - 2
+   * - level-0 slots
+     - 256
+     - 4
+   * - level-1 slots
+     - 64
+     - none
+   * - timeout
+     - 1 to 16,383 ticks
+     - 1 or 2 ticks
+   * - fragments of a frame
+     - 1 to 1,023
+     - up to 3 in the deep runs, up to 2 in the wide runs
+   * - starvation guard
+     - 8 cycles
+     - 2 cycles
+   * - push queue
+     - 8 entries
+     - 2 entries
+
+Slots and deadlines count from the current tick, modulo the four slots, so
+the state holds no tick number. A deadline that the tick has passed then
+reads as one far ahead, as it does in the design. A write of ``TIMEOUT``
+takes effect at the next tick change, so the model chooses the new
+``TIMEOUT_cur`` at each flush instead of offering a write in every cycle. A
+tick is offered only while the sweep controller is idle, which the minimum
+tick interval of the slice chapter ensures.
+
+A hole in a frame needs three fragments, and two contexts on one list, a full
+lock table and a wheel push in the cycle of an arrival's filing need two
+contexts. The deep runs cover the first and the wide runs the second. With
+two contexts and three fragments together the checker had visited 6.4
+million states after 266 s without finishing, so that size was given up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - ownership
+     - no two entries hold one context, every stage finds its entry valid
+       and of its own owner, and the context SRAM takes at most one access
+       a cycle
+   * - data
+     - a reference image of each context follows every update, visit and
+       wheel link, and each SRAM read, takeover copy, update, visit decision
+       and write-back works on that image
+   * - order
+     - a fragment applied to an open frame carries the next number of its
+       frame, so a frame that closes with a frame descriptor holds all its
+       fragments
+   * - wheel
+     - every filed context lies exactly once on the slot lists, the held
+       registers, the rest of the walk, the push queue or the wheel unit, no
+       list loops, and every open frame is filed
+   * - expiry
+     - when a walk ends, no open frame whose deadline has come is left,
+       except one whose visit yielded in that tick
+   * - starvation
+     - the sweep candidate never waits 8 cycles in a row (the wide runs
+       reach 7)
+   * - deadlock
+     - every state has a cycle that leads to another state
+   * - liveness
+     - in the deep runs, from every state the slice can come to rest with no
+       entry held, the pipeline empty and every context idle and unfiled
+
+Every run must also reach each of these: a collision of the two claims, a
+takeover, a takeover copied from the result stage, a write-back whose release
+a takeover cancels, a full table, the starvation guard, a push through the
+held registers and one through the wheel word, a wheel push and an arrival's
+filing in one cycle, a timeout change, a yielded visit (revised), an errored
+mark after a won collision (base), and visits that expire, refile and unfile.
+The covers that need two contexts count in the wide runs only.
+
+The model leaves out the other three ports, and with them the round-robin
+merge and the interleaved walk of four lists. It leaves out level 1 and the
+cascade, and the scan of the lowered-timeout rule, which finds nothing to
+expire when the timeout moves between 1 and 2, because the filing slot then
+never moves earlier. The output queues, their levels and the hold-back of
+splices and frame descriptors are left to the buffer-ownership model.
+Buffers, byte counts, errored, wrong-bank and over-long fragments, the
+register interface, the counters and initialization are left out. The
+level-0 read at the start of a walk takes one cycle in place of two. The
+liveness property is checked in the deep runs only, because rumur's liveness
+pass proved about 550 states a second on the 4.6 million states of a wide
+run.
+
+Decisions
+---------
+
+The model needs the three rules below, which the slice chapter does not
+state. Each is a constant of the model that is true in the design, and each
+has a run of section Runs that fails without it. They belong in the slice
+chapter, sections Sweep, Visit and Write-back engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - rule
+     - reason
+   * - ``SAME_KEY_CLAIM``
+     - The sweep candidate also attempts its claim when the claim register
+       holds an arrival for the same key. A discarded arrival makes no SRAM
+       read in cycle 3.
+     - The candidate claims only while the claim register holds another
+       port, and a key belongs to one port, so the two claims could never
+       meet. ``COLLIDED`` would stay 0, ``sweep_yield`` could never be set
+       and the two revisions would not differ at any port. A same-key
+       collision leaves one claim, so the port's SRAM still takes one
+       access a cycle.
+   * - ``YIELD_DEADLINE``
+     - A yielded visit of an open frame whose deadline is the current tick
+       ``T`` sets the deadline to ``T + 1`` as it refiles the context into
+       slot ``T + 1``.
+     - The visit in tick ``T + 1`` expires a deadline equal to its tick
+       only. A deadline of ``T`` reads as 16,383 ticks ahead, and the frame
+       is refiled into level 1 and expires about 16,384 ticks (2 s) late.
+   * - ``PUSH_OUTSTANDING_IN_S5``
+     - An entry whose visit is in S5 with a refile is not ready for
+       write-back.
+     - The push enters the push queue at the end of S5. An entry picked in
+       S5 is written back and released in the next cycle, before the wheel
+       unit forms the link in it, and the context SRAM keeps the old link.
+
+Two further points follow from the slice chapter as it stands and need no
+change. A takeover in the cycle of the write-back pick cannot happen, because
+no entry of the claim stage's port is picked in that cycle, so only a
+takeover in the write cycle keeps an entry. When the wheel unit and an
+arrival push into one list in one cycle, the order that the chapter gives
+keeps both contexts on the list.
+
+Findings
+--------
+
+Without either order rule the buffer-ownership model fails its data check.
+With two buffers the checker's trace is the following. Port 0 takes buffers 0
+and 1, which empties the free list, and sends buffer 1 as a first fragment and
+buffer 0 as an errored last fragment. The slice issues the link write
+``next[1] = 0`` and the splice of 1 to 0. Without ``LINK_FIRST`` the top takes
+the splice first. Without ``BANK_FIFO`` the top takes the link write first,
+but the bank takes the splice from its own queue ahead of it. In both the bank
+makes the chain its whole free list while ``next[1]``, the link of the old
+tail, has not been written since initialization, so the pop after buffer 1
+would offer whatever that link names. With three buffers the same check fails
+with the chain appended behind a free buffer, and in another trace the stale
+link of the chain's head names a buffer that a framer holds, which would be
+offered twice. A run by hand with the framers' error flag held at 0 fails the
+same check through the egress path: the frame descriptor leaves before the
+link write, the queue manager returns the chain at once and its splice reaches
+the bank first. With both rules kept the model passes, so the order rules are
+enough at this size.
+
+The slice pipeline model passes under both policies with the three rules of
+section Decisions. Without each rule it fails as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule left out
+     - outcome
+   * - ``SAME_KEY_CLAIM``
+     - The cover of a collision of the two claims is never reached, under
+       either policy.
+   * - ``YIELD_DEADLINE``
+     - Revised policy, timeout 1 from tick 1. A frame opens in tick 1. In tick
+       2 a middle fragment's claim meets the sweep's, the arrival wins
+       and the visit refiles the context into slot 3 through the held
+       registers. In tick 3 the visit finds the deadline 2, refiles the
+       frame a whole wheel turn ahead, and the walk ends with the frame
+       open past its deadline.
+   * - ``PUSH_OUTSTANDING_IN_S5``
+     - Timeout 2. A frame opens in tick 0 and reopens on its filed context
+       in tick 1, which moves its deadline to tick 3. The walk of tick 2
+       refiles it into slot 3 through the wheel word, the write-back engine
+       picks the entry in S5 and releases it, and the wheel unit then writes
+       the link into a released entry.
+
+Each counterexample has a directed test in ``tests/cases``, written for the
+slice or top testbench with the outcome that the specification requires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - directed test
+   * - splice ahead of the chain's last link write
+     - ``splice_behind_link_write``
+   * - egress return ahead of the chain's last link write
+     - ``frame_descriptor_behind_link_write``
+   * - link write overtaken in the top
+     - ``bank_order_in_top``
+   * - claims of one key that never meet
+     - ``sweep_claim_same_key``
+   * - yielded frame refiled a wheel turn late
+     - ``yielded_frame_expiry``
+   * - entry released before its wheel link
+     - ``refile_link_before_write_back``
+
+Runs
+----
+
+Each run sets the constants given and runs on the threads given. A run that
+must fail passes when the checker stops on the failure named. The times are
+those of one ``make model`` on the project's machine, which took 9 min 21 s
+in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - constants
+     - threads
+     - states
+     - time
+     - result
+   * - ``buffers``
+     - as written
+     - 2
+     - 311,432
+     - 15 s
+     - pass
+   * - ``slice_base_deep``
+     - as written
+     - 2
+     - 136,517
+     - 13 s
+     - pass
+   * - ``slice_revised_deep``
+     - ``REVISED``
+     - 2
+     - 149,352
+     - 14 s
+     - pass
+   * - ``slice_base_wide``
+     - two contexts, two fragments, no liveness
+     - 2
+     - 4,635,408
+     - 197 s
+     - pass
+   * - ``slice_revised_wide``
+     - as the last, with ``REVISED``
+     - 2
+     - 4,472,430
+     - 178 s
+     - pass
+   * - ``buffers_unordered_slice``
+     - ``LINK_FIRST`` false, two buffers
+     - 1
+     - 950
+     - 0 s
+     - fails: a spliced chain has an unwritten link
+   * - ``buffers_unordered_top``
+     - ``BANK_FIFO`` false, two buffers
+     - 1
+     - 1,030
+     - 1 s
+     - fails: a spliced chain has an unwritten link
+   * - ``slice_port_rule``
+     - ``SAME_KEY_CLAIM`` false
+     - 1
+     - 104,158
+     - 3 s
+     - fails: collision cover not reached
+   * - ``slice_yield_keeps_deadline``
+     - ``REVISED``, ``YIELD_DEADLINE`` false
+     - 1
+     - 152,184
+     - 6 s
+     - fails: frame open past its deadline
+   * - ``slice_early_release``
+     - ``PUSH_OUTSTANDING_IN_S5`` false
+     - 1
+     - 98,252
+     - 4 s
+     - fails: wheel link into a released entry

@@ -1,0 +1,57 @@
+# protocol models, run by hand: make model
+
+MODEL_DIR := model/murphi
+MODEL_BUILD := build/model
+MODEL_SECONDS := 300
+RUMUR ?= rumur
+MODEL_CC ?= cc
+MODEL_NAMES :=
+
+model_default_goal := $(.DEFAULT_GOAL)
+
+# each constant is set on its own line of the const block, and the run stops
+# when a name is not found there
+model_constants = $(if $(1),$(foreach setting,$(1), \
+  sed -i 's/^  $(firstword $(subst =, ,$(setting))) : .*;/  $(firstword $(subst =, ,$(setting))) : $(lastword $(subst =, ,$(setting)));/' $(2) && \
+  grep -q '^  $(firstword $(subst =, ,$(setting))) : $(lastword $(subst =, ,$(setting)));' $(2) &&) true)
+
+# $(call model_run,NAME,MODEL,THREADS,EXPECTED,CONSTANTS)
+# EXPECTED is pass, or a line that the checker must print as it fails.
+define model_run
+MODEL_NAMES += $(1)
+$(MODEL_BUILD)/$(1).log: $(MODEL_DIR)/$(2).m model/model.mk
+	@mkdir -p $(MODEL_BUILD)
+	cp $(MODEL_DIR)/$(2).m $(MODEL_BUILD)/$(1).m
+	$(call model_constants,$(5),$(MODEL_BUILD)/$(1).m)
+	$(RUMUR) --quiet --threads $(3) --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
+	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+	@timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).out 2>&1; status=$$$$?; \
+	if [ '$(4)' = pass ]; then \
+	  [ $$$$status -eq 0 ] || { tail -40 $(MODEL_BUILD)/$(1).out; echo "model $(1): FAIL"; exit 1; }; \
+	elif [ $$$$status -ne 1 ] || ! grep -qF -- '$(4)' $(MODEL_BUILD)/$(1).out; then \
+	  tail -40 $(MODEL_BUILD)/$(1).out; echo "model $(1): FAIL, expected: $(4)"; exit 1; \
+	fi
+	@grep -h 'states, ' $(MODEL_BUILD)/$(1).out | sed 's/^[[:space:]]*/model $(1): $(if $(filter pass,$(4)),pass,fails as expected), /'
+	@mv $(MODEL_BUILD)/$(1).out $$@
+endef
+
+# the design's configurations
+$(eval $(call model_run,buffers,buffers,2,pass,))
+$(eval $(call model_run,slice_base_deep,slice_pipe,2,pass,))
+$(eval $(call model_run,slice_revised_deep,slice_pipe,2,pass,REVISED=true))
+$(eval $(call model_run,slice_base_wide,slice_pipe,2,pass,CONTEXTS=2 FRAGMENTS=2 REST_CHECK=false))
+$(eval $(call model_run,slice_revised_wide,slice_pipe,2,pass,REVISED=true CONTEXTS=2 FRAGMENTS=2 REST_CHECK=false))
+
+# Each of these leaves out one rule that the design keeps and must fail on the
+# check that the rule protects. One thread gives the same counterexample every
+# time, and two buffers make the free list empty when the splice arrives.
+$(eval $(call model_run,buffers_unordered_slice,buffers,1,a spliced chain has an unwritten link,LINK_FIRST=false BUFFERS=2))
+$(eval $(call model_run,buffers_unordered_top,buffers,1,a spliced chain has an unwritten link,BANK_FIFO=false BUFFERS=2))
+$(eval $(call model_run,slice_port_rule,slice_pipe,1,cover "a claim collides with the sweep" not hit,SAME_KEY_CLAIM=false))
+$(eval $(call model_run,slice_yield_keeps_deadline,slice_pipe,1,invariant "a walk leaves no frame open past its deadline" failed,REVISED=true YIELD_DEADLINE=false))
+$(eval $(call model_run,slice_early_release,slice_pipe,1,the wheel unit links a released entry,PUSH_OUTSTANDING_IN_S5=false))
+
+model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .log,$(MODEL_NAMES)))
+.PHONY: model
+
+.DEFAULT_GOAL := $(model_default_goal)
