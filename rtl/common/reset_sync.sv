@@ -19,7 +19,9 @@ module reset_sync (
     end
   end
 
-  // scan drives the reset straight from the pin
-  assign rst_sync_n = scan_mode ? rst_n : stage2;
+  // scan drives the reset straight from the pin. An OR keeps the raw pin
+  // off the functional path, where a multiplexer would be built with a
+  // consensus term that passes rst_n around the synchronizer.
+  assign rst_sync_n = stage2 | (scan_mode & rst_n);
 
 endmodule

@@ -1,0 +1,59 @@
+source flow/defaults.tcl
+set top linth_rts
+set sdc constraints/linth_rts_func.sdc
+
+# synthesis, with the partitions left as boxes
+set synth_blackboxes {rts_slice rts_bufmgr}
+set synth_memories {}
+set synth_resets {rst_n ring_rst_n}
+
+# views and constraints of the layout steps
+set block_views {rts_slice rts_bufmgr}
+
+# floorplan: partitions in one row on a 4.32 um band of port buffers, the
+# top's logic in the 10.8 um band above them and above the buffer manager
+set die_area {0 0 418.500 211.680}
+set core_area {0.540 0.540 417.960 211.140}
+
+# macro placement: S0, S1, B, S2, S3 from the west
+set macro_halo 0.54
+set macro_groups {
+  {master rts_slice count 2 edge south from west start 2.16 gap 3.24 inset 4.32 orient R0}
+  {master rts_bufmgr count 1 edge south from west gap 3.24 inset 4.32 orient R0}
+  {master rts_slice count 2 edge south from west gap 3.24 inset 4.32 orient R0}
+}
+
+# pin placement: descriptors and allocation level with the partitions' pins,
+# egress free above the buffer manager, the ring at the west end, scan east,
+# and rst_n at the west end of the port band whose outputs it gates
+set pin_hor_layers {M4 M6}
+set pin_fixed {clk {top 209.25}}
+set pin_follow {
+  {bottom {frag_*}}
+  {bottom {alloc_*}}
+  {top {fdesc_*}}
+}
+set pin_regions {
+  {top 185 233 {efree_*}}
+  {left 185 211 {ring_* pon_tick}}
+  {left 1 4.5 {rst_n}}
+  {right 185 211 {scan_*}}
+}
+
+# power grid: rails and M5, M6 straps over the top's rows, M7 straps that
+# also take the partitions' M6 pins, and the mesh on M8 and M9
+set pdn_pin_layers M9
+set pdn_straps {
+  {M5 0.12 0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+  {M7 0.544 0.096 10.8 2.0}
+  {M8 1.6 1.0 21.6 4.0}
+  {M9 1.6 1.0 21.6 4.0}
+}
+set pdn_connects {{{M1 M2}} {{M2 M5}} {{M5 M6}} {{M6 M7} 0.078} {{M7 M8}} {{M8 M9} 0.114}}
+set pdn_macro_connects {{{M6 M7} 0.078}}
+
+# scan: chains by clock, the scan_in and scan_out bits that each clock uses,
+# and the first stages of the synchronizers left off the chains
+set scan_skip {*_sync.stage1* *_reset.stage1*}
+set scan_chains {clk {72 77} ring_clk {78 78}}

@@ -1,0 +1,69 @@
+# environment of every stage: LEVEL, FLOW_IN (a database or the netlist), FLOW_OUT
+source flow/platform.tcl
+set level $::env(LEVEL)
+set results [file dirname $::env(FLOW_OUT)]
+if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) } else { source flow/$level.tcl }
+
+# views, at the slow corner unless a stage asks for another
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lef [memory_lefs $macro_masters] { read_lef $lef }
+set builds [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+foreach block $block_views { read_lef $builds/$block/views/$block.lef }
+foreach lib [cell_libs $corner] { read_liberty $lib }
+foreach lib [memory_libs $macro_masters] { read_liberty $lib }
+foreach block $block_views { read_liberty $builds/$block/views/${block}_$corner.lib }
+
+set_dont_use $dont_use_cells
+
+# design
+if {[file extension $::env(FLOW_IN)] eq ".odb"} {
+  read_db $::env(FLOW_IN)
+} else {
+  read_verilog $::env(FLOW_IN)
+  link_design $top
+}
+read_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : $sdc}]
+source $platform_dir/setRC.tcl
+
+# Shift paths get hold repair only while the scan enable is free, so the
+# flow lifts the functional mode's case analysis on it.
+unset_case_analysis [get_ports scan_en]
+
+# each stage saves both: the router tool writes an .odb that openroad can't read
+proc save_stage {} {
+  write_db $::env(FLOW_OUT).odb
+  write_def $::env(FLOW_OUT).def
+}
+
+proc attach {inst term net} {
+  set iterm [$inst findITerm $term]
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
+}
+
+proc masters_matching {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { lappend found $inst; break }
+    }
+  }
+  return $found
+}
+
+# slack, the worst paths with their depth, and design rules
+proc report_stage {name} {
+  set file $::results/${name}_report.txt
+  set report [open $file w]
+  puts $report "worst setup slack [format %.1f [sta::worst_slack -max]] ps"
+  puts $report "total negative setup slack [format %.1f [sta::total_negative_slack -max]] ps"
+  puts $report "worst hold slack [format %.1f [sta::worst_slack -min]] ps"
+  close $report
+  report_design_area >> $file
+  report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 1 >> $file
+  report_logic_depth_histogram >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}

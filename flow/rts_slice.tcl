@@ -1,0 +1,38 @@
+source flow/defaults.tcl
+set top rts_slice
+set sdc constraints/rts_slice_func.sdc
+
+# synthesis
+set synth_memories {fakeram_256x128 fakeram7_256x32 fakeram7_64x21}
+
+# views and constraints of the layout steps
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x21}
+
+# floorplan: the 66% starting utilization of run 03, see the
+# specification, section Floorplan and power
+set die_area {0 0 92.880 195.480}
+set core_area {0.540 0.540 92.340 194.940}
+
+# macro placement: context memories in two columns facing the channel, the
+# wheel memories at the north end of the channel against the east column
+set macro_groups {
+  {master fakeram_256x128 count 2 edge west from south gap 0 orient MY}
+  {master fakeram_256x128 count 2 edge east from south gap 0 orient R0}
+  {master fakeram7_256x32 count 1 edge east from north gap 4 orient R0 inset 20.72}
+  {master fakeram7_64x21 count 1 edge east from north gap 4 orient R0 inset 20.72}
+}
+
+# pin placement
+set pin_fixed {clk {top 46.4}}
+set pin_regions {
+  {bottom 21 72 {frag_*}}
+  {top 21 72 {fdesc_* lnk_* rcl_* reg_* tick_* scan_* rst_n slice_id*}}
+}
+
+# scan: chains by clock, the scan_in and scan_out bits that each clock uses
+set scan_chains {clk {0 15}}
+
+# placement: the lock table's key array at the centre of the channel
+set place_regions {
+  {lock_keys {u_lock.*} {21 80 72 115}}
+}

@@ -1,0 +1,42 @@
+Floorplan check on a damaged database
+=====================================
+
+The floorplan and scan check (``checks/floorplan.tcl``) was run once on a
+database with a planted fault, to show that it fails where it should. The
+input was a copy of the buffer manager's placed database
+(``build/flow/rts_bufmgr/8_place.odb``) in which the link SRAM of bank 0,
+the lowest of the west column, was turned from MY to R0 at the same
+location. Its pins then face the west edge of the partition instead of the
+bank logic beside it.
+
+The check failed on that item alone and passed the same items on the
+database as the flow left it. The lines below are from
+``floorplan_check_fault.log``.
+
+.. code-block:: text
+
+   fail rts_bufmgr.orientation 8 SRAMs, 1 facing outwards (g_bank\[0\].u_bank.u_link_ram.u_ram is R0, not MY)
+   pass rts_bufmgr.orientation 8 SRAMs, 0 facing outwards
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - orientation
+     - other placed items
+   * - copy with bank 0 turned R0
+     - fail, 1 of 8 SRAMs
+     - 7 pass
+   * - ``8_place.odb`` of the flow
+     - pass
+     - 7 pass
+
+The damaged copy was made in a scratch session that set the instance from
+FIRM to PLACED, called ``setOrient R0`` and ``setLocation`` with its old
+origin, set it FIRM again and wrote the copy with ``write_db``. The copy and
+its session stay in the build folder and are not part of the project.
+
+Not covered by this run: the starting utilization, which is read from the
+database before global placement, and the top's channels and aspect ratio,
+since the buffer manager has neither. The buffer manager was at the size of
+its RTL of that time (about 4,200 cells), not the planned 30,000.

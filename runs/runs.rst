@@ -1,0 +1,185 @@
+Runs
+====
+
+Every run below stopped at placement, at SS with ideal clocks, 5% derates
+and 26 ps of setup uncertainty, on wires estimated from the placement. No run
+has reached global routing yet, so overflow and router DRC have no figure.
+Cell area is that of the placed standard cells, taps and buffers included,
+without the memories and partitions. Figures at the top rest on the
+partitions' views from their placed databases, and every figure that rests
+on the SRAMs' typical-only views is an estimate. No run has been committed
+yet, so the note names the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - note
+   * - 01
+     - ``rts_bufmgr``
+     - placement
+     - +63.9
+     - 0
+     - +18.7
+     - none
+     - none
+     - 812
+     - first outline 48 x 210, 10.8% start (``01_bufmgr_outline.rst``)
+   * - 01
+     - ``rts_bufmgr``
+     - placement
+     - +76.6
+     - 0
+     - +17.1
+     - none
+     - none
+     - 769
+     - outline 28.62 x 142.29, 66.0% start, early sign-off PARTIAL
+   * - check
+     - ``rts_bufmgr``
+     - placement
+     - +76.6
+     - 0
+     - +17.1
+     - none
+     - none
+     - 769
+     - floorplan check on a copy with one SRAM turned (``floorplan_check_fault.rst``)
+   * - 02
+     - ``rts_slice``
+     - placement
+     - -101.6
+     - -62,757
+     - +15.4
+     - none
+     - none
+     - 7,522
+     - first outline 98 x 210, medium synthesis (``02_slice_timing.rst``)
+   * - 02
+     - ``rts_slice``
+     - placement
+     - -55.2
+     - -17,813
+     - +15.4
+     - none
+     - none
+     - 7,541
+     - repair with pin swaps
+   * - 02
+     - ``rts_slice``
+     - placement
+     - -5.2
+     - -14.7
+     - +14.6
+     - none
+     - none
+     - 7,530
+     - high-effort synthesis with a 5% late derate
+   * - 03
+     - ``rts_slice``
+     - placement
+     - +27.4
+     - 0
+     - +19.3
+     - none
+     - none
+     - 7,533
+     - outline 92.88 x 195.48, 66.0% start (``03_slice_outline.rst``)
+   * - 03
+     - ``rts_slice``
+     - placement
+     - +2.6
+     - 0
+     - +19.0
+     - none
+     - none
+     - 7,544
+     - lock-table region at the centre, early sign-off PARTIAL
+   * - 04
+     - ``linth_rts``
+     - placement
+     - -46.8
+     - -98.2
+     - +24.6
+     - none
+     - none
+     - 3,912
+     - die 418.50 x 211.68 (``04_top_placement.rst``)
+   * - 04
+     - ``linth_rts``
+     - placement
+     - +31.2
+     - 0
+     - +26.8
+     - none
+     - none
+     - 3,911
+     - chain-end budget, bank-bit constants, ``rst_n`` at the port band
+   * - 04
+     - ``linth_rts``
+     - placement
+     - +34.2
+     - 0
+     - +28.0
+     - none
+     - none
+     - 3,929
+     - revised top RTL, 14,421 cells, early sign-off PARTIAL
+   * - 05
+     - ``linth_rts``
+     - placement
+     - +31.2
+     - 0
+     - +26.8
+     - none
+     - none
+     - 3,911
+     - crossings and structure on the placed netlist (``05_top_crossings.rst``)
+   * - 06
+     - ``rts_slice``
+     - placement
+     - -2.2
+     - -4.4
+     - +15.9
+     - none
+     - none
+     - 7,550
+     - revised slice RTL, 37,677 cells (``06_repair_margin.rst``)
+   * - 06
+     - ``rts_slice``
+     - placement
+     - +14.4
+     - 0
+     - +15.9
+     - none
+     - none
+     - 7,553
+     - repair with a 15 ps setup margin, early sign-off PARTIAL
+   * - 06
+     - ``rts_bufmgr``
+     - placement
+     - +71.8
+     - 0
+     - +17.1
+     - none
+     - none
+     - 771
+     - repair with a 15 ps setup margin, early sign-off PARTIAL
+   * - 06
+     - ``linth_rts``
+     - placement
+     - +47.7
+     - 0
+     - +28.1
+     - none
+     - none
+     - 3,930
+     - repair with a 15 ps setup margin, early sign-off PARTIAL
