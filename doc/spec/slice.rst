@@ -1,0 +1,551 @@
+Slice
+=====
+
+The slice ``rts_slice`` serves four ports. It merges their fragment
+descriptors into one a cycle, claims each fragment's context in a fully
+associative lock table, reads the context from that port's context SRAM,
+updates it and writes it back. A timing wheel holds every context with an
+open frame, and a sweep engine walks the wheel at every tick and expires the
+frames whose deadline has come. Arrivals and the sweep claim contexts through
+the same lock table, so two accesses to one context never overlap.
+
+Every output is driven by a register and every input feeds registers, as
+Linth-RTS interface, section Slice ports, requires. The slice is identical in
+its four copies but for ``slice_id``, which gives the global port numbers
+(``4 * slice_id + q`` for local port ``q``) and the slice's bank prefix
+``slice_id[0]``. ``scan_out`` is zero in the RTL, because the chains are
+stitched in the layout.
+
+In this chapter a transfer in cycle ``t`` completes at the rising edge that
+ends cycle ``t``, and a register loaded at that edge holds its new value from
+cycle ``t + 1``. A key is the 10-bit pair ``{q, context}`` of a local port and
+one of its contexts.
+
+Pipeline
+--------
+
+A fragment passes the stages below. Cycle 0 is the cycle in which its
+transfer completes at ``frag_*``, and the cycles given are the earliest, which
+are met when the fragment finds its port eligible and its context free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - action
+   * - 0
+     - input
+     - the descriptor is written into the port's two-entry input buffer
+   * - 1
+     - merge
+     - one eligible port is chosen in round-robin order, and its oldest
+       descriptor moves to the claim register
+   * - 2
+     - claim
+     - the key is compared with every lock-table entry and with the sweep's
+       claim of the same cycle, and an entry is claimed or taken over
+   * - 3
+     - read
+     - the context SRAM is read, or a taken-over entry's image is copied
+   * - 4
+     - update
+     - the new context is formed, a link-write request enters the link
+       queue, and a frame that opens is filed on the wheel
+   * - 5
+     - result
+     - the link-write request is at ``lnk_*``; the new image is written into
+       the entry, and a frame descriptor or splice enters its queue
+   * - 6
+     - write-back
+     - the entry is written back to the context SRAM and released
+
+The link-write request thus appears 5 cycles after acceptance, against the
+limit of 7. A port is taken at most every other cycle, so a fragment
+accepted in the cycle after the one before it on the same port waits one
+cycle in the input buffer, and its request appears after 6 cycles. A frame
+descriptor or splice is presented in cycle 6 at the earliest, because it
+waits for the transfer of the chain's last link write (section Output
+queues).
+
+The sweep's claims use a second lane with the same timing: claim in cycle
+S2, SRAM read in S3, visit decision in S4, and in S5 the image is written
+into the entry, a splice enters the splice queue and a wheel push enters the
+push queue. Both lanes share the lock table, the context SRAMs and the
+write-back engine.
+
+Input buffers and merge
+-----------------------
+
+Each port has a two-entry input buffer. ``frag_ready[q]`` is a register that
+is high when the buffer will hold at most one descriptor after the current
+edge, and it is low during reset and initialization. A descriptor leaves its
+buffer when its claim succeeds or when it is discarded, and stays there when
+its claim waits.
+
+In cycle 1 the merge considers each port ``q`` whose buffer holds a
+descriptor. The port is eligible when all of the following hold:
+
+- ``q`` is not the port of the descriptor in the claim register, so a port
+  is taken at most every other cycle;
+- no claim of ``q`` is waiting for a sweep-held entry (section Lock table);
+- the starvation guard does not hold ``q`` out (section Starvation guard);
+- the sweep controller is not changing the tick (section Tick change);
+- the link queue holds at most 4 requests, the frame queue at most 3 and
+  the splice queue at most 7 (section Output queues).
+
+The merge takes the first eligible port in the order ``r``, ``r + 1``,
+``r + 2``, ``r + 3`` (modulo 4), where ``r`` is the port after the one taken
+last, and ``r`` is 0 after reset. A descriptor whose buffer lies outside the
+slice's port bank (``buffer[11:9]`` other than ``{slice_id[0], q}``) is
+removed at the merge, counted in ``WRONG_BANK`` and goes no further. Any
+other descriptor moves to the claim register.
+
+Lock table
+----------
+
+The table has ``LOCK_ENTRIES`` entries. Each holds a valid bit, a key, an
+owner (arrival or sweep) and the image of its context, which is the context
+word of section Context word without its reserved bits. Only the key, owner
+and valid bits take part in the claim, and the image is written in cycle 5
+(S5), three cycles after the claim.
+
+Two claims are made in every cycle: the arrival's, from the claim register,
+and the sweep's, from the sweep candidate (section Sweep). Each compares its
+key with every valid entry, including an entry claimed in the previous
+cycle, and with the other claim of the same cycle. The arrival's claim has
+these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - found
+     - outcome
+   * - an entry held by an arrival
+     - the claim takes the entry over. It uses the entry's image in place of
+       the SRAM read, and the earlier holder's write-back is superseded.
+   * - an entry held by the sweep
+     - the claim waits, and the port is not eligible until that entry has
+       been released
+   * - no entry, and the sweep claims the same key in this cycle
+     - base policy: the fragment is discarded, its buffer is returned in a
+       one-buffer splice and ``COLLIDED`` counts it
+   * - no entry, and a free entry is available
+     - the entry is claimed with owner arrival
+   * - no entry, and no free entry
+     - the claim fails and the port is eligible again from the next cycle
+
+The sweep's claim is issued only when it finds no entry. When it finds an
+entry of either owner, the sweep waits until that entry is released. A sweep
+claim that wins a collision carries a mark to its visit (section Visit).
+
+The arrival's free entry is the lowest-numbered free entry and the sweep's is
+the highest-numbered one. Both are chosen one cycle ahead from the entries
+that are free at the start of the cycle, so an entry released in cycle ``t``
+can be claimed from cycle ``t + 2``. When one entry is left and both lanes
+need one, the arrival gets it.
+
+A taken-over entry's image comes from the entry, or from the result stage
+when the earlier holder is in cycle 5 in the same cycle. Claims of one port
+are at least two cycles apart, so no other case arises.
+
+Collision policies
+~~~~~~~~~~~~~~~~~~
+
+The policy decides only the case in which both claims find no entry and have
+the same key. The priority between the two claims is one small gate group in
+the claim logic (module ``claim_priority``), so that the change order can
+flip it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - policy
+     - arrival
+     - sweep
+   * - base (built)
+     - discarded, one-buffer splice, ``COLLIDED``
+     - claims the entry. If its visit leaves the frame open (a refile, or a
+       scan that does not expire it), the frame becomes errored, so that its
+       last fragment returns the whole chain.
+   * - revised
+     - claims the entry and proceeds
+     - waits for the entry as for any arrival-held entry. In a walk or
+       cascade its visit then refiles the context into level-0 slot
+       ``T + 1`` without reading its deadline, and follows the list link as
+       usual. In a scan the visit is made as normal. ``STATUS.sweep_yield``
+       is set.
+
+Only the base policy is built. ``STATUS.sweep_yield`` keeps its bit position
+and reads 0.
+
+Write-back engine
+~~~~~~~~~~~~~~~~~
+
+An entry is ready when it is valid, no operation in cycles 3 or 4 (S3 or S4)
+holds it, it has no wheel link outstanding (section Wheel unit) and it is not
+being written in the current cycle. In cycle ``t`` the engine picks one ready
+entry for a write in cycle ``t + 1``, leaving out the port of the descriptor
+in the claim register and the port of the sweep candidate when the sweep is
+attempting a claim. It takes the first such entry at or after the
+entry following its last pick, in order of entry number, and wraps at
+``LOCK_ENTRIES``.
+
+In cycle ``t + 1`` the image is written to word ``context`` of the SRAM of
+port ``q``, and the entry is released at the end of the cycle. It stays
+valid when an arrival takes it over in cycle ``t`` or ``t + 1``, in which case
+the write is made all the same and the new holder writes the entry back
+later.
+
+Context SRAM access
+~~~~~~~~~~~~~~~~~~~
+
+Each port's ``fakeram_256x128`` is single-ported, so each cycle takes one of
+these, in order of priority:
+
+#. the read of an arrival in cycle 3, when its claim in cycle 2 succeeded;
+#. the read of the sweep in S3;
+#. a write-back.
+
+The claims settle the first two. A sweep claim is not issued in a cycle in
+which the arrival claims another context of the same port. In a collision
+only the winner reads. The write-back engine leaves out every port that
+either claim of the current cycle may read in the next, as section
+Write-back engine gives. An arrival reads in cycle 3 even when its claim took
+an entry over, and the read is then unused.
+
+Context word
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[11:0]``
+     - head
+     - first buffer of the open frame's chain
+   * - ``[23:12]``
+     - tail
+     - last buffer of the chain
+   * - ``[39:24]``
+     - bytes
+     - bytes so far, modulo 65,536
+   * - ``[49:40]``
+     - buffers
+     - buffers in the chain, 1 to 1,023
+   * - ``[51:50]``
+     - state
+     - 0 idle, 1 open, 2 errored
+   * - ``[52]``
+     - filed
+     - the context is on a wheel list
+   * - ``[66:53]``
+     - deadline
+     - tick at which the open frame expires
+   * - ``[76:67]``
+     - link
+     - key of the next context on the wheel list
+   * - ``[77]``
+     - link valid
+     - 0 at the end of the list
+   * - ``[127:78]``
+     - reserved
+     - written as zero
+
+A first fragment sets head and tail to its buffer, bytes to its length and
+buffers to 1, whether its frame stays open or not, except when it issues the
+extended splice of section Fragment update. A frame that stays open also
+takes the filing deadline ``F`` of section Filing. A frame that closes leaves
+its context idle with the other fields as they were. An open frame is always
+filed.
+
+Fragment update
+---------------
+
+The outcome of each fragment is that of Linth-RTS interface, section Frame
+handling. Two cases need a rule of their own:
+
+- A first fragment with last and error set that finds an open or errored
+  frame issues the link write ``next[old tail] = buffer`` and one splice of
+  the extended chain, and ``RETURNED`` counts both frames.
+- When the old frame in that case already holds 1,023 buffers, the extended
+  chain cannot be counted in 10 bits. The old chain is returned in a splice,
+  and the fragment opens an errored frame of its own buffer, which is filed
+  and expires at its deadline.
+
+A fragment that aborts a frame and then opens a new one only rewrites the
+deadline, because the context is filed already.
+
+Timing wheel
+------------
+
+The wheel counts ticks. The current tick ``T`` is the ``tick_count`` taken
+at the last tick change. A frame's deadline is ``F = T + TIMEOUT_cur`` modulo 16,384,
+where ``TIMEOUT_cur`` is ``TIMEOUT`` as it stood at the last tick change, so
+that a new value applies from the next tick on.
+
+Level 0 has 256 slots of one tick and level 1 has 64 slots of 256 ticks. A
+deadline ``d`` due in fewer than 256 ticks (``(d - T) mod 16,384 < 256``) is
+filed in level-0 slot ``d[7:0]``, and any other in level-1 slot ``d[13:8]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - content
+   * - ``wheel0_ram`` (``fakeram7_256x32``), word ``s``
+     - head context of the four port lists of level-0 slot ``s``, port ``q``
+       in bits ``[8q+7:8q]``
+   * - 1,024 non-empty flops, ``(s, q)``
+     - the list of port ``q`` in level-0 slot ``s`` is not empty
+   * - ``wheel1_ram`` (``fakeram7_64x21``), word ``s``
+     - ``[9:0]`` head key of the single list of level-1 slot ``s``, ``[10]``
+       non-empty, ``[20:11]`` zero
+
+The lists are singly linked through the link field of the context word. A
+level-0 list holds contexts of one port, and a level-1 list holds contexts
+of all four.
+
+Filing
+~~~~~~
+
+All frames that open in one tick share one filing slot: level 0 when
+``TIMEOUT_cur`` is below 256 and level 1 otherwise. The head (or heads) and
+the non-empty bits of this slot are held in registers during the tick and
+are written to the wheel at the next tick change. Every push into the held
+slot, from an arrival or from the sweep, goes through these registers.
+
+A frame opens in cycle 4. When its context is not filed, the context is
+pushed on the front of its list in the held slot: its link takes the old
+head and the non-empty bit, and the head takes its key. When the wheel unit
+pushes into the same list in the same cycle, its context is pushed first and
+the arrival's second.
+
+Tick change
+~~~~~~~~~~~
+
+``tick_valid`` marks a pending tick with its ``tick_count``. A tick that
+arrives while one is pending replaces it. The sweep controller takes a
+pending tick when it is idle and initialization has ended, in the steps
+below. The merge takes no port in the drain, flush, load and head cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - action
+   * - drain
+     - 1 or more
+     - until no arrival is in cycles 2 to 4
+   * - flush
+     - 1
+     - the held heads are written to the filing slot; ``T``, ``TIMEOUT_cur``
+       and ``F`` take their new values
+   * - load
+     - 1
+     - the new filing slot is read
+   * - head
+     - 1
+     - the held registers take the new slot's heads and non-empty bits
+   * - cascade
+     - 2 and the walk
+     - only when ``T[7:0]`` is 0: level-1 slot ``T[13:8]`` is read and
+       cleared, and its list is walked
+   * - level 0
+     - 2 and the walk
+     - level-0 slot ``T[7:0]`` is read, its four non-empty bits are cleared,
+       and its four lists are walked
+   * - scan
+     - the walk
+     - only while the lowered-timeout rule applies: every context is visited
+   * - idle
+     -
+     - the controller waits for the next tick
+
+Each walk ends when every list is done, the sweep candidate is empty, no
+sweep claim is in S3 to S5, and the wheel unit is idle with its push queue
+empty.
+
+Sweep
+~~~~~
+
+The sweep walks up to four lists, each with a cursor that holds the next key
+to visit. In the level-0 walk cursor ``q`` follows port ``q``'s list, in the
+cascade only cursor 0 is used, and in the scan cursor ``q`` counts through
+contexts 0 to 255 of port ``q``.
+
+The candidate register holds the key of the next claim. When it is empty or
+its claim is issued, it takes the key of the first cursor with a key, in the
+order after the cursor it took last. A cursor of a list then waits until the
+visit's read has returned the context's link, in S4, so one list is visited
+at most every fourth cycle, and four interleaved lists give one visit a cycle.
+A scan cursor moves to the next context at once.
+
+The candidate attempts its claim when it has not found its entry held, the
+sweep's free entry is available, the splice queue holds at most 7 requests
+and the push queue at most 4. An attempt is not issued when the arrival's
+claim in the same cycle is for another context of the same port. A candidate
+that finds its entry held waits until that entry is released.
+
+Visit
+~~~~~
+
+In S4 the sweep reads the context and decides on the visit at the current
+tick ``T``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - context
+     - walk or cascade
+     - scan
+   * - open or errored, deadline ``T``
+     - expire: splice of the chain, ``EXPIRED``, state idle, filed cleared
+     - expire in place: the same, but the context stays filed
+   * - open or errored, other deadline
+     - refile: a push by the deadline's level and slot (section Timing
+       wheel), the context stays filed
+     - unchanged
+   * - idle
+     - unfile: filed cleared
+     - unchanged
+
+A visit whose claim won a collision makes an open frame that it does not
+expire errored. The cursor of a walk takes the link from the context as read.
+No refile lands in the slot being walked, because its delta is at least 1.
+
+Wheel unit
+~~~~~~~~~~
+
+The wheel unit makes the refile pushes of the push queue (8 entries) one at a
+time, in order. A push into the held slot takes one cycle. Any other push
+reads the wheel word, then forms the link and the new word, then writes the
+word, in three cycles. In both cases the unit writes the context's link into
+the entry's image in the cycle in which it forms it, and the entry is not
+ready for write-back until then.
+
+Starvation guard
+~~~~~~~~~~~~~~~~
+
+When the sweep candidate has waited for 8 consecutive cycles, the merge holds
+its port out from the next cycle until the visit claimed from that candidate
+has been written back and its entry released. Only one port is held at a
+time.
+
+Lowered timeout
+~~~~~~~~~~~~~~~
+
+A frame that opens on a filed context only rewrites the deadline, so after
+``TIMEOUT`` is lowered a context may sit in a slot later than its deadline.
+The controller keeps a horizon ``H``, the number of ticks, from the current
+one, in which a deadline that has been set can still fall. At each tick
+change ``H`` drops by one, and is raised to the old ``TIMEOUT_cur`` when a
+frame opened in the tick that ends. When the tick change also lowers
+``TIMEOUT_cur``, that tick and the following ``H - 1`` ticks end with a scan,
+and a later lowering extends the scan when its ``H`` reaches further. This is
+the old timeout counted from the last frame opened under it, and it is zero
+when nothing has been filed since reset.
+
+The scan visits every context and expires in place each open frame whose
+deadline is the current tick, leaving it filed, so that the slot's own walk
+later unfiles it.
+
+Minimum tick interval
+~~~~~~~~~~~~~~~~~~~~~
+
+In one tick the cascade and the level-0 walk visit each context at most
+once, and the scan visits each once more, so a tick takes at most 2,048
+visits. A visit takes at most four cycles on a single list, a push three
+cycles, and a visit that waits is served within 8 cycles by the guard and
+about 20 more for the port's entries to drain, so a tick's work stays below
+2,048 x 32 = 65,536 cycles. Ticks must therefore be at least 65,536 cycles
+apart, against the PON frame of 146,875 cycles. When there is less to walk,
+ticks may come as soon as the controller is idle. With nothing filed, a tick
+keeps the controller busy from the second to the eighth cycle after its
+``tick_valid``.
+
+Output queues
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - port
+     - entries
+     - fed
+     - merge takes a port while it holds
+   * - link
+     - ``lnk_*``
+     - 8
+     - cycle 4
+     - at most 4
+   * - frame
+     - ``fdesc_*``
+     - 8
+     - cycle 5
+     - at most 3
+   * - splice
+     - ``rcl_*``
+     - 16
+     - cycle 5 and S5
+     - at most 7
+
+The limits reserve room for every request that can still be in flight: an
+arrival issues at most one request of each kind, so 4 arrivals can still
+enter the link queue and 5 the frame queue after a merge, and 5 arrivals and
+4 sweep claims the splice queue. The output registers are the heads of the
+queues, and a data output is zero while its queue is empty. Requests leave in
+the order in which they entered. When an arrival and the sweep enter the
+splice queue in one cycle, the arrival's enters first.
+
+A frame descriptor or splice that enters its queue in cycle ``t`` is held
+back until every link-write request that entered the link queue before cycle
+``t`` has transferred, and is presented at the earliest in the cycle after
+that transfer. While it is held back, its data is on the data output with
+valid low. The chain's last link write is among these, so the order rule
+of Linth-RTS interface, section Ordering, holds.
+
+Registers
+---------
+
+A request on ``reg_req_*`` in cycle ``t`` is answered on ``reg_rsp_*`` in
+cycle ``t + 2``, with the register as it stands in cycle ``t + 1``, and a
+write takes effect at the end of cycle ``t + 1``. Requests may come in
+consecutive cycles. ``reg_rsp_error`` is high for an address outside the
+register map and for every request whose cycle ``t + 1`` falls in
+initialization, and such a request changes nothing. ``reg_rsp_rdata`` is zero
+for a write, for an error and in unused bits. While ``reg_rsp_valid`` is low,
+``reg_rsp_error`` and ``reg_rsp_rdata`` hold their last values, and both are
+zero after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - counts at the end of
+   * - ``ACCEPTED``
+     - cycle 1, the fragments whose transfer completed in cycle 0 (up to 4)
+   * - ``WRONG_BANK``
+     - cycle 2, for a descriptor removed at the merge in cycle 1
+   * - ``COLLIDED``, ``ORPHANS``, ``FRAMES``, ``RETURNED``, ``TOO_LONG``
+     - cycle 5
+   * - ``EXPIRED``
+     - S5
+
+Initialization
+--------------
+
+Cycle 0 of initialization is the first cycle at whose end ``rst_n`` is
+sampled high. In cycles 0 to 255 the slice writes zero to word ``n`` of the
+four context SRAMs and of ``wheel0_ram``, and to word ``n mod 64`` of
+``wheel1_ram``, in cycle ``n``. Every context is then idle and unfiled and
+every wheel list empty. ``frag_ready`` and ``STATUS.init_done`` are high from
+cycle 256. A tick that arrives during initialization is taken afterwards.
+After reset ``T`` is 0, ``TIMEOUT`` and ``TIMEOUT_cur`` are 16,383, and the
+held slot is level-1 slot 63 with an empty list. A ``TIMEOUT`` written after
+initialization applies from the first tick, so frames that open before it
+are filed with a timeout of 16,383, and lowering it then starts a scan.

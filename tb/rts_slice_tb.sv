@@ -1,0 +1,1695 @@
+module rts_slice_tb;
+  import rts_slice_tb_pkg::*;
+
+  localparam int REG_LATENCY = 2;
+  localparam int INIT_CYCLES = 256;
+
+  localparam logic [7:0] REG_TIMEOUT = 8'h00;
+  localparam logic [7:0] REG_STATUS = 8'h01;
+  localparam logic [7:0] REG_ACCEPTED = 8'h04;
+
+  // clock
+  real period_ns;
+  logic clk;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.851;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // inputs of dut and model
+  logic         rst_n;
+  logic [1:0]   slice_id;
+  logic [3:0]   frag_valid;
+  logic [255:0] frag_data;
+  logic         fdesc_ready;
+  logic         lnk_ready;
+  logic         rcl_ready;
+  logic         reg_req_valid;
+  logic         reg_req_write;
+  logic [7:0]   reg_req_addr;
+  logic [31:0]  reg_req_wdata;
+  logic         tick_valid;
+  logic [13:0]  tick_count;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+
+  // outputs of dut
+  logic [3:0]   frag_ready;
+  logic         fdesc_valid;
+  logic [63:0]  fdesc_data;
+  logic         lnk_valid;
+  logic [23:0]  lnk_data;
+  logic         rcl_valid;
+  logic [33:0]  rcl_data;
+  logic         reg_rsp_valid;
+  logic         reg_rsp_error;
+  logic [31:0]  reg_rsp_rdata;
+  logic [15:0]  scan_out;
+
+  // outputs of the model
+  logic [3:0]   model_frag_ready;
+  logic         model_fdesc_valid;
+  logic [63:0]  model_fdesc_data;
+  logic         model_lnk_valid;
+  logic [23:0]  model_lnk_data;
+  logic         model_rcl_valid;
+  logic [33:0]  model_rcl_data;
+  logic         model_reg_rsp_valid;
+  logic         model_reg_rsp_error;
+  logic [31:0]  model_reg_rsp_rdata;
+  logic [15:0]  model_scan_out;
+
+  rts_slice dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .slice_id      (slice_id),
+    .frag_valid    (frag_valid),
+    .frag_data     (frag_data),
+    .frag_ready    (frag_ready),
+    .fdesc_valid   (fdesc_valid),
+    .fdesc_data    (fdesc_data),
+    .fdesc_ready   (fdesc_ready),
+    .lnk_valid     (lnk_valid),
+    .lnk_data      (lnk_data),
+    .lnk_ready     (lnk_ready),
+    .rcl_valid     (rcl_valid),
+    .rcl_data      (rcl_data),
+    .rcl_ready     (rcl_ready),
+    .reg_req_valid (reg_req_valid),
+    .reg_req_write (reg_req_write),
+    .reg_req_addr  (reg_req_addr),
+    .reg_req_wdata (reg_req_wdata),
+    .reg_rsp_valid (reg_rsp_valid),
+    .reg_rsp_error (reg_rsp_error),
+    .reg_rsp_rdata (reg_rsp_rdata),
+    .tick_valid    (tick_valid),
+    .tick_count    (tick_count),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  rts_slice_model model (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .slice_id      (slice_id),
+    .frag_valid    (frag_valid),
+    .frag_data     (frag_data),
+    .frag_ready    (model_frag_ready),
+    .fdesc_valid   (model_fdesc_valid),
+    .fdesc_data    (model_fdesc_data),
+    .fdesc_ready   (fdesc_ready),
+    .lnk_valid     (model_lnk_valid),
+    .lnk_data      (model_lnk_data),
+    .lnk_ready     (lnk_ready),
+    .rcl_valid     (model_rcl_valid),
+    .rcl_data      (model_rcl_data),
+    .rcl_ready     (rcl_ready),
+    .reg_req_valid (reg_req_valid),
+    .reg_req_write (reg_req_write),
+    .reg_req_addr  (reg_req_addr),
+    .reg_req_wdata (reg_req_wdata),
+    .reg_rsp_valid (model_reg_rsp_valid),
+    .reg_rsp_error (model_reg_rsp_error),
+    .reg_rsp_rdata (model_reg_rsp_rdata),
+    .tick_valid    (tick_valid),
+    .tick_count    (tick_count),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (model_scan_out)
+  );
+
+  // run settings
+  bit     trace;
+  bit     stalls_stop;
+  bit     traffic_stop;
+  int     running;
+  string  test_name;
+  int     seed;
+  bit     revised;
+  longint watchdog_cycles;
+  int     errors;
+  int     overdue_slack;
+
+  // bench state
+  longint cycle;
+  bit     checking;
+  bit     reset_hold;
+  bit     reset_seen;
+  longint init_end;
+  int     epoch;
+  int     tick_now;
+  int     tick_period;
+  int     tick_jump;
+  longint next_tick_at;
+  bit     ticks_on;
+  int     timeout_now;
+  int     timeout_next;
+  int     scan_last;
+
+  // fragment ports
+  frag_t  port_queue[PORTS][$];
+  int     port_gap[PORTS][$];
+  int     gap_left[PORTS];
+  bit     presenting[PORTS];
+  frag_t  presented[PORTS];
+  bit     frag_taken[PORTS];
+  bit     frag_held[PORTS];
+
+  // request ports
+  int     lnk_stall_pct;
+  int     rcl_stall_pct;
+  int     fdesc_stall_pct;
+  bit     lnk_was_valid;
+  bit     rcl_was_valid;
+  bit     fdesc_was_valid;
+  logic [23:0] lnk_last;
+  logic [33:0] rcl_last;
+  logic [63:0] fdesc_last;
+  longint lnk_since;
+  longint rcl_since;
+  longint fdesc_since;
+
+  // buffers
+  int          owner[BUFFERS];
+  logic [11:0] link_to[BUFFERS];
+  bit          linked[BUFFERS];
+  longint      linked_at[BUFFERS];
+  int          frag_of[BUFFERS];
+  logic [11:0] pool[8][$];
+  logic [11:0] queue_head[$];
+  int          queue_count[$];
+  longint      queue_release[$];
+
+  // a bank whose framer reuses buffers, checked against a fixed list
+  int          loose_bank;
+  out_t        loose_lnk[$];
+  out_t        loose_rcl[$];
+  out_t        loose_fdesc[$];
+
+  // contexts and counts
+  context_check checks[PORTS*CONTEXTS];
+  bit     overdue_told[PORTS*CONTEXTS];
+  int     counted[COUNTERS];
+  int     loose_counted[COUNTERS];
+  longint lnk_latency_max;
+  longint lnk_latency_count;
+  longint frags_counted;
+  longint reclaims;
+  longint reclaim_last_at;
+
+  // wheel as the specification files it
+  bit     filed[PORTS*CONTEXTS];
+  bit     filed_level[PORTS*CONTEXTS];
+  int     filed_slot[PORTS*CONTEXTS];
+  int     visited_at[PORTS*CONTEXTS];
+  bit     filing_unsure[PORTS*CONTEXTS];
+
+  // register port
+  typedef struct {
+    bit          write;
+    logic [7:0]  addr;
+    logic [31:0] wdata;
+    int          id;
+    longint      sent_at;
+    bit          error_due;
+  } reg_request_t;
+
+  reg_request_t reg_todo[$];
+  reg_request_t reg_sent[$];
+  int           reg_ids;
+  logic [31:0]  reg_answer_data[int];
+  bit           reg_answer_error[int];
+
+  function automatic int bank_of_port(int port);
+    return {slice_id[0], port[1:0]};
+  endfunction
+
+  function automatic int key_of(frag_t f);
+    return f.port * CONTEXTS + f.context_id;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, text);
+    if (errors >= 8) begin
+      $display("BENCH FAIL %0d errors, run stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  // dut against model, every output in every cycle
+  function automatic void compare_outputs();
+    if (frag_ready !== model_frag_ready)
+      fail($sformatf("frag_ready %b, model %b", frag_ready, model_frag_ready));
+    if (fdesc_valid !== model_fdesc_valid || fdesc_data !== model_fdesc_data)
+      fail($sformatf("fdesc %b %016h, model %b %016h", fdesc_valid, fdesc_data, model_fdesc_valid,
+                     model_fdesc_data));
+    if (lnk_valid !== model_lnk_valid || lnk_data !== model_lnk_data)
+      fail($sformatf("lnk %b %06h, model %b %06h", lnk_valid, lnk_data, model_lnk_valid, model_lnk_data));
+    if (rcl_valid !== model_rcl_valid || rcl_data !== model_rcl_data)
+      fail($sformatf("rcl %b %09h, model %b %09h", rcl_valid, rcl_data, model_rcl_valid, model_rcl_data));
+    if (reg_rsp_valid !== model_reg_rsp_valid || reg_rsp_error !== model_reg_rsp_error ||
+        reg_rsp_rdata !== model_reg_rsp_rdata)
+      fail($sformatf("reg_rsp %b %b %08h, model %b %b %08h", reg_rsp_valid, reg_rsp_error, reg_rsp_rdata,
+                     model_reg_rsp_valid, model_reg_rsp_error, model_reg_rsp_rdata));
+    // scan_out is left out because the layout stitches the chains onto it,
+    // so a final netlist drives it from registers that the model lacks
+  endfunction
+
+  // framers, queue manager and free lists restart with the slice
+  function automatic void clear_state();
+    epoch++;
+    for (int q = 0; q < PORTS; q++) begin
+      port_queue[q].delete();
+      port_gap[q].delete();
+      gap_left[q] = -1;
+      presenting[q] = 0;
+      frag_taken[q] = 0;
+      frag_held[q] = 0;
+    end
+    for (int b = 0; b < BUFFERS; b++) begin
+      owner[b] = OWN_FREE;
+      linked[b] = 0;
+      frag_of[b] = -1;
+    end
+    for (int k = 0; k < 8; k++) begin
+      pool[k].delete();
+      for (int b = 0; b < 512; b++) pool[k].push_back(12'(512 * k + b));
+    end
+    queue_head.delete();
+    queue_count.delete();
+    queue_release.delete();
+    loose_bank = -1;
+    loose_lnk.delete();
+    loose_rcl.delete();
+    loose_fdesc.delete();
+    frags.delete();
+    tick_cycle.delete();
+    tick_cycle.push_back(0);
+    foreach (checks[i]) checks[i].clear();
+    foreach (overdue_told[i]) overdue_told[i] = 0;
+    foreach (filed[i]) begin
+      filed[i] = 0;
+      visited_at[i] = -10;
+      filing_unsure[i] = 0;
+    end
+    foreach (counted[i]) begin
+      counted[i] = 0;
+      loose_counted[i] = 0;
+    end
+    reg_todo.delete();
+    reg_sent.delete();
+    tick_now = 0;
+    tick_jump = -1;
+    ticks_on = 0;
+    timeout_now = 16383;
+    timeout_next = 16383;
+    scan_last = -1;
+    lnk_was_valid = 0;
+    rcl_was_valid = 0;
+    fdesc_was_valid = 0;
+  endfunction
+
+  // chain of a request, walked through the link writes already taken
+  function automatic bit walk_chain(logic [11:0] head, logic [11:0] tail, int count, longint presented_at,
+                                    string what);
+    logic [11:0] b;
+    b = head;
+    if (count < 1 || count > MAX_BUFFERS) begin
+      fail($sformatf("%s: buffer count %0d", what, count));
+      return 0;
+    end
+    for (int i = 0; i < count; i++) begin
+      if (owner[b] != OWN_SLICE) begin
+        fail($sformatf("%s: buffer %03h is not held by the slice (owner %0d)", what, b, owner[b]));
+        return 0;
+      end
+      if (b[11:9] != head[11:9]) begin
+        fail($sformatf("%s: buffer %03h outside bank %0d", what, b, head[11:9]));
+        return 0;
+      end
+      if (i == count - 1) break;
+      if (!linked[b]) begin
+        fail($sformatf("%s: buffer %03h has no link after %0d of %0d buffers", what, b, i + 1, count));
+        return 0;
+      end
+      if (linked_at[b] >= presented_at) begin
+        fail($sformatf("%s: presented in cycle %0d, link of %03h taken in cycle %0d", what, presented_at, b,
+                       linked_at[b]));
+        return 0;
+      end
+      b = link_to[b];
+    end
+    if (b != tail) begin
+      fail($sformatf("%s: chain from %03h ends at %03h, not %03h", what, head, b, tail));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void set_chain_owner(logic [11:0] head, int count, int new_owner);
+    logic [11:0] b;
+    b = head;
+    for (int i = 0; i < count; i++) begin
+      logic [11:0] after;
+      after = link_to[b];
+      owner[b] = new_owner;
+      if (new_owner == OWN_FREE) begin
+        linked[b] = 0;
+        frag_of[b] = -1;
+        pool[b[11:9]].push_back(b);
+      end
+      b = after;
+    end
+  endfunction
+
+  // a base-policy collision needs a sweep visit of the context in the
+  // fragment's tick or the next
+  function automatic bit collision_possible(frag_t f);
+    int key;
+    key = key_of(f);
+    if (filing_unsure[key]) return 1;
+    if (scan_last >= f.tick) return 1;
+    return visited_at[key] == f.tick || visited_at[key] == f.tick + 1;
+  endfunction
+
+  // one to three sweep events placed among the last 16 fragments so that the
+  // outputs fit, expiries tried before collisions, with a bound on the trials
+  // so that a faulty design cannot stall the run here
+  function automatic bit place_events(context_check c, int count, ref event_t trial[$], ref int budget);
+    int from;
+    if (trial.size() == count) begin
+      budget--;
+      return c.replay(trial) && c.fits(tick_now);
+    end
+    if (budget <= 0) return 0;
+    from = trial.size() ? trial[$].position + 1 : (c.items.size() > 16 ? c.items.size() - 16 : 0);
+    for (int kind = EV_EXPIRE; kind <= EV_COLLIDE_KEEP; kind++)
+      for (int position = from; position <= c.items.size(); position++) begin
+        event_t e;
+        if (kind != EV_EXPIRE && (revised || position == c.items.size())) continue;
+        if (kind != EV_EXPIRE && !collision_possible(frags[c.items[position]])) continue;
+        e.kind = kind;
+        e.position = position;
+        trial.push_back(e);
+        if (place_events(c, count, trial, budget)) return 1;
+        void'(trial.pop_back());
+      end
+    return 0;
+  endfunction
+
+  function automatic bit explain(context_check c);
+    int budget;
+    budget = 20000;
+    for (int count = 1; count <= 3; count++) begin
+      event_t trial[$];
+      if (place_events(c, count, trial, budget)) begin
+        c.events = trial;
+        return 1;
+      end
+    end
+    void'(c.replay(c.events));
+    return 0;
+  endfunction
+
+  // an output of the slice against the frame-handling table
+  function automatic void observe(out_t o);
+    context_check c;
+    int id;
+    id = frag_of[o.key];
+    if (id < 0) begin
+      fail($sformatf("%s names buffer %03h, which carries no fragment", out_text(o), o.key));
+      return;
+    end
+    c = checks[key_of(frags[id])];
+    o.tick = tick_now;
+    c.seen.push_back(o);
+    if (!c.fits(tick_now) && !explain(c)) begin
+      fail($sformatf("%s on port %0d context %0d fits no outcome of its fragments", out_text(o), c.port,
+                     c.context_id));
+      foreach (c.items[i])
+        $display("  fragment %03h first %0d last %0d error %0d, cycle %0d tick %0d deadline %0d", frags[c.items[i]].buffer,
+                 frags[c.items[i]].first, frags[c.items[i]].last, frags[c.items[i]].error, frags[c.items[i]].cycle,
+                 frags[c.items[i]].tick, frags[c.items[i]].deadline);
+      foreach (c.events[i]) $display("  sweep event %0d before fragment %0d", c.events[i].kind, c.events[i].position);
+      $display("  wheel: filed %0d level %0d slot %0d, visited in tick %0d, unsure %0d, tick now %0d",
+               filed[key_of(frags[id])], filed_level[key_of(frags[id])], filed_slot[key_of(frags[id])],
+               visited_at[key_of(frags[id])], filing_unsure[key_of(frags[id])], tick_now);
+      foreach (c.expected[i]) $display("  expected %s", out_text(c.expected[i]));
+      foreach (c.seen[i]) $display("  seen %s", out_text(c.seen[i]));
+      c.seen.delete();
+      void'(c.replay(c.events));
+    end
+    c.settle();
+  endfunction
+
+  // filing of a frame that opens, by the tick and timeout it meets
+  function automatic void file_context(frag_t f);
+    int key;
+    int deadline;
+    key = key_of(f);
+    if (f.deadline != f.deadline_late) filing_unsure[key] = 1;
+    if (visited_at[key] == tick_now) filing_unsure[key] = 1;
+    if (filed[key]) return;
+    filed[key] = 1;
+    deadline = f.deadline;
+    filed_level[key] = timeout_now >= 256;
+    filed_slot[key] = filed_level[key] ? (deadline / 256) % 64 : deadline % 256;
+  endfunction
+
+  // the visits of one tick: cascade, level-0 walk, and the scan after a lowering
+  function automatic void sweep_tick(int t);
+    for (int key = 0; key < PORTS * CONTEXTS; key++) begin
+      bit due;
+      context_check c;
+      if (!filed[key]) continue;
+      due = (filed_level[key] && t % 256 == 0 && filed_slot[key] == (t / 256) % 64) ||
+            (!filed_level[key] && filed_slot[key] == t % 256);
+      if (!due) continue;
+      c = checks[key];
+      visited_at[key] = t;
+      if (c.state == IDLE) begin
+        filed[key] = 0;
+      end else if (c.deadline == t) begin
+        filed[key] = 0;
+      end else begin
+        filed_level[key] = (c.deadline - t) >= 256;
+        filed_slot[key] = filed_level[key] ? (c.deadline / 256) % 64 : c.deadline % 256;
+      end
+    end
+  endfunction
+
+  // frames whose deadline has passed by more than the allowed ticks
+  function automatic void check_overdue();
+    foreach (checks[i]) begin
+      context_check c;
+      c = checks[i];
+      if (c.state != IDLE && !overdue_told[i] && c.deadline_late + overdue_slack < tick_now) begin
+        overdue_told[i] = 1;
+        fail($sformatf("frame on port %0d context %0d, deadline %0d, still open in tick %0d", c.port,
+                       c.context_id, c.deadline_late, tick_now));
+      end
+    end
+  endfunction
+
+  // a fragment whose transfer completes at the coming edge
+  function automatic void accept(int port, frag_t f, longint stamp);
+    f.id = frags.size();
+    f.port = port;
+    f.cycle = stamp;
+    f.tick = tick_now;
+    f.deadline = tick_now + timeout_now;
+    f.deadline_late = f.deadline;
+    if (ticks_on && next_tick_at > stamp && next_tick_at <= stamp + CLAIM_WINDOW)
+      f.deadline_late = tick_now + 1 + timeout_next;
+    frags.push_back(f);
+    frags_counted++;
+
+    if (f.buffer[11:9] == loose_bank) begin
+      loose_counted[CNT_ACCEPTED]++;
+      return;
+    end
+    counted[CNT_ACCEPTED]++;
+    if (owner[f.buffer] != OWN_FRAMER)
+      fail($sformatf("port %0d sent buffer %03h that it does not hold", port, f.buffer));
+    if (f.buffer[11:9] != bank_of_port(port)) begin
+      counted[CNT_WRONG_BANK]++;
+      owner[f.buffer] = OWN_FREE;
+      pool[f.buffer[11:9]].push_back(f.buffer);
+      return;
+    end
+    owner[f.buffer] = OWN_SLICE;
+    linked[f.buffer] = 0;
+    frag_of[f.buffer] = f.id;
+    if (checks[key_of(f)].add_frag(f.id)) file_context(f);
+  endfunction
+
+  function automatic void expect_loose(int kind, logic [63:0] data, int counter);
+    out_t o;
+    o.kind = kind;
+    o.data = data;
+    o.counter = counter;
+    case (kind)
+      OUT_LNK: loose_lnk.push_back(o);
+      OUT_FDESC: loose_fdesc.push_back(o);
+      default: loose_rcl.push_back(o);
+    endcase
+  endfunction
+
+  function automatic void take_loose(ref out_t expected[$], out_t o);
+    if (expected.size() == 0) fail($sformatf("%s from the reused bank, none expected", out_text(o)));
+    else if (expected[0].data != o.data)
+      fail($sformatf("%s from the reused bank, expected %s", out_text(o), out_text(expected[0])));
+    else begin
+      if (expected[0].counter != CNT_NONE) loose_counted[expected[0].counter]++;
+      void'(expected.pop_front());
+    end
+  endfunction
+
+  function automatic void take_lnk(logic [23:0] data, longint stamp);
+    logic [11:0] a;
+    logic [11:0] b;
+    out_t o;
+    a = data[11:0];
+    b = data[23:12];
+    o.kind = OUT_LNK;
+    o.data = lnk_word(a, b);
+    o.key = b;
+    o.counter = CNT_NONE;
+    if (a[11:9] == loose_bank) begin
+      take_loose(loose_lnk, o);
+      return;
+    end
+    if (owner[a] != OWN_SLICE || owner[b] != OWN_SLICE) begin
+      fail($sformatf("lnk %03h->%03h on buffers not held by the slice", a, b));
+      return;
+    end
+    if (a[11:9] != b[11:9]) fail($sformatf("lnk %03h->%03h across banks", a, b));
+    if (linked[a]) fail($sformatf("lnk %03h->%03h overwrites the link to %03h", a, b, link_to[a]));
+    linked[a] = 1;
+    link_to[a] = b;
+    linked_at[a] = stamp;
+    if (frag_of[b] >= 0) begin
+      longint latency;
+      latency = lnk_since - frags[frag_of[b]].cycle;
+      if (latency > lnk_latency_max) lnk_latency_max = latency;
+      lnk_latency_count++;
+    end
+    observe(o);
+  endfunction
+
+  function automatic void take_rcl(logic [33:0] data, longint stamp);
+    out_t o;
+    o.kind = OUT_RCL;
+    o.data = 64'(data);
+    o.key = data[11:0];
+    o.counter = CNT_NONE;
+    reclaim_last_at = stamp;
+    reclaims++;
+    if (data[11:9] == loose_bank) begin
+      take_loose(loose_rcl, o);
+      return;
+    end
+    if (!walk_chain(data[11:0], data[23:12], data[33:24], rcl_since, out_text(o))) return;
+    observe(o);
+    set_chain_owner(data[11:0], data[33:24], OWN_FREE);
+  endfunction
+
+  function automatic void take_fdesc(logic [63:0] data, longint stamp);
+    out_t o;
+    o.kind = OUT_FDESC;
+    o.data = data;
+    o.key = data[11:0];
+    o.counter = CNT_NONE;
+    if (data[63:62] != 0) fail($sformatf("fdesc %016h: reserved bits set", data));
+    if (data[11:9] == loose_bank) begin
+      take_loose(loose_fdesc, o);
+      return;
+    end
+    if (!walk_chain(data[11:0], data[23:12], data[49:40], fdesc_since, out_text(o))) return;
+    observe(o);
+    set_chain_owner(data[11:0], data[49:40], OWN_QUEUE);
+    queue_head.push_back(data[11:0]);
+    queue_count.push_back(data[49:40]);
+    queue_release.push_back(stamp + 4 + $urandom_range(40));
+  endfunction
+
+  function automatic bit stall(int pct);
+    return pct > 0 && $urandom_range(99) < pct;
+  endfunction
+
+  // once valid, a request holds until it is taken
+  function automatic void check_hold(string name, bit valid, bit was_valid, logic [63:0] data, logic [63:0] last);
+    if (was_valid && !valid) fail($sformatf("%s_valid fell before its transfer", name));
+    if (was_valid && valid && data != last) fail($sformatf("%s_data changed before its transfer", name));
+  endfunction
+
+  // register answers, two cycles after each request
+  function automatic void check_answer();
+    if (!reg_rsp_valid) begin
+      if (reg_sent.size() > 0 && reg_sent[0].sent_at + REG_LATENCY - 1 < cycle) begin
+        fail($sformatf("register request to %02h got no answer", reg_sent[0].addr));
+        reg_answer_data[reg_sent[0].id] = 0;
+        reg_answer_error[reg_sent[0].id] = 1;
+        void'(reg_sent.pop_front());
+      end
+      return;
+    end
+    if (reg_sent.size() == 0 || reg_sent[0].sent_at + REG_LATENCY - 1 != cycle) begin
+      fail("register answer without a request two cycles before");
+      return;
+    end
+    if (reg_sent[0].error_due && !reg_rsp_error)
+      fail($sformatf("register request to %02h in initialization answered without error", reg_sent[0].addr));
+    if (reg_rsp_error && reg_rsp_rdata != 0) fail("error answer with nonzero data");
+    if (reg_sent[0].write && reg_rsp_rdata != 0) fail("write answered with nonzero data");
+    reg_answer_data[reg_sent[0].id] = reg_rsp_rdata;
+    reg_answer_error[reg_sent[0].id] = reg_rsp_error;
+    void'(reg_sent.pop_front());
+  endfunction
+
+  // one bench cycle, from a falling edge to the next rising edge
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: run %s passed %0d cycles", test_name, watchdog_cycles);
+      $finish;
+    end
+
+    if (checking) compare_outputs();
+
+    // reset and initialization, checked from the first edge that samples the reset
+    reset_seen = !rst_n;
+    if (reset_hold && rst_n) begin
+      rst_n = 0;
+      clear_state();
+    end else if (!reset_hold && !rst_n) begin
+      rst_n = 1;
+      init_end = cycle + INIT_CYCLES;
+    end
+    if (reset_seen || (rst_n && cycle < init_end)) begin
+      if (checking && frag_ready != 0) fail("frag_ready high in reset or initialization");
+      if (checking && (lnk_valid || rcl_valid || fdesc_valid)) fail("request presented in reset or initialization");
+    end
+    if (rst_n) checking = 1;
+
+    // fragment ports
+    for (int q = 0; q < PORTS; q++) begin
+      if (frag_taken[q]) begin
+        presenting[q] = 0;
+        frag_held[q] = 0;
+      end
+      frag_taken[q] = 0;
+      if (!presenting[q] && port_queue[q].size() > 0) begin
+        if (gap_left[q] < 0) gap_left[q] = port_gap[q][0];
+        if (gap_left[q] == 0) begin
+          presented[q] = port_queue[q].pop_front();
+          void'(port_gap[q].pop_front());
+          gap_left[q] = -1;
+          presenting[q] = 1;
+        end else begin
+          gap_left[q]--;
+        end
+      end
+      // reserved bits, and the whole word while valid is low, carry noise
+      frag_valid[q] = presenting[q] && rst_n;
+      if (!presenting[q] || !frag_valid[q]) frag_data[64*q+:64] = {$urandom, $urandom};
+      else if (!frag_held[q])
+        frag_data[64*q+:64] = ({$urandom, $urandom} & 64'hFFFF_FFE0_0000_0000) | frag_word(presented[q]);
+      frag_held[q] = frag_valid[q];
+    end
+
+    // request ports
+    lnk_ready = rst_n && !stall(lnk_stall_pct);
+    rcl_ready = rst_n && !stall(rcl_stall_pct);
+    fdesc_ready = rst_n && !stall(fdesc_stall_pct);
+
+    // queue manager returns transmitted chains
+    while (queue_release.size() > 0 && queue_release[0] <= cycle) begin
+      set_chain_owner(queue_head[0], queue_count[0], OWN_FREE);
+      void'(queue_head.pop_front());
+      void'(queue_count.pop_front());
+      void'(queue_release.pop_front());
+    end
+
+    // timebase
+    tick_valid = 0;
+    if (ticks_on && rst_n && cycle + 1 >= next_tick_at) begin
+      while (tick_jump > tick_now + 1) begin
+        tick_now++;
+        tick_cycle.push_back(cycle + 1);
+      end
+      tick_jump = -1;
+      tick_now++;
+      tick_valid = 1;
+      tick_count = 14'(tick_now);
+      tick_cycle.push_back(cycle + 1);
+      if (timeout_next < timeout_now) scan_last = (tick_now + timeout_now - 1 > scan_last) ?
+                                                  tick_now + timeout_now - 1 : scan_last;
+      timeout_now = timeout_next;
+      next_tick_at = cycle + 1 + tick_period;
+      sweep_tick(tick_now);
+      check_overdue();
+    end
+
+    // register requests
+    reg_req_valid = 0;
+    if (checking) check_answer();
+    if (reg_todo.size() > 0 && rst_n) begin
+      reg_request_t r;
+      r = reg_todo.pop_front();
+      reg_req_valid = 1;
+      reg_req_write = r.write;
+      reg_req_addr = r.addr;
+      reg_req_wdata = r.wdata;
+      r.sent_at = cycle + 1;
+      r.error_due = cycle + 2 <= init_end;
+      if (r.write && r.addr == REG_TIMEOUT && !r.error_due) begin
+        timeout_next = (r.wdata[13:0] == 0) ? 1 : r.wdata[13:0];
+      end
+      reg_sent.push_back(r);
+    end
+
+    // transfers at the coming edge
+    if (rst_n && checking) begin
+      check_hold("lnk", lnk_valid, lnk_was_valid, 64'(lnk_data), 64'(lnk_last));
+      check_hold("rcl", rcl_valid, rcl_was_valid, 64'(rcl_data), 64'(rcl_last));
+      check_hold("fdesc", fdesc_valid, fdesc_was_valid, fdesc_data, fdesc_last);
+      if (lnk_valid && !lnk_was_valid) lnk_since = cycle + 1;
+      if (rcl_valid && !rcl_was_valid) rcl_since = cycle + 1;
+      if (fdesc_valid && !fdesc_was_valid) fdesc_since = cycle + 1;
+      if (trace) begin
+        for (int q = 0; q < PORTS; q++)
+          if (frag_valid[q] && frag_ready[q]) $display("%0d tick %0d frag port %0d %016h", cycle + 1, tick_now, q,
+                                                       frag_word(presented[q]));
+        if (lnk_valid && lnk_ready) $display("%0d tick %0d lnk %06h", cycle + 1, tick_now, lnk_data);
+        if (rcl_valid && rcl_ready) $display("%0d tick %0d rcl %09h", cycle + 1, tick_now, rcl_data);
+        if (fdesc_valid && fdesc_ready) $display("%0d tick %0d fdesc %016h", cycle + 1, tick_now, fdesc_data);
+        if (tick_valid) $display("%0d tick %0d sent", cycle + 1, tick_now);
+      end
+      for (int q = 0; q < PORTS; q++)
+        if (frag_valid[q] && frag_ready[q]) begin
+          frag_taken[q] = 1;
+          accept(q, presented[q], cycle + 1);
+        end
+      if (lnk_valid && lnk_ready) take_lnk(lnk_data, cycle + 1);
+      if (rcl_valid && rcl_ready) take_rcl(rcl_data, cycle + 1);
+      if (fdesc_valid && fdesc_ready) take_fdesc(fdesc_data, cycle + 1);
+      lnk_was_valid = lnk_valid && !lnk_ready;
+      rcl_was_valid = rcl_valid && !rcl_ready;
+      fdesc_was_valid = fdesc_valid && !fdesc_ready;
+      lnk_last = lnk_data;
+      rcl_last = rcl_data;
+      fdesc_last = fdesc_data;
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // register access, answered two cycles after the request
+  function automatic int reg_issue(bit write, logic [7:0] addr, logic [31:0] wdata);
+    reg_request_t r;
+    r.write = write;
+    r.addr = addr;
+    r.wdata = wdata;
+    r.id = reg_ids++;
+    reg_todo.push_back(r);
+    return r.id;
+  endfunction
+
+  task automatic reg_wait(int id, output logic [31:0] data, output bit error);
+    while (!reg_answer_error.exists(id)) @(posedge clk);
+    data = reg_answer_data[id];
+    error = reg_answer_error[id];
+    reg_answer_data.delete(id);
+    reg_answer_error.delete(id);
+  endtask
+
+  task automatic reg_access(bit write, logic [7:0] addr, logic [31:0] wdata, output logic [31:0] data,
+                            output bit error);
+    reg_wait(reg_issue(write, addr, wdata), data, error);
+  endtask
+
+  task automatic reg_expect(logic [7:0] addr, logic [31:0] value, string name, bit error_due = 0);
+    logic [31:0] data;
+    bit error;
+    reg_access(0, addr, 0, data, error);
+    if (error != error_due) fail($sformatf("read of %s answered with error %0d", name, error));
+    else if (!error && data !== value) fail($sformatf("%s reads %0d, bench expects %0d", name, data, value));
+  endtask
+
+  task automatic reg_write(logic [7:0] addr, logic [31:0] value, bit error_due = 0);
+    logic [31:0] data;
+    bit error;
+    reg_access(1, addr, value, data, error);
+    if (error != error_due) fail($sformatf("write of %02h answered with error %0d", addr, error));
+  endtask
+
+  // timeout writes keep clear of tick changes, so that the tick they apply from is known
+  task automatic write_timeout(int value);
+    while (ticks_on && (next_tick_at - cycle < 16 || cycle - tick_cycle[$] < 16)) @(posedge clk);
+    reg_write(REG_TIMEOUT, 32'(value));
+  endtask
+
+  // buffers of the port's own bank, from the bench's free pool
+  task automatic take_buffer(int bank, output logic [11:0] b);
+    while (pool[bank].size() == 0) @(posedge clk);
+    b = pool[bank].pop_front();
+    if (owner[b] != OWN_FREE) fail($sformatf("buffer %03h on the free pool is not free", b));
+    owner[b] = OWN_FRAMER;
+  endtask
+
+  function automatic void queue_frag(int port, int context_number, logic [11:0] b, int length, bit first,
+                                     bit last, bit error, int gap);
+    frag_t f;
+    f.port = port;
+    f.context_id = context_number;
+    f.buffer = b;
+    f.length = length;
+    f.first = first;
+    f.last = last;
+    f.error = error;
+    port_queue[port].push_back(f);
+    port_gap[port].push_back(gap);
+  endfunction
+
+  task automatic send(int port, int context_number, int length, bit first, bit last, bit error, int gap = 0,
+                      int bank = -1);
+    logic [11:0] b;
+    int my_epoch;
+    my_epoch = epoch;
+    take_buffer(bank < 0 ? bank_of_port(port) : bank, b);
+    if (my_epoch != epoch) return;
+    queue_frag(port, context_number, b, length, first, last, error, gap);
+  endtask
+
+  task automatic send_frame(int port, int context_number, int fragments, int gap = 0, bit error = 0);
+    for (int i = 0; i < fragments; i++)
+      send(port, context_number, 64 + $urandom_range(1400), i == 0, i == fragments - 1,
+           error && i == fragments / 2, gap);
+  endtask
+
+  task automatic wait_port(int port, int depth = 0);
+    while (port_queue[port].size() > depth || (depth == 0 && presenting[port])) @(posedge clk);
+  endtask
+
+  task automatic wait_ports();
+    for (int q = 0; q < PORTS; q++) wait_port(q);
+  endtask
+
+  task automatic wait_ticks(int count);
+    int target;
+    target = tick_now + count;
+    while (tick_now < target) @(posedge clk);
+  endtask
+
+  // a point this many cycles into the current tick
+  task automatic wait_into_tick(int offset);
+    while (cycle + 1 < tick_cycle[$] + offset) @(posedge clk);
+  endtask
+
+  task automatic start_ticks(int period);
+    tick_period = period;
+    next_tick_at = cycle + 2;
+    ticks_on = 1;
+  endtask
+
+  // the first tick change loads the timeout before any frame opens, because
+  // frames filed under the reset value of 16,383 would start a scan on every
+  // later tick
+  task automatic begin_ticks(int timeout, int period);
+    write_timeout(timeout);
+    start_ticks(period);
+    wait_ticks(1);
+    wait_into_tick(20);
+  endtask
+
+  task automatic core_reset(int cycles);
+    reset_hold = 1;
+    while (rst_n) @(posedge clk);
+    repeat (cycles) @(posedge clk);
+    reset_hold = 0;
+    while (!rst_n) @(posedge clk);
+  endtask
+
+  task automatic wait_init();
+    while (cycle < init_end) @(posedge clk);
+  endtask
+
+  task automatic set_stalls(int lnk_pct, int rcl_pct, int fdesc_pct);
+    lnk_stall_pct = lnk_pct;
+    rcl_stall_pct = rcl_pct;
+    fdesc_stall_pct = fdesc_pct;
+  endtask
+
+  function automatic bit all_settled();
+    foreach (checks[i])
+      if (checks[i].state != IDLE || !checks[i].all_seen()) return 0;
+    return loose_lnk.size() == 0 && loose_rcl.size() == 0 && loose_fdesc.size() == 0;
+  endfunction
+
+  function automatic void report_open();
+    int shown;
+    shown = 0;
+    foreach (checks[i])
+      if ((checks[i].state != IDLE || !checks[i].all_seen()) && shown < 8) begin
+        $display("  port %0d context %0d state %0d deadline %0d, %0d of %0d outputs seen", checks[i].port,
+                 checks[i].context_id, checks[i].state, checks[i].deadline_late, checks[i].seen.size(),
+                 checks[i].expected.size());
+        shown++;
+      end
+    if (loose_lnk.size() || loose_rcl.size())
+      $display("  reused bank: %0d link writes and %0d splices missing", loose_lnk.size(), loose_rcl.size());
+  endfunction
+
+  // all frames closed or expired, every request taken, within a few ticks
+  // of the last deadline
+  task automatic drain(int spare_ticks);
+    int last_deadline;
+    set_stalls(0, 0, 0);
+    wait_ports();
+    wait_cycles(32);
+    last_deadline = tick_now;
+    foreach (checks[i])
+      if (checks[i].state != IDLE && checks[i].deadline_late > last_deadline) last_deadline = checks[i].deadline_late;
+    while (!all_settled()) begin
+      if (!ticks_on) start_ticks(tick_period);
+      wait_ticks(1);
+      if (tick_now > last_deadline + spare_ticks) begin
+        fail($sformatf("frames still open %0d ticks after the last deadline", spare_ticks));
+        report_open();
+        return;
+      end
+    end
+    wait_cycles(32);
+  endtask
+
+  // every buffer of the bench's banks back on the free pool, once
+  task automatic check_buffers();
+    int on_pool[BUFFERS];
+    while (queue_release.size() > 0) @(posedge clk);
+    foreach (on_pool[b]) on_pool[b] = 0;
+    for (int k = 0; k < 8; k++)
+      if (k != loose_bank) foreach (pool[k][i]) on_pool[pool[k][i]]++;
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (b / 512 == loose_bank) continue;
+      if (owner[b] != OWN_FREE) fail($sformatf("buffer %03h still held (owner %0d) at the end", b, owner[b]));
+      if (on_pool[b] != 1) fail($sformatf("buffer %03h is %0d times on the free pool", b, on_pool[b]));
+    end
+  endtask
+
+  function automatic int expected_count(int counter);
+    int total;
+    total = counted[counter] + loose_counted[counter];
+    if (counter >= CNT_COLLIDED) foreach (checks[i]) total += checks[i].total(counter);
+    return total;
+  endfunction
+
+  task automatic check_counters();
+    string names[COUNTERS] = '{"ACCEPTED", "WRONG_BANK", "COLLIDED", "ORPHANS", "FRAMES", "EXPIRED",
+                               "RETURNED", "TOO_LONG"};
+    logic [31:0] data;
+    bit error;
+    for (int n = 0; n < COUNTERS; n++) reg_expect(REG_ACCEPTED + 8'(n), 32'(expected_count(n)), names[n]);
+
+    // whether an arrival won a collision is not seen at the ports, so the
+    // revised policy leaves sweep_yield unchecked here
+    reg_access(0, REG_STATUS, 0, data, error);
+    if (error || (data & (revised ? 32'hFFFF_FFFD : 32'hFFFF_FFFF)) != 32'd1)
+      fail($sformatf("STATUS reads %0h, error %0d", data, error));
+    reg_expect(REG_TIMEOUT, 32'(timeout_next), "TIMEOUT");
+  endtask
+
+  task automatic finish_run(int spare_ticks);
+    drain(spare_ticks);
+    check_buffers();
+    check_counters();
+    $display("FIGURE cycles %0d", cycle);
+    $display("counts: accepted %0d, frames %0d, expired %0d, returned %0d, orphans %0d, collided %0d",
+             expected_count(CNT_ACCEPTED), expected_count(CNT_FRAMES), expected_count(CNT_EXPIRED),
+             expected_count(CNT_RETURNED), expected_count(CNT_ORPHANS), expected_count(CNT_COLLIDED));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // frame mix: 4 to 8 buffers a frame, uniform (6 on average), fragments
+  // of one frame back-to-back on every port
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_count;
+    $display("frame mix: 4 to 8 buffers a frame, uniform, back-to-back fragments on all four ports");
+    begin_ticks(3, 1000);
+    traffic_stop = 0;
+    for (int q = 0; q < PORTS; q++)
+      fork
+        automatic int port = q;
+        begin
+          int next_context;
+          next_context = 0;
+          running++;
+          while (!traffic_stop) begin
+            send_frame(port, next_context, 4 + $urandom_range(4));
+            next_context = (next_context + 1) % CONTEXTS;
+            wait_port(port, 12);
+          end
+          running--;
+        end
+      join_none
+    wait_cycles(200);
+    start_cycle = cycle;
+    start_count = frags_counted;
+    wait_cycles(4000);
+    $display("FIGURE frags_per_cycle %0.4f", real'(frags_counted - start_count) / real'(cycle - start_cycle));
+    traffic_stop = 1;
+    while (running > 0) @(posedge clk);
+  endtask
+
+  // one port at a time and no ticks, frames of 8 back-to-back fragments
+  task automatic test_latency();
+    lnk_latency_max = 0;
+    lnk_latency_count = 0;
+    for (int n = 0; n < 8; n++) begin
+      send_frame(n % PORTS, 10 + n, 8);
+      wait_ports();
+      wait_cycles(12);
+    end
+    $display("FIGURE link_latency_cycles %0d", lnk_latency_max);
+    if (lnk_latency_count != 8 * 7) fail($sformatf("%0d link writes measured, 56 sent", lnk_latency_count));
+    if (lnk_latency_max > 7) fail($sformatf("link write %0d cycles after acceptance, limit 7", lnk_latency_max));
+  endtask
+
+  // random flags, gaps and back-pressure on a few contexts of each port
+  task automatic random_port(int port, int count, int contexts, int first_context = 0);
+    bit open[CONTEXTS];
+    int my_epoch;
+    my_epoch = epoch;
+    running++;
+    foreach (open[k]) open[k] = 0;
+    for (int n = 0; n < count && my_epoch == epoch; n++) begin
+      int k;
+      int gap;
+      bit first;
+      bit last;
+      bit error;
+      k = first_context + $urandom_range(contexts - 1);
+      gap = ($urandom_range(3) == 0) ? $urandom_range(6) : 0;
+      error = $urandom_range(99) < 3;
+      if (!open[k]) begin
+        first = $urandom_range(99) >= 4;
+        last = $urandom_range(99) < (first ? 20 : 50);
+      end else begin
+        first = $urandom_range(99) < 5;
+        last = $urandom_range(99) < 25;
+      end
+      if ($urandom_range(99) < 2)
+        send(port, k, $urandom_range(16383), first, last, error, gap, bank_of_port(port) ^ (1 + $urandom_range(6)));
+      else
+        send(port, k, $urandom_range(16383), first, last, error, gap);
+      open[k] = first ? !last : open[k] && !last;
+      if (open[k] && $urandom_range(99) < 3) open[k] = 0;
+      wait_port(port, 6);
+    end
+    running--;
+  endtask
+
+  // back-pressure only from 500 cycles into a tick to 150 cycles before the
+  // next, so that each walk ends and the queues drain before the next tick
+  // and every deadline follows from the tick of acceptance
+  task automatic random_stalls();
+    int levels[4] = '{0, 30, 60, 90};
+    running++;
+    while (!stalls_stop) begin
+      set_stalls(0, 0, 0);
+      while (!stalls_stop && cycle < tick_cycle[$] + 500) @(posedge clk);
+      while (!stalls_stop && cycle + 150 < next_tick_at) begin
+        set_stalls(levels[$urandom_range(3)], levels[$urandom_range(3)], levels[$urandom_range(3)]);
+        wait_cycles(100 + $urandom_range(100));
+      end
+      set_stalls(0, 0, 0);
+      while (!stalls_stop && cycle + 150 >= next_tick_at) @(posedge clk);
+    end
+    running--;
+  endtask
+
+  task automatic test_random();
+    begin_ticks(2, 1200);
+    stalls_stop = 0;
+    fork
+      random_stalls();
+    join_none
+    fork
+      random_port(0, 1200, 8);
+      random_port(1, 1200, 24);
+      random_port(2, 1200, 64, 100);
+      random_port(3, 1200, 256);
+      begin
+        for (int n = 0; n < 20; n++) begin
+          wait_cycles(200 + $urandom_range(200));
+          reg_expect(REG_TIMEOUT, 32'd2, "TIMEOUT");
+          reg_expect(REG_STATUS, 32'd1, "STATUS");
+          reg_expect(8'h0C + 8'($urandom_range(200)), 32'd0, "an unmapped register", 1);
+        end
+      end
+    join
+    stalls_stop = 1;
+    while (running > 0) @(posedge clk);
+
+    // every output queue filled with one- and two-buffer frames while the
+    // request ports are held, then the frame and splice ports released ahead
+    // of the link port, so that queued descriptors wait on their link writes
+    wait_ticks(1);
+    wait_into_tick(300);
+    set_stalls(100, 100, 100);
+    for (int n = 0; n < 12; n++)
+      for (int q = 0; q < PORTS; q++) send_frame(q, 200 + n, 1 + (n + q) % 2);
+    wait_cycles(150);
+    set_stalls(100, 0, 0);
+    wait_cycles(60);
+    set_stalls(0, 0, 0);
+    wait_ports();
+
+    // frame descriptors queued behind link writes that are still pending
+    // when the frame port opens, so that entries move down with waits left
+    wait_ticks(1);
+    wait_into_tick(300);
+    set_stalls(80, 0, 100);
+    for (int n = 0; n < 12; n++)
+      for (int q = 0; q < PORTS; q++) send_frame(q, 212 + n, 1 + ((n + q) % 4 == 3));
+    wait_cycles(40);
+    set_stalls(80, 0, 0);
+    wait_cycles(100);
+    set_stalls(0, 0, 0);
+    wait_ports();
+  endtask
+
+  // contexts reopened within the timeout, in the same tick and the next one,
+  // and a frame that loses its last fragment
+  task automatic test_reopen();
+    int t;
+    begin_ticks(8, 300);
+    t = tick_now;
+    for (int q = 0; q < PORTS; q++) begin
+      send(q, 9, 100, 1, 0, 0);
+      send(q, 5, 100, 1, 0, 0);
+      send(q, 7, 100, 1, 0, 0);
+      send(q, 12, 100, 1, 0, 0);
+      send(q, 20, 100, 1, 0, 0);
+      send(q, 20, 100, 0, 0, 0);
+      send(q, 5, 100, 0, 1, 0);
+      send(q, 5, 100, 1, 0, 0);
+      send(q, 5, 100, 0, 0, 0);
+      send(q, 12, 100, 0, 1, 0);
+      send(q, 20, 100, 0, 0, 0);
+    end
+    wait_ports();
+    wait_ticks(1);
+    wait_into_tick(20);
+    for (int q = 0; q < PORTS; q++) begin
+      send(q, 12, 100, 1, 0, 0);
+      send(q, 40, 100, 1, 0, 0);
+      send(q, 41, 100, 1, 0, 0);
+      send(q, 41, 100, 0, 0, 0);
+    end
+    wait_ports();
+    if (tick_now != t + 1) fail("reopen traffic spilled over a tick");
+
+    // 128 contexts filed in one slot and reopened in the four ticks after,
+    // so that the walk of that slot refiles them all through the push queue
+    tick_period = 600;
+    wait_ticks(1);
+    wait_into_tick(20);
+    for (int q = 0; q < PORTS; q++)
+      for (int k = 100; k < 132; k++) send_frame(q, k, 2);
+    wait_ports();
+    for (int r = 0; r < 4; r++) begin
+      wait_ticks(1);
+      wait_into_tick(20);
+      for (int q = 0; q < PORTS; q++)
+        for (int k = 100 + 8 * r; k < 108 + 8 * r; k++) send(q, k, 64, 1, 0, 0);
+      wait_ports();
+    end
+  endtask
+
+  // the rest of a frame, sent once the tick has run this many cycles
+  task automatic hit_at(int port, int context_number, int offset);
+    wait_into_tick(offset);
+    for (int i = 0; i < 4; i++) send(port, context_number, 200, 0, i == 3, 0);
+  endtask
+
+  // arrivals at the sweep's visits, one context a port in each tick, each
+  // tick one cycle later than the one before, with refiling visits on ports
+  // 0 and 1 and expiring visits on ports 2 and 3
+  task automatic test_collide_refile();
+    begin_ticks(4, 300);
+    while (tick_now < 22) begin
+      int t;
+      t = tick_now;
+      if (t >= 6)
+        for (int q = 0; q < PORTS; q++) hit_at(q, 20 + t, t - 6 + q);
+      if (t + 4 >= 6 && t + 4 <= 21) begin
+        wait_into_tick(80);
+        for (int q = 0; q < 2; q++) send_frame(q, 20 + t + 4, 2);
+      end
+      wait_into_tick(160);
+      for (int q = 0; q < PORTS; q++) begin
+        int due;
+        due = (q < 2) ? t + 3 : t + 4;
+        if (due >= 6 && due <= 21) begin
+          send(q, 20 + due, 200, 1, 0, 0);
+          send(q, 20 + due, 200, 0, 0, 0);
+        end
+      end
+      wait_ports();
+      wait_ticks(1);
+    end
+    wait_ports();
+    $display("collisions at level-0 visits: %0d", expected_count(CNT_COLLIDED));
+
+    // contexts filed in slot 212 under a timeout of 4 and reopened under 300,
+    // so that the walk of tick 212 refiles them into level-1 slot 1 while the
+    // held slot is level-1 slot 2; frames opened in ticks 209 and 210 share
+    // level-1 slot 1, whose held head is reloaded at the second tick change
+    tick_jump = 207;
+    wait_ticks(1);
+    wait_ticks(1);
+    wait_into_tick(20);
+    for (int k = 120; k < 128; k++)
+      for (int q = 0; q < PORTS; q++) send_frame(q, k, 2);
+    wait_ports();
+    write_timeout(300);
+    for (int round = 0; round < 2; round++) begin
+      wait_ticks(1);
+      wait_into_tick(50);
+      for (int k = 100 + 8 * round; k < 108 + 8 * round; k++)
+        for (int q = 0; q < PORTS; q++) begin
+          send(q, k, 300, 1, 0, 0);
+          send(q, k, 300, 0, 0, 0);
+        end
+      if (round == 0)
+        for (int k = 120; k < 128; k++)
+          for (int q = 0; q < PORTS; q++) send(q, k, 300, 1, 0, 0);
+      wait_ports();
+    end
+    while (tick_now < 213) @(posedge clk);
+
+    // the cascade of tick 256 meets the rest of the frames opened in ticks 209
+    // and 210, and the refiled contexts expire at their deadline in tick 509
+    tick_jump = 255;
+    wait_ticks(1);
+    tick_period = 800;
+    wait_ticks(1);
+    for (int k = 100; k < 116; k++)
+      for (int q = 0; q < PORTS; q++)
+        for (int i = 0; i < 4; i++) send(q, k, 300, 0, i == 3, 0);
+    wait_ports();
+    wait_ticks(1);
+    tick_period = 300;
+    tick_jump = 508;
+    wait_ticks(2);
+    $display("collisions in all: %0d", expected_count(CNT_COLLIDED));
+
+    // the arrivals above win their collisions under the revised policy
+    reg_expect(REG_STATUS, revised ? 32'd3 : 32'd1, "STATUS after the collisions");
+    reg_write(REG_STATUS, 32'd2);
+    reg_expect(REG_STATUS, 32'd1, "STATUS after clearing sweep_yield");
+  endtask
+
+  // cascade and walk refiling into the held slot under a timeout of 1, and a
+  // timeout written in mid-tick
+  task automatic test_timeout_one();
+    begin_ticks(256, 300);
+    for (int k = 50; k < 54; k++)
+      for (int q = 0; q < PORTS; q++) send(q, k, 64, 1, 0, 0);
+    wait_ports();
+    tick_jump = 255;
+    wait_ticks(1);
+    wait_into_tick(20);
+    reg_write(REG_TIMEOUT, 32'd0);
+    reg_expect(REG_TIMEOUT, 32'd1, "TIMEOUT after a write of 0");
+    tick_period = 1600;
+    wait_ticks(1);
+    wait_into_tick(10);
+    for (int k = 60; k < 64; k++)
+      for (int q = 0; q < PORTS; q++) send(q, k, 64, 1, 0, 0);
+    wait_ticks(1);
+
+    wait_into_tick(20);
+    send_frame(0, 99, 2);
+    for (int k = 100; k < 130; k++) send_frame(0, k, 2);
+    wait_ports();
+    wait_ticks(1);
+    wait_into_tick(20);
+    send(0, 99, 64, 1, 0, 0);
+    for (int k = 140; k < 144; k++)
+      for (int q = 0; q < PORTS; q++) send(q, k, 64, 1, 0, 0);
+    wait_ports();
+    wait_ticks(1);
+
+    wait_into_tick(600);
+    write_timeout(3);
+    wait_into_tick(700);
+    for (int q = 0; q < PORTS; q++) send(q, 150, 64, 1, 0, 0);
+    wait_ticks(1);
+    wait_into_tick(20);
+    for (int q = 0; q < PORTS; q++) send(q, 160, 64, 1, 0, 0);
+    wait_ports();
+  endtask
+
+  // a full level-0 slot on all four ports, then one port at its full rate
+  // on other contexts while its own expire
+  task automatic test_sweep_rate();
+    int t;
+    longint earlier;
+    begin_ticks(2, 1400);
+    t = tick_now;
+    for (int k = 0; k < CONTEXTS; k++)
+      for (int q = 0; q < PORTS; q++) send(q, k, 64, 1, 0, 0);
+    wait_ports();
+    if (tick_now != t) fail("the full slot spilled over a tick");
+    while (tick_now < t + 2) @(posedge clk);
+    earlier = reclaims;
+    wait_ticks(1);
+    if (reclaims - earlier != PORTS * CONTEXTS)
+      fail($sformatf("%0d of 1024 frames expired in their tick", reclaims - earlier));
+    $display("FIGURE reclaims_per_cycle %0.4f", real'(reclaims - earlier) /
+             real'(reclaim_last_at - tick_cycle[t + 2]));
+
+    wait_into_tick(20);
+    t = tick_now;
+    for (int k = 0; k < 128; k++)
+      for (int q = 0; q < PORTS; q++) send(q, k, 64, 1, 0, 0);
+    wait_ports();
+    while (tick_now < t + 2) @(posedge clk);
+    for (int k = 128; k < 160; k++) send_frame(0, k, 16);
+    wait_ports();
+
+    // a slot expiring into a back-pressured splice queue
+    wait_ticks(1);
+    wait_into_tick(20);
+    t = tick_now;
+    for (int k = 0; k < 64; k++)
+      for (int q = 0; q < PORTS; q++) send(q, k, 64, 1, 0, 0);
+    wait_ports();
+    while (tick_now < t + 2) @(posedge clk);
+    set_stalls(0, 60, 0);
+    wait_cycles(900);
+    set_stalls(0, 0, 0);
+  endtask
+
+  // one port at its full rate with one-buffer frames on other contexts while
+  // the sweep walks a long list of that port, so that its write-backs wait,
+  // the lock table fills and the starvation guard holds the port out
+  task automatic test_starve();
+    int t;
+    begin_ticks(3, 1500);
+    for (int round = 0; round < 2; round++) begin
+      t = tick_now;
+      for (int k = 0; k < 128; k++) send(0, k, 64, 1, 0, 0);
+      for (int q = 1; q < PORTS; q++)
+        for (int k = 0; k < 16; k++) send(q, k, 64, 1, 0, 0);
+      wait_ports();
+      while (tick_now < t + 3) @(posedge clk);
+
+      // the second round opens frames that stay open, so that the entries
+      // held up carry wheel links
+      if (round == 0)
+        for (int n = 0; n < 600; n++) send(0, 128 + n % 128, 64, 1, 1, 0);
+      else
+        for (int k = 128; k < 256; k++) send(0, k, 64, 1, 0, 0);
+      wait_ports();
+      wait_ticks(1);
+      wait_into_tick(20);
+    end
+  endtask
+
+  // lists headed by context 0, ending in it, and context 0 alone through
+  // empty slots, with deadlines across the wrap of the tick number
+  task automatic test_context0();
+    begin_ticks(6, 300);
+    tick_jump = 16378;
+    wait_ticks(1);
+    wait_into_tick(20);
+    for (int q = 0; q < PORTS; q++) send(q, 0, 64, 1, 0, 0);
+    wait_ports();
+    wait_ticks(7);
+    wait_into_tick(20);
+    for (int q = 0; q < PORTS; q++) begin
+      send(q, 3, 64, 1, 0, 0);
+      send(q, 0, 64, 1, 1, 0);
+      send(q, 0, 64, 1, 0, 0);
+      send(q, 1, 64, 1, 0, 0);
+      send(q, 2, 64, 1, 0, 0);
+    end
+    wait_ports();
+    wait_ticks(7);
+    wait_into_tick(20);
+    for (int q = 0; q < PORTS; q++) begin
+      send(q, 1, 64, 1, 0, 0);
+      send(q, 0, 64, 1, 0, 0);
+    end
+    wait_ports();
+    while (!all_settled()) @(posedge clk);
+
+    // frames in each of 256 ticks, on a set of ports that changes from tick to
+    // tick, so that every level-0 list is filed and walked and slots that
+    // differ in any one bit are live together
+    write_timeout(136);
+    tick_period = 40;
+    wait_ticks(1);
+    for (int n = 0; n < CONTEXTS; n++) begin
+      wait_into_tick(12);
+      for (int q = 0; q < PORTS; q++)
+        if ((n % 15 + 1) & (1 << q)) send(q, n, 64, 1, 0, 0);
+      wait_ticks(1);
+    end
+  endtask
+
+  // timeout lowered while contexts are still filed under the old one
+  task automatic test_lowered_timeout();
+    begin_ticks(6, 300);
+    for (int q = 0; q < PORTS; q++) begin
+      for (int k = 1; k <= 8; k++) send_frame(q, k, 2);
+      send(q, 9, 64, 1, 0, 0);
+      send(q, 10, 64, 1, 0, 0);
+    end
+    wait_ports();
+    write_timeout(2);
+    tick_period = 1600;
+    wait_ticks(1);
+    wait_into_tick(20);
+    for (int q = 0; q < PORTS; q++) begin
+      for (int k = 1; k <= 8; k++) send(q, k, 64, 1, 0, 0);
+      for (int k = 20; k < 24; k++) send(q, k, 64, 1, 0, 0);
+    end
+    wait_ports();
+
+    // frames opened in tick 5 under the new timeout are filed in slot 7,
+    // which holds the lists filed in tick 1 under the old one
+    wait_ticks(3);
+    wait_into_tick(20);
+    for (int q = 0; q < PORTS; q++) begin
+      send(q, 30, 64, 1, 0, 0);
+      send(q, 11, 64, 1, 0, 0);
+    end
+    wait_ports();
+  endtask
+
+  task automatic core_traffic();
+    begin_ticks(3, 1200);
+    stalls_stop = 0;
+    fork
+      random_stalls();
+    join_none
+    for (int q = 0; q < PORTS; q++)
+      fork
+        automatic int port = q;
+        random_port(port, 400, 16);
+      join_none
+  endtask
+
+  // core resets in mid-traffic and with requests in the result stage, then a
+  // fragment on every port and register requests around the end of
+  // initialization
+  task automatic test_core_reset();
+    int ids[4];
+    logic [31:0] data;
+    bit error;
+
+    core_traffic();
+    wait_cycles(900 + $urandom_range(200));
+    stalls_stop = 1;
+    set_stalls(90, 90, 90);
+    wait_cycles(30);
+    core_reset(3);
+    set_stalls(0, 0, 0);
+    while (running > 0) @(posedge clk);
+    wait_init();
+
+    // alone in the pipeline, an orphan, then a first fragment that aborts
+    // one frame and closes another, each with the reset sampled at the edge
+    // that ends its cycle 5
+    for (int n = 0; n < 2; n++) begin
+      begin_ticks(3, 300);
+      send(1 + n, 9, 64, 1, n == 0, 0);
+      send(1 + n, 10, 64, 0, 0, 0);
+      wait_ports();
+      wait_cycles(30);
+      send(1 + n, 9, 64, n == 1, 1, 0);
+      wait_ports();
+      while (cycle < frags[frags.size() - 1].cycle + 3) @(posedge clk);
+      core_reset(3);
+      if (n == 0) wait_init();
+    end
+
+    for (int q = 0; q < PORTS; q++) send(q, 5 + q, 64, 1, 1, 0);
+    wait_cycles(40);
+    reg_expect(REG_STATUS, 32'd0, "STATUS in initialization", 1);
+    while (cycle + 1 < init_end - 3) @(posedge clk);
+    for (int i = 0; i < 4; i++) ids[i] = reg_issue(0, REG_STATUS, 0);
+    for (int i = 0; i < 4; i++) begin
+      reg_wait(ids[i], data, error);
+      if (error != (i < 2)) fail($sformatf("STATUS read %0d cycles before the end of initialization: error %0d",
+                                           3 - i, error));
+      if (!error && data != 1) fail($sformatf("STATUS reads %0h at the end of initialization", data));
+    end
+    wait_ports();
+    foreach (frags[i])
+      if (frags[i].cycle != init_end + 1)
+        fail($sformatf("fragment of port %0d accepted in cycle %0d, initialization ended in %0d", frags[i].port,
+                       frags[i].cycle, init_end + 1));
+    reg_expect(REG_TIMEOUT, 32'd16383, "TIMEOUT after reset");
+    begin_ticks(3, 300);
+    for (int q = 0; q < PORTS; q++) begin
+      send_frame(q, 20, 3);
+      send(q, 21, 64, 1, 0, 0);
+    end
+    wait_ports();
+  endtask
+
+  // register map edges, and frames of 1,023 buffers from a framer that
+  // sends each buffer of its bank twice
+  task automatic test_limits();
+    int ids[8];
+    logic [31:0] data;
+    bit error;
+    int bank;
+    logic [11:0] base;
+    int bytes;
+
+    reg_expect(8'h02, 0, "register 02", 1);
+    reg_expect(8'h03, 0, "register 03", 1);
+    reg_expect(8'h0C, 0, "register 0C", 1);
+    reg_expect(8'hFF, 0, "register FF", 1);
+    reg_write(8'h02, 32'h1234, 1);
+    for (int n = 0; n < COUNTERS; n++) reg_write(REG_ACCEPTED + 8'(n), 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'd1, "STATUS after writing ones");
+    reg_write(REG_TIMEOUT, 32'hFFFF_C005);
+    reg_expect(REG_TIMEOUT, 32'd5, "TIMEOUT after writing FFFFC005");
+    reg_write(REG_TIMEOUT, 32'd20000);
+    reg_expect(REG_TIMEOUT, 32'd3616, "TIMEOUT after writing 20000");
+    for (int i = 0; i < 8; i++) ids[i] = reg_issue(0, i < 4 ? REG_TIMEOUT : 8'h0D, 0);
+    for (int i = 0; i < 8; i++) begin
+      reg_wait(ids[i], data, error);
+      if (error != (i >= 4) || data != (i < 4 ? 32'd3616 : 32'd0))
+        fail($sformatf("back-to-back read %0d: error %0d data %0d", i, error, data));
+    end
+    for (int n = 0; n < COUNTERS; n++) reg_expect(REG_ACCEPTED + 8'(n), 32'd0, "a counter after a write");
+
+    begin_ticks(3, 1200);
+
+    // frame handling outside the random mix
+    send_frame(0, 1, 3);
+    send(0, 1, 100, 1, 1, 1);
+    send_frame(0, 2, 3);
+    send(0, 2, 100, 1, 1, 0);
+    send_frame(0, 3, 2);
+    send(0, 3, 100, 1, 0, 0);
+    send(0, 3, 100, 0, 0, 1);
+    send(0, 3, 100, 0, 1, 0);
+    send(0, 4, 100, 1, 1, 1);
+    send(0, 5, 100, 0, 0, 0);
+    send(0, 6, 100, 1, 0, 0, 0, bank_of_port(0) ^ 1);
+    send(0, 6, 100, 1, 0, 1);
+    send(0, 6, 100, 0, 1, 0);
+    wait_ports();
+
+    bank = bank_of_port(3);
+    base = 12'(512 * bank);
+    loose_bank = bank;
+    bytes = 0;
+    for (int i = 0; i < MAX_BUFFERS; i++) begin
+      queue_frag(3, 7, base + 12'(i % 512), 100, i == 0, i == MAX_BUFFERS - 1, 0, 0);
+      bytes += 100;
+      if (i > 0) expect_loose(OUT_LNK, lnk_word(base + 12'((i - 1) % 512), base + 12'(i % 512)), CNT_NONE);
+      wait_port(3, 8);
+    end
+    expect_loose(OUT_FDESC, fdesc_word(base, base + 12'((MAX_BUFFERS - 1) % 512), bytes, MAX_BUFFERS,
+                                       4 * slice_id + 3, 7), CNT_FRAMES);
+    wait_ports();
+
+    for (int i = 0; i < MAX_BUFFERS + 2; i++) begin
+      queue_frag(3, 8, base + 12'(i % 512), 100, i == 0, i == MAX_BUFFERS + 1, 0, 0);
+      if (i > 0 && i < MAX_BUFFERS)
+        expect_loose(OUT_LNK, lnk_word(base + 12'((i - 1) % 512), base + 12'(i % 512)), CNT_NONE);
+      else if (i >= MAX_BUFFERS)
+        expect_loose(OUT_RCL, rcl_word(base + 12'(i % 512), base + 12'(i % 512), 1), CNT_TOO_LONG);
+      wait_port(3, 8);
+    end
+    queue_frag(3, 8, base + 12'd100, 100, 1, 1, 1, 0);
+    expect_loose(OUT_RCL, rcl_word(base, base + 12'((MAX_BUFFERS - 1) % 512), MAX_BUFFERS), CNT_RETURNED);
+    expect_loose(OUT_RCL, rcl_word(base + 12'd100, base + 12'd100, 1), CNT_EXPIRED);
+    wait_ports();
+  endtask
+
+  initial begin
+    cycle = 0;
+    running = 0;
+    errors = 0;
+    epoch = 0;
+    reg_ids = 0;
+    checking = 0;
+    reset_hold = 1;
+    init_end = 0;
+    frags_counted = 0;
+    reclaims = 0;
+    lnk_latency_max = 0;
+    lnk_latency_count = 0;
+    overdue_slack = 0;
+    set_stalls(0, 0, 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("slice=%d", slice_id)) slice_id = 2'd1;
+    revised = $test$plusargs("revised");
+    trace = $test$plusargs("trace");
+    if (revised) overdue_slack = 1;
+    void'($urandom(seed));
+    for (int q = 0; q < PORTS; q++)
+      for (int k = 0; k < CONTEXTS; k++) checks[q * CONTEXTS + k] = new(q, k, 4 * slice_id + q);
+    watchdog_cycles = 60000;
+    rst_n = 1;
+    frag_valid = 0;
+    frag_data = 0;
+    reg_req_valid = 0;
+    reg_req_write = 0;
+    reg_req_addr = 0;
+    reg_req_wdata = 0;
+    tick_valid = 0;
+    tick_count = 0;
+    scan_en = 0;
+    scan_in = 0;
+    fdesc_ready = 0;
+    lnk_ready = 0;
+    rcl_ready = 0;
+    tick_period = 300;
+    clear_state();
+    while (rst_n) @(posedge clk);
+    repeat (4) @(posedge clk);
+    reset_hold = 0;
+    while (!rst_n) @(posedge clk);
+    wait_init();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "reopen": test_reopen();
+      "collide_refile": test_collide_refile();
+      "timeout_one": test_timeout_one();
+      "sweep_rate": test_sweep_rate();
+      "starve": test_starve();
+      "context0": test_context0();
+      "lowered_timeout": test_lowered_timeout();
+      "core_reset": test_core_reset();
+      "limits": test_limits();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run(4);
+  end
+
+endmodule
