@@ -1,3 +1,5 @@
+.DEFAULT_GOAL := all
+
 # Runs repeat exactly only at a fixed thread count.
 THREADS ?= 4
 

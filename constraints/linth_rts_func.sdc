@@ -50,17 +50,17 @@ set_input_delay {*}$core -min 0 [get_ports pon_tick]
 # still drives its scan_out. They take a token 100 ps, which leaves the top
 # room to carry a chain end from any partition to the east edge, and the
 # shift mode holds them to its own budget.
-# Chain 76 holds the ring_clk registers and is timed on ring_clk.
-set core_chain_ins [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[76]}]]
-set core_chain_outs [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[76]}]]
+# Chain 78 holds the ring_clk registers and is timed on ring_clk.
+set core_chain_ins [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[78]}]]
+set core_chain_outs [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[78]}]]
 set_input_delay {*}$core -max 100 $core_chain_ins
 set_input_delay {*}$core -min 0 $core_chain_ins
 set_output_delay {*}$core -max 100 $core_chain_outs
 set_output_delay {*}$core -min 0 $core_chain_outs
-set_input_delay {*}$ring -max 100 [get_ports {scan_in[76]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[76]}]
-set_output_delay {*}$ring -max 100 [get_ports {scan_out[76]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[76]}]
+set_input_delay {*}$ring -max 100 [get_ports {scan_in[78]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[78]}]
+set_output_delay {*}$ring -max 100 [get_ports {scan_out[78]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[78]}]
 
 # register ring
 set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data[*] ring_node[*]}]

@@ -23,11 +23,11 @@ set core_outputs [get_ports {frag_ready[*] alloc_valid[*] alloc_buf[*] fdesc_val
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_node[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 
-# chain 76 holds the ring_clk registers
-set core_inputs [delete_from_list $core_inputs [get_ports {scan_in[76]}]]
-set core_outputs [delete_from_list $core_outputs [get_ports {scan_out[76]}]]
-lappend ring_inputs {*}[get_ports {scan_in[76]}]
-lappend ring_outputs {*}[get_ports {scan_out[76]}]
+# chain 78 holds the ring_clk registers
+set core_inputs [delete_from_list $core_inputs [get_ports {scan_in[78]}]]
+set core_outputs [delete_from_list $core_outputs [get_ports {scan_out[78]}]]
+lappend ring_inputs {*}[get_ports {scan_in[78]}]
+lappend ring_outputs {*}[get_ports {scan_out[78]}]
 
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -39,13 +39,17 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # The ring master's handshake crosses between clk and ring_clk through
-# sync_2ff with held data. Bound every crossing at one core period and leave
-# hold unchecked, as in the functional mode.
-set_max_delay 851 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 851 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# sync_2ff with held data, and hold is left unchecked as in the functional
+# mode. In shift the handshake is idle and scan_mode passes the core reset
+# around its ring-side synchronizer, so every crossing is bounded at the
+# 10 ns shift period rather than at a core period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# resets have no clock, bounded as in the functional mode
-set_max_delay 851 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Resets have no clock. In shift both clocks run at 10 ns and the gated
+# outputs carry a 4 ns output delay, so the resets are bounded at the shift
+# period; a core period here would leave a negative budget to those outputs.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

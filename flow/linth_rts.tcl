@@ -12,8 +12,8 @@ set block_views {rts_slice rts_bufmgr}
 
 # floorplan: partitions in one row on a 4.32 um band of port buffers, the
 # top's logic in the 10.8 um band above them and above the buffer manager
-set die_area {0 0 418.500 211.680}
-set core_area {0.540 0.540 417.960 211.140}
+set die_area {0 0 435.780 220.860}
+set core_area {0.540 0.540 435.240 220.320}
 
 # macro placement: S0, S1, B, S2, S3 from the west
 set macro_halo 0.54
@@ -27,17 +27,17 @@ set macro_groups {
 # egress free above the buffer manager, the ring at the west end, scan east,
 # and rst_n at the west end of the port band whose outputs it gates
 set pin_hor_layers {M4 M6}
-set pin_fixed {clk {top 209.25}}
+set pin_fixed {clk {top 217.89}}
 set pin_follow {
   {bottom {frag_*}}
   {bottom {alloc_*}}
   {top {fdesc_*}}
 }
 set pin_regions {
-  {top 185 233 {efree_*}}
-  {left 185 211 {ring_* pon_tick}}
+  {top 194 242 {efree_*}}
+  {left 194 219 {ring_* pon_tick}}
   {left 1 4.5 {rst_n}}
-  {right 185 211 {scan_*}}
+  {right 194 219 {scan_*}}
 }
 
 # power grid: rails and M5, M6 straps over the top's rows, M7 straps that

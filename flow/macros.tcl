@@ -52,6 +52,23 @@ foreach group $macro_groups {
       east  { set x [expr {$core_right - $offset - $width}] }
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+
+    # place_macro snaps to the track grid, which can carry an edge past the
+    # core; step back inwards by the overshoot until it lies inside
+    for {set try 0} {$try < 4} {incr try} {
+      set box [$inst getBBox]
+      set over_right [expr {double([$box xMax]) / $dbu - $core_right}]
+      set over_top [expr {double([$box yMax]) / $dbu - $core_top}]
+      set over_left [expr {$core_left - double([$box xMin]) / $dbu}]
+      set over_bottom [expr {$core_bottom - double([$box yMin]) / $dbu}]
+      if {max($over_right, $over_top, $over_left, $over_bottom) <= 0} break
+      if {$over_right > 0} { set x [expr {$x - $over_right - 0.001}] }
+      if {$over_top > 0} { set y [expr {$y - $over_top - 0.001}] }
+      if {$over_left > 0} { set x [expr {$x + $over_left + 0.001}] }
+      if {$over_bottom > 0} { set y [expr {$y + $over_bottom + 0.001}] }
+      $inst setPlacementStatus PLACED
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    }
     $inst setPlacementStatus FIRM
     lappend used $inst
 

@@ -24,6 +24,7 @@ proc draw {} {
   gui::set_display_controls "Misc/Scale bar" visible true
   set box [[ord::get_db_block] getDieArea]
   set longest [ord::dbu_to_microns [expr {max([$box dx], [$box dy])}]]
-  save_image -resolution [expr {$longest / 1600.0}] $::env(PICTURE_PNG)
+  # cells under a pixel high are not drawn, so keep a row (0.27 um) over one
+  save_image -resolution [expr {$longest / 2000.0}] $::env(PICTURE_PNG)
 }
 gui::show draw false

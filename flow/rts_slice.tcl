@@ -8,10 +8,10 @@ set synth_memories {fakeram_256x128 fakeram7_256x32 fakeram7_64x21}
 # views and constraints of the layout steps
 set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x21}
 
-# floorplan: the 66% starting utilization of run 03, see the
-# specification, section Floorplan and power
-set die_area {0 0 92.880 195.480}
-set core_area {0.540 0.540 92.340 194.940}
+# floorplan: the 66% starting utilization at LOCK_ENTRIES = 80 (run 07), see
+# the specification, section Floorplan and power
+set die_area {0 0 97.200 204.660}
+set core_area {0.540 0.540 96.660 204.120}
 
 # macro placement: context memories in two columns facing the channel, the
 # wheel memories at the north end of the channel against the east column
@@ -23,10 +23,10 @@ set macro_groups {
 }
 
 # pin placement
-set pin_fixed {clk {top 46.4}}
+set pin_fixed {clk {top 48.6}}
 set pin_regions {
-  {bottom 21 72 {frag_*}}
-  {top 21 72 {fdesc_* lnk_* rcl_* reg_* tick_* scan_* rst_n slice_id*}}
+  {bottom 21 76 {frag_*}}
+  {top 21 76 {fdesc_* lnk_* rcl_* reg_* tick_* scan_* rst_n slice_id*}}
 }
 
 # scan: chains by clock, the scan_in and scan_out bits that each clock uses
@@ -34,5 +34,5 @@ set scan_chains {clk {0 15}}
 
 # placement: the lock table's key array at the centre of the channel
 set place_regions {
-  {lock_keys {u_lock.*} {21 80 72 115}}
+  {lock_keys {u_lock.*} {21 84 76 120}}
 }

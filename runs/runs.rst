@@ -183,3 +183,33 @@ yet, so the note names the record.
      - none
      - 3,930
      - repair with a 15 ps setup margin, early sign-off PARTIAL
+   * - 07
+     - ``rts_slice``
+     - placement
+     - +29.6
+     - 0
+     - +18.4
+     - none
+     - none
+     - 8,763
+     - ``LOCK_ENTRIES`` 80, 43,130 cells, outline 97.20 x 204.66, 66.1% start (``07_lock_entries_80.rst``)
+   * - 07
+     - ``rts_bufmgr``
+     - placement
+     - +71.8
+     - 0
+     - +17.1
+     - none
+     - none
+     - 771
+     - unchanged RTL, new reset synchronizer
+   * - 07
+     - ``linth_rts``
+     - placement
+     - +47.5
+     - 0
+     - +29.6
+     - none
+     - none
+     - 3,870
+     - die 435.78 x 220.86, six ``clk`` scan chains

@@ -16,6 +16,12 @@ its four copies but for ``slice_id``, which gives the global port numbers
 ``slice_id[0]``. ``scan_out`` is zero in the RTL, because the chains are
 stitched in the layout.
 
+The slice takes ``rst_n`` and ``slice_id`` into registers at its boundary,
+so that the reset tree of the partition has a whole cycle. Every other
+register resets at each edge at which the registered reset is low, which is
+one edge after ``rst_n`` is sampled low, so ``rst_n`` must stay low for at
+least two edges.
+
 In this chapter a transfer in cycle ``t`` completes at the rising edge that
 ends cycle ``t``, and a register loaded at that edge holds its new value from
 cycle ``t + 1``. A key is the 10-bit pair ``{q, context}`` of a local port and
@@ -520,7 +526,8 @@ register map and for every request whose cycle ``t + 1`` falls in
 initialization, and such a request changes nothing. ``reg_rsp_rdata`` is zero
 for a write, for an error and in unused bits. While ``reg_rsp_valid`` is low,
 ``reg_rsp_error`` and ``reg_rsp_rdata`` hold their last values, and both are
-zero after reset.
+zero after reset. A request is lost, with no response, when the registered
+reset is low at either of the two edges that follow it.
 
 .. list-table::
    :header-rows: 1
@@ -539,8 +546,9 @@ zero after reset.
 Initialization
 --------------
 
-Cycle 0 of initialization is the first cycle at whose end ``rst_n`` is
-sampled high. In cycles 0 to 255 the slice writes zero to word ``n`` of the
+Cycle 0 of initialization is the first cycle at whose end the registered
+reset is high, which is the second cycle at whose end ``rst_n`` is sampled
+high. In cycles 0 to 255 the slice writes zero to word ``n`` of the
 four context SRAMs and of ``wheel0_ram``, and to word ``n mod 64`` of
 ``wheel1_ram``, in cycle ``n``. Every context is then idle and unfiled and
 every wheel list empty. ``frag_ready`` and ``STATUS.init_done`` are high from

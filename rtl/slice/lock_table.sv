@@ -216,7 +216,7 @@ module lock_table #(
         free_arrival_valid <= any_free;
       end
       if (used_sweep) begin
-        free_sweep <= (used_arrival & one_free) ? '0 : highest_free;
+        free_sweep <= highest_free & ~(lowest_free & {ENTRIES{used_arrival}});
         free_sweep_valid <= any_free & ~(used_arrival & one_free);
       end
     end

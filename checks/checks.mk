@@ -1,0 +1,125 @@
+# continuous integration and the project's own checks: make ci
+CI := build/ci
+CI_RESULTS := $(CI)/results
+CI_PARTITIONS := rts_slice rts_bufmgr
+CI_LEVELS := $(CI_PARTITIONS) linth_rts
+CI_MODES := func shift
+CI_JOBS ?= 3
+CI_THREADS ?= 3
+PLACE_JOBS ?= 2
+PLACE_THREADS ?= 4
+
+include tools/equiv.mk
+
+# The checks judge the last stage that the flow has, and the utilization
+# from the input of its first global placement.
+ci_stage = $(word 1,$(subst :, ,$(lastword $(STAGES))))
+ci_stage_target = $(word 2,$(subst :, ,$(lastword $(STAGES))))
+ci_start_stage = $(basename $(firstword $(foreach stage,$(STAGES),$(if $(filter gpl,$(word 2,$(subst :, ,$(stage)))),$(word 3,$(subst :, ,$(stage)))))))
+
+# $(call ci_record,KEY,LOG,TEXT) after a command: pass when it exited 0
+ci_record = status=$$?; { if [ $$status = 0 ]; then echo "pass $(1) $(3)"; \
+  else echo "fail $(1) exit $$status: $(3), see $(2)"; fi; echo end; } > $(CI_RESULTS)/$(1).txt
+
+# $(call ci_signoff_record,KEY,LOG[,TEXT]) records a signoff run by its
+# verdict, without the list of checks that it left out
+ci_signoff_record = $(call ci_record,$(1),$(2),$(3)$$(tail -1 $(2) | sed 's/; not run.*//'))
+
+# a check session that broke off counts as a failure of its own
+ci_session_end = status=$$?; if [ $$status != 0 ] || [ "$$(tail -1 $(2) 2>/dev/null)" != end ]; then \
+  { echo "fail $(1) the session ended with $$status before its last test, see $(3)"; echo end; } >> $(2); fi
+
+# $(call ci_check,LEVEL,KEY,DATABASE,NAME,SCRIPT,VARIABLES) runs a check
+# script on a stage database, adding to the results of KEY
+ci_check = if [ -f $(3) ]; then \
+    LEVEL=$(1) FLOW_IN=$(3) FLOW_OUT=$(CI)/$(1)/$(4) FLOW_BUILD=$(BUILD) CHECK_RESULTS=$(CI_RESULTS)/$(2).txt $(6) \
+      $(call session,$(CI_THREADS),$(5)) > $(CI)/$(1)/$(4).log 2>&1; \
+    $(call ci_session_end,$(2),$(CI_RESULTS)/$(2).txt,$(CI)/$(1)/$(4).log); \
+  else { echo "fail $(2) no $(3): the flow stopped before it"; echo end; } >> $(CI_RESULTS)/$(2).txt; fi
+
+.PHONY: ci ci-steps ci-lock ci-place-partitions ci-place-linth_rts
+
+
+ci:
+	@rm -rf $(CI_RESULTS) $(CI)/placed
+	@mkdir -p $(CI_RESULTS) $(CI)/placed
+	-@$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-steps
+	@tclsh checks/summary.tcl $(CI_RESULTS) signoff/pending
+
+# The longest steps start first: the placements, which the top's waits
+# for, and the top's function run, whose mutants repeat a long testbench.
+ci-steps: ci-place-partitions ci-place-linth_rts ci-function-linth_rts \
+  $(foreach level,$(CI_PARTITIONS),ci-function-$(level)) ci-lock \
+  $(foreach step,flow early equiv floorplan,$(foreach level,$(CI_LEVELS),ci-$(step)-$(level)))
+
+ci-lock:
+	@signoff lock > $(CI)/lock.log 2>&1; $(call ci_record,project.lock,$(CI)/lock.log,$$(tail -1 $(CI)/lock.log))
+
+# The partitions are placed by one make, two at a time, so that the stamps
+# they share are written once. Each level that gets through leaves a mark.
+ci-place-partitions:
+	@$(MAKE) --no-print-directory -k -j $(PLACE_JOBS) THREADS=$(PLACE_THREADS) $(foreach level,$(CI_PARTITIONS),ci-placed-$(level)) \
+	  > $(CI)/place_partitions.log 2>&1; \
+	for level in $(CI_PARTITIONS); do \
+	  last=$$(ls -t $(BUILD)/$$level/*.odb 2>/dev/null | head -1); test -f $(CI)/placed/$$level; \
+	  $(call ci_record,$$level.place,$(CI)/place_partitions.log,flow to $(ci_stage): last database $${last:-none}); \
+	done
+
+ci-place-linth_rts: ci-place-partitions
+	@$(MAKE) --no-print-directory -k -j $(PLACE_JOBS) THREADS=$(PLACE_THREADS) ci-placed-linth_rts > $(CI)/place_linth_rts.log 2>&1; \
+	last=$$(ls -t $(BUILD)/linth_rts/*.odb 2>/dev/null | head -1); test -f $(CI)/placed/linth_rts; \
+	$(call ci_record,linth_rts.place,$(CI)/place_linth_rts.log,flow to $(ci_stage): last database $${last:-none})
+
+define ci_level_rules
+.PHONY: ci-placed-$(1) ci-function-$(1) ci-early-$(1) ci-flow-$(1) ci-equiv-$(1) ci-floorplan-$(1)
+
+ci-placed-$(1): $$(ci_stage_target)-$(1)
+	@touch $$(CI)/placed/$(1)
+
+# lock, design, bench and mutants from the sources
+ci-function-$(1):
+	@signoff run signoff/$(1).toml --only lock,design,bench,mutants --out $$(CI)/$(1).function -j $$(CI_THREADS) \
+	  > $$(CI)/$(1).function.log 2>&1; $$(call ci_signoff_record,$(1).function,$$(CI)/$(1).function.log)
+
+# Constraints and taps on the placed layout, after the level's other run.
+# A level that the flow could not place is judged on its synthesized netlist.
+ci-early-$(1): ci-function-$(1) $(2)
+	@input=$$(BUILD)/$(1)/$$(ci_stage).def; \
+	if [ ! -f $$(CI)/placed/$(1) ] && [ -f $$(BUILD)/$(1)/synth.v ]; then input=$$(BUILD)/$(1)/synth.v; fi; \
+	signoff run signoff/$(1).toml --early $$$$input --out $$(CI)/$(1).early -j $$(CI_THREADS) > $$(CI)/$(1).early.log 2>&1; \
+	$$(call ci_signoff_record,$(1).early,$$(CI)/$(1).early.log,on $$$$input: )
+
+# constraints, slack, macros, supply, placement and routing, each mode on its own
+ci-flow-$(1): $(2)
+	@rm -f $$(CI_RESULTS)/$(1).flow_check.txt; mkdir -p $$(CI)/$(1); design=1; \
+	for mode in $$(CI_MODES); do \
+	  $$(call ci_check,$(1),$(1).flow_check,$$(BUILD)/$(1)/$$(ci_stage).odb,flow_$$$$mode,checks/flow_check.tcl,CHECK_MODE=$$$$mode CHECK_DESIGN=$$$$design); \
+	  design=0; \
+	done
+
+# floorplan and scan targets: utilization before global placement, the rest placed
+ci-floorplan-$(1): $(2)
+	@rm -f $$(CI_RESULTS)/$(1).floorplan.txt; mkdir -p $$(CI)/$(1); \
+	$$(call ci_check,$(1),$(1).floorplan,$$(BUILD)/$(1)/$$(ci_start_stage).odb,floorplan_start,checks/floorplan.tcl,FLOORPLAN_STAGE=start); \
+	$$(call ci_check,$(1),$(1).floorplan,$$(BUILD)/$(1)/$$(ci_stage).odb,floorplan_placed,checks/floorplan.tcl,FLOORPLAN_STAGE=placed)
+
+# The last netlist of the flow against the RTL: the placed one where the
+# level was placed, else the synthesized one.
+ci-equiv-$(1): $(2)
+	@mkdir -p $$(EQUIV_DIR); \
+	if [ -f $$(CI)/placed/$(1) ]; then \
+	  rm -f $$(EQUIV_DIR)/$(1).$$(ci_stage).v; \
+	  $$(call stage_netlist,$(1),$$(BUILD)/$(1)/$$(ci_stage).odb,$$(EQUIV_DIR)/$(1).$$(ci_stage).v); \
+	  netlist=$$(EQUIV_DIR)/$(1).$$(ci_stage).v; name=$$(ci_stage); \
+	else netlist=$$(BUILD)/$(1)/synth.v; name=synth; fi; \
+	if [ -f $$$$netlist ]; then \
+	  $$(call prove,$(1),$$$$netlist,$$$$name); \
+	  ( $$(call proof_verdict,$(1),$$$$name) ) > $$(EQUIV_DIR)/$(1).verdict; \
+	  $$(call ci_record,$(1).equiv,$$(EQUIV_DIR)/$(1).$$$$name/proof.out,$$$$name netlist $$$$(sed 's/:.*//' $$(EQUIV_DIR)/$(1).verdict)); \
+	else \
+	  false; $$(call ci_record,$(1).equiv,$$(CI)/place_*.log,no netlist to prove: $$$$netlist is missing); \
+	fi
+endef
+
+$(foreach level,$(CI_PARTITIONS),$(eval $(call ci_level_rules,$(level),ci-place-partitions)))
+$(eval $(call ci_level_rules,linth_rts,ci-place-linth_rts))

@@ -1,0 +1,57 @@
+# LEVEL, FLOW_IN (a stage database), FLOW_OUT, CHECK_MODE (func or shift),
+# CHECK_DESIGN (1 where the layout itself is judged too) and CHECK_RESULTS
+source flow/load.tcl
+source checks/common.tcl
+
+set mode $::env(CHECK_MODE)
+set block [ord::get_db_block]
+
+# The constraints of the mode are read again on their own, since the flow
+# lifts the case analysis on scan_en. Every warning of the reading counts,
+# so a name that matches nothing fails here.
+set_mode $mode
+set sdc constraints/${level}_$mode.sdc
+if {[catch {tee -variable reading [list read_sdc $sdc]} failure]} {
+  verdict $mode.unmatched 0 "$sdc stops: $failure"
+} else {
+  set warnings [lsearch -all -inline -regexp [split $reading \n] {\[(WARNING|ERROR) }]
+  verdict $mode.unmatched [expr {[llength $warnings] == 0}] "[llength $warnings] warnings reading $sdc [some $warnings 3]"
+}
+
+# Unconstrained endpoints and outputs, clocks and loops are the gaps that
+# check_setup counts. An input without a delay is a gap too unless some
+# exception bounds its paths, as set_max_delay does for the resets. The
+# tool's notes on the partitions' timing models tell of no gap and are
+# only passed on.
+tee -quiet -variable gaps {check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks -clock_gating}
+tee -quiet -variable undelayed {check_setup -verbose -no_input_delay}
+set warnings {}
+set names {}
+set remarks {}
+foreach line [split $gaps \n] {
+  if {[regexp {^Warning} $line]} { lappend warnings $line }
+  if {[regexp {^  \S} $line]} { lappend names [string trim $line] }
+  if {[regexp {^\[WARNING } $line]} { lappend remarks $line }
+}
+set untimed {}
+foreach line [split $undelayed \n] {
+  if {![regexp {^  (\S+)} $line -> port]} continue
+  if {[llength [find_timing_paths -from [get_ports $port] -path_delay max]] == 0} { lappend untimed $port }
+}
+if {[llength $untimed]} { lappend warnings "[llength $untimed] inputs have no delay and no bounded path [some $untimed]." }
+if {[llength $warnings]} {
+  verdict $mode.unconstrained 0 "check_setup: [join $warnings { }] [some $names]"
+} else {
+  verdict $mode.unconstrained 1 "check_setup is clean but for inputs that exceptions bound"
+}
+if {[llength $remarks]} { note $mode.unconstrained "check_setup also says: [join [lsort -unique $remarks] { }]" }
+
+# setup at the slow corner, with wires estimated from the placement
+estimate_parasitics -placement
+set worst [sta::worst_slack -max]
+set total [sta::total_negative_slack -max]
+verdict $mode.setup [expr {$worst >= 0}] [format "worst setup slack %.1f ps, total %.1f ps, at %s" $worst $total $corner]
+
+if {$::env(CHECK_DESIGN)} { source checks/layout_check.tcl }
+
+verdicts_end
