@@ -138,6 +138,7 @@ module rts_slice_tb;
   bit     checking;
   bit     reset_hold;
   bit     reset_seen;
+  bit     rst_n_before;
   longint init_end;
   int     epoch;
   int     tick_now;
@@ -661,14 +662,16 @@ module rts_slice_tb;
 
     if (checking) compare_outputs();
 
-    // reset and initialization, checked from the first edge that samples the reset
-    reset_seen = !rst_n;
+    // reset and initialization, checked from the edge after the first one
+    // that samples the reset, since the slice registers rst_n at its boundary
+    reset_seen = !rst_n && !rst_n_before;
+    rst_n_before = rst_n;
     if (reset_hold && rst_n) begin
       rst_n = 0;
       clear_state();
     end else if (!reset_hold && !rst_n) begin
       rst_n = 1;
-      init_end = cycle + INIT_CYCLES;
+      init_end = cycle + INIT_CYCLES + 1;
     end
     if (reset_seen || (rst_n && cycle < init_end)) begin
       if (checking && frag_ready != 0) fail("frag_ready high in reset or initialization");
