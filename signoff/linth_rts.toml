@@ -1,0 +1,84 @@
+include = "signoff/linth_rts.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/linth_rts/synth.v"
+def = "build/flow/linth_rts/8_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/linth_rts_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/linth_rts_shift.sdc"]
+
+# The partitions' views come from their placed databases until they are
+# routed. Figures that rest on them are estimates.
+[[macro]]
+name = "rts_slice"
+lef = "build/flow/rts_slice/views/rts_slice.lef"
+lib = { slow = "build/flow/rts_slice/views/rts_slice_SS.lib", typical = "build/flow/rts_slice/views/rts_slice_TT.lib", fast = "build/flow/rts_slice/views/rts_slice_FF.lib" }
+
+[[macro]]
+name = "rts_bufmgr"
+lef = "build/flow/rts_bufmgr/views/rts_bufmgr.lef"
+lib = { slow = "build/flow/rts_bufmgr/views/rts_bufmgr_SS.lib", typical = "build/flow/rts_bufmgr/views/rts_bufmgr_TT.lib", fast = "build/flow/rts_bufmgr/views/rts_bufmgr_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/macros/fakeram7_64x21.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+# The chain ends carry no data in the functional mode and take a token
+# budget there, so that their paths stay bounded by the period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by place after the first global placement, and the RTL ties scan_out low or feeds it from scan_in"
+
+# ring master: a four-phase handshake through one sync_2ff each way, with
+# the request's and the response's data held while they cross
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_side.ring_request", "u_core_side.core_acknowledge"]
+reason = "the request and acknowledge levels of the ring master's handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_side.held_write", "u_ring_side.held_addr", "u_ring_side.held_wdata"]
+reason = "held by the ring side from before the request rises until the acknowledge is seen, and loaded by the core side on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_side.core_error", "u_core_side.core_rdata"]
+reason = "held by the core side from before the acknowledge rises until the request falls, and read by the ring side on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "u_resets.u_core_reset.stage2", "u_resets.u_ring_reset.stage2"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through reset_sync, and each side's synchronized reset is synchronized again into the other side"
+
+[[allow]]
+what = "unread_input"
+names = ["efree_tail[9]", "efree_tail[10]", "efree_tail[11]"]
+reason = "a chain lies in one bank, whose number the head's bits [11:9] already give"
