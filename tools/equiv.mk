@@ -3,10 +3,13 @@ EQUIV_DIR ?= build/ci/equiv
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 900
 
+# the slice registers rst_n at its boundary, so its proof starts from reset
+EQUIV_RESET_rts_slice ?= rst_n
+
 # $(call prove,LEVEL,NETLIST,NAME) leaves the exit code of eqcheck in
 # $(EQUIV_DIR)/LEVEL.NAME/status, 0 only for a proof
 prove = rm -rf $(EQUIV_DIR)/$(1).$(3) && mkdir -p $(EQUIV_DIR)/$(1).$(3) && \
-  if GATESYN=$(GATESYN) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+  if GATESYN=$(GATESYN) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_RESET=$(EQUIV_RESET_$(1)) \
       tclsh tools/equiv.tcl $(1) $(call design_json,$(1)) $(2) $(BUILD)/$(1)/hints $(EQUIV_DIR)/$(1).$(3) \
       > $(EQUIV_DIR)/$(1).$(3)/prepare.log 2>&1; then \
     ( cd "$$(cd $(EQUIV_DIR)/$(1).$(3) && pwd -P)" && $(EQCHECK) --config job.yaml > proof.out 2>&1; echo $$? > status ); \

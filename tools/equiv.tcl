@@ -50,6 +50,10 @@ puts $job "coarse_cells: true"
 puts $job "clock: \[[join [lmap clock $clocks { string cat ' $clock ' }] {, }]\]"
 if {[llength $clocks] > 1} { puts $job "control_rule: off" }
 puts $job "constants: {scan_en: 0}"
+if {[info exists ::env(EQUIV_RESET)] && $::env(EQUIV_RESET) ne ""} {
+  puts $job "reset: {$::env(EQUIV_RESET): 0}"
+  puts $job "reset_cycles: 3"
+}
 puts $job "hints: \['in/hints'\]"
 
 # keys that the hints ask for, such as clock_gates: as_enables
