@@ -23,6 +23,7 @@ all: place views pictures
 
 -include model/model.mk
 -include checks/checks.mk
+-include checks/throughput.mk
 
 # The RTL of each level is the file list of its design description.
 design_json = $(if $(filter linth_rts,$(1)),design.json,designs/$(1).json)

@@ -213,3 +213,13 @@ yet, so the note names the record.
      - none
      - 3,870
      - die 435.78 x 220.86, six ``clk`` scan chains
+   * - 08
+     - ``rts_slice``
+     - bench
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 0.993 fragments a cycle at 24 and at 80 lock entries (``08_throughput.rst``)
