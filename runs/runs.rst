@@ -223,3 +223,23 @@ yet, so the note names the record.
      - none
      - none
      - 0.993 fragments a cycle at 24 and at 80 lock entries (``08_throughput.rst``)
+   * - 09
+     - ``rts_slice``
+     - placement
+     - +32.0
+     - 0
+     - +15.1
+     - none
+     - none
+     - 8,785
+     - wheel SRAM stepped inside the core, revised free-entry pick in the lock table
+   * - 09
+     - ``linth_rts``
+     - placement
+     - +58.4
+     - 0
+     - +30.3
+     - none
+     - none
+     - 3,867
+     - on the partition views of run 09; floorplan and flow checks pass at every level
