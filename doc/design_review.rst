@@ -219,9 +219,9 @@ their cases.
        the old slot. It expires late by the difference between the two
        timeouts, up to 16,382 ticks (about 2 s).
      - medium
-     - After a lowering, every context is scanned once each tick until the
-       old timeout has elapsed, and each open frame whose deadline is the
-       current tick is expired in place.
+     - After a lowering, every context is scanned once each tick until every
+       deadline set under the old timeout has passed, and each open frame
+       whose deadline is the current tick is expired in place.
      - slice bench ``test=lowered_timeout``
    * - R17
      - The sweep candidate claimed only while the claim register held

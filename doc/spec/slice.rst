@@ -179,8 +179,9 @@ flip it.
      - waits for the entry as for any arrival-held entry. In a walk or
        cascade its visit then refiles the context into level-0 slot
        ``T + 1`` without reading its deadline, and follows the list link as
-       usual. In a scan the visit is made as normal. ``STATUS.sweep_yield``
-       is set.
+       usual. An open frame whose deadline is ``T`` gets the deadline
+       ``T + 1``, so that the visit in that slot expires it. In a scan the
+       visit is made as normal. ``STATUS.sweep_yield`` is set.
 
 Only the base policy is built. ``STATUS.sweep_yield`` keeps its bit position
 and reads 0.
