@@ -1421,9 +1421,9 @@ module linth_rts_tb;
 
   // Traffic stops around each tick, because the scan that follows a lowered timeout claims every context and
   // would collide with arrivals.
-  task automatic tick_round(int quiet);
+  task automatic tick_round(int quiet, int abandon);
     set_traffic(1, 5, 6);
-    abandon_percent = 20;
+    abandon_percent = abandon;
     error_percent = 10;
     wait_cycles(300);
     new_frames = 1'b0;
@@ -1455,7 +1455,7 @@ module linth_rts_tb;
     ticks_wanted = 1;
     wait_cycles(100);
     opened = tick_number;
-    tick_round(100);
+    tick_round(100, 60);
 
     // Between the slots that hold frames, ticks come faster than the sweep takes them, so that a pending tick
     // is replaced by the next.
@@ -1482,13 +1482,13 @@ module linth_rts_tb;
     wait_cycles(100);
     for (int port = 0; port < PORTS; port++)
       pointer[port] = context_pointer[port];
-    tick_round(100);
+    tick_round(100, 20);
     set_timeouts(2, 1);
     ticks_wanted = 1;
     wait_cycles(TICK_QUIET);
     for (int port = 0; port < PORTS; port++)
       context_pointer[port] = pointer[port];
-    tick_round(TICK_QUIET);
+    tick_round(TICK_QUIET, 20);
     read_expired();
     finish_run(1'b1, 1'b1);
   endtask
@@ -1520,7 +1520,7 @@ module linth_rts_tb;
     wait_cycles(300);
     for (int round = 0; round < 2; round++) begin
       ticks_wanted = 1;
-      wait_cycles(800);
+      wait_cycles(1200);
     end
     for (int slice = 0; slice < SLICES; slice++)
       if (expired[slice] == 0)

@@ -51,10 +51,14 @@ table; two protocol models (`make model`); a cycle-exact reference model and
 the RTL of every level; a self-checking testbench of every level that
 compares every output with the model in every cycle; constraints by level
 and mode; the layout flow through placement at every level with the scan
-chains stitched; the early sign-off run of every level; equivalence of each
-level's placed netlist to its RTL; and the floorplan and scan check.
+chains stitched; the early sign-off run of every level; equivalence of the
+buffer manager's and the top's placed netlists, and of the slice's
+synthesized netlist, to their RTL; and the floorplan and scan check. A
+clean-checkout run of `make ci` takes about 33 minutes and ends with 69
+passed and 1 failed, the one failure being on the pending list.
 
-Open: every item in `signoff/pending`, with its figure and cause; clock
+Open: every item in `signoff/pending`, with its figure and cause (the
+slice's placed netlist is not yet proved equal to its RTL); clock
 trees, routing, GDS, hand-off views and the whole sign-off run at every
 level; static IR drop; hold at the fast corner; the flat timing script, the
 scan-shift and four-state simulations; coverage in CI; RTL freeze; and the
