@@ -21,8 +21,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-# enables become clock gates, with the test enable wired in the scan step
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $synth_gate_min_bits
+# Enables become clock gates, with the test enable wired in the scan step.
+# No gate goes behind one that the RTL instantiates: the tree clocks such a
+# gate far ahead of its registers, and a late enable then misses setup.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $synth_gate_min_bits -not_behind_gates
 
 if {[llength $synth_resets]} { set_reset_inputs $synth_resets }
 
