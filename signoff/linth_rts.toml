@@ -82,3 +82,24 @@ reason = "each reset is asserted asynchronously and released through reset_sync,
 what = "unread_input"
 names = ["efree_tail[9]", "efree_tail[10]", "efree_tail[11]"]
 reason = "a chain lies in one bank, whose number the head's bits [11:9] already give"
+
+# coverage
+[[coverage.exclude]]
+module = "sweep_control"
+text = ["default: begin"]
+reason = "the controller state resets to CTL_IDLE and every transition names one of the twelve states, so codes 12 to 15 never occur"
+
+[[coverage.exclude]]
+module = "wheel_unit"
+text = ["end else if (held_push) begin"]
+reason = "the held-slot registers are clocked through u_held_gate, whose enable is held_push, file_valid, do_head or reset; with scan_en low no edge reaches them with all four low, which is the only way to the empty else of this branch. The line's if arm, which the text also matches, is reached in the ticks run"
+
+[[coverage.exclude]]
+module = "frag_update"
+text = ["end else if (full) begin"]
+reason = "at the top every buffer of a frame comes from its port's bank of 512 buffers and is in one place at a time (interface manual, sections Conventions and Ordering), so no frame reaches the 1,023 buffers that this branch needs; the slice bench reaches it with a framer that reuses buffers"
+
+[[coverage.exclude]]
+module = "bank_queue"
+text = ["end else if (out_free) begin"]
+reason = "the else arm needs bwr_valid high with bwr_ready low; the buffer manager holds bwr_ready high from the end of its initialization until the reset that also clears bwr_valid, and no request reaches a bank queue before then, because efree_ready waits for every bwr_ready and the slices send nothing before their own longer initialization ends"

@@ -106,3 +106,14 @@ names = [
   "reg_req_wdata[26]", "reg_req_wdata[27]", "reg_req_wdata[28]", "reg_req_wdata[29]", "reg_req_wdata[30]", "reg_req_wdata[31]"
 ]
 reason = "no slice register has a writable bit above bit 13, the top bit of TIMEOUT"
+
+# coverage
+[[coverage.exclude]]
+module = "sweep_control"
+text = ["default: begin"]
+reason = "the controller state resets to CTL_IDLE and every transition names one of the twelve states, so codes 12 to 15 never occur"
+
+[[coverage.exclude]]
+module = "wheel_unit"
+text = ["end else if (held_push) begin"]
+reason = "the held-slot registers are clocked through u_held_gate, whose enable is held_push, file_valid, do_head or reset; with scan_en low no edge reaches them with all four low, which is the only way to the empty else of this branch. The line's if arm, which the text also matches, is reached in the reopen run"

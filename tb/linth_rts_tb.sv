@@ -20,6 +20,7 @@ module linth_rts_tb;
   localparam int CONTEXTS = 256;
   localparam int WATCHDOG_CYCLES = 200000;
   localparam int TICK_QUIET = 1300;
+  localparam int COLLIDE_WINDOW = 40;
 
   // asynchronous clocks
   real period_ns = clock_period();
@@ -226,6 +227,11 @@ module linth_rts_tb;
   int tick_number;
   int closed_edge;
 
+  // A fragment that reaches a context just after its frame expired at a tick may still be taken by the slice
+  // before the sweep's visit, meet the visit's claim and collide, or come after it as an orphan.
+  int expired_at[PORTS * CONTEXTS];
+  int uncertain[SLICES];
+
   // queue manager
   chain_t       returns[$];
   bit           efree_on;
@@ -326,6 +332,7 @@ module linth_rts_tb;
       planned[index] = 1'b0;
       state[index] = IDLE;
       expected[index].delete();
+      expired_at[index] = -BUFFERS;
     end
     for (int bank = 0; bank < BANKS; bank++) begin
       strict_on[bank] = 1'b0;
@@ -340,6 +347,7 @@ module linth_rts_tb;
       returned[slice] = 0;
       timeout[slice] = TIMEOUT_RESET;
       timeout_current[slice] = TIMEOUT_RESET;
+      uncertain[slice] = 0;
     end
     tick_number = 0;
     returns.delete();
@@ -438,6 +446,8 @@ module linth_rts_tb;
     if (state[key] == IDLE) begin
       if (!fragment.first) begin
         return_buffer(buffer, "orphan");
+        if (cycle - expired_at[key] < COLLIDE_WINDOW)
+          uncertain[slice]++;
         orphans[slice]++;
       end else if (fragment.last && fragment.error) begin
         return_buffer(buffer, "errored frame of one buffer");
@@ -493,6 +503,7 @@ module linth_rts_tb;
       if (state[key] != IDLE && deadline[key] == tick_number) begin
         return_frame(key, "expiry");
         expired[key / (4 * CONTEXTS)]++;
+        expired_at[key] = cycle;
         planned[key] = 1'b0;
       end
   endfunction
@@ -1006,14 +1017,16 @@ module linth_rts_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       batch_read(slice, REG_ACCEPTED, accepted[slice]);
       batch_read(slice, REG_WRONG_BANK, wrong_bank[slice]);
-      batch_read(slice, REG_ORPHANS, orphans[slice]);
+      if (uncertain[slice] == 0)
+        batch_read(slice, REG_ORPHANS, orphans[slice]);
       batch_read(slice, REG_FRAMES, frames[slice]);
       batch_read(slice, REG_EXPIRED, expired[slice]);
       batch_read(slice, REG_RETURNED, returned[slice]);
       if (every) begin
         batch_read(slice, REG_STATUS, 1);
         batch_read(slice, REG_TIMEOUT, timeout[slice]);
-        batch_read(slice, REG_COLLIDED, 0);
+        if (uncertain[slice] == 0)
+          batch_read(slice, REG_COLLIDED, 0);
         batch_read(slice, REG_TOO_LONG, 0);
       end
     end
@@ -1032,6 +1045,23 @@ module linth_rts_tb;
     end
     if (ring_batch.size() > 0 || batch_waiting)
       fail("the register reads at the end of the run were not answered");
+    for (int slice = 0; slice < SLICES; slice++)
+      if (uncertain[slice] > 0)
+        read_collided(slice);
+  endtask
+
+  // each uncertain fragment is an orphan, a collision or part of the expired chain
+  task automatic read_collided(int slice);
+    logic [1:0] status;
+    logic [31:0] orphans_read;
+    logic [31:0] collided_read;
+    ring_access(1'b0, slice, REG_ORPHANS, '0, status, orphans_read);
+    ring_access(1'b0, slice, REG_COLLIDED, '0, status, collided_read);
+    $display("slice %0d: %0d fragments after an expiry, %0d collided", slice, uncertain[slice], collided_read);
+    if (collided_read > uncertain[slice] || orphans_read + collided_read > orphans[slice] ||
+        orphans_read + collided_read + uncertain[slice] < orphans[slice])
+      fail($sformatf("slice %0d: ORPHANS %0d and COLLIDED %0d, with %0d orphans expected, %0d of them uncertain",
+                     slice, orphans_read, collided_read, orphans[slice], uncertain[slice]));
   endtask
 
   function automatic bit framers_idle();
@@ -1433,6 +1463,12 @@ module linth_rts_tb;
     wait_cycles(quiet);
   endtask
 
+  // fragments of one frame straight onto a framer's first stream
+  function automatic void push_frame(int port, int number, int count, bit closes);
+    for (int index = 0; index < count; index++)
+      streams[port * 4].push_back(make_fragment(number, index == 0, closes && index == count - 1, 1'b0));
+  endfunction
+
   task automatic set_timeouts(int first, int second);
     for (int slice = 0; slice < SLICES; slice++) begin
       timeout[slice] = slice % 2 == 0 ? first : second;
@@ -1451,9 +1487,35 @@ module linth_rts_tb;
   task automatic run_ticks();
     int opened;
     int pointer[PORTS];
-    set_timeouts(300, 296);
+    int refiled;
+
+    // Frames filed in a level-0 slot open again in the next tick under a timeout above 255, so that the walk of
+    // that slot refiles them into level 1. Slice 3 raises its timeout once more before the walk, so its refiles
+    // miss the held slot and go through the wheel SRAM.
+    set_timeouts(4, 4);
     ticks_wanted = 1;
     wait_cycles(100);
+    refiled = tick_number;
+    set_traffic(1, 1, 6);
+    new_frames = 1'b0;
+    for (int round = 0; round < 2; round++) begin
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int number = 64; number < 72; number++) begin
+          push_frame(4 * slice + 1, number, 1, 1'b0);
+          planned[(4 * slice + 1) * CONTEXTS + number] = 1'b1;
+        end
+      wait_framers(4000);
+      if (round == 0)
+        set_timeouts(300, 296);
+      ticks_wanted = 1;
+      wait_cycles(100);
+    end
+    timeout[3] = 600;
+    ring_write(3, REG_TIMEOUT, 32'd600);
+    while (tick_number != refiled + 4) begin
+      ticks_wanted = 1;
+      wait_cycles(100);
+    end
     opened = tick_number;
     tick_round(100, 60);
 
@@ -1498,9 +1560,51 @@ module linth_rts_tb;
   // queues but never on one key, so no fragment collides. The timeout is set before any frame opens, so no tick
   // ends with a scan.
   task automatic run_sweep();
+    int opened;
     set_timeouts(2, 3);
     ticks_wanted = 1;
     wait_cycles(100);
+
+    // In slices 0 and 1 a long frame opens on the last context of port 0's list in the tick that walks it. The
+    // sweep meets the frame in flight, waits for its entry until the starvation guard holds the port, and then
+    // refiles the context into the held level-0 slot.
+    set_traffic(1, 1, 8);
+    new_frames = 1'b0;
+    opened = tick_number;
+    for (int slice = 0; slice < 2; slice++)
+      for (int number = 64; number <= 80; number++)
+        push_frame(4 * slice, number, 2, 1'b1);
+    wait_framers(4000);
+    for (int step = 1; step <= 3; step++) begin
+      ticks_wanted = 1;
+      while (tick_number != opened + step)
+        wait_cycles(1);
+      wait_cycles(20);
+      if (step >= 2)
+        push_frame(4 * (step - 2), 64, 160, 1'b1);
+      wait_framers(4000);
+    end
+
+    // Frames open alone in their lists, so the walk of their slot visits them first. Each tick sends the next
+    // fragment of the frames due in it one cycle later than the tick before, so that some meet the sweep's claim.
+    opened = tick_number;
+    for (int round = 0; round < 15; round++) begin
+      ticks_wanted = 1;
+      while (tick_number != opened + round + 1)
+        wait_cycles(1);
+      wait_cycles(round);
+      for (int port = 0; port < PORTS; port++) begin
+        int due = round - 2 - (port / 4) % 2;
+        if (due >= 0 && due < 12)
+          streams[port * 4].push_back(make_fragment(96 + due, 1'b0, 1'b0, 1'b0));
+      end
+      wait_cycles(60);
+      if (round < 12)
+        for (int port = 0; port < PORTS; port++)
+          push_frame(port, 96 + round, 1, 1'b0);
+      wait_framers(4000);
+    end
+
     set_traffic(2, 3, 6);
     abandon_percent = 100;
     context_span = 64;

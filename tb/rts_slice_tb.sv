@@ -1217,6 +1217,23 @@ module rts_slice_tb;
         for (int k = 100 + 8 * r; k < 108 + 8 * r; k++) send(q, k, 64, 1, 0, 0);
       wait_ports();
     end
+
+    // frames reopened in the next tick under a timeout of 300, so that the
+    // walk of their level-0 slot refiles them into the held level-1 slot,
+    // then closed once that walk is over
+    for (int round = 0; round < 2; round++) begin
+      wait_ticks(1);
+      wait_into_tick(20);
+      for (int q = 0; q < PORTS; q++)
+        for (int k = 200; k < 208; k++) send(q, k, 64, 1, 0, 0);
+      wait_ports();
+      if (round == 0) write_timeout(300);
+    end
+    wait_ticks(7);
+    wait_into_tick(300);
+    for (int q = 0; q < PORTS; q++)
+      for (int k = 200; k < 208; k++) send(q, k, 64, 0, 1, 0);
+    wait_ports();
   endtask
 
   // the rest of a frame, sent once the tick has run this many cycles
