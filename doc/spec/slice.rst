@@ -505,7 +505,14 @@ The limits reserve room for every request that can still be in flight: an
 arrival issues at most one request of each kind, so 4 arrivals can still
 enter the link queue and 5 the frame queue after a merge, and 5 arrivals and
 4 sweep claims the splice queue. The output registers are the heads of the
-queues, and a data output is zero while its queue is empty. Requests leave in
+queues, and a data output is zero while its queue is empty. Behind each head
+the other entries lie in a ring of registers with a read index, so that a
+transfer moves the head register and the index alone: a push lands at the
+same place in the ring whether the head leaves in that cycle or not, and the
+ready input reaches only the head and the index. The ready inputs arrive
+late in the cycle (their input budgets leave about a third of the period),
+and a queue that shifted its entries on a transfer fanned ``fdesc_ready``
+out to all of its 544 bits. Requests leave in
 the order in which they entered. When an arrival and the sweep enter the
 splice queue in one cycle, the arrival's enters first.
 
