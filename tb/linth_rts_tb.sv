@@ -189,6 +189,7 @@ module linth_rts_tb;
   bit           core_down;
   bit           compare_on;
   bit           ring_compare_on;
+  int           ring_reset_edges;
   int           reset_edges;
   buffer_ledger ledger;
 
@@ -897,6 +898,8 @@ module linth_rts_tb;
   // a response loaded before a reset still leaves, so requests are dropped after that check
   always @(posedge ring_clk) begin
     ring_cycle++;
+    if (!ring_rst_n && ring_reset_edges < 2)
+      ring_reset_edges++;
     if (ring_compare_on) begin
       compare_ring();
       check_ring_out();
@@ -942,7 +945,10 @@ module linth_rts_tb;
   end
 
   always @(negedge ring_clk) begin
-    if (!ring_rst_n)
+    // as on the core side, from the second edge in reset on, since a
+    // netlist starts from random register values and its clock may fall at
+    // time 0
+    if (ring_reset_edges >= 2)
       ring_compare_on = 1'b1;
     ring_in_valid = next_ring_valid;
     ring_in_data = next_ring_data;
@@ -1696,6 +1702,7 @@ module linth_rts_tb;
     ring_edges_since_gate = 0;
     compare_on = 1'b0;
     ring_compare_on = 1'b0;
+    ring_reset_edges = 0;
     reset_edges = 0;
     tick_seen = 1'b1;
     efree_stale = 1'b0;

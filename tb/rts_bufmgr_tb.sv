@@ -106,6 +106,7 @@ module rts_bufmgr_tb;
   int           ready_edge;
   bit           was_reset;
   bit           compare_on;
+  int           reset_edges;
   bit           stale_writes;
   buffer_ledger ledger;
   logic [11:0]  free_list[BANKS][$];
@@ -381,6 +382,8 @@ module rts_bufmgr_tb;
     cycle++;
     if (compare_on)
       compare_outputs();
+    if (!rst_n && reset_edges < 4)
+      reset_edges++;
     if (!rst_n) begin
       if (was_reset && compare_on && (alloc_valid != 0 || bwr_ready != 0 || reg_rsp_valid))
         fail($sformatf("cycle %0d: a port is open in reset", cycle));
@@ -415,7 +418,9 @@ module rts_bufmgr_tb;
   // inputs change between edges
   always @(negedge clk) begin
     request_t request;
-    if (!rst_n)
+    // Outputs are judged from the fourth edge in reset on: a netlist starts
+    // from random register values, and its clock may fall at time 0.
+    if (reset_edges >= 4)
       compare_on = 1'b1;
     alloc_ready = next_alloc_ready;
     bwr_valid = next_bwr_valid;
@@ -833,6 +838,7 @@ module rts_bufmgr_tb;
     ready_edge = BUFFERS;
     was_reset = 1'b1;
     compare_on = 1'b0;
+    reset_edges = 0;
     stale_writes = 1'b0;
     measuring = 1'b0;
     last_progress = 0;
