@@ -10,9 +10,14 @@ PARTITIONS := rts_slice rts_bufmgr
 # output:script:input of each layout stage, in order
 STAGES := 1_floorplan:floorplan:synth.v 2_macros:macros:1_floorplan.odb 3_pins:pins:2_macros.odb \
           4_pdn:pdn:3_pins.odb 5_scan_swap:scan_swap:4_pdn.odb 6_gpl:gpl:5_scan_swap.odb \
-          7_scan_stitch:scan_stitch:6_gpl.odb 8_place:place:7_scan_stitch.odb
+          7_scan_stitch:scan_stitch:6_gpl.odb 8_place:place:7_scan_stitch.odb 9_cts:cts:8_place.odb \
+          10_grt:grt:9_cts.odb 11_route:route:10_grt.odb
+# the last stage, whose database the views, the GDS and the checks take
+last_stage = $(word 1,$(subst :, ,$(lastword $(STAGES))))
 OPENROAD ?= openroad
 PYTHON ?= python3
+# a Python with KLayout's module, for the GDS
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
 
@@ -24,6 +29,8 @@ all: place views pictures
 -include model/model.mk
 -include checks/checks.mk
 -include checks/throughput.mk
+include checks/gate.mk
+include checks/targets.mk
 
 # The RTL of each level is the file list of its design description.
 design_json = $(if $(filter linth_rts,$(1)),design.json,designs/$(1).json)
@@ -67,6 +74,9 @@ section_of_scan_swap = views scan
 section_of_gpl = views placement
 section_of_scan_stitch = views scan
 section_of_place = views placement
+section_of_cts = views placement clock
+section_of_grt = views placement clock routing
+section_of_route = views clock routing
 
 define level_rules
 
@@ -82,10 +92,24 @@ synth-$(1): $(BUILD)/$(1)/synth.v
 .PHONY: synth-$(1)
 
 place-$(1): $(BUILD)/$(1)/8_place.odb
-picture-$(1): runs/$(1)_placed.png
+picture-$(1): runs/$(1)_placed.png runs/$(1)_routed.png
 early-$(1): $(BUILD)/$(1)/8_place.odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/8_place.def --out $(BUILD)/signoff/$(1).early
 .PHONY: place-$(1) picture-$(1) early-$(1)
+
+gds-$(1): $(BUILD)/$(1)/final.gds
+.PHONY: gds-$(1)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/$(last_stage).odb $(call stamp,flow/stream.tcl flow/gds.py flow/platform.tcl) \
+    $(call sections,$(1),views) $(foreach block,$(call blocks_of,$(1)),$(call stamp,$(BUILD)/$(block)/final.gds))
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tclsh flow/stream.tcl $(1) $(BUILD)/$(1)/$(last_stage).def $$@ > $(BUILD)/$(1)/final.gds.log 2>&1
+
+$(STAMPS)/$(BUILD)/$(1)/final.gds.sha: $(BUILD)/$(1)/final.gds
+
+runs/$(1)_routed.png: $(BUILD)/$(1)/$(last_stage).odb $(call stamp,flow/picture.tcl flow/platform.tcl flow/defaults.tcl) \
+    $(call sections,$(1),views)
+	LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/$(last_stage).def PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture_routed.log 2>&1
 
 runs/$(1)_placed.png: $(BUILD)/$(1)/8_place.odb $(call stamp,flow/picture.tcl flow/platform.tcl flow/defaults.tcl) \
     $(call sections,$(1),views)
@@ -98,7 +122,7 @@ endef
 # $(call stage_rule,LEVEL,OUTPUT,SCRIPT,INPUT)
 define stage_rule
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(4) \
-    $(call stamp,flow/$(3).tcl $(COMMON_INPUTS) $(call sdc_of,$(1))) \
+    $(call stamp,flow/$(3).tcl $(wildcard tools/hooks/$(3).tcl) $(COMMON_INPUTS) $(call sdc_of,$(1))) \
     $(call sections,$(1),$(section_of_$(3))) $(call block_views,$(1)) $(STAMPS)/tools.version
 	$(call layout,$(1),$(3),$(BUILD)/$(1)/$(4),$(BUILD)/$(1)/$(2))
 $(3)-$(1): $(BUILD)/$(1)/$(2).odb
@@ -108,13 +132,13 @@ endef
 # views that a partition hands to the top: one corner a session, from
 # constraints without port drivers
 define views_rules
-$(BUILD)/$(1)/views/done: $(BUILD)/$(1)/8_place.odb $(call stamp,flow/views.tcl $(COMMON_INPUTS) $(call sdc_of,$(1))) \
+$(BUILD)/$(1)/views/done: $(BUILD)/$(1)/$(last_stage).odb $(call stamp,flow/views.tcl $(COMMON_INPUTS) $(call sdc_of,$(1))) \
     $(call sections,$(1),views) $(STAMPS)/tools.version
 	mkdir -p $(BUILD)/$(1)/views/sdc
 	for file in constraints/*.sdc; do sed '/set_driving_cell/d' $$$$file > $(BUILD)/$(1)/views/sdc/$$$$(basename $$$$file); done
 	for corner in SS TT FF; do \
 	  FLOW_CORNER=$$$$corner FLOW_SDC=$(BUILD)/$(1)/views/sdc/$(1)_func.sdc \
-	    $(call layout,$(1),views,$(BUILD)/$(1)/8_place.odb,$(BUILD)/$(1)/views/$$$$corner) || exit 1; \
+	    $(call layout,$(1),views,$(BUILD)/$(1)/$(last_stage).odb,$(BUILD)/$(1)/views/$$$$corner) || exit 1; \
 	done
 	touch $$@
 $(foreach file,$(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib,$(BUILD)/$(1)/views/$(file)): $(BUILD)/$(1)/views/done

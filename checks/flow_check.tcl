@@ -1,5 +1,14 @@
 # LEVEL, FLOW_IN (a stage database), FLOW_OUT, CHECK_MODE (func or shift),
 # CHECK_DESIGN (1 where the layout itself is judged too) and CHECK_RESULTS
+
+# From the clock tree stage on, clocks are propagated and hold counts at the
+# fast corner too.
+regexp {(\d+)_\w+\.odb$} $::env(FLOW_IN) -> stage_number
+set tree_built [expr {[info exists stage_number] && $stage_number >= 9}]
+if {$tree_built} {
+  set stage_corners {SS FF}
+  set ::clock_tree_built 1
+}
 source flow/load.tcl
 source checks/common.tcl
 
@@ -46,11 +55,42 @@ if {[llength $warnings]} {
 }
 if {[llength $remarks]} { note $mode.unconstrained "check_setup also says: [join [lsort -unique $remarks] { }]" }
 
-# setup at the slow corner, with wires estimated from the placement
-estimate_parasitics -placement
+# setup at the slow corner and hold, with wires extracted once routed and
+# estimated from the placement before
+set routed [expr {[[$block findNet clk] getWire] ne "NULL"}]
+if {$routed} {
+  extract_parasitics -ext_model_file $rc_rules
+  set wires extracted
+} else {
+  estimate_parasitics -placement
+  set wires "estimated from the placement"
+}
+# the port budgets count from the mean clock arrival with these wires
+if {$tree_built} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
 set worst [sta::worst_slack -max]
 set total [sta::total_negative_slack -max]
-verdict $mode.setup [expr {$worst >= 0}] [format "worst setup slack %.1f ps, total %.1f ps, at %s" $worst $total $corner]
+verdict $mode.setup [expr {$worst >= 0}] [format "worst setup slack %.1f ps, total %.1f ps, wires %s" $worst $total $wires]
+if {$tree_built} {
+  set worst [sta::worst_slack -min]
+  set total [sta::total_negative_slack -min]
+  verdict $mode.hold [expr {$worst >= 0}] [format "worst hold slack %.1f ps, total %.1f ps, corners %s" $worst $total $stage_corners]
+}
+
+# the router's own count of rule violations, from its report
+if {$::env(CHECK_DESIGN) && $routed} {
+  set report [file join [file dirname $::env(FLOW_IN)] route_drc.rpt]
+  if {![file exists $report]} {
+    verdict route_drc 0 "no report $report"
+  } else {
+    set handle [open $report]
+    set violations [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    verdict route_drc [expr {$violations == 0}] "$violations router rule violations in $report"
+  }
+}
 
 if {$::env(CHECK_DESIGN)} { source checks/layout_check.tcl }
 

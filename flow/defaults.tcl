@@ -44,3 +44,26 @@ set place_max_fanout 24
 set place_setup_margin 15
 set place_repair_options {}
 set port_buffer BUFx2_ASAP7_75t_R
+
+# clock tree: SLVT buffers, which take a third off the insertion delay and
+# with it the derate on paths from ports, and wires estimated on M5, whose
+# resistance is a third of the platform's clock default
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_wire_layer M5
+set cts_layers M4-M6
+set cts_cluster_size 32
+set cts_cluster_diameter 50
+set cts_setup_margin 10
+set cts_hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# routing: partitions on M2 to M6, clocks from M4
+set route_layers M2-M6
+set route_adjustment 0.25
+set route_layer_adjustments {}
+set route_setup_margin 5
+set route_hold_margin 8
+set route_slew_margin 10
+set route_iterations 64
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -57,3 +57,8 @@ set pdn_macro_connects {{{M6 M7} 0.078}}
 # and the first stages of the synchronizers left off the chains
 set scan_skip {*_sync.stage1* *_reset.stage1*}
 set scan_chains {clk {72 77} ring_clk {78 78}}
+
+# clock tree and routing: the top's wires cross the partitions on M7 alone,
+# since their views take M1 to M6
+set cts_layers M4-M7
+set route_layers M2-M7

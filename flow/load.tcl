@@ -11,9 +11,18 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach lef [memory_lefs $macro_masters] { read_lef $lef }
 set builds [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 foreach block $block_views { read_lef $builds/$block/views/$block.lef }
-foreach lib [cell_libs $corner] { read_liberty $lib }
-foreach lib [memory_libs $macro_masters] { read_liberty $lib }
-foreach block $block_views { read_liberty $builds/$block/views/${block}_$corner.lib }
+# A stage that repairs hold names its corners before it sources this file.
+if {[info exists stage_corners] && [llength $stage_corners] > 1} {
+  define_corners {*}$stage_corners
+  foreach name $stage_corners {
+    foreach lib [concat [cell_libs $name] [memory_libs $macro_masters]] { read_liberty -corner $name $lib }
+    foreach block $block_views { read_liberty -corner $name $builds/$block/views/${block}_$name.lib }
+  }
+} else {
+  foreach lib [cell_libs $corner] { read_liberty $lib }
+  foreach lib [memory_libs $macro_masters] { read_liberty $lib }
+  foreach block $block_views { read_liberty $builds/$block/views/${block}_$corner.lib }
+}
 
 set_dont_use $dont_use_cells
 
@@ -24,12 +33,25 @@ if {[file extension $::env(FLOW_IN)] eq ".odb"} {
   read_verilog $::env(FLOW_IN)
   link_design $top
 }
-read_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : $sdc}]
 source $platform_dir/setRC.tcl
+set constraints [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : $sdc}]
 
+# Once the tree stands, the SDC counts the port budgets from the clock pin
+# nearest the registers' mean arrival, which it finds as the SDC is read. It
+# is therefore read after the wires are estimated, and again by a stage
+# that times with better wires (read_constraints): picked without wires,
+# that pin stood 60 ps after the mean once they were estimated.
 # Shift paths get hold repair only while the scan enable is free, so the
 # flow lifts the functional mode's case analysis on it.
-unset_case_analysis [get_ports scan_en]
+proc read_constraints {} {
+  read_sdc $::constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
+  unset_case_analysis [get_ports scan_en]
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built && [file extension $::env(FLOW_IN)] eq ".odb"} {
+  estimate_parasitics -placement
+}
+read_constraints
 
 # each stage saves both: the router tool writes an .odb that openroad can't read
 proc save_stage {} {

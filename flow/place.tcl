@@ -4,7 +4,7 @@ source flow/load.tcl
 set_max_fanout $place_max_fanout [current_design]
 
 buffer_ports -buffer_cell $port_buffer
-global_placement -timing_driven -skip_initial_place -density $place_density
+global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement

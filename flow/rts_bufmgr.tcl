@@ -14,9 +14,12 @@ set die_area {0 0 28.620 142.290}
 set core_area {0.540 0.540 28.080 141.750}
 
 # macro placement: banks 0 to 3 on the west edge, 4 to 7 on the east edge,
-# each bank's logic in the channel beside its own memory
+# each bank's logic in the channel beside its own memory. The mirrored west
+# column stands 24 nm off the core edge, which puts its pins between two M5
+# tracks: with a track inside a pin the router's via there broke M4 spacing
+# to the memory's obstruction.
 set macro_groups {
-  {master fakeregfile_128x64 count 4 edge west from south gap 0 orient MY}
+  {master fakeregfile_128x64 count 4 edge west from south gap 0 orient MY inset 0.024}
   {master fakeregfile_128x64 count 4 edge east from south gap 0 orient R0}
 }
 

@@ -14,10 +14,15 @@ set die_area {0 0 97.200 204.660}
 set core_area {0.540 0.540 96.660 204.120}
 
 # macro placement: context memories in two columns facing the channel, the
-# wheel memories at the north end of the channel against the east column
+# wheel memories at the north end of the channel against the east column.
+# The mirrored west column stands 24 nm off the core edge to put its pins
+# between two M5 tracks, as in the buffer manager. Stacked memories stand
+# 96 nm apart: abutted, the wire from the upper one's lowest pin (48 nm
+# above its edge) ran 48 nm from the lower one's obstruction, where wide
+# metal needs 72 nm on M4.
 set macro_groups {
-  {master fakeram_256x128 count 2 edge west from south gap 0 orient MY}
-  {master fakeram_256x128 count 2 edge east from south gap 0 orient R0}
+  {master fakeram_256x128 count 2 edge west from south gap 0.096 orient MY inset 0.024}
+  {master fakeram_256x128 count 2 edge east from south gap 0.096 orient R0}
   {master fakeram7_256x32 count 1 edge east from north gap 4 orient R0 inset 20.72}
   {master fakeram7_64x21 count 1 edge east from north gap 4 orient R0 inset 20.72}
 }
@@ -32,7 +37,3 @@ set pin_regions {
 # scan: chains by clock, the scan_in and scan_out bits that each clock uses
 set scan_chains {clk {0 15}}
 
-# placement: the lock table's key array at the centre of the channel
-set place_regions {
-  {lock_keys {u_lock.*} {21 84 76 120}}
-}

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/linth_rts/synth.v"
-def = "build/flow/linth_rts/8_place.def"
+def = "build/flow/linth_rts/11_route.def"
+gds = "build/flow/linth_rts/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,7 +3,8 @@ design = "designs/rts_bufmgr.json"
 
 [files]
 synth = "build/flow/rts_bufmgr/synth.v"
-def = "build/flow/rts_bufmgr/8_place.def"
+def = "build/flow/rts_bufmgr/11_route.def"
+gds = "build/flow/rts_bufmgr/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,7 +3,8 @@ design = "designs/rts_slice.json"
 
 [files]
 synth = "build/flow/rts_slice/synth.v"
-def = "build/flow/rts_slice/8_place.def"
+def = "build/flow/rts_slice/11_route.def"
+gds = "build/flow/rts_slice/final.gds"
 
 [[mode]]
 name = "func"
