@@ -50,7 +50,7 @@ ci:
 # for, and the top's function run, whose mutants repeat a long testbench.
 ci-steps: ci-place-partitions ci-place-linth_rts ci-function-linth_rts \
   $(foreach level,$(CI_PARTITIONS),ci-function-$(level)) ci-lock \
-  $(foreach step,flow early equiv floorplan,$(foreach level,$(CI_LEVELS),ci-$(step)-$(level)))
+  $(foreach step,flow early equiv floorplan gate clocks,$(foreach level,$(CI_LEVELS),ci-$(step)-$(level))) ci-gate-fault
 
 ci-lock:
 	@signoff lock > $(CI)/lock.log 2>&1; $(call ci_record,project.lock,$(CI)/lock.log,$$(tail -1 $(CI)/lock.log))
@@ -71,14 +71,29 @@ ci-place-linth_rts: ci-place-partitions
 	$(call ci_record,linth_rts.place,$(CI)/place_linth_rts.log,flow to $(ci_stage): last database $${last:-none})
 
 define ci_level_rules
-.PHONY: ci-placed-$(1) ci-function-$(1) ci-early-$(1) ci-flow-$(1) ci-equiv-$(1) ci-floorplan-$(1)
+.PHONY: ci-placed-$(1) ci-function-$(1) ci-early-$(1) ci-flow-$(1) ci-equiv-$(1) ci-floorplan-$(1) ci-gate-$(1) ci-clocks-$(1) clock-report-$(1)
+
+# insertion delay and skew of the level's own tree, at SS and FF
+ci-clocks-$(1): $(2)
+	@rm -f $$(CI_RESULTS)/$(1).clocks.txt; mkdir -p $$(CI)/$(1); \
+	for corner in SS FF; do \
+	  $$(call ci_check,$(1),$(1).clocks,$$(BUILD)/$(1)/$$(ci_stage).odb,clocks_$$$$corner,checks/clock_report.tcl,FLOW_CORNER=$$$$corner CLOCK_REPORT=$$(CI)/$(1)/clock_report_$$$$corner.txt); \
+	done
+
+clock-report-$(1):
+	@mkdir -p $$(CI)/$(1); rm -f $$(CI)/$(1)/clocks.txt; \
+	for corner in SS FF; do \
+	  LEVEL=$(1) FLOW_IN=$$(BUILD)/$(1)/$$(ci_stage).odb FLOW_OUT=$$(CI)/$(1)/clocks_$$$$corner FLOW_BUILD=$$(BUILD) FLOW_CORNER=$$$$corner \
+	    CHECK_RESULTS=$$(CI)/$(1)/clocks.txt CLOCK_REPORT=$$(CI)/$(1)/clock_report_$$$$corner.txt \
+	    $$(call session,$$(CI_THREADS),checks/clock_report.tcl) > $$(CI)/$(1)/clocks_$$$$corner.log 2>&1 || exit 1; \
+	done; cat $$(CI)/$(1)/clock_report_SS.txt $$(CI)/$(1)/clock_report_FF.txt; ! grep -q '^fail' $$(CI)/$(1)/clocks.txt
 
 ci-placed-$(1): $$(ci_stage_target)-$(1)
 	@touch $$(CI)/placed/$(1)
 
-# lock, design, bench and mutants from the sources
+# lock, design, bench, coverage and mutants from the sources
 ci-function-$(1):
-	@signoff run signoff/$(1).toml --only lock,design,bench,mutants --out $$(CI)/$(1).function -j $$(CI_THREADS) \
+	@signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $$(CI)/$(1).function -j $$(CI_THREADS) \
 	  > $$(CI)/$(1).function.log 2>&1; $$(call ci_signoff_record,$(1).function,$$(CI)/$(1).function.log)
 
 # Constraints and taps on the placed layout, after the level's other run.
@@ -119,7 +134,24 @@ ci-equiv-$(1): $(2)
 	else \
 	  false; $$(call ci_record,$(1).equiv,$$(CI)/place_*.log,no netlist to prove: $$$$netlist is missing); \
 	fi
+
+# scan shift through every chain and the four-state run from reset, on the
+# netlists of the last stage; a level whose flow stopped early fails them.
+# The levels run one after another, since they share netlists and models.
+ci-gate-$(1): $(2) $(3)
+	@mkdir -p $$(CI)/$(1); \
+	$$(MAKE) --no-print-directory scan-shift-$(1) > $$(CI)/$(1)/scan_shift.log 2>&1; \
+	$$(call ci_record,$(1).scan_shift,$$(CI)/$(1)/scan_shift.log,$$$$(tail -1 $$(CI)/$(1)/scan_shift.log)); \
+	$$(MAKE) --no-print-directory xstate-$(1) > $$(CI)/$(1)/xstate.log 2>&1; \
+	$$(call ci_record,$(1).xstate,$$(CI)/$(1)/xstate.log,$$$$(grep -h 'XSTATE' $$(CI)/$(1)/xstate.log | tr '\n' ' '))
 endef
 
-$(foreach level,$(CI_PARTITIONS),$(eval $(call ci_level_rules,$(level),ci-place-partitions)))
-$(eval $(call ci_level_rules,linth_rts,ci-place-linth_rts))
+$(eval $(call ci_level_rules,rts_slice,ci-place-partitions))
+$(eval $(call ci_level_rules,rts_bufmgr,ci-place-partitions,ci-gate-rts_slice))
+$(eval $(call ci_level_rules,linth_rts,ci-place-linth_rts,ci-gate-fault))
+
+# the scan shift must fail on slice netlists with broken chains
+.PHONY: ci-gate-fault
+ci-gate-fault: ci-gate-rts_bufmgr
+	@$(MAKE) --no-print-directory scan-shift-fault > $(CI)/scan_shift_fault.log 2>&1; \
+	$(call ci_record,rts_slice.scan_shift_fault,$(CI)/scan_shift_fault.log,$$(grep -c ': caught' $(CI)/scan_shift_fault.log) broken copies caught)
