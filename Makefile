@@ -108,7 +108,7 @@ $(STAMPS)/$(BUILD)/$(1)/final.gds.sha: $(BUILD)/$(1)/final.gds
 
 runs/$(1)_routed.png: $(BUILD)/$(1)/$(last_stage).odb $(call stamp,flow/picture.tcl flow/platform.tcl flow/defaults.tcl) \
     $(call sections,$(1),views)
-	LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/$(last_stage).def PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/$(last_stage).def PICTURE_PNG=$$@ PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture_routed.log 2>&1
 
 runs/$(1)_placed.png: $(BUILD)/$(1)/8_place.odb $(call stamp,flow/picture.tcl flow/platform.tcl flow/defaults.tcl) \

@@ -9,7 +9,7 @@ set builds [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/
 foreach block $block_views { read_lef $builds/$block/views/$block.lef }
 read_def $::env(PICTURE_DEF)
 
-# cells, macros and pins, without wires and rows
+# cells, macros and pins, without rows, and the wires where asked
 proc draw {} {
   gui::clear_highlights -1
   gui::clear_selections
@@ -21,6 +21,13 @@ proc draw {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible true
+  # a routed picture shows the signal and clock wires, not the grid
+  if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+  }
   gui::set_display_controls "Misc/Scale bar" visible true
   set box [[ord::get_db_block] getDieArea]
   set longest [ord::dbu_to_microns [expr {max([$box dx], [$box dy])}]]

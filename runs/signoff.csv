@@ -1,0 +1,15 @@
+name,figure,value
+rts_bufmgr,bench_allocs_per_cycle,8
+rts_bufmgr,bench_writes_per_cycle,8
+rts_bufmgr,cell_area_um2,803.139
+rts_bufmgr,core_area_um2,3888.92
+rts_bufmgr,die_area_um2,4072.34
+rts_bufmgr,excepted_endpoints,0
+rts_bufmgr,exceptions,2
+rts_bufmgr,hold_slack_ns,0.000938
+rts_bufmgr,period_ns,0.851
+rts_bufmgr,power_mw,54.9597
+rts_bufmgr,setup_slack_ns,0.06197
+rts_bufmgr,synth_cells,4092
+rts_bufmgr,timed_endpoints,6466
+rts_bufmgr,wire_length_um,51866.1
