@@ -11,33 +11,38 @@ set synth_resets {rst_n ring_rst_n}
 set block_views {rts_slice rts_bufmgr}
 
 # floorplan: partitions in one row on a 4.32 um band of port buffers, the
-# top's logic in the 10.8 um band above them and above the buffer manager
-set die_area {0 0 435.780 220.860}
-set core_area {0.540 0.540 435.240 220.320}
+# top's logic in the 25.92 um band above them and above the buffer manager.
+# Over the partitions the top has only M7, which runs north to south, so
+# every wire between the slices and the bank queues crosses in the band:
+# at 10.8 um global routing had 1,241 tracks for 1,413 nets across the
+# buffer manager and overflowed up to 323%. The channels widen to 9.72 um
+# to keep the die near 2:1.
+set die_area {0 0 461.700 235.980}
+set core_area {0.540 0.540 461.160 235.440}
 
 # macro placement: S0, S1, B, S2, S3 from the west
 set macro_halo 0.54
 set macro_groups {
-  {master rts_slice count 2 edge south from west start 2.16 gap 3.24 inset 4.32 orient R0}
-  {master rts_bufmgr count 1 edge south from west gap 3.24 inset 4.32 orient R0}
-  {master rts_slice count 2 edge south from west gap 3.24 inset 4.32 orient R0}
+  {master rts_slice count 2 edge south from west start 2.16 gap 9.72 inset 4.32 orient R0}
+  {master rts_bufmgr count 1 edge south from west gap 9.72 inset 4.32 orient R0}
+  {master rts_slice count 2 edge south from west gap 9.72 inset 4.32 orient R0}
 }
 
 # pin placement: descriptors and allocation level with the partitions' pins,
 # egress free above the buffer manager, the ring at the west end, scan east,
 # and rst_n at the west end of the port band whose outputs it gates
 set pin_hor_layers {M4 M6}
-set pin_fixed {clk {top 217.89}}
+set pin_fixed {clk {top 230.85}}
 set pin_follow {
   {bottom {frag_*}}
   {bottom {alloc_*}}
   {top {fdesc_*}}
 }
 set pin_regions {
-  {top 194 242 {efree_*}}
-  {left 194 219 {ring_* pon_tick}}
+  {top 207 255 {efree_*}}
+  {left 205 234 {ring_* pon_tick}}
   {left 1 4.5 {rst_n}}
-  {right 194 219 {scan_*}}
+  {right 205 234 {scan_*}}
 }
 
 # power grid: rails and M5, M6 straps over the top's rows, M7 straps that
