@@ -21,10 +21,10 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
 
-.PHONY: all place views pictures early FORCE
+.PHONY: all place route gds views pictures early FORCE
 .DELETE_ON_ERROR:
 
-all: place views pictures
+all: route views gds pictures
 
 -include model/model.mk
 -include checks/checks.mk
@@ -153,6 +153,8 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES), \
 $(foreach level,$(PARTITIONS),$(eval $(call views_rules,$(level))))
 
 place: $(foreach level,$(LEVELS),place-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+gds: $(foreach level,$(LEVELS),gds-$(level))
 views: $(foreach level,$(PARTITIONS),views-$(level))
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))

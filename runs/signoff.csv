@@ -13,3 +13,19 @@ rts_bufmgr,setup_slack_ns,0.06197
 rts_bufmgr,synth_cells,4092
 rts_bufmgr,timed_endpoints,6466
 rts_bufmgr,wire_length_um,51866.1
+rts_slice,bench_cycles,4650
+rts_slice,bench_frags_per_cycle,0.993
+rts_slice,bench_link_latency_cycles,6
+rts_slice,bench_reclaims_per_cycle,0.9884
+rts_slice,cell_area_um2,9247.92
+rts_slice,core_area_um2,19568.1
+rts_slice,die_area_um2,19893
+rts_slice,excepted_endpoints,0
+rts_slice,exceptions,2
+rts_slice,hold_slack_ns,0.002142
+rts_slice,period_ns,0.851
+rts_slice,power_mw,34.1878
+rts_slice,setup_slack_ns,0.018301
+rts_slice,synth_cells,44874
+rts_slice,timed_endpoints,53106
+rts_slice,wire_length_um,528437

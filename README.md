@@ -11,59 +11,61 @@ hardened buffer manager (`rts_bufmgr`, eight free-list banks) and a top
 (`linth_rts`) that holds the crossbar and bank queues, the register-ring
 master and the timebase.
 
-![The top level after placement](runs/linth_rts_placed.png)
+![The routed top level](runs/linth_rts_routed.png)
 
-The design is not signed off. It is placed at full size at every level, and
-clock trees, routing, GDS and the whole sign-off run are still open.
+The design is not signed off. Every level is routed at full size with no
+router rule violation. The buffer manager passes its whole sign-off run;
+the slice fails only its static drop; the top misses setup and has had no
+whole sign-off run yet.
 
 ## Targets and results
 
-Figures are from the placement runs 07 to 09 of `runs/runs.rst` and the
-sign-off bench runs, all on the RTL of the commit that carries this file. Timing is at SS, 0.63 V, 100 C with ideal clocks and wires estimated
-from placement, so every slack is an estimate, and so is every figure that
-rests on the SRAMs' typical-only views.
+Slice and buffer manager figures are from their whole sign-off runs
+(`runs/signoff.csv`), the slice's on commit 93f05c1 and the buffer
+manager's on commit ac0bfc8; the top's are from the flow check of its
+routed database (extracted wires, SS and FF) on commit 93f05c1 with the
+top floorplan of the commit after it. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 | target | limit | slice | buffer manager | top |
 |---|---|---|---|---|
-| clock period | 0.851 ns | placed, WNS +32.0 ps | placed, WNS +71.8 ps | placed, WNS +58.4 ps |
-| hold at SS (ideal clocks) | 0 ps | +15.1 ps | +17.1 ps | +30.3 ps |
-| hold at FF | 0 ps | not run | not run | not run |
-| fragments a cycle | 0.99 slice, 3.96 top | 0.993 (also at 24 entries) | | 4.00; 1.00 with one-buffer frames |
-| allocations and writes a cycle | 7.92 each | | 8.00 and 8.00 | |
+| setup at SS | 0.851 ns | +18.3 ps | +62.0 ps | -207.1 ps (pending) |
+| hold at SS and FF | 0 ps | +2.1 ps | +0.9 ps | +7.5 ps |
+| router rule violations | 0 | 0 | 0 | 0 |
+| whole sign-off run | SIGNOFF PASS | FAIL on `ir` alone (pending) | PASS (28 checks) | not run |
+| static IR drop | 1% in each partition, 2% at the top | 1.42% (pending) | passed | not run |
+| fragments a cycle | 0.99 slice, 3.96 top | 0.993 | | 4.00 |
+| allocations and writes a cycle | 7.92 each | | 8 and 8 | |
 | descriptor to link-write request | at most 7 cycles | 6 | | |
-| starting utilization | 66% | 66.2% | 65.6% | |
-| channels between partitions | at most 10 um | | | 3.24 um |
-| die aspect | about 2:1 | 97.20 x 204.66 um | 28.62 x 142.29 um | 435.78 x 220.86 um (1.97:1) |
-| SLVT share (placed cells, taps included) | at most 28% | 9.8% | 3.8% | 2.2% |
-| static IR drop | 3% in all, 1% in each partition and 2% at the top | not run | not run | not run |
-| synthesized cells | planned 60,000 / 30,000 / 22,000 | 43,582 | 4,093 | 14,352 |
+| coverage (lines and branches) | 90% | 100% and 100% | 100% and 100% | 99.8% and 99.8% |
+| mutants caught | 85% | passed | passed | 83.3% (pending) |
+| power (sign-off workload, TT) | | 34.2 mW | 55.0 mW | |
+| starting utilization | 66% | 67.2% | 66.3% | |
+| channels between partitions | at most 10 um | | | 9.72 um |
+| die | about 2:1 | 97.20 x 204.66 um | 28.62 x 142.29 um | 461.70 x 235.98 um (1.96:1) |
+| synthesized cells | planned 60,000 / 30,000 / 22,000 | 44,874 | 4,092 | 14,352 |
 
 The slice's sizing parameter `LOCK_ENTRIES` is 80, the accepted value
-nearest the planned 60,000 cells. The whole block has 192,773 synthesized
-cells and 32 SRAMs, against the plan's 292,000 cells: the buffer manager
-and the slice are far smaller than their estimates, and nothing was added
-to make up the difference (specification, section Levels).
+nearest the planned 60,000 cells (run 07).
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, interface manual and design-review
-table; two protocol models (`make model`); a cycle-exact reference model and
-the RTL of every level; a self-checking testbench of every level that
-compares every output with the model in every cycle; constraints by level
-and mode; the layout flow through placement at every level with the scan
-chains stitched; the early sign-off run of every level; equivalence of the
-buffer manager's and the top's placed netlists, and of the slice's
-synthesized netlist, to their RTL; and the floorplan and scan check. A
-clean-checkout run of `make ci` takes about 33 minutes and ends with 69
-passed and 1 failed, the one failure being on the pending list.
+Closed: the specification, interface manual and design-review table; the
+protocol and reference models; the RTL and self-checking testbench of every
+level; constraints by level and mode; the layout flow through clock trees,
+global and detailed routing, GDS and partition views at every level; the
+buffer manager's whole sign-off run; equivalence of every level's routed
+netlist to its RTL in CI; scan shift through every chain and a four-state
+run from reset of every level's routed netlist; the clock report of every
+level; coverage and mutants in CI.
 
-Open: every item in `signoff/pending`, with its figure and cause (the
-slice's placed netlist is not yet proved equal to its RTL); clock
-trees, routing, GDS, hand-off views and the whole sign-off run at every
-level; static IR drop; hold at the fast corner; the flat timing script, the
-scan-shift and four-state simulations; coverage in CI; RTL freeze; and the
-change order on the slice, whose revised drop policy is specified but not
-built.
+Open, each with its figure in `signoff/pending`: the top's setup on the
+paths from the slices to the bank queues; the slice's static drop; the
+top's mutant score; the floorplan check's chain trace at the routed top;
+three unconstrained top inputs in the flow check. Not yet run: the top's
+whole sign-off run, the flat timing, SLVT and SRAM power checks on
+sign-off outputs (`make targets`), and RTL freeze, which waits for the top
+to close. The change order on the slice is specified but not built.
 
 ## Building
 
@@ -76,8 +78,12 @@ runs each step).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what CI runs on every landing |
-| `make` | synthesis and layout of every level through placement, the partitions' views and the layout pictures |
-| `make place-rts_slice` | one level through placement (likewise `rts_bufmgr`, `linth_rts`) |
+| `make` | synthesis and layout of every level through detailed routing, the partitions' views and the layout pictures |
+| `make gds-linth_rts` | a level's GDS, with the cells' and partitions' layouts merged |
+| `make gate` | scan shift and four-state runs of every level's routed netlist |
+| `make clock-report-rts_slice` | insertion delay and skew of one level's tree at SS and FF |
+| `make targets` | flat timing, SLVT share and SRAM power from the whole sign-off runs |
+| `make route-rts_slice` | one level through detailed routing (likewise `place-`, `cts-`, `grt-`, and `rts_bufmgr`, `linth_rts`) |
 | `make early-rts_slice` | the early sign-off run on the placed design |
 | `make model` | the protocol models (needs Debian's rumur; outside CI) |
 | `signoff run signoff/rts_slice.toml --only lock,design,bench --out build/NAME` | one level's bench under sign-off |
