@@ -21,9 +21,14 @@ module bank_queue #(
 
   logic [4:0]       stored;
   logic [4:0]       settled;
-  logic [2:0]       slice_hits;
+  logic [4:0]       at_least;
+  logic [4:0]       exactly;
   logic [4:0]       slice_sum;
+  logic [4:0]       slice_sum_with;
   logic [2:0]       headroom;
+  logic [4:0]       stored_by_count [5];
+  logic [4:0]       room_without_by_count;
+  logic [4:0]       room_with_by_count;
   logic             room_without;
   logic             room_with;
   logic [4:0]       arrival_hit;
@@ -56,23 +61,52 @@ module bank_queue #(
 
   // stored count
   assign settled = stored - 5'(bwr_valid & bwr_ready);
-  assign slice_hits = 3'(source_hit[0]) + 3'(source_hit[1]) + 3'(source_hit[2])
-                    + 3'(source_hit[3]);
-  assign slice_sum = settled + 5'(slice_hits);
-
-  // the slices' transfers come late over the long wires, so they are only
-  // compared with the headroom that the registers leave. The egress-free
-  // transfer is later still and picks one of the two results at the end.
   assign headroom = 3'(5'(READY_LIMIT) - settled);
-  assign room_without = settled <= 5'(READY_LIMIT) && slice_hits <= headroom;
-  assign room_with = settled < 5'(READY_LIMIT) && slice_hits < headroom;
+
+  // The slices' transfers come late over the long wires, so every outcome
+  // is formed from the registers first and the transfers only pick one, by
+  // how many of the four there are. The egress-free transfer is later still
+  // and picks between the results with and without it at the end.
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      stored_by_count[k] = settled + 5'(k);
+      room_without_by_count[k] = settled <= 5'(READY_LIMIT) && 3'(k) <= headroom;
+      room_with_by_count[k] = settled < 5'(READY_LIMIT) && 3'(k) < headroom;
+    end
+  end
+
+  assign at_least[0] = 1'b1;
+  assign at_least[1] = |source_hit[3:0];
+  assign at_least[2] = (source_hit[0] && source_hit[1]) || (source_hit[0] && source_hit[2])
+                    || (source_hit[0] && source_hit[3]) || (source_hit[1] && source_hit[2])
+                    || (source_hit[1] && source_hit[3]) || (source_hit[2] && source_hit[3]);
+  assign at_least[3] = (source_hit[0] && source_hit[1] && source_hit[2])
+                    || (source_hit[0] && source_hit[1] && source_hit[3])
+                    || (source_hit[0] && source_hit[2] && source_hit[3])
+                    || (source_hit[1] && source_hit[2] && source_hit[3]);
+  assign at_least[4] = &source_hit[3:0];
+  assign exactly = at_least & ~{1'b0, at_least[4:1]};
+
+  // both room flags fall as the count rises
+  always_comb begin
+    slice_sum = '0;
+    slice_sum_with = '0;
+    room_without = 1'b1;
+    room_with = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      slice_sum = slice_sum | (stored_by_count[k] & {5{exactly[k]}});
+      slice_sum_with = slice_sum_with | ((stored_by_count[k] + 5'd1) & {5{exactly[k]}});
+      room_without = room_without && (!at_least[k] || room_without_by_count[k]);
+      room_with = room_with && (!at_least[k] || room_with_by_count[k]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored <= '0;
       room <= 1'b1;
     end else if (source_hit[4]) begin
-      stored <= slice_sum + 5'd1;
+      stored <= slice_sum_with;
       room <= room_with;
     end else begin
       stored <= slice_sum;
