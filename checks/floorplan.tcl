@@ -349,23 +349,6 @@ proc is_buffer {inst} {
 }
 set one_in_one_out {}
 
-# nets of scan_en and its buffer tree
-set enable_nets {}
-set pending [list [[$block findBTerm scan_en] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[dict exists $enable_nets $net]} continue
-  dict set enable_nets $net 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-      foreach out [[$iterm getInst] getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
-      }
-    }
-  }
-}
-
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getNet] }
@@ -373,13 +356,56 @@ proc output_net {inst} {
   return NULL
 }
 
+proc inverts {inst} {
+  get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_inverter
+}
+
+# nets of scan_en and its buffer tree, with the level that each has in shift
+# (0 behind an odd count of inverters)
+set enable_nets {}
+set pending [list [list [[$block findBTerm scan_en] getNet] 1]]
+while {[llength $pending]} {
+  lassign [lindex $pending 0] net polarity
+  set pending [lrange $pending 1 end]
+  if {[dict exists $enable_nets $net]} continue
+  dict set enable_nets $net $polarity
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $inst] && [output_net $inst] ne "NULL"} {
+      lappend pending [list [output_net $inst] [expr {[inverts $inst] ? !$polarity : $polarity}]]
+    }
+  }
+}
+
+proc level_in_shift {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL" || ![dict exists $::enable_nets $net]} { return "" }
+  dict get $::enable_nets $net
+}
+
+# The scan swap builds the mux as A1 data, A2 scan_en_n, B1 chain and B2
+# scan_en. Repair may rebuild the gate with the pairs or the pins of a pair
+# swapped, so the chain may enter on any pin whose partner is high in shift,
+# as long as the other pair holds a net that is low in shift.
+proc selects_in_shift {inst pin} {
+  if {![regexp {^AO22x} [[$inst getMaster] getName]]} { return 0 }
+  set partners {A1 A2 A2 A1 B1 B2 B2 B1}
+  if {![dict exists $partners $pin]} { return 0 }
+  set others [expr {[string index $pin 0] eq "A" ? {B1 B2} : {A1 A2}}]
+  set blocked 0
+  foreach other $others {
+    if {[level_in_shift $inst $other] eq "0"} { set blocked 1 }
+  }
+  expr {[level_in_shift $inst [dict get $partners $pin]] eq "1" && $blocked}
+}
+
 # The next stop after a net: {flop INST}, {block ITERM}, {port BTERM} or
-# {fork TEXT}. Buffers are passed, and so is an AO22 that selects the net on
-# B1 while scan_en is high, the mux of a flop without a scan twin, whose
+# {fork TEXT}. Buffers and inverters are passed, and so is the AO22 that
+# selects the net in shift, the mux of a flop without a scan twin, whose
 # output then reaches that flop's D through buffers.
-proc next_stop {net} {
+proc next_stop {start} {
   set found {}
-  set pending [list [list $net 0]]
+  set pending [list [list $start 0]]
   while {[llength $pending]} {
     lassign [lindex $pending 0] net muxed
     set pending [lrange $pending 1 end]
@@ -397,13 +423,13 @@ proc next_stop {net} {
         if {$pin eq ($muxed ? "D" : "SI")} { lappend found [list flop $inst] }
       } elseif {[is_buffer $inst]} {
         lappend pending [list [output_net $inst] $muxed]
-      } elseif {!$muxed && [string match AO22* [[$inst getMaster] getName]] && $pin eq "B1"
-                && [dict exists $::enable_nets [[$inst findITerm B2] getNet]]} {
+      } elseif {!$muxed && [selects_in_shift $inst $pin]} {
         lappend pending [list [output_net $inst] 1]
       }
     }
   }
   if {[llength $found] == 1} { return [lindex $found 0] }
+  if {[llength $found] == 0} { return [list fork "nothing on the chain reads [$start getName]"] }
   set names [lmap place $found { lassign $place kind object; string cat $kind " " [$object getName] }]
   return [list fork "[llength $found] places follow [some $names 3]"]
 }

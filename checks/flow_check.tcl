@@ -34,13 +34,43 @@ if {[catch {tee -variable reading [list read_sdc $sdc]} failure]} {
 # only passed on.
 tee -quiet -variable gaps {check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks -clock_gating}
 tee -quiet -variable undelayed {check_setup -verbose -no_input_delay}
+
+# An input port whose net reaches no pin ends no path. Once the port budgets
+# count from a register's clock pin (-reference_pin), the timer still lists
+# such a port as an unconstrained endpoint, so it is noted and not failed.
+proc unread_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { return 0 }
+  set net [$bterm getNet]
+  expr {$net eq "NULL" || ([llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 1)}
+}
+
+set listed {}
+set passed {}
+set unread {}
+set remarks {}
+set warning ""
+foreach line [split $gaps \n] {
+  if {[regexp {^Warning} $line]} {
+    set warning $line
+    dict set listed $warning {}
+  } elseif {[regexp {^  (\S+)} $line -> name]} {
+    if {[regexp {unconstrained endpoint} $warning] && [unread_input $name]} {
+      lappend unread $name
+      dict set passed $warning 1
+    } else {
+      dict lappend listed $warning $name
+    }
+  } elseif {[regexp {^\[WARNING } $line]} {
+    lappend remarks $line
+  }
+}
 set warnings {}
 set names {}
-set remarks {}
-foreach line [split $gaps \n] {
-  if {[regexp {^Warning} $line]} { lappend warnings $line }
-  if {[regexp {^  \S} $line]} { lappend names [string trim $line] }
-  if {[regexp {^\[WARNING } $line]} { lappend remarks $line }
+dict for {warning gap_names} $listed {
+  if {[llength $gap_names] == 0 && [dict exists $passed $warning]} continue
+  if {$warning ne ""} { lappend warnings $warning }
+  lappend names {*}$gap_names
 }
 set untimed {}
 foreach line [split $undelayed \n] {
@@ -53,6 +83,7 @@ if {[llength $warnings]} {
 } else {
   verdict $mode.unconstrained 1 "check_setup is clean but for inputs that exceptions bound"
 }
+if {[llength $unread]} { note $mode.unconstrained "[llength $unread] inputs that nothing reads are listed as endpoints and passed [some $unread]" }
 if {[llength $remarks]} { note $mode.unconstrained "check_setup also says: [join [lsort -unique $remarks] { }]" }
 
 # setup at the slow corner and hold, with wires extracted once routed and

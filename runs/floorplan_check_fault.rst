@@ -40,3 +40,43 @@ Not covered by this run: the starting utilization, which is read from the
 database before global placement, and the top's channels and aspect ratio,
 since the buffer manager has neither. The buffer manager was at the size of
 its RTL of that time (about 4,200 cells), not the planned 30,000.
+
+Chain trace at the routed top
+-----------------------------
+
+At the routed top the chain trace stopped on chain 72 after 361 flops,
+while the scan shift simulation of the same netlist passed every chain. The
+trace stopped at the scan mux of ``u_resets.u_core_reset.stage2``, a flop
+with an asynchronous reset and no scan twin, whose chain enters through an
+``AO22``. Repair at placement had rebuilt that gate with its pairs and pins
+swapped, so the chain entered on A2 and the data on B2. The trace accepted
+the chain on B1 alone. It now accepts the chain on any pin whose partner in
+the pair is high in shift, where the other pair holds a net that is low in
+shift, with each net's level on the ``scan_en`` tree followed through its
+inverters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - chains
+     - flops on chains
+   * - routed top, before the change
+     - fail, chain 72 stops after 361
+     - 4,668 of 5,153
+   * - routed top, after
+     - pass, 79
+     - 5,147 of 5,153 (the six off are synchronizer first stages)
+   * - copy with one flop's scan input disconnected
+     - fail, chain 72 stops after 378
+     - 462 off
+   * - copy with the rebuilt mux's enables crossed
+     - fail, chain 72 stops after 361
+     -
+   * - placed copy with a scan mux's enables crossed
+     - fail, chain 78 stops after 62 (the old trace passed it)
+     -
+
+The damaged copies were written in scratch sessions outside the project.
+The rule covers the ``AO22`` that the scan swap builds. A mux that repair
+rebuilds into another cell type would stop the trace and fail the check.
