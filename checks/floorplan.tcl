@@ -516,6 +516,57 @@ verdict chain_flops [expr {[llength $missing] + [llength $first_on] == 0}] \
 
 verdict chain_clocks [expr {[llength $clock_faults] == 0}] "[llength $clock_faults] flops on the chain of another clock [some $clock_faults 3]"
 
+# In the functional mode scan_en is 0, so the chain ends' data must reach
+# nothing but a scan input that the enable deselects: each scan_in net,
+# through its buffers, is read only by the chain's first stop, and every flop
+# on a chain takes its SE from the enable at its level in shift. The
+# functional constraints lift the setup check from scan_in on this ground.
+proc entry_readers {net} {
+  set readers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend pending [output_net $inst]
+      } else {
+        lappend readers $iterm
+      }
+    }
+  }
+  return $readers
+}
+set entry_faults {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set start [$block findBTerm "scan_in\[$chain\]"]
+  if {$start eq "NULL"} continue
+  set readers [entry_readers [$start getNet]]
+  set names [lmap iterm $readers { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  if {[llength $readers] != 1} {
+    lappend entry_faults "scan_in\[$chain\] reaches [llength $readers] pins [some $names 3]"
+    continue
+  }
+  set reader [lindex $readers 0]
+  set pin [[$reader getMTerm] getName]
+  set inst [$reader getInst]
+  if {[[$inst getMaster] isBlock]} {
+    if {![string match scan_in* $pin]} { lappend entry_faults "scan_in\[$chain\] reaches [lindex $names 0]" }
+  } elseif {!([dict exists $flop_set $inst] && $pin eq "SI") && ![selects_in_shift $inst $pin]} {
+    lappend entry_faults "scan_in\[$chain\] reaches [lindex $names 0], not a scan input"
+  }
+}
+dict for {flop chain} $on_chain {
+  set enable [$flop findITerm SE]
+  if {$enable eq "NULL"} continue
+  if {[level_in_shift $flop SE] ne "1"} { lappend entry_faults "[$flop getName] on chain $chain has SE off the enable" }
+}
+verdict chain_entries [expr {[llength $entry_faults] == 0}] \
+  "$chain_count chain ends read only by a deselected scan input, [llength $entry_faults] faults [some $entry_faults 3]"
+
 set longest 0
 set over {}
 dict for {chain length} $lengths {

@@ -59,6 +59,14 @@ set_output_delay {*}$core -max 100 $core_chain_outs
 set_output_delay {*}$core -min 0 $core_chain_outs
 set_input_delay {*}$ring -max 100 [get_ports {scan_in[78]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[78]}]
+
+# With scan_en at 0 a chain end's data is never captured: the floorplan
+# check (chain_entries) shows that each scan_in reaches only a scan input
+# that the enable deselects, at the top and inside each partition. The
+# setup check from them is lifted in this mode, since the ports stand at
+# the east edge and the west slice's chains take 640 ps of wire from there.
+# Hold stays, and the shift mode times these paths in full.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 set_output_delay {*}$ring -max 100 [get_ports {scan_out[78]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[78]}]
 

@@ -80,3 +80,19 @@ inverters.
 The damaged copies were written in scratch sessions outside the project.
 The rule covers the ``AO22`` that the scan swap builds. A mux that repair
 rebuilds into another cell type would stop the trace and fail the check.
+
+Chain entries
+-------------
+
+The item ``chain_entries`` holds the ground on which the top's functional
+constraints lift the setup check from ``scan_in``: each chain end reaches,
+through its buffers, only the scan input of its chain's first stop, and
+every flop on a chain takes ``SE`` from ``scan_en``. It passes on the routed
+databases of all three levels and failed on two damaged copies of the
+routed slice, written in scratch sessions outside the project.
+
+.. code-block:: text
+
+   fail rts_slice.chain_entries 16 chain ends read only by a deselected scan input, 1 faults (scan_in[3] reaches 2 pins (_045530_/A, u_wheel.g_row\[41\].row_stored\[1\]$_SDFF_PP0_/SI))
+   fail rts_slice.chain_entries 16 chain ends read only by a deselected scan input, 1 faults (u_wheel.g_row\[41\].row_stored\[1\]$_SDFF_PP0_ on chain 3 has SE off the enable)
+   pass rts_slice.chain_entries 16 chain ends read only by a deselected scan input, 0 faults
