@@ -102,18 +102,18 @@ gds-$(1): $(BUILD)/$(1)/final.gds
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/$(last_stage).odb $(call stamp,flow/stream.tcl flow/gds.py flow/platform.tcl) \
     $(call sections,$(1),views) $(foreach block,$(call blocks_of,$(1)),$(call stamp,$(BUILD)/$(block)/final.gds))
-	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tclsh flow/stream.tcl $(1) $(BUILD)/$(1)/$(last_stage).def $$@ > $(BUILD)/$(1)/final.gds.log 2>&1
+	FLOW_BUILD=$(BUILD) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tclsh flow/stream.tcl $(1) $(BUILD)/$(1)/$(last_stage).def $$@ > $(BUILD)/$(1)/final.gds.log 2>&1
 
 $(STAMPS)/$(BUILD)/$(1)/final.gds.sha: $(BUILD)/$(1)/final.gds
 
 runs/$(1)_routed.png: $(BUILD)/$(1)/$(last_stage).odb $(call stamp,flow/picture.tcl flow/platform.tcl flow/defaults.tcl) \
     $(call sections,$(1),views)
-	LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/$(last_stage).def PICTURE_PNG=$$@ PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	FLOW_BUILD=$(BUILD) LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/$(last_stage).def PICTURE_PNG=$$@ PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture_routed.log 2>&1
 
 runs/$(1)_placed.png: $(BUILD)/$(1)/8_place.odb $(call stamp,flow/picture.tcl flow/platform.tcl flow/defaults.tcl) \
     $(call sections,$(1),views)
-	LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/8_place.def PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	FLOW_BUILD=$(BUILD) LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/8_place.def PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
 endef
@@ -124,7 +124,7 @@ define stage_rule
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(4) \
     $(call stamp,flow/$(3).tcl $(wildcard tools/hooks/$(3).tcl) $(COMMON_INPUTS) $(call sdc_of,$(1))) \
     $(call sections,$(1),$(section_of_$(3))) $(call block_views,$(1)) $(STAMPS)/tools.version
-	$(call layout,$(1),$(3),$(BUILD)/$(1)/$(4),$(BUILD)/$(1)/$(2))
+	FLOW_BUILD=$(BUILD) $(call layout,$(1),$(3),$(BUILD)/$(1)/$(4),$(BUILD)/$(1)/$(2))
 $(3)-$(1): $(BUILD)/$(1)/$(2).odb
 .PHONY: $(3)-$(1)
 endef
@@ -137,7 +137,7 @@ $(BUILD)/$(1)/views/done: $(BUILD)/$(1)/$(last_stage).odb $(call stamp,flow/view
 	mkdir -p $(BUILD)/$(1)/views/sdc
 	for file in constraints/*.sdc; do sed '/set_driving_cell/d' $$$$file > $(BUILD)/$(1)/views/sdc/$$$$(basename $$$$file); done
 	for corner in SS TT FF; do \
-	  FLOW_CORNER=$$$$corner FLOW_SDC=$(BUILD)/$(1)/views/sdc/$(1)_func.sdc \
+	  FLOW_BUILD=$(BUILD) FLOW_CORNER=$$$$corner FLOW_SDC=$(BUILD)/$(1)/views/sdc/$(1)_func.sdc \
 	    $(call layout,$(1),views,$(BUILD)/$(1)/$(last_stage).odb,$(BUILD)/$(1)/views/$$$$corner) || exit 1; \
 	done
 	touch $$@
