@@ -1,14 +1,20 @@
 Runs
 ====
 
-Every run below stopped at placement, at SS with ideal clocks, 5% derates
-and 26 ps of setup uncertainty, on wires estimated from the placement. No run
-has reached global routing yet, so overflow and router DRC have no figure.
-Cell area is that of the placed standard cells, taps and buffers included,
-without the memories and partitions. Figures at the top rest on the
-partitions' views from their placed databases, and every figure that rests
-on the SRAMs' typical-only views is an estimate. No run has been committed
-yet, so the note names the record.
+Runs 01 to 09 stopped at placement, at SS with ideal clocks, 5% derates
+and 26 ps of setup uncertainty, on wires estimated from the placement, so
+overflow and router DRC have no figure there. Run 10 is the first to reach
+detailed routing at every level. Its figures come from the flow check of the
+routed database, with propagated clocks and extracted wires, setup at SS and
+hold at SS and FF. Its overflow is the number of tracks by which global
+routing exceeds the capacity left after the 25% adjustment, after repair,
+and no level exceeds the full capacity. Its DRC is the router's count of
+rule violations. Cell area is that of the standard cells, taps and buffers
+included, without the memories, partitions and fillers. Figures at the top
+rest on the partitions' views from their placed databases up to run 09 and
+from their routed databases in run 10. Every figure that rests on the SRAMs'
+typical-only views is an estimate. The note names the record of a run where
+there is one.
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +249,33 @@ yet, so the note names the record.
      - none
      - 3,867
      - on the partition views of run 09; floorplan and flow checks pass at every level
+   * - 10
+     - ``rts_slice``
+     - detailed routing
+     - +9.1
+     - 0
+     - +9.6
+     - 218
+     - 0
+     - 9,320
+     - first routed pass, commits 9f66c16 to 35bfb41 (``10_first_routed_pass.rst``), whole sign-off run of 93f05c1 FAIL on ``ir`` alone
+   * - 10
+     - ``rts_bufmgr``
+     - detailed routing
+     - +54.8
+     - 0
+     - +1.2
+     - 1
+     - 0
+     - 834
+     - whole sign-off run of ac0bfc8 PASS (28 checks)
+   * - 10
+     - ``linth_rts``
+     - detailed routing
+     - -207.1
+     - -5,524.2
+     - +7.5
+     - 584
+     - 0
+     - 4,475
+     - die 461.70 x 235.98 with a 25.92 um north band, no whole sign-off run yet

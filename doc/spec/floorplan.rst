@@ -5,13 +5,14 @@ The block is laid out as three levels. The slice ``rts_slice`` and the buffer
 manager ``rts_bufmgr`` are hardened partitions, and the top ``linth_rts``
 places four slices and one buffer manager in a row along its south edge,
 with its own logic in the bands and channels around them. The partitions
-route on M1 to M6 and bring their supply out on M6. The top routes signals up
-to M7 and runs its supply mesh on M8 and M9.
+route signals on M2 to M6 and bring their supply out on M6. The top routes
+signals on M2 to M7, crosses the partitions on M7 alone, and runs its supply
+mesh on M8 and M9.
 
-Every size and figure below comes from the run named beside it in the
-table of runs. The partitions' views at the top come from their placed
-databases, so the top's figures are estimates until the partitions are
-routed.
+The figures below come from run 10, the routed build of commit 35bfb41,
+unless another run is named beside them. At the top they rest on the
+partitions' views written from their routed databases with extracted wires.
+Every figure that rests on the SRAMs' typical-only views is an estimate.
 
 Outline
 -------
@@ -20,10 +21,8 @@ Each partition starts placement at 66% utilization. Utilization is the area
 of the standard cells over the area of the rows, which is the core less the
 memories and their 2 um halos. The cell area counts every flop as its scan
 twin (``SDFHx1`` is 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``), and
-includes the clock gates and the taps that the floorplan places. The outline
-was recomputed from the first synthesis of each level, because the counts lie
-far below the first estimates of 60,000 and 30,000 cells in the
-specification's section Cell and area budget.
+includes the clock gates and the taps that the floorplan places. At every
+level the core stands 0.54 um (two rows) inside the die on all four sides.
 
 .. list-table::
    :header-rows: 1
@@ -34,67 +33,92 @@ specification's section Cell and area budget.
      - cell area
      - row area
      - utilization
-     - outline (um)
-     - run
+     - die (um)
+     - outline set in
    * - ``rts_slice``
-     - 37,289
-     - 10,896
-     - 7,115 um2
-     - 10,779 um2
-     - 66.0%
-     - 92.88 x 195.48
-     - 03
+     - 44,880
+     - 12,674
+     - 8,385 um2
+     - 12,481 um2
+     - 67.2%
+     - 97.20 x 204.66
+     - run 07
    * - ``rts_bufmgr``
-     - 4,093
+     - 4,100
      - 1,021
-     - 697 um2
-     - 1,056 um2
-     - 66.0%
+     - 695 um2
+     - 1,049 um2
+     - 66.3%
      - 28.62 x 142.29
-     - 01
+     - run 01
    * - ``linth_rts``
-     - 14,421
+     - 14,352
      - 5,153
-     - 3,316 um2
-     - 9,725 um2
-     - 34.1%
-     - 418.50 x 211.68
-     - 04
+     - 3,339 um2
+     - 23,009 um2
+     - 14.5%
+     - 461.70 x 235.98
+     - run 10
 
-The slice was sized from the synthesis with ``LOCK_ENTRIES`` at its default of
-64. A later revision of its RTL has 37,677 cells and 10,898 flops, and starts
-at 66.1% in the same outline (run 06). At 80, the top of the accepted range, a
-trial synthesis gave 44,042 cells and 12,610 flops, so no value of the
-parameter reaches the planned 60,000 cells, and the outline must be sized
-again if the default changes.
+Counts, areas and utilization are those of run 10. The last column names the
+run that set the outline.
+
+The slice was sized in run 07 for ``LOCK_ENTRIES`` at 80, the top of the
+accepted range, where it had 43,130 cells and started at 66.1%. No accepted
+value of the parameter reaches the planned 60,000 cells. Later RTL changes
+bring the slice to 44,880 cells in the flow (44,874 in the sign-off run's
+synthesis), which start at 67.2% in the same outline. At 66% the rows would
+need 8,385 / 0.66 = 12,705 um2, which is 224 um2 more than they have. The
+outline is recomputed from the frozen counts at RTL freeze.
+
+The slice's height holds the two stacked context SRAMs (2 x 84 um with a
+0.096 um gap) and 35.45 um of rows across the full width above them. Its
+width is what leaves 66% at run 07's count.
 
 In the buffer manager the two columns of four link SRAMs fix the height at
 their stack (4 x 33.6 um) plus a 2 um halo and a few rows above them. The
-width is what leaves 66% in the channel between the columns. The memories'
+width is what leaves 66% in the channel between the columns. The SRAMs'
 hold buffers at the fast corner, which the specification's section Cell and
-area budget estimates at 461 um2 for this partition, no longer fit, because
-the rows have only 359 um2 to spare at this cell count. They must come
-from fewer, slower delay cells or from skew in the clock tree.
+area budget estimates at 461 um2, did fit. The routed partition has 834 um2
+of cells in its 1,049 um2 of rows.
 
 The top is not held to 66%, since its rows are the bands and channels that
-the partitions leave. The die is 418.50 x 211.68 um, a ratio of 1.98. Its width is the row of
-partitions, 4 x 92.88 + 28.62 um, with channels of 3.24 um between them and
-2.16 um at both ends. Its height is the slice with a 4.32 um band below it
-for the port buffers and a 10.8 um band above it for the top's logic.
+the partitions leave. Its width is the row of partitions,
+4 x 97.20 + 28.62 = 417.42 um, with four channels of 9.72 um between them and
+2.16 um at both ends of the core. Its height is the slice with a 4.32 um
+band below it for the port buffers and a 25.92 um band above it for the
+top's logic. With the core insets this gives 461.70 x 235.98 um, a ratio of
+1.96.
+
+The north band is wide because over the partitions the top has only M7,
+which runs north to south. Every wire between the slices and the bank queues
+therefore runs east to west in the band. At the earlier 10.8 um, global
+routing had 1,241 tracks for the 1,413 nets that run across the buffer
+manager, and overflowed up to 323% (run 10). The channels were
+widened from 3.24 um to 9.72 um at the same time to keep the die near 2:1.
+The partitions snap to the track grid, so the channels measure 9.73 to
+9.74 um, within the specification's 10 um.
 
 Constraints
 -----------
 
 The constraints hold every level to the budgets of the specification's
-section Port budgets, counted from the mean clock arrival, with 5% derates
-early and late on cells and nets and 10% on the SRAMs, whose views are
-typical-only. Where the specification is silent, they take these choices.
+section Port budgets, with 5% derates early and late on cells and nets and
+10% on the SRAMs, whose views are typical-only. Where the specification is
+silent, they take these choices.
 
+- Once the clock tree stands, port budgets count from the register clock pin
+  nearest the mean clock arrival, which the constraints find as they are
+  read. The layout steps therefore read them after the wires are estimated,
+  and again in each stage that times with better wires. Read before the
+  wires, the pin stood 60 ps after the mean.
 - The chain ends carry no data in the functional mode, but the last flop of
-  each chain still drives its ``scan_out``. They take a token 100 ps there,
-  which leaves the top room to carry any partition's chain end to the east
-  edge. In the shift mode every port takes 4 ns of the 10 ns period.
-- Chain 76, the top's ``ring_clk`` chain, is timed on ``ring_clk`` in both
+  each chain still drives its ``scan_out``. They take a token 100 ps there.
+  At the top the setup check from ``scan_in`` is lifted in that mode, since
+  the ports stand at the east edge and the west slice's chain entries lie
+  640 ps of wire away. Hold from ``scan_in`` stays, and in the shift mode
+  every port takes 4 ns of the 10 ns period.
+- Chain 78, the top's ``ring_clk`` chain, is timed on ``ring_clk`` in both
   modes.
 - The ring master's crossings between ``clk`` and ``ring_clk`` are bounded
   at one core period, 851 ps without clock latency, with hold unchecked. The
@@ -110,87 +134,142 @@ typical-only. Where the specification is silent, they take these choices.
 Slice
 -----
 
-.. figure:: ../../runs/rts_slice_placed.png
+.. figure:: ../../runs/rts_slice_routed.png
    :width: 40%
 
-   The placed slice, run 03.
+   The routed slice, run 10.
 
 The four context SRAMs (``fakeram_256x128``, 16.72 x 84 um) stand in two
 columns on the west and east edges, from the south edge up, ports 0 and 1 on
 the west and 2 and 3 on the east in the order of their instance names. All
 pins of the kit's SRAMs lie on one edge on M4, so the west column is mirrored
-(``MY``) and both columns face the channel between them. The wheel SRAMs
-(``fakeram7_256x32`` and ``fakeram7_64x21``) stand at the north end of that
-channel against the east column, with their pins towards the channel, and
-the placer puts the wheel's logic along the north edge beside them.
+(``MY``) and both columns face the channel between them.
 
-The channel between the columns is 54.4 um wide, halos aside. The ingress
-merge lies at its south end above the descriptor pins, and the output queues
-at its north end below the ``fdesc_*``, ``lnk_*`` and ``rcl_*`` pins. The lock
-table's registers (``u_lock.*``, the key array with its owner and valid bits)
-are held in a region from 80 to 115 um at the centre of the channel, which
-other cells may enter as well. Left to itself, the placer drew the lock table
-to the south end beside the ingress merge, away from the context SRAMs' pins
-and the sweep, and the region costs 25 ps of slack on the ingress paths (run
-03).
+The mirrored column stands 24 nm off the core edge, which puts its pins
+between two M5 tracks. With a track inside a pin, the router's via there
+broke M4 spacing to the SRAM's obstruction. The two SRAMs of a column stand
+96 nm apart. Abutted, the wire from the upper SRAM's lowest pin, 48 nm above
+its edge, ran 48 nm from the lower SRAM's obstruction, where wide metal
+needs 72 nm on M4. Each change cleared the router's violations at the SRAM
+pins (run 10).
+
+The wheel SRAMs (``fakeram7_256x32`` and, 4 um below it, ``fakeram7_64x21``)
+stand at the north end of the channel, 4 um west of the east column, with
+their pins towards the channel. The channel between the columns is
+62.66 um wide, 58.66 um halos aside. The ingress merge lies at its south end
+above the descriptor pins.
+
+No placement region is set. The lock table's key registers were held in a
+region at the centre of the channel until run 10, where global routing
+found that region crowding the channel to 190% of its vertical capacity.
+Left to the placer, the keys lie in the full-width rows above the context
+columns, beside the wheel.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - pins
-     - stretch (um from the west)
+     - place (um from the west)
    * - south
      - ``frag_*``
-     - 21 to 72
+     - 21 to 76
    * - north
      - ``fdesc_*``, ``lnk_*``, ``rcl_*``, ``reg_*``, ``tick_*``, ``scan_*``,
        ``rst_n``, ``slice_id``
-     - 21 to 72
+     - 21 to 76
    * - north
      - ``clk``
-     - 46.4
+     - 48.6
+
+Pins on the north and south edges are on M5, at least two tracks apart.
 
 Buffer manager
 --------------
 
-.. figure:: ../../runs/rts_bufmgr_placed.png
+.. figure:: ../../runs/rts_bufmgr_routed.png
    :width: 15%
 
-   The placed buffer manager, run 01.
+   The routed buffer manager, run 10.
 
 The eight link SRAMs (``fakeregfile_128x64``, 8.36 x 33.6 um) stand in two
 columns of four, banks 0 to 3 on the west edge (mirrored) and 4 to 7 on the
-east edge, stacked from the south edge without gaps. Each bank's logic lies
-in the channel beside its own SRAM. The ``bwr_*`` write ports, ``reg_*``,
-``scan_*`` and ``clk`` enter at the north edge, below the top's bank queues,
-and the allocation ports leave at the south edge. The north edge carries 390
-pins in 28 um, so its pins take every M5 track.
+east edge, stacked from the south edge without gaps. As in the slice, the
+mirrored column stands 24 nm off the core edge, and before that change the
+router left 1,600 violations at its pins. The channel between the columns is
+10.80 um wide, 6.80 um halos aside, and each bank's logic lies in it beside
+its own SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - place (um from the west)
+   * - south
+     - ``alloc_*``
+     - 1 to 27.6
+   * - north
+     - ``bwr_*``, ``reg_*``, ``scan_*``, ``rst_n``
+     - 1 to 27.6
+   * - north
+     - ``clk``
+     - 14.3
+
+The write ports enter at the north edge, below the top's bank queues. The
+north edge carries 390 pins in 26.6 um, so pins there may stand one M5 track
+apart, where the other levels keep two.
 
 Top
 ---
 
-.. figure:: ../../runs/linth_rts_placed.png
+.. figure:: ../../runs/linth_rts_routed.png
    :width: 90%
 
-   The placed top, run 04.
+   The routed top, run 10.
 
 The partitions stand in the order S0, S1, B, S2, S3 from the west, on the
-port-buffer band. Because the buffer manager is shorter than the slices, the
-space above it joins the north band, and the crossbar's bank queues are
-placed there, next to the ``bwr_*`` pins. The timebase, the register bus and
-the ring master lie in the north band, the ring master at its west end.
+port-buffer band, with a halo of 0.54 um. The buffer manager is 62.37 um
+shorter than the slices, so the space above it joins the north band, and the
+crossbar's bank queues are placed there next to the ``bwr_*`` pins. The
+timebase, the register bus and the ring master lie in the north band, the
+ring master at its west end.
 
-The ``frag_*`` and ``alloc_*`` pins on the south edge, and the ``fdesc_*``
-pins on the north edge, are placed level with the partition pins that they
-feed or are fed by, so that each crosses the band straight. ``efree_*`` enters
-at the north edge above the buffer manager. The register ring, ``pon_tick``
-and ``ring_rst_n`` enter at the west end of the north band, the scan ports at
-the east end, and ``clk`` at the middle of the north edge. ``rst_n`` enters at
-the west end of the port band, because it gates ``frag_ready``,
-``alloc_valid`` and ``efree_ready`` there as it falls. From the north band
-that path crossed the die in 439 ps against 426 ps, and from the port band
-it meets with 34 ps to spare (run 04).
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - place
+   * - south
+     - ``frag_*``, ``alloc_*``
+     - level with the partition pin that each feeds or is fed by
+   * - south end of the west edge
+     - ``rst_n``
+     - 1 to 4.5 um from the south
+   * - north
+     - ``fdesc_*``
+     - level with the slice pin that drives it
+   * - north
+     - ``efree_*``
+     - 207 to 255 um from the west, above the buffer manager
+   * - north
+     - ``clk``
+     - 230.85 um from the west, the middle of the edge
+   * - west
+     - ``ring_*``, ``pon_tick``
+     - 205 to 234 um from the south, level with the north band
+   * - east
+     - ``scan_*``
+     - 205 to 234 um from the south, level with the north band
+
+Pins on the north and south edges are on M5, and those on the west and east
+edges on M4 and M6. The descriptor and frame descriptor pins stand level
+with the partition pins so that each crosses its band straight. ``rst_n``
+enters at the port band because it gates ``frag_ready``, ``alloc_valid`` and
+``efree_ready`` there as it falls. From the north band that path crossed the
+die in 439 ps against 426 ps, and from the port band it met with 34 ps to
+spare (run 04).
 
 Power grid
 ----------
@@ -206,10 +285,14 @@ partitions' M6 pins through vias at a cut pitch of 0.078 um, and meet a mesh
 of 1.6 um straps on M8 and M9 at a 21.6 um pitch, whose M9 straps are the
 top's supply pins. The M8 to M9 vias take a cut pitch of 0.114 um.
 
-The static drop has not been analysed yet. Its limits are 1% in each
-partition and 2% at the top, and the SRAMs' power is taken from their views,
-as the specification's section Power states. The strap widths and pitches
-above are the starting grid for that analysis.
+The static drop limits are 1% in each partition and 2% at the top, and the
+SRAMs' power is taken from their views, as the specification's section
+Power states. The buffer manager passed its drop check in the whole sign-off
+run of commit ac0bfc8. The slice's drop was 1.42% on VDD and 1.33% on VSS
+against its 1% in the whole sign-off run of commit 93f05c1, worst at the
+wheel SRAM ``u_wheel.u_wheel1.u_ram`` (73.2, 152.4 um). Its M5 and M6 straps
+are not sized for the SRAMs' current and are being revised. The top's drop
+has not been analysed, since the top has had no whole sign-off run.
 
 Scan
 ----
@@ -231,31 +314,202 @@ invert, since ``SDFH`` cells have only ``QN``.
      - clock
      - chains (ports)
      - flops a chain
-     - run
    * - ``rts_slice``
      - ``clk``
      - 16 (0 to 15)
-     - 681
-     - 03
+     - 792 or 793
    * - ``rts_bufmgr``
      - ``clk``
      - 8 (0 to 7)
-     - 128
-     - 01
+     - 127 or 128
    * - ``linth_rts``
      - ``clk``
-     - 4 (72 to 75)
-     - 1,260
-     - 04
+     - 6 (72 to 77)
+     - 840 or 841
    * - ``linth_rts``
      - ``ring_clk``
-     - 1 (76)
+     - 1 (78)
      - 106
-     - 04
 
-The top's ``clk`` chains hold 1,260 flops each, above the limit of 1,000,
-because the interface manual fixes four of them. The top's 5,041 ``clk`` flops
-need at least six chains.
+The numbering of the top's chains is that of Linth-RTS interface, section
+Top ports. Six of the top's 5,153 flops, the first stages of its
+synchronizers, stay off the chains.
 
 Every clock gate takes its test enable from ``scan_en``, and ``scan_en``
 gets a buffer tree from the fanout limit of 24 that placement repairs to.
+
+Clock tree
+----------
+
+Every level builds its clock tree from SLVT buffers (``BUFx4``, ``BUFx8``
+and ``BUFx12f``, with a ``BUFx16f`` at the root), which take about a third
+off the insertion delay and with it the derate on paths from the ports. The
+tree builder estimates clock wires on M5, whose resistance is a third of the
+platform's default for clocks. Clock nets are routed on M4 to M6, and on M4
+to M7 at the top. Sinks are clustered 32 at a time within 50 um, and the
+skew is bounded at 25 ps. Without the bound the tree builder spends skew on
+data paths, and the registers on port paths must stay near the mean arrival
+that the port budgets count from.
+
+The SRAMs' clock pins are taken off the clock nets before the tree is
+built, because the tree builder would otherwise give them a tree of their
+own, clocked well before the registers. Each SRAM then gets a ``BUFx8`` of
+its own beside the nearest leaf buffer of the register tree, driven from
+that leaf buffer's input. Its clock then arrives with the leaf's, and the
+leaf keeps its load. Hung on the leaf itself, two SRAMs slowed a leaf of the
+buffer manager to a clock slew of 163 ps at TT and put its registers 48 ps
+after the mean.
+
+At the top the partitions are sinks of the tree, and their timing views
+carry their own insertion delay. The tree therefore reaches each
+partition's ``clk`` pin early by that delay, so that the partition's
+registers are clocked near the top's mean arrival, as the specification's
+section Port budgets requires.
+
+Once the tree stands, the constraints are read again with estimated wires,
+setup is repaired with a 10 ps margin and then hold with a 10 ps margin.
+The kit's delay cells (``HB1xp67`` to ``HB4xp67``) are allowed in hold
+repair alone.
+
+The clock report of the routed build of commit 35bfb41 (extracted wires)
+gives these arrivals at the registers. The sign-off bound for registers on
+port paths is 42.6 ps from the mean on ``clk`` and 500 ps on ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - registers
+     - mean at SS
+     - spread at SS
+     - mean at FF
+     - spread at FF
+     - port registers from the mean (SS, FF)
+   * - ``rts_slice``
+     - ``clk``
+     - 12,674
+     - 215.7 ps
+     - 20.3 ps
+     - 142.3 ps
+     - 18.4 ps
+     - 9.9 ps, 8.8 ps
+   * - ``rts_bufmgr``
+     - ``clk``
+     - 1,021
+     - 160.2 ps
+     - 15.4 ps
+     - 98.5 ps
+     - 10.0 ps
+     - 10.5 ps, 6.2 ps
+   * - ``linth_rts``
+     - ``clk``
+     - 5,044
+     - 334.5 ps
+     - 17.8 ps
+     - 208.9 ps
+     - 9.9 ps
+     - 10.1 ps, 3.2 ps
+   * - ``linth_rts``
+     - ``ring_clk``
+     - 109
+     - 116.8 ps
+     - 10.6 ps
+     - 70.8 ps
+     - 5.4 ps
+     - 6.5 ps, 3.2 ps
+
+At SS the slice's context SRAMs and its level-0 wheel SRAM are clocked 9.3
+to 25.8 ps after its registers' mean, and the level-1 wheel SRAM 38.7 ps
+before it. The buffer manager's link SRAMs are clocked from 19.0 ps before
+to 20.1 ps after the mean.
+
+The offset of a partition's registers from the top's mean is estimated
+below as the arrival at the partition's ``clk`` pin in the top, plus the
+mean of the partition's own registers, less the top's mean. The
+specification's section Port budgets allows 10 ps. The flat timing check,
+which measures the offsets across the hierarchy, has not been run on this
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - ``clk`` pin at SS
+     - offset at SS
+     - ``clk`` pin at FF
+     - offset at FF
+   * - ``u_slice0``
+     - 119.5 ps
+     - +0.7 ps
+     - 80.1 ps
+     - +13.5 ps
+   * - ``u_slice1``
+     - 119.7 ps
+     - +0.9 ps
+     - 80.3 ps
+     - +13.7 ps
+   * - ``u_bufmgr``
+     - 187.6 ps
+     - +13.3 ps
+     - 119.6 ps
+     - +9.2 ps
+   * - ``u_slice2``
+     - 110.0 ps
+     - -8.8 ps
+     - 70.6 ps
+     - +4.0 ps
+   * - ``u_slice3``
+     - 119.1 ps
+     - +0.3 ps
+     - 79.4 ps
+     - +12.8 ps
+
+By this estimate the buffer manager at SS and three slices at FF stand up to
+3.7 ps beyond the allowance.
+
+Routing
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - clock layers
+     - wire length
+     - router violations
+   * - ``rts_slice``
+     - M2 to M6
+     - M4 to M6
+     - 528,436 um
+     - 0
+   * - ``rts_bufmgr``
+     - M2 to M6
+     - M4 to M6
+     - 51,866 um
+     - 0
+   * - ``linth_rts``
+     - M2 to M7
+     - M4 to M7
+     - 285,577 um
+     - 0
+
+Global routing takes a quarter off the capacity of every routing layer. On
+the global routes the flow reads the constraints again, repairs the design
+rules, then setup with a 5 ps margin and hold with an 8 ps margin, the delay
+cells again allowed for hold alone. Hold cells are weak, so a last repair
+with a 10% slew margin resizes or buffers any that break the slew limit.
+One of the buffer manager's drove 16 fF with a slew of 368 ps at SS against
+the limit of 320 ps. The nets that the repairs touched are then routed
+again globally.
+
+After repair, global routing exceeds the reduced capacity on 217 gcell
+edges by 218 tracks in the slice, on one edge by one track in the buffer
+manager and on 554 edges by 584 tracks at the top. Every one of these edges
+keeps free tracks within its full capacity.
+
+Detailed routing runs for at most 64 iterations and writes its rule report
+beside the database. The report is empty at every level of run 10. Fillers
+of all three thresholds then fill every gap in the rows, as the rule deck
+requires.
