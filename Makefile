@@ -11,7 +11,8 @@ PARTITIONS := rts_slice rts_bufmgr
 STAGES := 1_floorplan:floorplan:synth.v 2_macros:macros:1_floorplan.odb 3_pins:pins:2_macros.odb \
           4_pdn:pdn:3_pins.odb 5_scan_swap:scan_swap:4_pdn.odb 6_gpl:gpl:5_scan_swap.odb \
           7_scan_stitch:scan_stitch:6_gpl.odb 8_place:place:7_scan_stitch.odb 9_cts:cts:8_place.odb \
-          10_grt:grt:9_cts.odb 11_route:route:10_grt.odb
+          10_grt:grt:9_cts.odb 11_route:route:10_grt.odb \
+          12_eco:eco:11_route.odb
 # the last stage, whose database the views, the GDS and the checks take
 last_stage = $(word 1,$(subst :, ,$(lastword $(STAGES))))
 OPENROAD ?= openroad
@@ -77,6 +78,7 @@ section_of_place = views placement
 section_of_cts = views placement clock
 section_of_grt = views placement clock routing
 section_of_route = views clock routing
+section_of_eco = views clock routing
 
 define level_rules
 

@@ -44,6 +44,7 @@ set place_max_fanout 24
 set place_setup_margin 15
 set place_repair_options {}
 set port_buffer BUFx2_ASAP7_75t_R
+set port_buffer_band 2.16
 
 # clock tree: SLVT buffers, which take a third off the insertion delay and
 # with it the derate on paths from ports, and wires estimated on M5, whose
@@ -66,4 +67,6 @@ set route_setup_margin 5
 set route_hold_margin 8
 set route_slew_margin 10
 set route_iterations 64
+set eco_setup_margin 2
+set eco_hold_margin 10
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

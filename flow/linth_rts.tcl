@@ -17,8 +17,8 @@ set block_views {rts_slice rts_bufmgr}
 # at 10.8 um global routing had 1,241 tracks for 1,413 nets across the
 # buffer manager and overflowed up to 323%. The channels widen to 9.72 um
 # to keep the die near 2:1.
-set die_area {0 0 461.700 235.980}
-set core_area {0.540 0.540 461.160 235.440}
+set die_area {0 0 466.020 235.980}
+set core_area {0.540 0.540 465.480 235.440}
 
 # macro placement: S0, S1, B, S2, S3 from the west
 set macro_halo 0.54
@@ -32,14 +32,14 @@ set macro_groups {
 # egress free above the buffer manager, the ring at the west end, scan east,
 # and rst_n at the west end of the port band whose outputs it gates
 set pin_hor_layers {M4 M6}
-set pin_fixed {clk {top 230.85}}
+set pin_fixed {clk {top 233.01}}
 set pin_follow {
   {bottom {frag_*}}
   {bottom {alloc_*}}
   {top {fdesc_*}}
 }
 set pin_regions {
-  {top 207 255 {efree_*}}
+  {top 209 257 {efree_*}}
   {left 205 234 {ring_* pon_tick}}
   {left 1 4.5 {rst_n}}
   {right 205 234 {scan_*}}
@@ -67,3 +67,6 @@ set scan_chains {clk {72 77} ring_clk {78 78}}
 # since their views take M1 to M6
 set cts_layers M4-M7
 set route_layers M2-M7
+
+# placement: the port buffers have a band of their own along the south edge
+set port_buffer_band 0

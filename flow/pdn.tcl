@@ -29,11 +29,30 @@ foreach strap $pdn_straps {
 
 connect_layers core $pdn_connects
 
-# macros join the straps that cross them
-if {[llength $macro_masters] + [llength $block_views]} {
-  define_pdn_grid -name macros -macro -cells [concat $macro_masters $block_views] \
+# Macros join the straps that cross them. Those in pdn_macro_grids have
+# straps of their own, and the core straps are cut back over them.
+if {![info exists pdn_macro_grids]} { set pdn_macro_grids {} }
+set own_grid_cells {}
+foreach grid $pdn_macro_grids { lappend own_grid_cells {*}[dict get $grid cells] }
+set joined_cells {}
+foreach cell [concat $macro_masters $block_views] {
+  if {$cell ni $own_grid_cells} { lappend joined_cells $cell }
+}
+if {[llength $joined_cells]} {
+  define_pdn_grid -name macros -macro -cells $joined_cells \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
   connect_layers macros $pdn_macro_connects
+}
+
+foreach grid $pdn_macro_grids {
+  set name macros_[lindex [dict get $grid cells] 0]
+  define_pdn_grid -name $name -macro -cells [dict get $grid cells] \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
+  foreach strap [dict get $grid straps] {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+  connect_layers $name [dict get $grid connects]
 }
 
 pdngen

@@ -33,3 +33,7 @@ set pin_regions {
 
 # scan: chains by clock, the scan_in and scan_out bits that each clock uses
 set scan_chains {clk {0 7}}
+
+# placement: the north edge's 390 pins leave no room for a band of port
+# buffers, and their wires to the bank queues are short
+set port_buffer_band 0

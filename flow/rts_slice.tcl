@@ -8,10 +8,10 @@ set synth_memories {fakeram_256x128 fakeram7_256x32 fakeram7_64x21}
 # views and constraints of the layout steps
 set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x21}
 
-# floorplan: the 66% starting utilization at LOCK_ENTRIES = 80 (run 07), see
-# the specification, section Floorplan and power
-set die_area {0 0 97.200 204.660}
-set core_area {0.540 0.540 96.660 204.120}
+# floorplan: the 66% starting utilization at LOCK_ENTRIES = 80 of the RTL at
+# freeze (run 11), see the specification, section Floorplan and power
+set die_area {0 0 98.280 204.660}
+set core_area {0.540 0.540 97.740 204.120}
 
 # macro placement: context memories in two columns facing the channel, the
 # wheel memories at the north end of the channel against the east column.
@@ -32,6 +32,14 @@ set pin_fixed {clk {top 48.6}}
 set pin_regions {
   {bottom 21 76 {frag_*}}
   {top 21 76 {fdesc_* lnk_* rcl_* reg_* tick_* scan_* rst_n slice_id*}}
+}
+
+# power grid: the level 1 wheel memory is narrower than the strap pitch, so
+# one M5 strap of each net crossed it, 2 um off its centre, and its drop
+# passed the partition's 1%. It gets M5 straps of its own, offset from its
+# west edge and joined to its M4 pins and to the M6 straps.
+set pdn_macro_grids {
+  {cells fakeram7_64x21 straps {{M5 0.12 0.072 1.2 0.3}} connects {{{M4 M5}} {{M5 M6}}}}
 }
 
 # scan: chains by clock, the scan_in and scan_out bits that each clock uses

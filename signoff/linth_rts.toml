@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/linth_rts/synth.v"
-def = "build/flow/linth_rts/11_route.def"
+def = "build/flow/linth_rts/12_eco.def"
 gds = "build/flow/linth_rts/final.gds"
 
 [[mode]]

@@ -3,7 +3,7 @@ design = "designs/rts_bufmgr.json"
 
 [files]
 synth = "build/flow/rts_bufmgr/synth.v"
-def = "build/flow/rts_bufmgr/11_route.def"
+def = "build/flow/rts_bufmgr/12_eco.def"
 gds = "build/flow/rts_bufmgr/final.gds"
 
 [[mode]]

@@ -3,7 +3,7 @@ design = "designs/rts_slice.json"
 
 [files]
 synth = "build/flow/rts_slice/synth.v"
-def = "build/flow/rts_slice/11_route.def"
+def = "build/flow/rts_slice/12_eco.def"
 gds = "build/flow/rts_slice/final.gds"
 
 [[mode]]
