@@ -1561,10 +1561,10 @@ module linth_rts_tb;
     finish_run(1'b1, 1'b1);
   endtask
 
-  // The sweep walks a slot of abandoned frames while every slice carries traffic on other contexts, and port 0
-  // runs alone in its slice at its full rate. Arrivals and sweep then meet on SRAM ports, lock entries and
-  // queues but never on one key, so no fragment collides. The timeout is set before any frame opens, so no tick
-  // ends with a scan.
+  // The sweep walks a slot of abandoned frames while all four ports of every slice carry traffic on other
+  // contexts. Each port interleaves four frames, so nearly every fragment claims an entry of its own, and the
+  // lock table fills from both ends. Arrivals and sweep then meet on SRAM ports, lock entries and queues but
+  // never on one key, so no fragment collides. The timeout is only ever raised, so no tick ends with a scan.
   task automatic run_sweep();
     int opened;
     set_timeouts(2, 3);
@@ -1617,21 +1617,38 @@ module linth_rts_tb;
     wait_cycles(400);
     new_frames = 1'b0;
     wait_framers(4000);
-    set_timeouts(300, 300);
+
+    // A timeout of 8 lets the frames left open under load expire within the run.
+    set_timeouts(8, 8);
     ticks_wanted = 1;
     wait_cycles(100);
 
-    set_traffic(4, 12, 8);
+    set_traffic(2, 6, 8);
     error_percent = 5;
+    abandon_percent = 50;
+    streams_used = 4;
     context_base = 128;
     context_span = 128;
-    for (int port = 1; port < 4; port++)
-      port_on[port] = 1'b0;
     wait_cycles(300);
     for (int round = 0; round < 2; round++) begin
       ticks_wanted = 1;
-      wait_cycles(1200);
+      wait_cycles(500);
     end
+    new_frames = 1'b0;
+    wait_framers(4000);
+
+    // five empty slots, then the deadlines of the three ticks under load
+    opened = tick_number;
+    tick_period = 40;
+    ticks_wanted = 5;
+    while (tick_number != opened + 5)
+      wait_cycles(1);
+    wait_cycles(40);
+    for (int round = 0; round < 3; round++) begin
+      ticks_wanted = 1;
+      wait_cycles(300);
+    end
+    tick_period = 4;
     for (int slice = 0; slice < SLICES; slice++)
       if (expired[slice] == 0)
         fail($sformatf("slice %0d expired no frame", slice));
