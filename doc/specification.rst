@@ -104,12 +104,13 @@ The block thus holds 4 x 60,000 + 30,000 + 22,000 = 292,000 cells and
 instantiated through a wrapper (``ctx_ram``, ``wheel0_ram``, ``wheel1_ram``,
 ``link_ram``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``).
 
-The slice parameter ``LOCK_ENTRIES`` is the sizing parameter. It is planned
-at 64, and any value from 24 to 80 is accepted because throughput holds over
-that whole range (section Lock-table size). It was to be set from the first
-synthesis so that a slice comes near its estimate of 60,000 cells. No
-accepted value reaches that figure (floorplan chapter, section Outline), and
-the table needs far fewer entries for throughput, so the planned 64 stands.
+The slice parameter ``LOCK_ENTRIES`` is the sizing parameter. It was
+planned at 64, and any value from 24 to 80 is accepted because throughput
+holds over that whole range (section Lock-table size). It is set from the
+first synthesis so that a slice comes as near its estimate of 60,000 cells
+as the range allows. No accepted value reaches that figure, so it stands at
+80, the top of the range, where a slice has 44,880 cells at RTL freeze
+(floorplan chapter, section Outline). The RTL's default is 80.
 
 Cell and area budget
 --------------------
@@ -613,7 +614,7 @@ at their full rate. Fragments that follow each other on one context take one
 entry over and need fewer. The entries beyond these hold claims whose
 write-back waits, for a slot of its context SRAM or for a wheel link from
 the wheel unit. The smallest accepted size of 24 leaves 12 such entries and
-the planned 64 leaves 52, so throughput holds over the whole accepted range
+the chosen 80 leaves 68, so throughput holds over the whole accepted range
 of 24 to 80, and the size is free to follow the cell budget.
 
 .. include:: spec/slice.rst

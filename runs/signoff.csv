@@ -1,31 +1,31 @@
 name,figure,value
 rts_bufmgr,bench_allocs_per_cycle,8
 rts_bufmgr,bench_writes_per_cycle,8
-rts_bufmgr,cell_area_um2,803.139
+rts_bufmgr,cell_area_um2,808.082
 rts_bufmgr,core_area_um2,3888.92
 rts_bufmgr,die_area_um2,4072.34
 rts_bufmgr,excepted_endpoints,0
 rts_bufmgr,exceptions,2
-rts_bufmgr,hold_slack_ns,0.000938
+rts_bufmgr,hold_slack_ns,0.016208
 rts_bufmgr,period_ns,0.851
-rts_bufmgr,power_mw,54.9597
-rts_bufmgr,setup_slack_ns,0.06197
+rts_bufmgr,power_mw,54.9611
+rts_bufmgr,setup_slack_ns,0.061536
 rts_bufmgr,synth_cells,4092
 rts_bufmgr,timed_endpoints,6466
-rts_bufmgr,wire_length_um,51866.1
+rts_bufmgr,wire_length_um,51947.7
 rts_slice,bench_cycles,4650
 rts_slice,bench_frags_per_cycle,0.993
 rts_slice,bench_link_latency_cycles,6
 rts_slice,bench_reclaims_per_cycle,0.9884
-rts_slice,cell_area_um2,9247.92
-rts_slice,core_area_um2,19568.1
-rts_slice,die_area_um2,19893
+rts_slice,cell_area_um2,9211.64
+rts_slice,core_area_um2,19788
+rts_slice,die_area_um2,20114
 rts_slice,excepted_endpoints,0
 rts_slice,exceptions,2
-rts_slice,hold_slack_ns,0.002142
+rts_slice,hold_slack_ns,0.002108
 rts_slice,period_ns,0.851
-rts_slice,power_mw,34.1878
-rts_slice,setup_slack_ns,0.018301
+rts_slice,power_mw,33.9979
+rts_slice,setup_slack_ns,0.024253
 rts_slice,synth_cells,44874
 rts_slice,timed_endpoints,53106
-rts_slice,wire_length_um,528437
+rts_slice,wire_length_um,539057

@@ -9,10 +9,11 @@ route signals on M2 to M6 and bring their supply out on M6. The top routes
 signals on M2 to M7, crosses the partitions on M7 alone, and runs its supply
 mesh on M8 and M9.
 
-The figures below come from run 10, the routed build of commit 35bfb41,
-unless another run is named beside them. At the top they rest on the
-partitions' views written from their routed databases with extracted wires.
-Every figure that rests on the SRAMs' typical-only views is an estimate.
+The figures below come from run 11, the build of the RTL at freeze
+(commit daa5cab's RTL with the layout scripts of that session), unless
+another run is named beside them. At the top they rest on the partitions'
+views written from their routed databases with extracted wires. Every
+figure that rests on the SRAMs' typical-only views is an estimate.
 
 Outline
 -------
@@ -23,6 +24,7 @@ memories and their 2 um halos. The cell area counts every flop as its scan
 twin (``SDFHx1`` is 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``), and
 includes the clock gates and the taps that the floorplan places. At every
 level the core stands 0.54 um (two rows) inside the die on all four sides.
+The outlines below are those of RTL freeze and are fixed from then on.
 
 .. list-table::
    :header-rows: 1
@@ -34,15 +36,15 @@ level the core stands 0.54 um (two rows) inside the die on all four sides.
      - row area
      - utilization
      - die (um)
-     - outline set in
+     - core (um)
    * - ``rts_slice``
      - 44,880
      - 12,674
-     - 8,385 um2
-     - 12,481 um2
-     - 67.2%
-     - 97.20 x 204.66
-     - run 07
+     - 8,386 um2
+     - 12,726 um2
+     - 65.9%
+     - 98.28 x 204.66
+     - 97.20 x 203.58
    * - ``rts_bufmgr``
      - 4,100
      - 1,021
@@ -50,45 +52,46 @@ level the core stands 0.54 um (two rows) inside the die on all four sides.
      - 1,049 um2
      - 66.3%
      - 28.62 x 142.29
-     - run 01
+     - 27.54 x 141.21
    * - ``linth_rts``
-     - 14,352
+     - 14,765
      - 5,153
-     - 3,339 um2
-     - 23,009 um2
-     - 14.5%
-     - 461.70 x 235.98
-     - run 10
+     - 3,384 um2
+     - 19,075 um2
+     - 17.7%
+     - 466.02 x 235.98
+     - 464.94 x 234.90
 
-Counts, areas and utilization are those of run 10. The last column names the
-run that set the outline.
+Cells and flops are those of synthesis, cell area and row area those of the
+floorplan check at the start of placement (run 11).
 
 The slice was sized in run 07 for ``LOCK_ENTRIES`` at 80, the top of the
-accepted range, where it had 43,130 cells and started at 66.1%. No accepted
-value of the parameter reaches the planned 60,000 cells. Later RTL changes
-bring the slice to 44,880 cells in the flow (44,874 in the sign-off run's
-synthesis), which start at 67.2% in the same outline. At 66% the rows would
-need 8,385 / 0.66 = 12,705 um2, which is 224 um2 more than they have. The
-outline is recomputed from the frozen counts at RTL freeze.
+accepted range, where it had 43,130 cells. No accepted value of the
+parameter reaches the planned 60,000 cells. The RTL at freeze has 44,880
+cells, whose 8,386 um2 started at 67.1% in run 07's outline of 97.20 um. At
+66% the rows need 8,386 / 0.66 = 12,706 um2, 200 um2 more. The slice's
+height is fixed by its memories, so the rows grow by the core height of
+203.58 um for each micron of width: 200 / 203.58 = 0.98 um, rounded up to
+two sites of the 0.54 um grid on which the outlines stand, 1.08 um. The
+slice is therefore 98.28 um wide, and starts at 65.9%.
 
 The slice's height holds the two stacked context SRAMs (2 x 84 um with a
-0.096 um gap) and 35.45 um of rows across the full width above them. Its
-width is what leaves 66% at run 07's count.
+0.096 um gap) and 35.45 um of rows across the full width above them.
 
 In the buffer manager the two columns of four link SRAMs fix the height at
 their stack (4 x 33.6 um) plus a 2 um halo and a few rows above them. The
 width is what leaves 66% in the channel between the columns. The SRAMs'
 hold buffers at the fast corner, which the specification's section Cell and
-area budget estimates at 461 um2, did fit. The routed partition has 834 um2
-of cells in its 1,049 um2 of rows.
+area budget estimates at 461 um2, did fit.
 
 The top is not held to 66%, since its rows are the bands and channels that
 the partitions leave. Its width is the row of partitions,
-4 x 97.20 + 28.62 = 417.42 um, with four channels of 9.72 um between them and
-2.16 um at both ends of the core. Its height is the slice with a 4.32 um
-band below it for the port buffers and a 25.92 um band above it for the
-top's logic. With the core insets this gives 461.70 x 235.98 um, a ratio of
-1.96.
+4 x 98.28 + 28.62 = 421.74 um, with four channels of 9.72 um between them and
+about 2.7 um at each end of the die, where the partitions snap to the
+track grid. Its height
+is the slice with a 4.32 um band below it for the port buffers and a
+25.92 um band above it for the top's logic. This gives 466.02 x 235.98 um, a
+ratio of 1.97.
 
 The north band is wide because over the partitions the top has only M7,
 which runs north to south. Every wire between the slices and the bank queues
@@ -277,7 +280,12 @@ Power grid
 Each partition has rails on M1 and M2, straps of 0.12 um on M5 (vertical)
 and of 0.288 um on M6 (horizontal), both at a 5.4 um pitch, and its supply
 pins on M6. The SRAMs' M4 supply pins are joined by the M5 straps that cross
-them.
+them. The slice's level 1 wheel SRAM (``fakeram7_64x21``, 5.51 um wide) is
+narrower than the strap pitch, so only one M5 strap of each net crossed it,
+2 um off its centre, and all its 4.65 mA ran through three M5 to M6 vias.
+It gets M5 straps of its own (0.12 um at a 1.2 um pitch over the SRAM,
+joined to its M4 pins and to the M6 straps), and the core straps are cut
+back over it and its halo, where there are no rows.
 
 The top has the same rails and M5 and M6 straps over its own rows. Straps of
 0.544 um on M7 at a 10.8 um pitch run over the whole die, join the
@@ -287,12 +295,12 @@ top's supply pins. The M8 to M9 vias take a cut pitch of 0.114 um.
 
 The static drop limits are 1% in each partition and 2% at the top, and the
 SRAMs' power is taken from their views, as the specification's section
-Power states. The buffer manager passed its drop check in the whole sign-off
-run of commit ac0bfc8. The slice's drop was 1.42% on VDD and 1.33% on VSS
-against its 1% in the whole sign-off run of commit 93f05c1, worst at the
-wheel SRAM ``u_wheel.u_wheel1.u_ram`` (73.2, 152.4 um). Its M5 and M6 straps
-are not sized for the SRAMs' current and are being revised. The top's drop
-has not been analysed, since the top has had no whole sign-off run.
+Power states. The static drop of each level is given in the README's table
+from its whole sign-off run. Before the wheel SRAM had its own straps, the
+slice's drop was 1.42% on VDD and 1.33% on VSS, worst at that SRAM (whole
+sign-off run of commit 93f05c1). With them it is 0.65% and 0.65% in the
+97.20 um outline, and 0.44% and 0.42% in the frozen outline of 98.28 um
+(sign-off ir check of run 11's layout).
 
 Scan
 ----
@@ -513,3 +521,17 @@ Detailed routing runs for at most 64 iterations and writes its rule report
 beside the database. The report is empty at every level of run 10. Fillers
 of all three thresholds then fill every gap in the rows, as the rule deck
 requires.
+
+A last stage repairs the routed design on its extracted wires. It takes
+the fillers out, reads the constraints again on the extracted wires, and
+repairs setup to a 2 ps margin and hold to a 10 ps margin in rounds that
+route the touched nets again and are taken back where they lose. The
+fillers then go back. At the top this took setup from -0.9 ps to a pass in
+run 11, and the views, the GDS and sign-off take this stage's database.
+
+The partitions' port buffers stand in a band 2.16 um deep along the edge of
+their pins, one band for each edge that has pins. Left to the placer, they
+were drawn towards the registers, and the slice's frame descriptor outputs
+carried 13 fF of the slice's own wire into the top, where the top's share of
+those paths took 160 ps against its 60. The top's own port buffers need no
+band, since its port band lies along the edge already.
