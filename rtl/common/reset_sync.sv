@@ -19,9 +19,14 @@ module reset_sync (
     end
   end
 
-  // scan drives the reset straight from the pin. An OR keeps the raw pin
+  // Scan drives the reset straight from the pin. An OR keeps the raw pin
   // off the functional path, where a multiplexer would be built with a
-  // consensus term that passes rst_n around the synchronizer.
-  assign rst_sync_n = stage2 | (scan_mode & rst_n);
+  // consensus term that passes rst_n around the synchronizer. The kept net
+  // stops synthesis from spreading the OR into the logic that reads it,
+  // which put rst_n beside stage2 in a term that scan_mode does not block.
+  (* keep *) logic bypassed;
+
+  assign bypassed = stage2 | (scan_mode & rst_n);
+  assign rst_sync_n = bypassed;
 
 endmodule
