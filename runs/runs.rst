@@ -4,15 +4,15 @@ Runs
 Runs 01 to 09 stopped at placement, at SS with ideal clocks, 5% derates
 and 26 ps of setup uncertainty, on wires estimated from the placement, so
 overflow and router DRC have no figure there. Run 10 is the first to reach
-detailed routing at every level. Its figures come from the flow check of the
-routed database, with propagated clocks and extracted wires, setup at SS and
+detailed routing at every level, and run 11 adds the repair of the routed
+design. Their figures come from the flow check of the last database, with propagated clocks and extracted wires, setup at SS and
 hold at SS and FF. Its overflow is the number of tracks by which global
 routing exceeds the capacity left after the 25% adjustment, after repair,
 and no level exceeds the full capacity. Its DRC is the router's count of
 rule violations. Cell area is that of the standard cells, taps and buffers
 included, without the memories, partitions and fillers. Figures at the top
 rest on the partitions' views from their placed databases up to run 09 and
-from their routed databases in run 10. Every figure that rests on the SRAMs'
+from their routed databases from run 10 on. Every figure that rests on the SRAMs'
 typical-only views is an estimate. The note names the record of a run where
 there is one.
 
@@ -279,3 +279,33 @@ there is one.
      - 0
      - 4,475
      - die 461.70 x 235.98 with a 25.92 um north band, no whole sign-off run yet
+   * - 11
+     - ``rts_slice``
+     - routed repair
+     - +11.8
+     - 0
+     - -3.1
+     - 381
+     - 0
+     - 9,284
+     - top closure and RTL freeze (``11_top_closure.rst``), outline 98.28 x 204.66; whole sign-off run PASS, setup +24.3 ps, hold +2.1 ps
+   * - 11
+     - ``rts_bufmgr``
+     - routed repair
+     - +54.8
+     - 0
+     - +14.2
+     - 1
+     - 0
+     - 839
+     - whole sign-off run PASS, setup +61.5 ps, hold +16.2 ps
+   * - 11
+     - ``linth_rts``
+     - routed repair
+     - -15.7
+     - -15.7
+     - +13.3
+     - 173
+     - 0
+     - 4,597
+     - die 466.02 x 235.98; the flow check's misses are port paths that sign-off's slack check passes (setup +12.6 ps, hold +13.7 ps)

@@ -1,4 +1,19 @@
 name,figure,value
+linth_rts,bench_frags_per_cycle,4
+linth_rts,bench_one_buffer_frags_per_cycle,1
+linth_rts,cell_area_um2,4243.29
+linth_rts,core_area_um2,109214
+linth_rts,die_area_um2,109971
+linth_rts,excepted_endpoints,1901
+linth_rts,exceptions,18
+linth_rts,hold_slack_ns,0.014211
+linth_rts,max_delays_ns,10.851
+linth_rts,period_ns,0.851
+linth_rts,power_mw,6.50394
+linth_rts,setup_slack_ns,0.006225
+linth_rts,synth_cells,14784
+linth_rts,timed_endpoints,25239
+linth_rts,wire_length_um,292371
 rts_bufmgr,bench_allocs_per_cycle,8
 rts_bufmgr,bench_writes_per_cycle,8
 rts_bufmgr,cell_area_um2,808.082

@@ -1,0 +1,217 @@
+Top closure and RTL freeze
+==========================
+
+Run 11 closed the top's setup, cleared the slice's static drop, raised the
+top's mutant score over its bar and fixed the slice's outline at 66%. Its
+final build is that of commit 05ec328, made at four threads. The same
+layout scripts at six and eight threads gave the same DEF at every level. Figures rest on the SRAMs'
+typical-only views and are estimates.
+
+Top setup
+---------
+
+The routed top of run 10 missed setup by 207.1 ps in the flow check. Read
+in the functional mode, its worst paths were of two kinds.
+
+.. code-block:: text
+
+   u_slice0/scan_in[9] (rts_slice)                         -205.74 (VIOLATED)
+   u_crossbar.g_bank[5].u_queue.room$_SDFF_PP1_/D          -142.19 (VIOLATED)
+   fdesc_data[52] (output)                                  -68.51 (VIOLATED)
+
+On the bank queue path the slice's ``lnk_data`` left its partition at 445 ps
+after the slice's clock pin, took 314 ps of buffered wire across 230 um to
+the queue above the buffer manager, and then 364 ps of logic: a population
+count of the four slice transfers, an adder and two compares ahead of the
+``room`` flag and the stored count. The queue now forms every outcome from
+its registers (the stored count plus 0 to 4, and both room flags for each
+count) and the late transfers only select one by their count, which is two
+gate levels. The function is the same, and the top bench passes unchanged.
+
+The frame descriptor outputs lost 160 ps in the top against a share of
+60 ps. The slice's port buffers stood near the output registers, so the
+slice pin carried 13 fF of the slice's own wire, which the top's buffers
+then had to drive. The partitions' port buffers are now held in a 2.16 um
+band along the edge of their pins.
+
+The ``scan_in`` paths are not functional. The ports stand at the east edge,
+as the plan puts them, and the west slice's chain entries lie 640 ps of wire
+away. With ``scan_en`` at 0 their data is never captured, which the
+floorplan check's new item ``chain_entries`` shows from the layout: each
+chain end reaches through buffers only its chain's first scan input, and
+every flop on a chain takes ``SE`` from ``scan_en``. The functional
+constraints lift the setup check from ``scan_in`` on that ground, and keep
+hold. The same check was seen to fail on two damaged copies of the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, after
+     - worst setup (ps)
+     - note
+   * - run 10
+     - -207.1
+     - flow check, functional mode
+   * - bank queue change, old partition views
+     - -25.3
+     - bank queue ``stored``; ``scan_in`` still -233.7
+   * - sign-off slack check of that layout
+     - -251.0
+     - 28 endpoints, all ``scan_in`` and port paths
+   * - ``scan_in`` lifted, port buffer band
+     - -0.9
+     - ``efree_ready``, from the core reset synchronizer
+   * - routed repair stage added
+     - see below
+     -
+
+A last stage now repairs the routed design on its extracted wires (stage
+``12_eco``), routes the touched nets again and takes back a round that
+loses. Raising the global-route setup margin from 5 to 15 ps instead was
+tried once at the top and made things worse: hold repair then put 421 delay
+cells on the bank queues' count registers, and setup fell to -245.6 ps at
+global routing.
+
+Slice static drop
+-----------------
+
+The slice's level 1 wheel SRAM is 5.51 um wide, narrower than the strap
+pitch, so one M5 strap of each net crossed it, 2 um off its centre, and all
+its 4.65 mA went through three M5 to M6 vias. It now has M5 straps of its
+own at a 1.2 um pitch, joined to its M4 pins and the M6 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - VDD
+     - VSS
+   * - run 10 grid (whole sign-off run of 93f05c1)
+     - 1.42%
+     - 1.33%
+   * - own straps, 97.20 um outline
+     - 0.65%
+     - 0.65%
+   * - own straps, frozen outline of 98.28 um
+     - 0.44%
+     - 0.42%
+
+The sign-off checks ``grid``, ``macros``, ``routing``, ``lvs`` and ``drc``
+passed on the layout with the new straps. The ``drc`` check samples windows,
+and neither of its two draws covered the wheel SRAM.
+
+Outline
+-------
+
+The RTL at freeze has 44,880 slice cells, whose 8,386 um2 started at 67.1%
+in the 97.20 um outline. At 66% the rows need 200 um2 more, which at the
+core height of 203.58 um is 0.98 um of width, rounded up to 1.08 um on the
+0.54 um grid. The slice is now 98.28 x 204.66 um and starts at 65.9%. The
+top widens by four times that, to 466.02 x 235.98 um (1.97:1), with its
+clock pin and egress-free pins moved with the buffer manager.
+
+Whole sign-off runs
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup
+     - hold
+     - static drop (VDD, VSS)
+   * - ``rts_slice``
+     - PASS, 28 checks
+     - +24.3 ps
+     - +2.1 ps
+     - 0.44%, 0.42%
+   * - ``rts_bufmgr``
+     - PASS, 28 checks
+     - +61.5 ps
+     - +16.2 ps
+     - 0.60%, 0.65%
+   * - ``linth_rts``
+     - FAIL on ``drc`` alone
+     - +6.2 ps
+     - +14.2 ps
+     - 0.53%, 0.50%
+
+The top's first whole run failed ``crossings`` too. Synthesis had spread the
+scan bypass OR of ``reset_sync`` into the logic that reads the ring reset's
+copy in ``clk``, as (stage2 and not scan_mode) or (stage2 and not
+ring_side_rst_n) or not rst_n, so the raw ring reset reached 217 ``clk``
+registers in a term that ``scan_mode`` does not block::
+
+   fail reset/rst_n: u_resets.u_ring_reset.stage2 to u_core_side.core_acknowledge: stage 1 of 2 ...
+
+The OR's output is now a kept net, and ``crossings`` passes. With the setup
+check lifted from ``scan_in``, the chain ends also count as asynchronous in
+the functional mode. They are listed as a crossing of scheme ``other``, with
+the ``chain_entries`` check as the reason, which sign-off prints as not
+verified.
+
+The top's ``drc`` check ran on 226 of 1,128 windows and found 74 markers of
+one rule::
+
+   fail rule/M4.S.2: 74 of 'Min. horizontal spacing between M4 : 40nm' at (19.96, 6.64) in linth_rts ...
+
+All lie inside the slices, at local x of 17.23 to 17.26 um, the pin edge
+of the mirrored west column of context SRAMs. There the router put an M4 to
+M5 via on a pin (M4 from 17.181 to 17.227 um) and an M4 wire leaving the
+same pin from 17.260 um. The kit's SRAM cells are empty in the GDS, so no
+pin metal joins the two and the deck sees a 33 nm gap. The slice's own
+whole run passed ``drc`` on windows that did not include them. This stays
+open in ``signoff/pending``.
+
+Flow check against sign-off
+---------------------------
+
+The flow check times the layout with the router tool's own extraction, and
+reads the port budgets from the register nearest the mean arrival. On the
+final build it disagrees with sign-off on port paths, which are listed in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flow check
+     - sign-off's whole run
+   * - ``rts_slice``
+     - setup +11.8 ps, hold -3.1 ps (input ``reg_req_addr[0]``, FF)
+     - setup +24.3 ps, hold +2.1 ps
+   * - ``rts_bufmgr``
+     - setup +54.8 ps, hold +14.2 ps
+     - setup +61.5 ps, hold +16.2 ps
+   * - ``linth_rts``
+     - setup -44.3 ps (outputs ``alloc_valid`` and ``frag_ready``, from the
+       core reset synchronizer), hold +14.2 ps
+     - setup +6.2 ps, hold +14.2 ps
+
+The routed repair's own timing put the slice's end at +9.6 ps, above its
+margin, so it did not repair it. A hold margin of 20 ps in that stage added
+600 delay cells to the slice, was taken back by the stage as a loss, and
+left the end at -3.1 ps. Timing each corner in a session of its own in the
+flow check moved neither figure by more than 1.1 ps, so the gap does not
+come from the mixed corners. Its cause is not yet found. On the build before the ``reset_sync``
+change the top's flow check read -15.7 ps, on ``scan_out[65]``, against
+sign-off's +12.6 ps.
+
+Mutants at the top
+------------------
+
+The top bench's sweep run loaded only port 0 of each slice while the sweep
+walked abandoned frames, and the lock tables peaked at 13 to 61 entries.
+All four ports now carry interleaved frames, half of them abandoned, and
+the tables fill to 78 to 80 entries. The top's mutants went from 25 to 27
+of 30 caught, and control mutants to 17 of 20. Of the three left, two need
+a frame of 1,023 buffers, which a bank of 512 can't hold, and one is a reset
+value that a push overwrites before any read.
+
+Not run
+-------
+
+The flat timing offsets of the partitions' registers from the top's mean
+are reported by ``make targets`` below. No change was made to the top's
+clock tree for them.

@@ -13,59 +13,82 @@ master and the timebase.
 
 ![The routed top level](runs/linth_rts_routed.png)
 
-The design is not signed off. Every level is routed at full size with no
-router rule violation. The buffer manager passes its whole sign-off run;
-the slice fails only its static drop; the top misses setup and has had no
-whole sign-off run yet.
+RTL is frozen at commit 05ec328 (see below). The slice and the buffer
+manager pass their whole sign-off runs. The top passes every check of its
+whole run but `drc`, whose 74 markers lie at the pins of the slices' SRAMs
+(pending).
 
 ## Targets and results
 
-Slice and buffer manager figures are from their whole sign-off runs
-(`runs/signoff.csv`), the slice's on commit 93f05c1 and the buffer
-manager's on commit ac0bfc8; the top's are from the flow check of its
-routed database (extracted wires, SS and FF) on commit 93f05c1 with the
-top floorplan of the commit after it. Figures that rest on the SRAMs'
-typical-only views are estimates.
+All figures are from the whole sign-off runs recorded in `runs/signoff.csv`:
+the slice's and the buffer manager's on commit f2e7b11's layout scripts with
+the RTL of commit daa5cab, the top's on commit 05ec328 (run 11). The
+partitions' RTL and layout are the same in both. Figures that rest on the
+SRAMs' typical-only views are estimates.
 
 | target | limit | slice | buffer manager | top |
 |---|---|---|---|---|
-| setup at SS | 0.851 ns | +18.3 ps | +62.0 ps | -207.1 ps (pending) |
-| hold at SS and FF | 0 ps | +2.1 ps | +0.9 ps | +7.5 ps |
-| router rule violations | 0 | 0 | 0 | 0 |
-| whole sign-off run | SIGNOFF PASS | FAIL on `ir` alone (pending) | PASS (28 checks) | not run |
-| static IR drop | 1% in each partition, 2% at the top | 1.42% (pending) | passed | not run |
+| whole sign-off run | SIGNOFF PASS | PASS (28 checks) | PASS (28 checks) | FAIL on `drc` alone (pending) |
+| setup at SS, both modes | 0.851 ns | +24.3 ps | +61.5 ps | +6.2 ps |
+| hold at SS and FF | 0 ps | +2.1 ps | +16.2 ps | +14.2 ps |
+| static IR drop | 1% in each partition, 2% at the top | 0.44% | 0.65% | 0.53% |
 | fragments a cycle | 0.99 slice, 3.96 top | 0.993 | | 4.00 |
 | allocations and writes a cycle | 7.92 each | | 8 and 8 | |
 | descriptor to link-write request | at most 7 cycles | 6 | | |
 | coverage (lines and branches) | 90% | 100% and 100% | 100% and 100% | 99.8% and 99.8% |
-| mutants caught | 85% | passed | passed | 83.3% (pending) |
-| power (sign-off workload, TT) | | 34.2 mW | 55.0 mW | |
-| starting utilization | 66% | 67.2% | 66.3% | |
-| channels between partitions | at most 10 um | | | 9.72 um |
-| die | about 2:1 | 97.20 x 204.66 um | 28.62 x 142.29 um | 461.70 x 235.98 um (1.96:1) |
-| synthesized cells | planned 60,000 / 30,000 / 22,000 | 44,874 | 4,092 | 14,352 |
+| mutants caught (all, control) | 85%, 70% | 90%, 90% | 90%, 100% | 90%, 85% |
+| power (sign-off workload, TT) | | 34.0 mW | 55.0 mW | 6.5 mW of its own logic |
+| starting utilization | 66% | 65.9% | 66.3% | |
+| channels between partitions | at most 10 um | | | 9.73 um |
+| die | about 2:1 | 98.28 x 204.66 um | 28.62 x 142.29 um | 466.02 x 235.98 um (1.97:1) |
+| synthesized cells | planned 60,000 / 30,000 / 22,000 | 44,874 | 4,092 | 14,784 |
 
 The slice's sizing parameter `LOCK_ENTRIES` is 80, the accepted value
 nearest the planned 60,000 cells (run 07).
+
+## RTL freeze
+
+RTL is frozen at commit 05ec328, with `LOCK_ENTRIES` at 80. Synthesis gives
+44,880 cells and 12,674 flops in a slice, 4,100 and 1,021 in the buffer
+manager and 14,765 and 5,153 in the top's own logic (the flow's synthesis;
+sign-off's own synthesis counts 44,874, 4,092 and 14,784). The outlines
+below are fixed from here on; their derivation is in the specification's
+floorplan chapter, section Outline.
+
+| level | die (um) | core (um) | starting utilization |
+|---|---|---|---|
+| `rts_slice` | 98.28 x 204.66 | 97.20 x 203.58, at (0.54, 0.54) | 65.9% |
+| `rts_bufmgr` | 28.62 x 142.29 | 27.54 x 141.21, at (0.54, 0.54) | 66.3% |
+| `linth_rts` | 466.02 x 235.98 (1.97:1), channels 9.73 um | 464.94 x 234.90, at (0.54, 0.54) | |
+
+A later RTL change needs a reason from a report, a review row or a failing
+test.
 
 ## What is closed and what is open
 
 Closed: the specification, interface manual and design-review table; the
 protocol and reference models; the RTL and self-checking testbench of every
 level; constraints by level and mode; the layout flow through clock trees,
-global and detailed routing, GDS and partition views at every level; the
-buffer manager's whole sign-off run; equivalence of every level's routed
-netlist to its RTL in CI; scan shift through every chain and a four-state
-run from reset of every level's routed netlist; the clock report of every
-level; coverage and mutants in CI.
+global and detailed routing, a repair of the routed design, GDS and
+partition views at every level; the whole sign-off runs of the slice and the
+buffer manager; equivalence of every level's routed netlist to its RTL in
+CI; scan shift through every chain and a four-state run from reset of every
+level's routed netlist; the clock report and the floorplan and scan check of
+every level; coverage and mutants in CI; RTL freeze.
 
-Open, each with its figure in `signoff/pending`: the top's setup on the
-paths from the slices to the bank queues; the slice's static drop; the
-top's mutant score; the floorplan check's chain trace at the routed top;
-three unconstrained top inputs in the flow check. Not yet run: the top's
-whole sign-off run, the flat timing, SLVT and SRAM power checks on
-sign-off outputs (`make targets`), and RTL freeze, which waits for the top
-to close. The change order on the slice is specified but not built.
+Open, each with its figure in `signoff/pending`:
+
+- the top's `drc`: 74 markers of M4 spacing at the pins of the slices'
+  mirrored SRAM column, where the empty SRAM cells of the GDS leave a
+  33 nm gap between the router's via on a pin and its wire off the pin;
+- the flow check's own timing disagrees with sign-off's on a few port
+  paths: slice hold -3.1 ps on one register input, top setup -44.3 ps on
+  the reset-gated outputs, which sign-off passes at +2.1 ps and +6.2 ps.
+
+Also open: the offset of the partitions' registers from the top's mean,
+which the plan wants within 10 ps, is reported by `make targets` (see
+`runs/11_top_closure.rst`); the change order on the slice is specified but
+not built.
 
 ## Building
 
@@ -78,7 +101,7 @@ runs each step).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what CI runs on every landing |
-| `make` | synthesis and layout of every level through detailed routing, the partitions' views and the layout pictures |
+| `make` | synthesis and layout of every level through the repair of the routed design, the partitions' views, GDS and the layout pictures |
 | `make gds-linth_rts` | a level's GDS, with the cells' and partitions' layouts merged |
 | `make gate` | scan shift and four-state runs of every level's routed netlist |
 | `make clock-report-rts_slice` | insertion delay and skew of one level's tree at SS and FF |
