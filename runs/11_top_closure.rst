@@ -209,9 +209,57 @@ of 30 caught, and control mutants to 17 of 20. Of the three left, two need
 a frame of 1,023 buffers, which a bank of 512 can't hold, and one is a reset
 value that a push overwrites before any read.
 
-Not run
--------
+Targets across the levels
+-------------------------
 
-The flat timing offsets of the partitions' registers from the top's mean
-are reported by ``make targets`` below. No change was made to the top's
-clock tree for them.
+``make targets`` ran on the outputs of the three whole sign-off runs (each
+level's final netlist and sign-off's parasitics). Flat timing found a
+setup miss across the slice boundary that the top's run, timed through the
+partitions' views, did not see, and partition clock offsets beyond the
+plan's 10 ps:
+
+.. code-block:: text
+
+   fail flat.SS.setup.chip worst -6.6 ps, total -15.5 ps, from u_slice0/u_link_queue.head_data[9]$_SDFFE_PP0P_/QN to u_crossbar.g_bank[3].u_queue.stored[3]$_SDFF_PP0_/D
+   pass flat.FF.hold.chip worst 9.2 ps, total 0.0 ps
+   pass flat.SS.lock_setup.u_slice0 worst 52.7 ps, total 0.0 ps
+   pass flat.FF.lock_hold.u_slice0 worst 10.2 ps, total 0.0 ps
+   fail flat.SS.offset.u_bufmgr mean offset -22.2 ps (-42.5 to -5.4) against 10 ps
+   fail flat.FF.offset.u_slice1 mean offset 15.3 ps (-13.2 to 26.8) against 10 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - mean offset from the top's registers at SS
+     - at FF
+   * - ``u_slice0``
+     - +1.2 ps
+     - +14.1 ps (miss)
+   * - ``u_slice1``
+     - +7.4 ps
+     - +15.3 ps (miss)
+   * - ``u_slice2``
+     - +3.4 ps
+     - +8.4 ps
+   * - ``u_slice3``
+     - +7.2 ps
+     - +10.9 ps (miss)
+   * - ``u_bufmgr``
+     - -22.2 ps (miss)
+     - -7.7 ps
+
+The slice's SS view gives the tree builder a clock tree path of 162.6 to
+233.4 ps, while its registers' mean arrival is 215.7 ps, and the slices'
+own trees scale differently from the top's between corners; both are
+likely causes, not yet tested. No change was made to the top's tree for
+these offsets in this run. The SRAMs' power follows the design review's
+R10: the grids are sized on the views' figures.
+
+The SLVT share is 11.4% in the slice, 5.2% in the buffer manager, 9.9% in
+the top's own logic and 11.1% over the chip, against at most 28%. The
+SRAMs draw 132.4 mW at sign-off's workload against the 72.0 mW that the
+specification's section Power assumes (20.2 mW against 15.0 mW in each
+slice, 51.6 mW against 12.0 mW in the buffer manager); every SRAM draws at
+least its assumption, which is what the check holds.
+

@@ -85,10 +85,14 @@ Open, each with its figure in `signoff/pending`:
   paths: slice hold -3.1 ps on one register input, top setup -44.3 ps on
   the reset-gated outputs, which sign-off passes at +2.1 ps and +6.2 ps.
 
-Also open: the offset of the partitions' registers from the top's mean,
-which the plan wants within 10 ps, is reported by `make targets` (see
-`runs/11_top_closure.rst`); the change order on the slice is specified but
-not built.
+Also open, from `make targets` on the three whole runs (run 11): flat
+timing across the hierarchy misses setup by 6.6 ps at SS on a path from a
+slice's link queue to a bank queue, which the top's run through the
+partitions' views did not see; the partitions' registers stand up to
+22.2 ps from the top's mean (the buffer manager at SS, the slices up to
+15.3 ps at FF) where the plan wants 10 ps. The lock tables' claim loops,
+hold across the hierarchy, the SLVT share (11.1%) and the SRAM power pass.
+The change order on the slice is specified but not built.
 
 ## Building
 
