@@ -38,6 +38,13 @@ set pin_regions {
 # one M5 strap of each net crossed it, 2 um off its centre, and its drop
 # passed the partition's 1%. It gets M5 straps of its own, offset from its
 # west edge and joined to its M4 pins and to the M6 straps.
+# The core's M5 straps stand 0.3 um further east than the default: at the
+# default offset a VDD strap's via to a context SRAM's M4 supply pin lay
+# 33 nm from the signal wires leaving the mirrored column's pins (M4.S.2).
+set pdn_straps {
+  {M5 0.12 0.072 5.4 0.600}
+  {M6 0.288 0.096 5.4 0.513}
+}
 set pdn_macro_grids {
   {cells fakeram7_64x21 straps {{M5 0.12 0.072 1.2 0.3}} connects {{{M4 M5}} {{M5 M6}}}}
 }

@@ -287,6 +287,12 @@ It gets M5 straps of its own (0.12 um at a 1.2 um pitch over the SRAM,
 joined to its M4 pins and to the M6 straps), and the core straps are cut
 back over it and its halo, where there are no rows.
 
+In the slice the M5 straps start 0.6 um from the core's west edge, 0.3 um
+further east than at the other levels. At the default offset a VDD strap
+crossed the mirrored column's pin edge, and its via to the SRAM's M4 supply
+pin lay 33 nm from the signal wires leaving the neighbouring pins (M4.S.2,
+found by the top's whole sign-off run of run 11).
+
 The top has the same rails and M5 and M6 straps over its own rows. Straps of
 0.544 um on M7 at a 10.8 um pitch run over the whole die, join the
 partitions' M6 pins through vias at a cut pitch of 0.078 um, and meet a mesh
