@@ -2,10 +2,12 @@ Top closure and RTL freeze
 ==========================
 
 Run 11 closed the top's setup, cleared the slice's static drop, raised the
-top's mutant score over its bar and fixed the slice's outline at 66%. Its
-final build is that of commit 05ec328, made at four threads. The same
-layout scripts at six and eight threads gave the same DEF at every level. Figures rest on the SRAMs'
-typical-only views and are estimates.
+top's mutant score over its bar, fixed the slice's outline at 66% and
+ended with every level signed off. Its final build is that of the RTL of
+commit 05ec328 with the slice's strap offset of the commit that follows it,
+made at four threads; the same layout scripts at six and eight threads gave
+the same DEF at every level. Figures rest on the SRAMs' typical-only views
+and are estimates.
 
 Top setup
 ---------
@@ -123,21 +125,21 @@ Whole sign-off runs
      - static drop (VDD, VSS)
    * - ``rts_slice``
      - PASS, 28 checks
-     - +24.3 ps
-     - +2.1 ps
-     - 0.44%, 0.42%
+     - +18.5 ps
+     - +9.5 ps
+     - 0.37%, 0.38%
    * - ``rts_bufmgr``
      - PASS, 28 checks
      - +61.5 ps
      - +16.2 ps
      - 0.60%, 0.65%
    * - ``linth_rts``
-     - FAIL on ``drc`` alone
-     - +6.2 ps
-     - +14.2 ps
-     - 0.53%, 0.50%
+     - PASS, 28 checks
+     - +22.2 ps
+     - +15.3 ps
+     - 0.49%, 0.48%
 
-The top's first whole run failed ``crossings`` too. Synthesis had spread the
+The top's first whole run failed ``crossings``. Synthesis had spread the
 scan bypass OR of ``reset_sync`` into the logic that reads the ring reset's
 copy in ``clk``, as (stage2 and not scan_mode) or (stage2 and not
 ring_side_rst_n) or not rst_n, so the raw ring reset reached 217 ``clk``
@@ -151,26 +153,26 @@ the functional mode. They are listed as a crossing of scheme ``other``, with
 the ``chain_entries`` check as the reason, which sign-off prints as not
 verified.
 
-The top's ``drc`` check ran on 226 of 1,128 windows and found 74 markers of
-one rule::
+The second whole run of the top (commit 05ec328) failed ``drc`` alone, on
+226 of its 1,128 windows::
 
    fail rule/M4.S.2: 74 of 'Min. horizontal spacing between M4 : 40nm' at (19.96, 6.64) in linth_rts ...
 
-All lie inside the slices, at local x of 17.23 to 17.26 um, the pin edge
-of the mirrored west column of context SRAMs. There the router put an M4 to
-M5 via on a pin (M4 from 17.181 to 17.227 um) and an M4 wire leaving the
-same pin from 17.260 um. The kit's SRAM cells are empty in the GDS, so no
-pin metal joins the two and the deck sees a 33 nm gap. The slice's own
-whole run passed ``drc`` on windows that did not include them. This stays
-open in ``signoff/pending``.
+All lay inside the slices, at the pin edge of the mirrored west column of
+context SRAMs. There a VDD strap on M5 crossed the SRAMs' edge, and its via
+to an SRAM's M4 supply pin (M4 from 17.181 to 17.227 um) lay 33 nm from the
+signal wire leaving the neighbouring pin (from 17.260 um). The slice's own
+whole run had passed ``drc`` on windows that did not include them. The
+slice's M5 straps now start 0.3 um further east, clear of that edge, and
+the next whole runs of the slice and the top pass ``drc`` on the same
+windows. The figures above are from those runs.
 
 Flow check against sign-off
 ---------------------------
 
 The flow check times the layout with the router tool's own extraction, and
-reads the port budgets from the register nearest the mean arrival. On the
-final build it disagrees with sign-off on port paths, which are listed in
-``signoff/pending``.
+reads the port budgets from the register nearest the mean arrival. It reads
+some long port paths worse than sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -179,24 +181,26 @@ final build it disagrees with sign-off on port paths, which are listed in
      - flow check
      - sign-off's whole run
    * - ``rts_slice``
-     - setup +11.8 ps, hold -3.1 ps (input ``reg_req_addr[0]``, FF)
-     - setup +24.3 ps, hold +2.1 ps
+     - setup +7.4 ps, hold +9.4 ps
+     - setup +18.5 ps, hold +9.5 ps
    * - ``rts_bufmgr``
      - setup +54.8 ps, hold +14.2 ps
      - setup +61.5 ps, hold +16.2 ps
    * - ``linth_rts``
-     - setup -44.3 ps (outputs ``alloc_valid`` and ``frag_ready``, from the
-       core reset synchronizer), hold +14.2 ps
-     - setup +6.2 ps, hold +14.2 ps
+     - setup -29.3 ps (outputs ``alloc_valid`` and ``frag_ready``, from the
+       core reset synchronizer), hold +13.8 ps
+     - setup +22.2 ps, hold +15.3 ps
 
-The routed repair's own timing put the slice's end at +9.6 ps, above its
-margin, so it did not repair it. A hold margin of 20 ps in that stage added
-600 delay cells to the slice, was taken back by the stage as a loss, and
-left the end at -3.1 ps. Timing each corner in a session of its own in the
-flow check moved neither figure by more than 1.1 ps, so the gap does not
-come from the mixed corners. Its cause is not yet found. On the build before the ``reset_sync``
-change the top's flow check read -15.7 ps, on ``scan_out[65]``, against
-sign-off's +12.6 ps.
+The top's miss is listed in ``signoff/pending``. On earlier builds of this
+run the gap showed as slice hold (-3.1 ps in the flow check against +2.1 ps
+in sign-off, on the input ``reg_req_addr[0]``) and as top setup (-15.7 and
+-44.3 ps against +12.6 and +6.2 ps). The routed repair's own timing put
+those ends above their margins and did not repair them. A hold margin of
+20 ps in that stage added 600 delay cells to the slice, was taken back by
+the stage as a loss, and left the end at -3.1 ps. Timing each corner in a
+session of its own in the flow check moved neither figure by more than
+1.1 ps, so the gap does not come from the mixed corners. Its cause is not
+yet found.
 
 Mutants at the top
 ------------------
@@ -213,19 +217,20 @@ Targets across the levels
 -------------------------
 
 ``make targets`` ran on the outputs of the three whole sign-off runs (each
-level's final netlist and sign-off's parasitics). Flat timing found a
-setup miss across the slice boundary that the top's run, timed through the
-partitions' views, did not see, and partition clock offsets beyond the
-plan's 10 ps:
+level's final netlist and sign-off's parasitics). On the build before the
+strap change, flat timing found a setup miss of 6.6 ps from a slice's link
+queue to a bank queue, which the top's run through the partitions' views
+did not see. On the final build:
 
 .. code-block:: text
 
-   fail flat.SS.setup.chip worst -6.6 ps, total -15.5 ps, from u_slice0/u_link_queue.head_data[9]$_SDFFE_PP0P_/QN to u_crossbar.g_bank[3].u_queue.stored[3]$_SDFF_PP0_/D
-   pass flat.FF.hold.chip worst 9.2 ps, total 0.0 ps
-   pass flat.SS.lock_setup.u_slice0 worst 52.7 ps, total 0.0 ps
-   pass flat.FF.lock_hold.u_slice0 worst 10.2 ps, total 0.0 ps
-   fail flat.SS.offset.u_bufmgr mean offset -22.2 ps (-42.5 to -5.4) against 10 ps
-   fail flat.FF.offset.u_slice1 mean offset 15.3 ps (-13.2 to 26.8) against 10 ps
+   fail flat.SS.setup.chip worst -1.8 ps, total -1.8 ps, from u_slice0/u_frag.s5_entry[70]$_DFF_P_/QN to scan_out[14]
+   pass flat.FF.hold.chip worst 9.5 ps, total 0.0 ps
+   pass flat.SS.lock_setup.u_slice0 worst 50.0 ps, total 0.0 ps
+   fail flat.SS.offset.u_bufmgr mean offset -21.9 ps (-42.2 to -5.0) against 10 ps
+
+The miss is on a chain end, which carries a token budget of 100 ps in the
+functional mode, from the west slice to the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -234,32 +239,33 @@ plan's 10 ps:
      - mean offset from the top's registers at SS
      - at FF
    * - ``u_slice0``
-     - +1.2 ps
-     - +14.1 ps (miss)
+     - -7.5 ps
+     - +7.3 ps
    * - ``u_slice1``
-     - +7.4 ps
-     - +15.3 ps (miss)
+     - -1.0 ps
+     - +9.0 ps
    * - ``u_slice2``
-     - +3.4 ps
-     - +8.4 ps
+     - -4.4 ps
+     - +4.1 ps
    * - ``u_slice3``
-     - +7.2 ps
-     - +10.9 ps (miss)
+     - -3.1 ps
+     - +4.8 ps
    * - ``u_bufmgr``
-     - -22.2 ps (miss)
-     - -7.7 ps
+     - -21.9 ps (miss)
+     - -7.3 ps
 
-The slice's SS view gives the tree builder a clock tree path of 162.6 to
-233.4 ps, while its registers' mean arrival is 215.7 ps, and the slices'
-own trees scale differently from the top's between corners; both are
-likely causes, not yet tested. No change was made to the top's tree for
-these offsets in this run. The SRAMs' power follows the design review's
-R10: the grids are sized on the views' figures.
+On the build before the strap change the slices stood up to 15.3 ps after
+the top's mean at FF, so these offsets move with each layout. The slice's
+SS view gives the tree builder a clock tree path of 162.6 to 233.4 ps,
+while its registers' mean arrival is 215.7 ps, and the partitions' own
+trees scale differently from the top's between corners; both are likely
+causes, not yet tested. No change was made to the top's tree for these
+offsets in this run.
 
-The SLVT share is 11.4% in the slice, 5.2% in the buffer manager, 9.9% in
-the top's own logic and 11.1% over the chip, against at most 28%. The
+The SLVT share is 11.3% in the slice, 5.2% in the buffer manager, 9.5% in
+the top's own logic and 10.9% over the chip, against at most 28%. The
 SRAMs draw 132.4 mW at sign-off's workload against the 72.0 mW that the
 specification's section Power assumes (20.2 mW against 15.0 mW in each
-slice, 51.6 mW against 12.0 mW in the buffer manager); every SRAM draws at
-least its assumption, which is what the check holds.
-
+slice, 51.6 mW against 12.0 mW in the buffer manager). Every SRAM draws at
+least its assumption, which is what the check holds, and the grids are
+sized on the views' figures, as the design review's R10 has it.

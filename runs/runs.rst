@@ -282,13 +282,13 @@ there is one.
    * - 11
      - ``rts_slice``
      - routed repair
-     - +11.8
+     - +7.4
      - 0
-     - -3.1
-     - 381
+     - +9.4
+     - 516
      - 0
-     - 9,284
-     - top closure and RTL freeze (``11_top_closure.rst``), outline 98.28 x 204.66; whole sign-off run PASS, setup +24.3 ps, hold +2.1 ps
+     - 9,364
+     - top closure and RTL freeze (``11_top_closure.rst``), outline 98.28 x 204.66; whole sign-off run PASS, setup +18.5 ps, hold +9.5 ps
    * - 11
      - ``rts_bufmgr``
      - routed repair
@@ -302,10 +302,10 @@ there is one.
    * - 11
      - ``linth_rts``
      - routed repair
-     - -15.7
-     - -15.7
-     - +13.3
-     - 173
+     - -29.3
+     - -89.6
+     - +13.8
+     - 86
      - 0
-     - 4,597
-     - die 466.02 x 235.98; the flow check's misses are port paths that sign-off's slack check passes (setup +12.6 ps, hold +13.7 ps)
+     - 4,555
+     - die 466.02 x 235.98; whole sign-off run PASS, setup +22.2 ps, hold +15.3 ps; the flow check's miss is on reset-gated outputs that sign-off passes

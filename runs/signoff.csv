@@ -1,19 +1,19 @@
 name,figure,value
 linth_rts,bench_frags_per_cycle,4
 linth_rts,bench_one_buffer_frags_per_cycle,1
-linth_rts,cell_area_um2,4243.29
+linth_rts,cell_area_um2,4263.21
 linth_rts,core_area_um2,109214
 linth_rts,die_area_um2,109971
 linth_rts,excepted_endpoints,1901
 linth_rts,exceptions,18
-linth_rts,hold_slack_ns,0.014211
+linth_rts,hold_slack_ns,0.015296
 linth_rts,max_delays_ns,10.851
 linth_rts,period_ns,0.851
-linth_rts,power_mw,6.50394
-linth_rts,setup_slack_ns,0.006225
+linth_rts,power_mw,6.52249
+linth_rts,setup_slack_ns,0.022178
 linth_rts,synth_cells,14784
 linth_rts,timed_endpoints,25239
-linth_rts,wire_length_um,292371
+linth_rts,wire_length_um,297130
 rts_bufmgr,bench_allocs_per_cycle,8
 rts_bufmgr,bench_writes_per_cycle,8
 rts_bufmgr,cell_area_um2,808.082
@@ -32,15 +32,15 @@ rts_slice,bench_cycles,4650
 rts_slice,bench_frags_per_cycle,0.993
 rts_slice,bench_link_latency_cycles,6
 rts_slice,bench_reclaims_per_cycle,0.9884
-rts_slice,cell_area_um2,9211.64
+rts_slice,cell_area_um2,9290.8
 rts_slice,core_area_um2,19788
 rts_slice,die_area_um2,20114
 rts_slice,excepted_endpoints,0
 rts_slice,exceptions,2
-rts_slice,hold_slack_ns,0.002108
+rts_slice,hold_slack_ns,0.009514
 rts_slice,period_ns,0.851
-rts_slice,power_mw,33.9979
-rts_slice,setup_slack_ns,0.024253
+rts_slice,power_mw,34.2408
+rts_slice,setup_slack_ns,0.018469
 rts_slice,synth_cells,44874
 rts_slice,timed_endpoints,53106
-rts_slice,wire_length_um,539057
+rts_slice,wire_length_um,556038

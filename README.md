@@ -13,31 +13,30 @@ master and the timebase.
 
 ![The routed top level](runs/linth_rts_routed.png)
 
-RTL is frozen at commit 05ec328 (see below). The slice and the buffer
-manager pass their whole sign-off runs. The top passes every check of its
-whole run but `drc`, whose 74 markers lie at the pins of the slices' SRAMs
-(pending).
+RTL is frozen at commit 05ec328 (see below). Every level passes its whole
+sign-off run (SIGNOFF PASS). Open items are listed below.
 
 ## Targets and results
 
-All figures are from the whole sign-off runs recorded in `runs/signoff.csv`:
-the slice's and the buffer manager's on commit f2e7b11's layout scripts with
-the RTL of commit daa5cab, the top's on commit 05ec328 (run 11). The
-partitions' RTL and layout are the same in both. Figures that rest on the
+All figures are from the whole sign-off runs recorded in `runs/signoff.csv`
+(run 11): the slice's and the top's on the layout scripts of the commit that
+carries this README, the buffer manager's on those of commit f2e7b11, whose
+buffer manager is the same. The RTL is that of commit 05ec328 at every
+level. Figures that rest on the
 SRAMs' typical-only views are estimates.
 
 | target | limit | slice | buffer manager | top |
 |---|---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | PASS (28 checks) | PASS (28 checks) | FAIL on `drc` alone (pending) |
-| setup at SS, both modes | 0.851 ns | +24.3 ps | +61.5 ps | +6.2 ps |
-| hold at SS and FF | 0 ps | +2.1 ps | +16.2 ps | +14.2 ps |
-| static IR drop | 1% in each partition, 2% at the top | 0.44% | 0.65% | 0.53% |
+| whole sign-off run | SIGNOFF PASS | PASS (28 checks) | PASS (28 checks) | PASS (28 checks) |
+| setup at SS, both modes | 0.851 ns | +18.5 ps | +61.5 ps | +22.2 ps |
+| hold at SS and FF | 0 ps | +9.5 ps | +16.2 ps | +15.3 ps |
+| static IR drop | 1% in each partition, 2% at the top | 0.38% | 0.65% | 0.49% |
 | fragments a cycle | 0.99 slice, 3.96 top | 0.993 | | 4.00 |
 | allocations and writes a cycle | 7.92 each | | 8 and 8 | |
 | descriptor to link-write request | at most 7 cycles | 6 | | |
 | coverage (lines and branches) | 90% | 100% and 100% | 100% and 100% | 99.8% and 99.8% |
 | mutants caught (all, control) | 85%, 70% | 90%, 90% | 90%, 100% | 90%, 85% |
-| power (sign-off workload, TT) | | 34.0 mW | 55.0 mW | 6.5 mW of its own logic |
+| power (sign-off workload, TT) | | 34.2 mW | 55.0 mW | 6.5 mW of its own logic |
 | starting utilization | 66% | 65.9% | 66.3% | |
 | channels between partitions | at most 10 um | | | 9.73 um |
 | die | about 2:1 | 98.28 x 204.66 um | 28.62 x 142.29 um | 466.02 x 235.98 um (1.97:1) |
@@ -70,29 +69,24 @@ Closed: the specification, interface manual and design-review table; the
 protocol and reference models; the RTL and self-checking testbench of every
 level; constraints by level and mode; the layout flow through clock trees,
 global and detailed routing, a repair of the routed design, GDS and
-partition views at every level; the whole sign-off runs of the slice and the
-buffer manager; equivalence of every level's routed netlist to its RTL in
+partition views at every level; the whole sign-off run of every level; equivalence of every level's routed netlist to its RTL in
 CI; scan shift through every chain and a four-state run from reset of every
 level's routed netlist; the clock report and the floorplan and scan check of
 every level; coverage and mutants in CI; RTL freeze.
 
-Open, each with its figure in `signoff/pending`:
-
-- the top's `drc`: 74 markers of M4 spacing at the pins of the slices'
-  mirrored SRAM column, where the empty SRAM cells of the GDS leave a
-  33 nm gap between the router's via on a pin and its wire off the pin;
-- the flow check's own timing disagrees with sign-off's on a few port
-  paths: slice hold -3.1 ps on one register input, top setup -44.3 ps on
-  the reset-gated outputs, which sign-off passes at +2.1 ps and +6.2 ps.
+Open: the flow check's own timing reads the top's reset-gated outputs
+(`alloc_valid`, `frag_ready`) 29.3 ps short, where the top's whole
+sign-off run passes them; the row in `signoff/pending` gives the figures.
 
 Also open, from `make targets` on the three whole runs (run 11): flat
-timing across the hierarchy misses setup by 6.6 ps at SS on a path from a
-slice's link queue to a bank queue, which the top's run through the
-partitions' views did not see; the partitions' registers stand up to
-22.2 ps from the top's mean (the buffer manager at SS, the slices up to
-15.3 ps at FF) where the plan wants 10 ps. The lock tables' claim loops,
-hold across the hierarchy, the SLVT share (11.1%) and the SRAM power pass.
-The change order on the slice is specified but not built.
+timing across the hierarchy misses setup by 1.8 ps at SS on the path from
+the west slice's last chain flop to `scan_out[14]` at the east edge, which
+carries the chain end's token budget of 100 ps in the functional mode; the
+buffer manager's registers stand 21.9 ps before the top's mean at SS, where
+the plan wants 10 ps (the slices stand within 9.0 ps at both corners, the
+buffer manager within 7.3 ps at FF). The lock tables' claim loops, hold
+across the hierarchy, the SLVT share (10.9%) and the SRAM power pass. The
+change order on the slice is specified but not built.
 
 ## Building
 
