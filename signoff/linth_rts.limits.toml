@@ -101,3 +101,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_frags_per_cycle"
 min = 3.96
+
+# outline fixed at RTL freeze, 466.02 x 235.98 um
+[[goal]]
+figure = "die_area_um2"
+max = 109971.5

@@ -36,3 +36,8 @@ min = 7.92
 [[goal]]
 figure = "bench_writes_per_cycle"
 min = 7.92
+
+# outline fixed at RTL freeze, 28.62 x 142.29 um
+[[goal]]
+figure = "die_area_um2"
+max = 4072.4

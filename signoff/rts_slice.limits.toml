@@ -36,3 +36,8 @@ min = 0.99
 [[goal]]
 figure = "bench_link_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze, 98.28 x 204.66 um
+[[goal]]
+figure = "die_area_um2"
+max = 20114.0
