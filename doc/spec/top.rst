@@ -379,8 +379,11 @@ Resets
    * - core reset
      - ``clk``
      - ``rst_n``
-     - the port gate, the registered copies, the ring side's copy of the
-       core reset
+     - the registered copies, the ring side's copy of the core reset
+   * - port reset, one for each port group
+     - ``clk``
+     - ``rst_n``
+     - the port gate of its group
    * - ring reset
      - ``ring_clk``
      - ``ring_rst_n``
@@ -419,7 +422,7 @@ request and no response (the design review, row R4).
      - ``frag_ready``, ``alloc_valid`` and ``efree_ready`` low at once
    * - ``rst_n`` sampled high
      - ``clk`` edge ``e1``
-   * - core reset synchronizer released, port gate open
+   * - core and port reset synchronizers released, port gates open
      - ``e2``
    * - registered copies released
      - ``e3``
@@ -442,7 +445,14 @@ request and no response (the design review, row R4).
      - third ``clk`` edge after ``f2``
 
 The port gate is an AND of ``frag_ready``, ``alloc_valid`` and
-``efree_ready`` with the core reset synchronizer's output. The registered
+``efree_ready`` with the output of a port reset synchronizer. There are six
+port groups, each with its synchronizer beside its pins: the four ports of
+each slice (``frag_ready``), the sixteen ``alloc_valid`` outputs of the
+buffer manager, and ``efree_ready``. They sample ``rst_n`` as the core reset
+synchronizer does and release at the same edge, so that no gating net
+crosses the die. From the core reset synchronizer the gating net reached 33
+outputs along 466 um of edge, and its path to the farthest port missed the
+flow's setup check by 28 ps (run 13). The registered
 copies in the partitions fall one or two edges after ``rst_n``, and the gate
 covers that gap, so that no transfer completes at those edges (the design
 review, row R11). From ``e2`` on, the partitions hold their own outputs low

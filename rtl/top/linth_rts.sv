@@ -31,6 +31,7 @@ module linth_rts (
 
   // resets
   logic       core_rst_n;
+  logic [5:0] port_rst_n;
   logic [4:0] partition_rst_n;
   logic [5:0] region_rst_n;
   logic       ring_side_rst_n;
@@ -44,6 +45,7 @@ module linth_rts (
     .ring_rst_n         (ring_rst_n),
     .scan_mode          (scan_mode),
     .core_rst_n         (core_rst_n),
+    .port_rst_n         (port_rst_n),
     .partition_rst_n    (partition_rst_n),
     .region_rst_n       (region_rst_n),
     .ring_side_rst_n    (ring_side_rst_n),
@@ -221,7 +223,7 @@ module linth_rts (
   logic crossbar_efree_ready;
 
   port_band u_ports (
-    .core_rst_n           (core_rst_n),
+    .port_rst_n           (port_rst_n),
     .slice_frag_ready     (slice_frag_ready),
     .frag_ready           (frag_ready),
     .bufmgr_alloc_valid   (bufmgr_alloc_valid),

@@ -5,6 +5,7 @@ module reset_distribution (
   input  logic       ring_rst_n,
   input  logic       scan_mode,
   output logic       core_rst_n,
+  output logic [5:0] port_rst_n,
   output logic [4:0] partition_rst_n,
   output logic [5:0] region_rst_n,
   output logic       ring_side_rst_n,
@@ -40,6 +41,19 @@ module reset_distribution (
     .scan_mode  (scan_mode),
     .rst_sync_n (ring_on_core_rst_n)
   );
+
+  // The gates of the reset-gated outputs take a synchronizer of their own by
+  // each port group (four slices' frag_ready, alloc_valid, efree_ready), so
+  // that no gating net crosses the die. They release on the same edge as
+  // core_rst_n.
+  for (genvar group = 0; group < 6; group++) begin : g_port
+    reset_sync u_port_reset (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_mode  (scan_mode),
+      .rst_sync_n (port_rst_n[group])
+    );
+  end
 
   // registered copies, one for each region
   always_ff @(posedge clk) begin
