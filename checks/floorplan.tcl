@@ -159,7 +159,9 @@ verdict halos [expr {[llength $faults] == 0}] "[llength $macros] macros, [llengt
 set sides [dict get {
   rts_slice {{frag_* south} {fdesc_* north}}
   rts_bufmgr {{alloc_* south} {bwr_* north}}
-  linth_rts {{frag_* south} {alloc_* south} {fdesc_* north} {efree_* north} {ring_* west} {pon_tick west} {scan_* east} {clk north}}
+  linth_rts {{frag_* south} {alloc_* south} {fdesc_* north} {efree_* north} {ring_* west} {pon_tick west} {clk north}
+    {{scan_*\[[0-9]\]} north} {{scan_*\[[0-6][0-9]\]} north} {{scan_*\[7[01]\]} north} {{scan_*\[7[2-8]\]} east}
+    {scan_en east} {scan_mode east}}
 } $level]
 set faults {}
 set judged 0
@@ -519,8 +521,7 @@ verdict chain_clocks [expr {[llength $clock_faults] == 0}] "[llength $clock_faul
 # In the functional mode scan_en is 0, so the chain ends' data must reach
 # nothing but a scan input that the enable deselects: each scan_in net,
 # through its buffers, is read only by the chain's first stop, and every flop
-# on a chain takes its SE from the enable at its level in shift. The
-# functional constraints lift the setup check from scan_in on this ground.
+# on a chain takes its SE from the enable at its level in shift.
 proc entry_readers {net} {
   set readers {}
   set pending [list $net]

@@ -47,9 +47,9 @@ set_input_delay {*}$core -max 425 [get_ports pon_tick]
 set_input_delay {*}$core -min 0 [get_ports pon_tick]
 
 # The chain ends carry no data in this mode, but the last flop of a chain
-# still drives its scan_out. They take a token 100 ps, which leaves the top
-# room to carry a chain end from any partition to the east edge, and the
-# shift mode holds them to its own budget.
+# still drives its scan_out. They take a token 100 ps, since each stands by
+# the partition or the top logic whose chain it ends, and the shift mode
+# holds them to its own budget.
 # Chain 78 holds the ring_clk registers and is timed on ring_clk.
 set core_chain_ins [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[78]}]]
 set core_chain_outs [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[78]}]]
@@ -59,14 +59,6 @@ set_output_delay {*}$core -max 100 $core_chain_outs
 set_output_delay {*}$core -min 0 $core_chain_outs
 set_input_delay {*}$ring -max 100 [get_ports {scan_in[78]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[78]}]
-
-# With scan_en at 0 a chain end's data is never captured: the floorplan
-# check (chain_entries) shows that each scan_in reaches only a scan input
-# that the enable deselects, at the top and inside each partition. The
-# setup check from them is lifted in this mode, since the ports stand at
-# the east edge and the west slice's chains take 640 ps of wire from there.
-# Hold stays, and the shift mode times these paths in full.
-set_false_path -setup -from [get_ports {scan_in[*]}]
 set_output_delay {*}$ring -max 100 [get_ports {scan_out[78]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[78]}]
 

@@ -374,7 +374,7 @@ die and names the level that terminates it.
      -
    * - scan
      - ``scan_*``
-     - east
+     - north by each partition's chains, east for the top's
      - both, 10 ns
      - all levels
 

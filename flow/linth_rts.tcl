@@ -28,22 +28,19 @@ set macro_groups {
   {master rts_slice count 2 edge south from west gap 9.72 inset 4.32 orient R0}
 }
 
-# pin placement: descriptors and allocation level with the partitions' pins,
-# egress free above the buffer manager, the ring at the west end, scan east,
-# and rst_n at the west end of the port band whose outputs it gates
+# pin placement: descriptors, allocation and the partitions' chain ends level
+# with the partitions' pins, egress free above the buffer manager, the ring
+# at the west end, the top's own chain ends east, and rst_n at the west end
+# of the port band
 set pin_hor_layers {M4 M6}
 set pin_fixed {clk {top 233.01}}
-set pin_follow {
-  {bottom {frag_*}}
-  {bottom {alloc_*}}
-  {top {fdesc_*}}
-}
-set pin_regions {
-  {top 209 257 {efree_*}}
-  {left 205 234 {ring_* pon_tick}}
-  {left 1 4.5 {rst_n}}
-  {right 205 234 {scan_*}}
-}
+set partition_chain_ends {}
+for {set bit 0} {$bit < 72} {incr bit} { lappend partition_chain_ends scan_in\[$bit\] scan_out\[$bit\] }
+set top_chain_ends {}
+for {set bit 72} {$bit < 79} {incr bit} { lappend top_chain_ends scan_in\[$bit\] scan_out\[$bit\] }
+set pin_follow [list {bottom {frag_*}} {bottom {alloc_*}} {top {fdesc_*}} [list top $partition_chain_ends]]
+set pin_regions [list {top 209 257 {efree_*}} {left 205 234 {ring_* pon_tick}} {left 1 4.5 {rst_n}} \
+  [list right 205 234 [concat $top_chain_ends scan_en scan_mode]]]
 
 # power grid: rails and M5, M6 straps over the top's rows, M7 straps that
 # also take the partitions' M6 pins, and the mesh on M8 and M9

@@ -73,17 +73,6 @@ scheme = "qualified"
 from = ["u_core_side.core_error", "u_core_side.core_rdata"]
 reason = "held by the core side from before the acknowledge rises until the request falls, and read by the ring side on the synchronized acknowledge"
 
-# The functional constraints lift the setup check from scan_in, which makes
-# the chain ends asynchronous in that mode. With scan_en at 0 each reaches
-# only a scan input that the enable deselects (the floorplan check's
-# chain_entries item), so no register takes their data.
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-to = ["u_bufmgr.scan_in", "u_slice*.scan_in"]
-modes = ["func"]
-reason = "chain ends, read only by scan inputs that scan_en deselects in the functional mode"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n", "u_resets.u_core_reset.stage2", "u_resets.u_ring_reset.stage2"]

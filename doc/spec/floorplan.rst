@@ -116,11 +116,10 @@ silent, they take these choices.
   and again in each stage that times with better wires. Read before the
   wires, the pin stood 60 ps after the mean.
 - The chain ends carry no data in the functional mode, but the last flop of
-  each chain still drives its ``scan_out``. They take a token 100 ps there.
-  At the top the setup check from ``scan_in`` is lifted in that mode, since
-  the ports stand at the east edge and the west slice's chain entries lie
-  640 ps of wire away. Hold from ``scan_in`` stays, and in the shift mode
-  every port takes 4 ns of the 10 ns period.
+  each chain still drives its ``scan_out``. They take a token 100 ps there,
+  which a chain end meets because its port stands by the partition or the
+  top logic whose chain it ends. In the shift mode every port takes 4 ns of
+  the 10 ns period.
 - Chain 78, the top's ``ring_clk`` chain, is timed on ``ring_clk`` in both
   modes.
 - The ring master's crossings between ``clk`` and ``ring_clk`` are bounded
@@ -262,17 +261,22 @@ ring master at its west end.
    * - west
      - ``ring_*``, ``pon_tick``
      - 205 to 234 um from the south, level with the north band
+   * - north
+     - ``scan_in``, ``scan_out`` 0 to 71
+     - level with the partition pin that each feeds or is fed by
    * - east
-     - ``scan_*``
+     - ``scan_in``, ``scan_out`` 72 to 78, ``scan_en``, ``scan_mode``
      - 205 to 234 um from the south, level with the north band
 
 Pins on the north and south edges are on M5, and those on the west and east
 edges on M4 and M6. The descriptor and frame descriptor pins stand level
 with the partition pins so that each crosses its band straight. ``rst_n``
-enters at the port band because it gates ``frag_ready``, ``alloc_valid`` and
-``efree_ready`` there as it falls. From the north band that path crossed the
-die in 439 ps against 426 ps, and from the port band it met with 34 ps to
-spare (run 04).
+enters at the port band, whose outputs its port reset synchronizers gate
+(the specification's top chapter, section Resets). The partitions' chain
+ends stand level with the partitions' own ``scan_*`` pins. At the east edge
+they had left the west slice's chain ends 640 ps of wire from their ports,
+and the top's functional constraints had to lift the setup check from
+``scan_in`` (run 13).
 
 Power grid
 ----------
