@@ -65,7 +65,7 @@ SDC_linth_rts := constraints/linth_rts_func.sdc constraints/common.sdc constrain
 sdc_of = $(SDC_$(1))
 blocks_of = $(if $(filter linth_rts,$(1)),$(PARTITIONS))
 block_views = $(foreach block,$(call blocks_of,$(1)), \
-  $(call stamp,$(foreach file,$(block).lef $(block)_SS.lib $(block)_TT.lib $(block)_FF.lib,$(BUILD)/$(block)/views/$(file))))
+  $(call stamp,$(foreach file,$(block).lef $(block)_SS.lib $(block)_TT.lib $(block)_FF.lib $(block)_SS.insertion $(block)_FF.insertion,$(BUILD)/$(block)/views/$(file))))
 
 section_of_floorplan = views floorplan
 section_of_macros = views macro
@@ -143,8 +143,8 @@ $(BUILD)/$(1)/views/done: $(BUILD)/$(1)/$(last_stage).odb $(call stamp,flow/view
 	    $(call layout,$(1),views,$(BUILD)/$(1)/$(last_stage).odb,$(BUILD)/$(1)/views/$$$$corner) || exit 1; \
 	done
 	touch $$@
-$(foreach file,$(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib,$(BUILD)/$(1)/views/$(file)): $(BUILD)/$(1)/views/done
-$(foreach file,$(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib,$(STAMPS)/$(BUILD)/$(1)/views/$(file).sha): $(BUILD)/$(1)/views/done
+$(foreach file,$(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1)_SS.insertion $(1)_FF.insertion,$(BUILD)/$(1)/views/$(file)): $(BUILD)/$(1)/views/done
+$(foreach file,$(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1)_SS.insertion $(1)_FF.insertion,$(STAMPS)/$(BUILD)/$(1)/views/$(file).sha): $(BUILD)/$(1)/views/done
 views-$(1): $(BUILD)/$(1)/views/done
 .PHONY: views-$(1)
 endef

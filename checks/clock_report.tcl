@@ -17,7 +17,7 @@ source checks/common.tcl
 
 set block [ord::get_db_block]
 if {[[$block findNet clk] getWire] ne "NULL"} {
-  extract_parasitics -ext_model_file $rc_rules
+  extract_parasitics -ext_model_file $rc_rules -for_timing
   set wires extracted
 } else {
   estimate_parasitics -placement

@@ -90,7 +90,7 @@ if {[llength $remarks]} { note $mode.unconstrained "check_setup also says: [join
 # estimated from the placement before
 set routed [expr {[[$block findNet clk] getWire] ne "NULL"}]
 if {$routed} {
-  extract_parasitics -ext_model_file $rc_rules
+  extract_parasitics -ext_model_file $rc_rules -for_timing
   set wires extracted
 } else {
   estimate_parasitics -placement

@@ -105,6 +105,30 @@ detailed_placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
+
+# The partitions' views carry their insertion delay, so the tree reaches
+# each partition's clk pin that much ahead of the top's registers. The
+# offset left at SS, late arrivals, with the placement's wires:
+if {[llength $block_views]} {
+  set top_arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    set owner [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$owner getMaster] getType] ne "CORE"} continue
+    lappend top_arrivals [get_property $pin arrival_max_rise]
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $block_views} continue
+    set file [open $builds/$master/views/${master}_SS.insertion]
+    set insertion [lindex [read $file] 0]
+    close $file
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    puts [format "clock offset: %s %.1f ps from the top's mean (pin %.1f ps, insertion %.1f ps, top %.1f ps)" \
+      [$inst getName] [expr {$arrival + $insertion - $top_mean}] $arrival $insertion $top_mean]
+  }
+}
+
 repair_timing -setup -setup_margin $cts_setup_margin {*}$place_repair_options
 detailed_placement
 

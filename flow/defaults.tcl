@@ -57,6 +57,9 @@ set cts_cluster_size 32
 set cts_cluster_diameter 50
 set cts_setup_margin 10
 set cts_hold_margin 10
+# buffers that may stand ahead of a partition's clk pin at the top, whose
+# sizes give steps of 12 to 30 ps at SS
+set clock_offset_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing: partitions on M2 to M6, clocks from M4
