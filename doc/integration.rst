@@ -3,41 +3,109 @@ Linth-RTS integration notes
 
 Linth-RTS is placed once on the line-card chip, on the upstream path between
 the sixteen GPON/XGS-PON port framers and the queue manager. It is delivered
-as a hard block with its power grid, and the chip connects to it through
-the ports of ``linth_rts``, which Linth-RTS interface, section Top ports,
-lists. The staging pool's payload memory is not part of the block.
+as one hard block, ``linth_rts``, which holds four hardened slices
+(``rts_slice``), one hardened buffer manager (``rts_bufmgr``) and the top's
+logic, with its power grid. The chip connects to it through the ports
+that Linth-RTS interface, section Top ports, lists. The staging pool's
+payload memory is not part of the block.
+
+Revisions
+---------
+
+The block ships in two revisions, which differ only in the slice's drop
+policy. The base revision is the frozen design. The revised revision is the
+change order, built as an ECO on the routed slice, with separate sign-off
+configurations for the slice and the top. The change order
+freezes outline, pins, SRAM placement and clock tree. Both revisions
+therefore have the same ports, the same LEF abstract and the same place on
+the chip, and the chip can take either. Run 11 built and signed off the base
+revision alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - revised revision
+   * - an arrival and the sweep claim one context in one cycle
+     - the sweep wins. The fragment is discarded in a one-buffer splice and
+       counted in ``COLLIDED``. If the sweep then refiles the open frame, the
+       frame becomes errored and its last fragment returns the whole chain.
+     - the arrival wins. The sweep does not visit the context in this tick,
+       refiles it one level-0 slot later and sets ``STATUS.sweep_yield``.
+   * - ``STATUS[1]`` (``sweep_yield``) of each slice
+     - reads 0
+     - sticky, set by such a collision and cleared by writing 1
+   * - ``COLLIDED`` of each slice
+     - counts the discarded fragments
+     - stays 0, since no fragment is discarded on a collision
+   * - levels of the layout
+     - ``rts_slice``, ``linth_rts``
+     - ``rts_slice_eco``, ``linth_rts_eco``, with the cells still named
+       ``rts_slice`` and ``linth_rts``
+
+All other ports, registers and outcomes are the same in both revisions. The
+full rules stand in Linth-RTS interface, sections Registers and Collisions,
+and in the slice chapter of the specification, section Collision policies.
+The buffer manager is the same layout in both revisions.
 
 Place on the chip
 -----------------
 
-The block is a rectangle of about 2:1, whose outline and pin positions are
-fixed at RTL freeze and given in the floorplan chapter of the specification.
-Its neighbours must sit on the sides that its pins face:
+The die is 466.02 x 235.98 um, fixed at RTL freeze (specification,
+floorplan chapter, section Outline). The partitions stand in one row along
+the south edge, in the order S0, S1, B, S2, S3 from the west, and the top's
+logic fills the band above them. The block routes its signals on M1 to M7
+and runs its supply mesh on M8 and M9. It leaves no layer free, and chip
+wires must go around it.
+
+Each interface has a stretch of edge next to the logic behind it.
+Pins on the north and south edges are on M5, those on the west and east
+edges on M4 and M6. Positions are measured from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
+     - position
      - neighbour
    * - south
      - ``frag_*``, ``alloc_*``
-     - the sixteen framers, adjoining the block
+     - level with the partition pin that each feeds or is fed by
+     - the sixteen framers, which adjoin the block
    * - north
-     - ``fdesc_*``, ``efree_*``, ``clk``
+     - ``fdesc_*``
+     - level with the slice pin that drives each
      - the queue manager, at a distance
+   * - north
+     - ``efree_*``
+     - 209 to 257 um from the west, above the buffer manager
+     - the queue manager
+   * - north
+     - ``clk``
+     - 233.01 um from the west, the middle of the edge
+     - the chip's clock tree
+   * - north
+     - ``scan_in[71:0]``, ``scan_out[71:0]``
+     - level with the partition pin of each chain
+     - the chip's scan controller
    * - west
-     - ``ring_*``, ``pon_tick``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - ``ring_*`` (``ring_clk`` and ``ring_rst_n`` among them), ``pon_tick``
+     - 205 to 234 um from the south, level with the top's logic band
      - the register ring and the PON timing logic
+   * - west
+     - ``rst_n``
+     - 1 to 4.5 um from the south, at the port buffers that it gates
+     - the chip's reset logic
    * - east
-     - ``scan_*``
+     - ``scan_in[78:72]``, ``scan_out[78:72]``, ``scan_en``, ``scan_mode``
+     - 205 to 234 um from the south
      - the chip's scan controller
 
-The block routes its signals on M1 to M7 and runs its supply mesh on M8 and
-M9, so it leaves no layer free and chip wires must go around it. The block's
-supply pins are the M9 straps of that mesh (specification, floorplan chapter,
-section Power grid). The static drop budget of the block counts from these
-pins, so the drop of the chip's grid up to them comes on top of it.
+The descriptor budgets assume that each framer's launching and capturing
+registers stand next to the south edge. The frame descriptor budget leaves
+most of the period to the chip's wire to the queue manager.
 
 Clocks and resets
 -----------------
@@ -46,29 +114,34 @@ Clocks and resets
    :header-rows: 1
 
    * - port
-     - in function
-     - in shift
+     - mode ``func``
+     - mode ``shift``
      - note
    * - ``clk``
-     - 1.175 GHz
-     - 100 MHz
+     - 0.851 ns (1.175 GHz)
+     - 10 ns
      - the packet clock, also used by the framers and the queue manager
    * - ``ring_clk``
-     - 100 MHz
-     - 100 MHz
+     - 10 ns
+     - 10 ns
      - the register ring's clock, asynchronous to ``clk``
 
-The chip's clock tree must balance the block's ``clk`` pin against the
-registers of the framers and of the queue manager. The insertion delay from
-that pin to the block's registers is part of the block's Liberty view, and
-every port delay of the block counts from the mean clock arrival at its port
-registers. No path between ``clk`` and ``ring_clk`` needs balancing.
+The port delays of the block count from the mean clock arrival at its
+registers (specification, section Port budgets). The block's tree reaches
+each partition's ``clk`` pin early by that partition's own insertion delay,
+so that all registers of the block are clocked near one mean. The delay from
+the ``clk`` pin to that mean is part of the block's timing views, and the
+chip's tree must balance the ``clk`` pin so that this mean meets the
+registers of the framers and of the queue manager. No path between ``clk``
+and ``ring_clk`` needs balancing. The ring master's crossings go through
+synchronizers with held data and are bounded at one core period.
 
 Both resets are active low and may be asserted and released at any time,
 with no relation to either clock. The block synchronizes each release
-itself. The pulse width that each reset needs is given in the specification,
-section Clocks, resets and modes, and what a reset of one domain alone does
-is given in Linth-RTS interface, section Reset and initialization.
+itself. Each reset must stay asserted for the pulse width that the
+specification gives in section Clocks, resets and modes, with both clocks
+running. What a reset of one domain alone does is given in Linth-RTS
+interface, section Reset and initialization.
 
 The framers and the queue manager must share ``rst_n`` with the block. A
 core reset returns all 4,096 buffers to the free lists, so a framer or the
@@ -79,111 +152,208 @@ the buffers that it held would be lost to the pool until the next core
 reset. From the edge at which ``rst_n`` falls until initialization has
 ended, ``frag_ready``, ``alloc_valid`` and ``efree_ready`` stay low.
 
-Port budgets and edges
-----------------------
-
-The input and output delays, drivers and loads that the chip must meet at
-each port are given in the specification, section Port budgets. The short
-descriptor budgets assume that each framer's launching and capturing
-registers stand next to the block's south edge. The frame descriptor budget
-leaves most of the period to the chip's wire to the queue manager.
-
 ``pon_tick`` is sampled on ``clk``, so the chip must bring the PON frame
 tick into the ``clk`` domain before the block. The block counts one tick at
-each rising edge of ``pon_tick``, which must come every 125 us. Two rising
-edges must not come closer than the specification gives in its slice
-chapter, section Minimum tick interval.
+each rising edge, which must come every 125 us, and two rising edges must not
+come closer than the slice chapter gives in section Minimum tick interval.
+``ring_node`` is a static strap, tied to the block's node number on the
+register ring (0 to 63), which no other node of that ring may use.
 
-Ring node strap
----------------
+Constraints by mode
+-------------------
 
-``ring_node`` is a static input. It is tied to the block's node number on
-the chip's register ring (0 to 63), which no other node of that ring may use,
-and it must not change while ``ring_rst_n`` is high. Frames for other nodes
-pass through the block with the delay that Linth-RTS interface, section
-Register ring, gives.
+The block is timed in two modes, with an SDC for each mode at each level.
+Budgets, drivers and loads at the top's ports are those of the
+specification, section Port budgets, and the partitions' budgets follow
+from its section Split between the top and the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``, ``scan_en``
+     - clocks
+     - port budgets
+   * - ``func``
+     - 0, 0
+     - ``clk`` 0.851 ns, ``ring_clk`` 10 ns
+     - the functional budgets, and a token 100 ps on each chain end
+   * - ``shift``
+     - 1, 1
+     - both 10 ns
+     - 4 ns on every port, on the clock of its domain
+
+Both modes take 26 ps of setup and 8 ps of hold uncertainty, 5% derates
+early and late on cells and nets, and 10% on the SRAMs, whose views are
+typical-only. Chain 78 is timed on ``ring_clk`` and the other chain ends on
+``clk``. Both modes have these exceptions, whose reasons stand in the SDC:
+
+- Paths between ``clk`` and ``ring_clk`` are bounded at one core period in
+  ``func`` and at the shift period in ``shift``, without clock latency and
+  with hold unchecked.
+- Paths from ``rst_n`` and ``ring_rst_n``, which have no clock, take the
+  same bound and no hold check.
+
+Bits 9 to 11 of each port's 12-bit field of ``alloc_buf`` are constant,
+because port ``p`` always draws from bank ``p mod 8``, and the top's SDC
+states their values.
+
+The source SDCs find the register clock pin nearest the mean arrival while
+they are read, through procedures of the sign-off installation. The hand-off
+SDCs do not need them. They are written on the routed layout with its
+extracted parasitics, and each port delay names its reference pin. Each is
+read back alone and must give the same slack as its source, with no
+unconstrained endpoint and no warning (see Hand-off views).
+
+Power
+-----
+
+The block's supply pins are the M9 straps of its mesh, 1.6 um wide at a
+21.6 um pitch (specification, floorplan chapter, section Power grid). The
+chip grid must feed all of them, because the block's drop figures take all
+of them as sources.
+
+The specification's static drop of 3% per rail is split between the levels
+of the block, since their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - static drop limit
+     - measured from
+   * - top
+     - 2%
+     - the M9 straps
+   * - slice, buffer manager
+     - 1%
+     - the partition's M6 supply pins
+
+The two shares use the whole 3% and leave none of it to the chip. The drop
+of the chip's grid up to the M9 straps comes on top of the block's and must
+be budgeted in the chip's plan. In run 11 (run record Top closure
+and RTL freeze, section Whole sign-off runs) the top dropped 0.49% on VDD
+and 0.48% on VSS, the slice 0.37% and 0.38% and the buffer manager 0.60%
+and 0.65%.
+
+Sign-off takes power at TT from each level's sustained workload run. In
+run 11 the whole sign-off runs gave 34.2 mW for each slice, 55.0 mW for the
+buffer manager and 6.5 mW for the top's logic outside the partitions, which
+is 198.4 mW for the block. The SRAMs draw 132.4 mW of it (run record Top
+closure and RTL freeze, section Targets across the levels). Their views are
+typical-only, and these figures and the drops that rest on them are
+estimates.
 
 Scan
 ----
 
-In mode ``shift`` both clocks run at 10 ns from the chip's scan controller,
-with the input and output delays of the specification, section Port budgets.
-In function, the chip must hold ``scan_en`` and ``scan_mode`` low.
+Scan is full. Each flop but the first stage of a synchronizer is on a
+chain, each chain holds one clock domain, and no chain holds more than
+1,000 flops. A full load therefore takes at most 1,000 shift cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - level
-     - clock domain
+     - clock
+     - flops a chain in run 11
    * - 0 to 63
      - slice ``s`` holds chains ``16s`` to ``16s+15``
      - ``clk``
+     - 792 or 793
    * - 64 to 71
      - buffer manager
      - ``clk``
+     - 127 or 128
    * - 72 to 77
      - top
      - ``clk``
+     - 840 or 841
    * - 78
      - top
      - ``ring_clk``
+     - 106
 
-A chain may hold at most 1,000 flops, so a full load takes at most 1,000
-shift cycles. The chains
-contain inverting scan cells, and the chip's pattern generation must take
-each chain's inversion from the delivered netlist. ``scan_mode`` also
-bypasses the block's reset synchronizers, so in scan the resets act straight
-from ``rst_n`` and ``ring_rst_n``.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains pass
+through inverting scan cells, and the chip's pattern generation must take
+each chain's inversion from the delivered netlist. In mode ``shift`` both
+clocks run at 10 ns from the chip's scan controller and ``scan_en`` opens the
+clock gates. ``scan_mode`` bypasses the reset synchronizers, and the resets
+then act straight from ``rst_n`` and ``ring_rst_n``. In function the chip
+must hold ``scan_en`` and ``scan_mode`` low.
 
 Hand-off views
 --------------
 
-The block is delivered in two revisions, the base drop policy and the
-revised one of the change order. Both have the same outline, pins, SRAM
-placement and clock tree, so one LEF serves both.
+``make handoff`` writes the views of ``linth_rts`` and, the same way, of
+each partition into ``build/handoff/LEVEL``. They come from the layout and
+the GDS that the level's sign-off configuration judges, and the make
+variable ``HANDOFF_LEVELS`` adds the revised revision's levels. A
+``README.txt`` in each folder lists its files.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - the whole block, with the partitions and SRAMs merged in
-   * - LEF
-     - outline, pins and routing obstructions on all layers up to M9
-   * - Liberty
-     - timing model of the routed block at the slow, typical and fast
-       corners, in mode ``func``
-   * - netlist
-     - the routed Verilog netlist with its scan chains
-   * - SPEF
-     - the parasitics of the top and of each partition
-   * - SDC
-     - the block's constraints in modes ``func`` and ``shift``
+   * - ``CELL.gds``
+     - the whole layout, with the standard cells and, at the top, the
+       partitions merged. The kit's SRAMs have no layout and stay empty
+       cells of their name.
+   * - ``CELL.lef``
+     - outline, pins, and each layer in use blocked over the die
+   * - ``CELL_SS.lib``, ``CELL_TT.lib``, ``CELL_FF.lib``
+     - timing model of the routed level at each corner
+   * - ``CELL.v``
+     - the routed netlist with its scan chains, without taps and fill
+   * - ``CELL.pg.v``
+     - the routed netlist of all cells, with their supply connections
+   * - ``CELL_SS.spef``, ``CELL_TT.spef``, ``CELL_FF.spef``
+     - the parasitics of the level's nets, without those inside its
+       partitions
+   * - ``CELL_func.sdc``, ``CELL_shift.sdc``
+     - the constraints of each mode as plain SDC
 
-The kit's SRAM views are typical-only, so each arc of the Liberty view that
-passes through an SRAM is an estimate.
+Each timing model and abstract is written the same way as the partitions'
+views that the top is built and signed off with. The session has only its
+corner loaded and reads the functional constraints without their port
+drivers and with ``scan_en`` left free, and the model holds the shift paths
+too. In a session with
+several corners the fast model takes the slow corner's clock-to-output,
+which hides hold misses at the next level, and a driving cell on the clock
+port is counted into every arc. The SPEF files are sign-off's extraction
+where the sign-off run judged the same DEF, and the router's extraction
+otherwise. Each README says which.
+
+Because every partition port is driven by a register or feeds registers
+only (Linth-RTS interface, sections Slice ports and Buffer-manager ports),
+no arc of the timing models passes through an SRAM. The SRAMs'
+typical-only views bear on the slack inside the partitions, on the power
+and on the static drop, and those figures are estimates.
 
 What the chip must hold
 -----------------------
 
 - The framers and the queue manager share ``rst_n`` with the block, and
   neither is reset without it.
-- Each port meets the delays, drivers and loads of the specification, section
-  Port budgets, counted from the mean clock arrival at the block's port
+- Each port meets the delays, drivers and loads of the specification,
+  section Port budgets, counted from the mean clock arrival at the block's
   registers.
 - Each reset meets the pulse width of the specification, section Clocks,
   resets and modes.
 - ``pon_tick`` arrives on ``clk`` with one rising edge every 125 us, and its
   rising edges lie at least the slice's minimum tick interval apart.
-- ``ring_node`` is tied to a node number that no other node of the ring uses,
-  and is static.
+- ``ring_node`` is tied to a node number that no other node of the ring
+  uses, and is static.
 - ``scan_en`` and ``scan_mode`` are low in function.
-- A framer sends each buffer that it took on its allocation port in exactly
-  one fragment descriptor, on that port.
-- The queue manager returns each chain on ``efree_*`` once, only after taking
-  its frame descriptor, with the head, tail and count that the descriptor
-  gave.
-- No chip wire crosses the block, and the chip grid feeds the block's supply
-  pins on M9.
+- A framer sends each buffer that it took on its allocation port in one
+  fragment descriptor, on that port.
+- The queue manager returns each chain on ``efree_*`` once, only after
+  taking its frame descriptor, with the head, tail and count that the
+  descriptor gave.
+- No chip wire crosses the block, the chip grid feeds every M9 strap of the
+  block, and the chip's own drop up to them is budgeted outside the
+  block's 3%.
+- The chip's GDS merge supplies the SRAMs' layouts, which the block's GDS
+  leaves empty.
