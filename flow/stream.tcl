@@ -6,9 +6,12 @@ source flow/$level.tcl
 set builds [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set lefs [concat [list $tech_lef] $cell_lefs [memory_lefs $macro_masters]]
 set layouts [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
+# a revision takes a partition's layout from another folder (FLOW_BLOCK_name)
 foreach block $block_views {
-  lappend lefs $builds/$block/views/$block.lef
-  lappend layouts $builds/$block/final.gds
+  set source $builds/$block
+  if {[info exists ::env(FLOW_BLOCK_$block)]} { set source $::env(FLOW_BLOCK_$block) }
+  lappend lefs $source/views/$block.lef
+  lappend layouts $source/final.gds
 }
 
 # the kit's memories have no layout and stay empty cells
