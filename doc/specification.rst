@@ -109,8 +109,42 @@ planned at 64, and any value from 24 to 80 is accepted because throughput
 holds over that whole range (section Lock-table size). It is set from the
 first synthesis so that a slice comes as near its estimate of 60,000 cells
 as the range allows. No accepted value reaches that figure, so it stands at
-80, the top of the range, where a slice has 44,880 cells at RTL freeze
-(floorplan chapter, section Outline). The RTL's default is 80.
+80, the top of the range. The RTL's default is 80.
+
+From RTL freeze on, the planned size of each level is its measured cell
+count, and the outlines are drawn for it (floorplan chapter, section
+Outline). Nothing is added to reach the first estimates, and no function is
+left out to stay under them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first estimate, cells (flops)
+     - planned at RTL freeze, cells (flops)
+     - what the estimate assumed that the design does not need
+   * - slice
+     - 60,000 (12,000)
+     - 44,880 (12,674)
+     - 48,000 other cells, four for each flop. The slice's flops are
+       mostly the lock table's entries and images, which need little logic
+       each, so it has 2.5 other cells for each flop.
+   * - buffer manager
+     - 30,000 (6,000)
+     - 4,100 (1,021)
+     - free lists and chains held in flops. Every link is in the eight link
+       SRAMs, and a bank holds only its head, tail, count and the offers of
+       its allocation ports.
+   * - top
+     - 22,000 (4,400)
+     - 14,750 (5,165)
+     - 17,600 other cells. The bank queues, the crossbar's pick and the
+       ring master are mostly registers with little logic between them.
+
+The counts are those of the flow's synthesis, before scan and layout: the
+slice and the buffer manager at RTL freeze (commit 05ec328), the top at
+commit 3a6c2f1, which added the six port reset synchronizers (top chapter,
+section Resets).
 
 Cell and area budget
 --------------------
