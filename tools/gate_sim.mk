@@ -12,3 +12,7 @@ gate_usage = $(if $(wildcard /usr/bin/time),/usr/bin/time -o $(1)/usage.txt -f "
 gate_sim = rm -f $(1)/status $(1)/usage.txt; \
   $(call gate_usage,$(1)) $(POPPY) sim -f $(1)/files.f -I $(1) --top $(2) --timescale 1ns/1ps -nospecify \
     --threads $(GATE_THREADS) > $(1)/sim.log 2>&1; echo $$? > $(1)/status
+
+# $(call bench_sim,LOG,TOP,ARGUMENTS) compiles and runs a bench from its
+# sources at once; ARGUMENTS holds the files, defines and plusargs
+bench_sim = $(POPPY) sim --top $(2) --timescale 1ns/1ps --threads $(GATE_THREADS) $(3) > $(1) 2>&1
