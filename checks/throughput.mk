@@ -19,7 +19,5 @@ $(THROUGHPUT)/%/workload.log: $(call stamp,$(slice_sources) tb/macros/fakeram_25
 	for file in $(slice_sources); do \
 	  sed 's/parameter int LOCK_ENTRIES = [0-9]*/parameter int LOCK_ENTRIES = $*/' $$file > $(@D)/src/$$(basename $$file); \
 	done
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module rts_slice_tb \
-	  -Mdir $(@D)/obj $(addprefix $(@D)/src/,$(notdir $(slice_sources))) \
-	  tb/macros/fakeram_256x128.v tb/macros/fakeram7_256x32.v tb/macros/fakeram7_64x21.v $(ICG_MODEL) > $(@D)/build.log 2>&1
-	$(@D)/obj/Vrts_slice_tb +test=workload +period_ns=0.851 > $@ 2>&1
+	$(call bench_sim,$@,rts_slice_tb,$(addprefix $(@D)/src/,$(notdir $(slice_sources))) \
+	  tb/macros/fakeram_256x128.v tb/macros/fakeram7_256x32.v tb/macros/fakeram7_64x21.v $(ICG_MODEL) +test=workload +period_ns=0.851)
