@@ -33,6 +33,7 @@ all: route views gds pictures
 include checks/gate.mk
 include checks/targets.mk
 include checks/release.mk
+include eco/eco.mk
 
 # The RTL of each level is the file list of its design description.
 design_json = $(if $(filter linth_rts,$(1)),design.json,designs/$(1).json)

@@ -22,6 +22,13 @@ module linth_rts_tb;
   localparam int TICK_QUIET = 1300;
   localparam int COLLIDE_WINDOW = 40;
 
+  // drop policy of the reference model, given by the design description
+`ifdef REVISED_POLICY
+  localparam bit REVISED = 1'b1;
+`else
+  localparam bit REVISED = 1'b0;
+`endif
+
   // asynchronous clocks
   real period_ns = clock_period();
   logic clk;
@@ -109,7 +116,7 @@ module linth_rts_tb;
     .scan_out       (scan_out)
   );
 
-  linth_rts_model model (
+  linth_rts_model #(.REVISED(REVISED)) model (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -1029,7 +1036,8 @@ module linth_rts_tb;
       batch_read(slice, REG_EXPIRED, expired[slice]);
       batch_read(slice, REG_RETURNED, returned[slice]);
       if (every) begin
-        batch_read(slice, REG_STATUS, 1);
+        if (!REVISED)
+          batch_read(slice, REG_STATUS, 1);
         batch_read(slice, REG_TIMEOUT, timeout[slice]);
         if (uncertain[slice] == 0)
           batch_read(slice, REG_COLLIDED, 0);
@@ -1054,6 +1062,19 @@ module linth_rts_tb;
     for (int slice = 0; slice < SLICES; slice++)
       if (uncertain[slice] > 0)
         read_collided(slice);
+    if (every && REVISED)
+      for (int slice = 0; slice < SLICES; slice++)
+        read_status_ready(slice);
+  endtask
+
+  // init_done set and no other bit but sweep_yield, which an arrival that
+  // won a collision unseen at the ports may have set
+  task automatic read_status_ready(int slice);
+    logic [1:0] status;
+    logic [31:0] data;
+    ring_access(1'b0, slice, REG_STATUS, '0, status, data);
+    if (status != RING_DONE || (data & 32'hffff_fffd) != 32'd1)
+      fail($sformatf("ring read of %0d:01: status %0d data %0h", slice, status, data));
   endtask
 
   // each uncertain fragment is an orphan, a collision or part of the expired chain
@@ -1679,6 +1700,172 @@ module linth_rts_tb;
     finish_run(1'b1, seed == 1);
   endtask
 
+  // Slice 0's reference model seen edge by edge: sweep and arrival claims by
+  // key, collisions, and the cycles in which it decodes a STATUS request,
+  // each by the core edge that ends the cycle.
+  int core_edge;
+  int sweep_claim_edge[4 * CONTEXTS];
+  int arrival_claim_edge[4 * CONTEXTS];
+  int collision_edges[$];
+  int status_edges[$];
+
+  always @(posedge clk) begin
+    core_edge++;
+    if (model.g_slice[0].u_slice.ss3_valid)
+      sweep_claim_edge[model.g_slice[0].u_slice.ss3_key] = core_edge - 1;
+    if (model.g_slice[0].u_slice.s3_valid)
+      arrival_claim_edge[{model.g_slice[0].u_slice.s3_port, model.g_slice[0].u_slice.s3_desc.frame_context}] =
+        core_edge - 1;
+    if (model.g_slice[0].u_slice.collided)
+      collision_edges.push_back(core_edge - 1);
+    if (model.g_slice[0].u_slice.req_valid && model.g_slice[0].u_slice.req_addr == REG_STATUS)
+      status_edges.push_back(core_edge);
+  end
+
+  task automatic wait_edge(int edge_number);
+    while (core_edge < edge_number)
+      @(negedge clk);
+  endtask
+
+  // a ring request sampled at the given ring edge
+  task automatic ring_access_at(int ring_edge, bit write, int unit, logic [7:0] register, logic [31:0] data,
+                                output logic [1:0] status, output logic [31:0] rdata);
+    int guard = 0;
+    if (ring_cycle > ring_edge - 2)
+      fail($sformatf("ring request for ring edge %0d set up at %0d", ring_edge, ring_cycle));
+    while (ring_cycle < ring_edge - 2)
+      @(negedge ring_clk);
+    ring_done = 1'b0;
+    ring_dropped = 1'b0;
+    ring_refused = 1'b0;
+    ring_wait_frame = ring_request(NODE, write, 4'(unit), register, data);
+    ring_waiting = 1'b1;
+    ring_sends.push_back(ring_wait_frame);
+    while (!ring_done && !ring_dropped && guard < RING_WAIT) begin
+      @(negedge ring_clk);
+      guard++;
+    end
+    ring_waiting = 1'b0;
+    if (!ring_done)
+      fail($sformatf("ring request %0d:%02h got no response", unit, register));
+    status = ring_status;
+    rdata = ring_rdata;
+  endtask
+
+  // STATUS of slice 0 read, and in a second case cleared, over the ring in the
+  // cycle in which a collision sets sweep_yield. Ring edges four apart are
+  // 47.0035 core cycles apart, so a request sent a whole number of such steps
+  // after a calibrating read is decoded that many times 47 cycles later. The
+  // tick and the colliding fragment are then timed from that cycle, by the
+  // delays that a first frame measures.
+  task automatic run_sweep_yield_ring();
+    int tick_lead;
+    int fragment_lead;
+    int start;
+    bit read_met;
+    bit clear_met;
+    logic [1:0] status;
+    logic [31:0] data;
+
+    set_timeouts(1, 1);
+    ticks_wanted = 1;
+    wait_cycles(100);
+    set_traffic(1, 1, 8);
+    new_frames = 1'b0;
+    wait_cycles(100);
+
+    // a frame opened and closed in one tick, and an orphan once its visit is over
+    push_frame(0, 20, 2, 1'b1);
+    wait_framers(4000);
+    start = core_edge;
+    sweep_claim_edge[20] = 0;
+    ticks_wanted = 1;
+    wait_cycles(200);
+    tick_lead = sweep_claim_edge[20] - start;
+    start = core_edge;
+    arrival_claim_edge[21] = 0;
+    streams[0].push_back(make_fragment(21, 1'b0, 1'b0, 1'b0));
+    wait_framers(4000);
+    wait_cycles(40);
+    fragment_lead = arrival_claim_edge[21] - start;
+    $display("sweep claim %0d edges after the tick request, fragment claim %0d edges after its push", tick_lead,
+             fragment_lead);
+    if (sweep_claim_edge[20] == 0 || arrival_claim_edge[21] == 0)
+      fail("the calibrating frame was not claimed");
+
+    read_met = 1'b0;
+    clear_met = 1'b0;
+    for (int round = 0; round < 8 && !(read_met && clear_met); round++) begin
+      int number = 30 + round;
+      bit clear = read_met;
+      int ring_edge;
+      int decode;
+      int collisions;
+      push_frame(0, number, 1, 1'b0);
+      planned[number] = 1'b1;
+      wait_framers(4000);
+      wait_cycles(50);
+      status_edges.delete();
+      ring_edge = ring_cycle + 3;
+      ring_access_at(ring_edge, 1'b0, 0, REG_STATUS, '0, status, data);
+      if (status_edges.size() != 1)
+        fail("the calibrating STATUS read was not decoded once");
+      decode = status_edges[0];
+      while (ring_cycle + 2 > ring_edge) begin
+        ring_edge += 4;
+        decode += 47;
+      end
+      ring_edge += 4;
+      decode += 47;
+      if (decode - tick_lead <= core_edge + 2 || decode - fragment_lead <= core_edge + 2)
+        fail("the collision cannot be set up in time");
+      status_edges.delete();
+      collisions = collision_edges.size();
+      fork
+        begin
+          wait_edge(decode - tick_lead);
+          ticks_wanted = 1;
+        end
+        begin
+          wait_edge(decode - fragment_lead);
+          streams[0].push_back(make_fragment(number, 1'b0, 1'b0, 1'b0));
+        end
+        ring_access_at(ring_edge, clear, 0, REG_STATUS, clear ? 32'd2 : 32'd0, status, data);
+      join
+      wait_framers(4000);
+      wait_cycles(100);
+      if (collision_edges.size() != collisions + 1 || status_edges.size() != 1) begin
+        fail($sformatf("round %0d: %0d collisions and %0d STATUS requests", round,
+                       collision_edges.size() - collisions, status_edges.size()));
+      end else if (collision_edges[$] != status_edges[0]) begin
+        $display("round %0d: STATUS decoded at edge %0d, collision at %0d", round, status_edges[0],
+                 collision_edges[$]);
+      end else begin
+        if (clear)
+          $display("round %0d: STATUS cleared in the cycle of the collision", round);
+        else
+          $display("round %0d: STATUS read in the cycle of the collision", round);
+        if (!clear && data != 32'd1)
+          fail($sformatf("STATUS read in the cycle of the set reads %0h", data));
+        read_met = read_met | !clear;
+        clear_met = clear_met | clear;
+      end
+      if (!REVISED) begin
+        uncertain[0]++;
+        orphans[0]++;
+      end
+      ring_read(0, REG_STATUS, REVISED ? 32'd3 : 32'd1);
+      if (REVISED)
+        ring_write(0, REG_STATUS, 32'd2);
+      ticks_wanted = 2;
+      wait_cycles(300);
+    end
+    if (!read_met || !clear_met)
+      fail("no round met the collision with a STATUS read and a clear");
+    ring_read(0, REG_STATUS, 32'd1);
+    finish_run(1'b1, 1'b1);
+  endtask
+
   initial begin
     ledger = new();
     rst_n = 1'b0;
@@ -1772,6 +1959,7 @@ module linth_rts_tb;
       "ticks": run_ticks();
       "sweep": run_sweep();
       "random": run_random();
+      "sweep_yield_ring": run_sweep_yield_ring();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end

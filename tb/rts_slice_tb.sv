@@ -8,6 +8,13 @@ module rts_slice_tb;
   localparam logic [7:0] REG_STATUS = 8'h01;
   localparam logic [7:0] REG_ACCEPTED = 8'h04;
 
+  // drop policy of the reference model, given by the design description
+`ifdef REVISED_POLICY
+  localparam bit REVISED = 1'b1;
+`else
+  localparam bit REVISED = 1'b0;
+`endif
+
   // clock
   real period_ns;
   logic clk;
@@ -91,7 +98,7 @@ module rts_slice_tb;
     .scan_out      (scan_out)
   );
 
-  rts_slice_model model (
+  rts_slice_model #(.REVISED(REVISED)) model (
     .clk           (clk),
     .rst_n         (rst_n),
     .slice_id      (slice_id),
@@ -1008,6 +1015,16 @@ module rts_slice_tb;
     reg_expect(REG_TIMEOUT, 32'(timeout_next), "TIMEOUT");
   endtask
 
+  // init_done set, and sweep_yield clear under the base policy; under the
+  // revised one an arrival may have won a collision unseen at the ports
+  task automatic expect_status_ready();
+    logic [31:0] data;
+    bit error;
+    reg_access(0, REG_STATUS, 0, data, error);
+    if (error || (data & (revised ? 32'hFFFF_FFFD : 32'hFFFF_FFFF)) != 32'd1)
+      fail($sformatf("STATUS reads %0h, error %0d", data, error));
+  endtask
+
   task automatic finish_run(int spare_ticks);
     drain(spare_ticks);
     check_buffers();
@@ -1135,7 +1152,7 @@ module rts_slice_tb;
         for (int n = 0; n < 20; n++) begin
           wait_cycles(200 + $urandom_range(200));
           reg_expect(REG_TIMEOUT, 32'd2, "TIMEOUT");
-          reg_expect(REG_STATUS, 32'd1, "STATUS");
+          expect_status_ready();
           reg_expect(8'h0C + 8'($urandom_range(200)), 32'd0, "an unmapped register", 1);
         end
       end
@@ -1648,6 +1665,547 @@ module rts_slice_tb;
     wait_ports();
   endtask
 
+  // claims and collisions as the reference model makes them, each by the
+  // edge that ends its claim cycle
+  longint sweep_claimed_at[PORTS*CONTEXTS];
+  longint arrival_claimed_at[BUFFERS];
+  int     collisions_seen;
+  int     scan_collisions;
+  longint last_collision_at;
+
+  typedef struct {
+    int          kind;
+    logic [63:0] data;
+    int          tick;
+  } taken_t;
+
+  taken_t taken_log[$];
+
+  // pushes of the wheel unit into the held slot, and arrivals in cycle 4,
+  // each by the edge that ends its cycle
+  longint held_push_at;
+  longint status_access_at[$];
+  longint update_at[BUFFERS];
+  bit     model_held_level;
+  logic [7:0] model_held_slot;
+
+  always @(posedge clk) begin
+    if (model.ss3_valid) sweep_claimed_at[model.ss3_key] = cycle;
+    if (model.s3_valid) arrival_claimed_at[model.s3_desc.buffer] = cycle;
+    model_held_level = model.timeout_now >= 14'd256;
+    model_held_slot = model_held_level ? {2'b00, model.filing[13:8]} : model.filing[7:0];
+    if (model.wu_state == 2'd0 && model.pq_count != 0 && model.pq_level[0] == model_held_level &&
+        model.pq_slot[0] == model_held_slot)
+      held_push_at = cycle + 1;
+    if (model.s4_valid && !model.s4_discard) update_at[model.s4_desc.buffer] = cycle + 1;
+    if (model.req_valid && model.req_addr == REG_STATUS) status_access_at.push_back(cycle + 1);
+    if (model.collided) begin
+      collisions_seen++;
+      last_collision_at = cycle;
+      if (model.ss3_scan) scan_collisions++;
+    end
+    if (rst_n && checking) begin
+      if (rcl_valid && rcl_ready) taken_log.push_back('{OUT_RCL, 64'(rcl_data), tick_now});
+      if (fdesc_valid && fdesc_ready) taken_log.push_back('{OUT_FDESC, fdesc_data, tick_now});
+    end
+  end
+
+  // tick in which a request was taken, or -1
+  function automatic int taken_tick(int kind, logic [63:0] data);
+    foreach (taken_log[i])
+      if (taken_log[i].kind == kind && taken_log[i].data == data) return taken_log[i].tick;
+    return -1;
+  endfunction
+
+  function automatic int taken_total(int kind, logic [63:0] data);
+    int total;
+    total = 0;
+    foreach (taken_log[i])
+      if (taken_log[i].kind == kind && taken_log[i].data == data) total++;
+    return total;
+  endfunction
+
+  // a named buffer of the port's bank, taken off the free pool
+  task automatic send_buffer(int port, int context_number, logic [11:0] b, bit first, bit last, bit error = 0);
+    int index[$];
+    index = pool[b[11:9]].find_first_index(x) with (x == b);
+    if (index.size() == 0) begin
+      fail($sformatf("buffer %03h is not on the free pool", b));
+      return;
+    end
+    pool[b[11:9]].delete(index[0]);
+    owner[b] = OWN_FRAMER;
+    queue_frag(port, context_number, b, 64, first, last, error, 0);
+  endtask
+
+  // Cycles from a tick to the sweep's claim of the first context of a walk.
+  // The probe opens a frame and closes it before the walk, so that the visit
+  // only unfiles the context and sends nothing.
+  task automatic sweep_lead(int port, int context_number, output int lead);
+    int key;
+    key = port * CONTEXTS + context_number;
+    wait_into_tick(20);
+    send(port, context_number, 64, 1, 0, 0);
+    send(port, context_number, 64, 0, 1, 0);
+    wait_ports();
+    wait_ticks(1);
+    sweep_claimed_at[key] = 0;
+    while (sweep_claimed_at[key] == 0 && cycle < tick_cycle[$] + 200) @(posedge clk);
+    lead = int'(sweep_claimed_at[key] - tick_cycle[$]);
+    if (sweep_claimed_at[key] == 0) fail("the probe's context was not visited");
+  endtask
+
+  // a fragment sent so that its claim cycle ends at the edge given
+  task automatic claim_at(int port, int context_number, logic [11:0] b, bit first, bit last, longint claim_edge,
+                          bit error = 0);
+    if (cycle + 4 > claim_edge) fail($sformatf("claim for edge %0d set up too late, in cycle %0d", claim_edge, cycle));
+    while (cycle + 4 < claim_edge) @(posedge clk);
+    send_buffer(port, context_number, b, first, last, error);
+  endtask
+
+  task automatic expect_claim(logic [11:0] b, longint claim_edge);
+    while (cycle < claim_edge + 2) @(posedge clk);
+    if (arrival_claimed_at[b] != claim_edge)
+      fail($sformatf("fragment %03h claimed at edge %0d, the case needs %0d", b, arrival_claimed_at[b], claim_edge));
+  endtask
+
+  task automatic expect_taken(int kind, logic [63:0] data, int tick, string what);
+    int seen;
+    seen = taken_tick(kind, data);
+    if (seen != tick) fail($sformatf("%s taken in tick %0d, expected in tick %0d", what, seen, tick));
+    if (taken_total(kind, data) > 1) fail($sformatf("%s taken %0d times", what, taken_total(kind, data)));
+  endtask
+
+  task automatic clear_yield();
+    reg_write(REG_STATUS, 32'd2);
+  endtask
+
+  // The frame of context 3 meets the sweep with its middle fragment. Under
+  // the base policy the fragment is discarded and the frame expires at once.
+  // Under the revised one the fragment is applied and the frame expires one
+  // tick later.
+  task automatic test_yielded_frame_expiry();
+    int lead;
+    int t;
+    int expired;
+    longint meet;
+    logic [31:0] data;
+    bit error;
+    begin_ticks(1, 300);
+    sweep_lead(0, 20, lead);
+    $display("sweep claims %0d cycles after the tick", lead);
+    wait_ticks(1);
+    wait_into_tick(20);
+    t = tick_now;
+    send_buffer(0, 3, 12'h010, 1, 0);
+    wait_ports();
+    reg_access(0, REG_ACCEPTED + 8'(CNT_EXPIRED), 0, data, error);
+    expired = int'(data);
+    wait_ticks(1);
+    meet = tick_cycle[$] + lead;
+    claim_at(0, 3, 12'h011, 0, 0, meet);
+    expect_claim(12'h011, meet);
+    if (collisions_seen != 1 || last_collision_at != meet) fail("the claims did not meet");
+    wait_into_tick(200);
+    reg_expect(REG_STATUS, revised ? 32'd3 : 32'd1, "STATUS after the collision");
+    reg_expect(REG_ACCEPTED + 8'(CNT_COLLIDED), revised ? 32'd0 : 32'd1, "COLLIDED");
+    wait_ticks(1);
+    wait_into_tick(200);
+    wait_ticks(1);
+    wait_into_tick(20);
+    send_buffer(0, 3, 12'h012, 1, 1);
+    wait_ports();
+    wait_cycles(40);
+    reg_expect(REG_ACCEPTED + 8'(CNT_EXPIRED), 32'(expired + 1), "EXPIRED");
+    if (revised) begin
+      expect_taken(OUT_RCL, rcl_word(12'h010, 12'h011, 2), t + 2, "splice of 010 to 011");
+    end else begin
+      expect_taken(OUT_RCL, rcl_word(12'h011, 12'h011, 1), t + 1, "discarded 011");
+      expect_taken(OUT_RCL, rcl_word(12'h010, 12'h010, 1), t + 1, "splice of 010");
+    end
+    expect_taken(OUT_FDESC, fdesc_word(12'h012, 12'h012, 64, 1, 4 * slice_id, 3), t + 3, "frame of 012");
+  endtask
+
+  // The same meeting with the middle fragment presented from 4 cycles before
+  // to 4 cycles after the time that meets the sweep, two ticks for each
+  // offset. Only offset 0 collides. The merge takes no port until 2 cycles
+  // before the sweep's claim, so offsets -4 to -2 all claim there.
+  task automatic test_sweep_claim_same_key();
+    int lead;
+    longint meet;
+    logic [11:0] b;
+    begin_ticks(1, 300);
+    sweep_lead(0, 20, lead);
+    for (int offset = -4; offset <= 4; offset++) begin
+      int context_number;
+      int collided;
+      context_number = (offset == 0) ? 3 : 40 + offset;
+      wait_ticks(1);
+      wait_into_tick(20);
+      if (offset == 0) send_buffer(0, 3, 12'h010, 1, 0);
+      else send(0, context_number, 64, 1, 0, 0);
+      wait_ports();
+      wait_ticks(1);
+      meet = tick_cycle[$] + lead;
+      collided = collisions_seen;
+      if (offset == 0) begin
+        claim_at(0, 3, 12'h011, 0, 0, meet);
+        b = 12'h011;
+      end else begin
+        b = pool[bank_of_port(0)][0];
+        claim_at(0, context_number, b, 0, 0, meet + offset);
+      end
+      if (offset == 0) expect_claim(b, meet);
+      wait_into_tick(200);
+      if ((collisions_seen != collided) != (offset == 0))
+        fail($sformatf("offset %0d: %0d collisions", offset, collisions_seen - collided));
+      reg_expect(REG_STATUS, (revised && offset == 0) ? 32'd3 : 32'd1, $sformatf("STATUS at offset %0d", offset));
+      if (revised && offset == 0) begin
+        clear_yield();
+        reg_expect(REG_STATUS, 32'd1, "STATUS after the clear");
+      end
+    end
+    reg_expect(REG_ACCEPTED + 8'(CNT_COLLIDED), revised ? 32'd0 : 32'd1, "COLLIDED");
+  endtask
+
+  // A frame opened under a timeout of 1 meets the sweep at its first visit
+  // with its middle fragment, one tick later. The claim edge is returned.
+  task automatic meet_sweep(int port, int context_number, int lead, output longint meet, output logic [11:0] b,
+                            input bit error = 0);
+    wait_into_tick(20);
+    send(port, context_number, 64, 1, 0, 0);
+    wait_ports();
+    wait_ticks(1);
+    meet = tick_cycle[$] + lead;
+    b = pool[bank_of_port(port)][0];
+    claim_at(port, context_number, b, 0, 0, meet, error);
+  endtask
+
+  // STATUS requests around the cycle in which sweep_yield is set: a read of
+  // that cycle and one of the next, or a clearing write that takes effect in
+  // that cycle and a read after it.
+  task automatic status_at_set(longint meet, bit clear);
+    int ids[2];
+    logic [31:0] data[2];
+    bit error[2];
+    if (reg_todo.size() != 0 || cycle + 3 > meet) fail("STATUS requests set up too late");
+    while (cycle + 3 < meet) @(posedge clk);
+    status_access_at.delete();
+    ids[0] = reg_issue(clear, REG_STATUS, clear ? 32'd2 : 32'd0);
+    ids[1] = reg_issue(0, REG_STATUS, 0);
+    for (int i = 0; i < 2; i++) reg_wait(ids[i], data[i], error[i]);
+    if (status_access_at.size() != 2 || status_access_at[0] != meet)
+      fail($sformatf("STATUS request decoded in the cycle ending at edge %0d, the set is at %0d",
+                     status_access_at.size() ? status_access_at[0] : 0, meet));
+    if (!clear && data[0] != 32'd1) fail($sformatf("STATUS read in the cycle of the set reads %0h", data[0]));
+    if (data[1] != (revised ? 32'd3 : 32'd1))
+      fail($sformatf("STATUS after a %s in the cycle of the set reads %0h", clear ? "clear" : "read", data[1]));
+  endtask
+
+  // The next tick arrives one cycle before, in, and one cycle after the cycle
+  // of the collision, while the walk still has the yielded visit to make. The
+  // timeout is raised to 3 after each frame opens, so that the refile into
+  // slot T + 1 goes through the wheel word. STATUS is read, and then cleared,
+  // in the cycle in which the collision sets sweep_yield. The last fragment
+  // carries an error, so that the yielded visit finds an errored frame due.
+  task automatic test_yield_at_tick();
+    int lead;
+    // a tick sent before the walk has ended finds the walk's expiries still
+    // to come
+    overdue_slack = 1;
+    begin_ticks(1, 300);
+    sweep_lead(0, 20, lead);
+    for (int shift = -1; shift <= 1; shift++) begin
+      longint meet;
+      logic [11:0] b;
+      int t;
+      wait_ticks(1);
+      t = tick_now;
+      fork
+        begin
+          wait_into_tick(60);
+          write_timeout(3);
+        end
+      join_none
+      meet_sweep(0, 60 + shift, lead, meet, b, shift == 1);
+      next_tick_at = meet + shift;
+      if (shift < 1) status_at_set(meet, shift == 0);
+      expect_claim(b, meet);
+      if (last_collision_at != meet) fail($sformatf("tick at %0d: the claims did not meet", shift));
+      while (tick_now < t + 2) @(posedge clk);
+      if (tick_cycle[$] != meet + shift) fail($sformatf("tick sent at edge %0d, not %0d", tick_cycle[$], meet + shift));
+      wait_into_tick(100);
+      write_timeout(1);
+      reg_expect(REG_STATUS, revised ? 32'd3 : 32'd1, $sformatf("STATUS with the tick at %0d", shift));
+      if (revised) begin
+        clear_yield();
+        expect_taken(OUT_RCL, rcl_word(frags[frags.size() - 2].buffer, b, 2), t + 2,
+                     $sformatf("expiry with the tick at %0d", shift));
+      end
+    end
+  endtask
+
+  // Under a timeout of 1 the yielded visit refiles into slot T + 1, which is
+  // the held slot, and a frame that opens on another context of the port is
+  // filed into the same list in the same cycle. The first round finds the
+  // cycle of the wheel unit's push, and later rounds move the new frame
+  // around it until both fall in one cycle. A yielded cascade visit follows.
+  task automatic test_yield_held_slot();
+    int lead;
+    int push_delay;
+    int tries[$] = '{0, -1, 1, -2, 2, -3, 3, -4, 4};
+    bit met;
+    begin_ticks(1, 300);
+    sweep_lead(0, 20, lead);
+    met = 0;
+    push_delay = -1;
+    for (int round = 0; round <= tries.size() && !met; round++) begin
+      longint meet;
+      logic [11:0] b;
+      logic [11:0] opener;
+      wait_ticks(1);
+      meet_sweep(0, 80 + 2 * round, lead, meet, b);
+      if (round > 0 && revised) begin
+        opener = pool[bank_of_port(0)][0];
+        claim_at(0, 81 + 2 * round, opener, 1, 0, meet + push_delay - 2 + tries[round - 1]);
+      end
+      expect_claim(b, meet);
+      if (last_collision_at != meet) fail($sformatf("round %0d: the claims did not meet", round));
+      wait_into_tick(150);
+      if (!revised) break;
+      if (round == 0) begin
+        push_delay = int'(held_push_at - meet);
+        $display("held push %0d cycles after the collision", push_delay);
+      end else if (update_at[opener] == held_push_at) begin
+        met = 1;
+        $display("held push and filing in one cycle, round %0d", round);
+      end
+      reg_expect(REG_STATUS, 32'd3, "STATUS after the collision");
+      clear_yield();
+    end
+    if (revised && !met) fail("no round put the held push and a filing in one cycle");
+    wait_ticks(2);
+
+    // Under a timeout raised to 300, a first fragment meets the walk's visit
+    // of its context and reopens the frame with a deadline 300 ticks on. The
+    // yielded visit files it into level-0 slot T + 1 all the same, and the
+    // next walk into level 1. A frame opened in tick 199 lies in level-1
+    // slot 1 too and is met at its cascade visit in tick 256. Both expire at
+    // their deadlines.
+    if (revised) begin
+      longint meet;
+      logic [11:0] b;
+      logic [11:0] reopened;
+      int far_deadline;
+      int deadline;
+      wait_ticks(1);
+      wait_into_tick(20);
+      send(0, 92, 64, 1, 0, 0);
+      wait_ports();
+      write_timeout(300);
+      wait_ticks(1);
+      far_deadline = tick_now + 300;
+      meet = tick_cycle[$] + lead;
+      reopened = pool[bank_of_port(0)][0];
+      claim_at(0, 92, reopened, 1, 0, meet);
+      expect_claim(reopened, meet);
+      if (last_collision_at != meet) fail("the reopening fragment's claims did not meet");
+      wait_ticks(1);
+
+      tick_jump = 199;
+      wait_ticks(1);
+      wait_into_tick(20);
+      deadline = tick_now + 300;
+      send(0, 90, 64, 1, 0, 0);
+      wait_ports();
+      tick_jump = 255;
+      wait_ticks(1);
+      wait_ticks(1);
+      if (tick_now != 256) fail($sformatf("tick %0d, the cascade needs 256", tick_now));
+      meet = tick_cycle[$] + lead;
+      b = pool[bank_of_port(0)][0];
+      claim_at(0, 90, b, 0, 0, meet);
+      expect_claim(b, meet);
+      if (last_collision_at != meet) fail("the cascade visit's claims did not meet");
+      wait_ticks(1);
+      tick_jump = far_deadline;
+      wait_ticks(1);
+      wait_into_tick(100);
+      expect_taken(OUT_RCL, rcl_word(reopened, reopened, 1), far_deadline, "frame reopened at its visit");
+      tick_jump = deadline;
+      wait_ticks(1);
+      wait_into_tick(100);
+      expect_taken(OUT_RCL, rcl_word(frags[frags.size() - 2].buffer, b, 2), deadline, "frame met in the cascade");
+    end
+  endtask
+
+  // Collisions while the lowered-timeout scan runs. Frames opened under a
+  // timeout of 6 and reopened under 2 sit in a slot later than their
+  // deadline, so the scan expires them in place. In the tick where they are
+  // due, one frame meets the sweep in the walk, and then middle fragments
+  // chase the scan's cursor over the due frames.
+  task automatic test_yield_lowered_timeout();
+    int lead;
+    int t;
+    int scan_before;
+    longint meet;
+    logic [11:0] b;
+    begin_ticks(1, 1600);
+    sweep_lead(0, 20, lead);
+    write_timeout(6);
+    wait_ticks(1);
+    wait_into_tick(20);
+    for (int k = 1; k <= 16; k++) send(0, k, 64, 1, 0, 0);
+    for (int q = 1; q < PORTS; q++)
+      for (int k = 1; k <= 4; k++) send(q, k, 64, 1, 0, 0);
+    wait_ports();
+    write_timeout(2);
+    wait_ticks(1);
+    t = tick_now;
+    wait_into_tick(20);
+    for (int k = 1; k <= 16; k++) send(0, k, 64, 1, 0, 0);
+    send(0, 30, 64, 1, 0, 0);
+    wait_ports();
+
+    // the walk of tick t + 2 has context 30 alone, and the scan follows it
+    wait_ticks(2);
+    meet = tick_cycle[$] + lead;
+    b = pool[bank_of_port(0)][0];
+    claim_at(0, 30, b, 0, 0, meet);
+    expect_claim(b, meet);
+    if (last_collision_at != meet) fail("the walk's claims did not meet");
+
+    scan_before = scan_collisions;
+    while (!model.ss3_scan && cycle < tick_cycle[$] + 400) @(posedge clk);
+    if (!model.ss3_scan) fail("no scan in the tick after the lowering");
+    // The port's next candidate is loaded 4 cycles after its cursor moves on,
+    // so a fragment sent one cycle after the move meets it in the claim
+    // register. Every fourth context gets its fragment a cycle late instead.
+    for (int k = 1; k <= 16; k++) begin
+      while (model.ss3_scan && model.list_key[0][7:0] < 8'(k)) @(posedge clk);
+      wait_cycles((k % 4 == 0) ? 2 : 1);
+      send(0, k, 64, 0, 0, 0);
+    end
+    $display("collisions in the scan: %0d", scan_collisions - scan_before);
+    if (scan_collisions == scan_before) fail("no collision in the scan");
+    wait_ticks(2);
+    wait_into_tick(100);
+    reg_expect(REG_STATUS, revised ? 32'd3 : 32'd1, "STATUS after the collisions");
+  endtask
+
+  // Core resets while the sweep waits after losing a collision and while its
+  // yielded visit is in S4, with fragments on every port and a STATUS read
+  // in the first cycles after initialization, then a collision on a clean
+  // slice.
+  task automatic test_yield_reset();
+    int lead;
+    longint meet;
+    logic [11:0] b;
+    for (int round = 0; round < 3; round++) begin
+      int key;
+      int t;
+      begin_ticks(1, 300);
+
+      // the first visit after a reset finds a frame due and expires it, as
+      // no mark of the visit before the reset may reach it
+      if (round > 0) begin
+        wait_into_tick(20);
+        send(0, 10, 64, 1, 0, 0);
+        wait_ports();
+        t = tick_now;
+        wait_ticks(1);
+        wait_into_tick(100);
+        expect_taken(OUT_RCL, rcl_word(frags[frags.size() - 1].buffer, frags[frags.size() - 1].buffer, 1), t + 1,
+                     "first expiry after the reset");
+      end
+      sweep_lead(0, 20, lead);
+      key = 40 + round;
+      wait_ticks(1);
+      t = tick_now;
+      meet_sweep(0, key, lead, meet, b);
+      expect_claim(b, meet);
+      if (last_collision_at != meet) fail($sformatf("round %0d: the claims did not meet", round));
+      if (round == 2) begin
+        wait_into_tick(100);
+        reg_expect(REG_STATUS, revised ? 32'd3 : 32'd1, "STATUS after a reset and a collision");
+        wait_ticks(2);
+        if (revised) expect_taken(OUT_RCL, rcl_word(frags[frags.size() - 2].buffer, b, 2), t + 2, "expiry after the resets");
+        break;
+      end
+      if (round == 0) begin
+        while (cycle < meet + 2) @(posedge clk);
+      end else begin
+        while (!(model.ss3_valid && model.ss3_key == 10'(key)) && cycle < meet + 60) @(posedge clk);
+        @(posedge clk);
+        if (revised && !model.ss4_collided) fail("the visit in S4 is not marked as yielded");
+      end
+      core_reset(2);
+      taken_log.delete();
+      for (int q = 0; q < PORTS; q++) send(q, 5 + q, 64, 1, 1, 0);
+      while (cycle + 1 < init_end - 1) @(posedge clk);
+      void'(reg_issue(0, REG_STATUS, 0));
+      wait_ports();
+      foreach (frags[i])
+        if (frags[i].cycle != init_end + 1)
+          fail($sformatf("fragment of port %0d accepted in cycle %0d, initialization ended in %0d", frags[i].port,
+                         frags[i].cycle, init_end + 1));
+      expect_status_ready();
+      reg_expect(REG_STATUS, 32'd1, "STATUS after the reset");
+    end
+  endtask
+
+  // A stream of middle fragments, one every 5 cycles, follows a collision, so
+  // that the sweep's retries keep meeting new fragments. Lost collisions
+  // count toward the starvation guard, which must hold the port out and let
+  // the visit through within the tick. Then one frame meets the sweep in
+  // three ticks in a row and expires in the fourth.
+  task automatic test_yield_stream();
+    int lead;
+    int t;
+    int before_stream;
+    bit guard_seen;
+    longint meet;
+    logic [11:0] b;
+    begin_ticks(1, 300);
+    sweep_lead(0, 20, lead);
+    wait_ticks(1);
+    t = tick_now;
+    before_stream = collisions_seen;
+    meet_sweep(0, 50, lead, meet, b);
+    for (int n = 0; n < 10; n++) send(0, 50, 64, 0, 0, 0, 4);
+    guard_seen = 0;
+    while (cycle < meet + 100) begin
+      if (model.guard_on) guard_seen = 1;
+      @(posedge clk);
+    end
+    $display("collisions in the stream: %0d", collisions_seen - before_stream);
+    if (revised && !guard_seen) fail("the starvation guard never held the port");
+    if (sweep_claimed_at[50] < meet) fail("the yielded visit was not made in its tick");
+    wait_ports();
+    wait_into_tick(250);
+    if (tick_now != t + 1) fail("the stream spilled over the tick");
+    reg_expect(REG_STATUS, revised ? 32'd3 : 32'd1, "STATUS after the stream");
+    if (revised) clear_yield();
+
+    // the same frame met at three visits in a row, which postpones its
+    // expiry by three ticks under the revised policy
+    overdue_slack = 3;
+    wait_ticks(1);
+    t = tick_now;
+    meet_sweep(0, 51, lead, meet, b);
+    for (int round = 1; round < 3; round++) begin
+      wait_ticks(1);
+      meet = tick_cycle[$] + lead;
+      b = pool[bank_of_port(0)][0];
+      claim_at(0, 51, b, 0, 0, meet);
+      expect_claim(b, meet);
+      if (revised && last_collision_at != meet) fail($sformatf("visit %0d: the claims did not meet", round + 1));
+    end
+    wait_ticks(2);
+    wait_into_tick(100);
+    if (revised) expect_taken(OUT_RCL, rcl_word(frags[frags.size() - 4].buffer, b, 4), t + 4, "frame met three times");
+  endtask
+
   initial begin
     cycle = 0;
     running = 0;
@@ -1666,7 +2224,7 @@ module rts_slice_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("slice=%d", slice_id)) slice_id = 2'd1;
-    revised = $test$plusargs("revised");
+    revised = REVISED;
     trace = $test$plusargs("trace");
     if (revised) overdue_slack = 1;
     void'($urandom(seed));
@@ -1707,6 +2265,13 @@ module rts_slice_tb;
       "lowered_timeout": test_lowered_timeout();
       "core_reset": test_core_reset();
       "limits": test_limits();
+      "yielded_frame_expiry": test_yielded_frame_expiry();
+      "sweep_claim_same_key": test_sweep_claim_same_key();
+      "yield_at_tick": test_yield_at_tick();
+      "yield_held_slot": test_yield_held_slot();
+      "yield_lowered_timeout": test_yield_lowered_timeout();
+      "yield_reset": test_yield_reset();
+      "yield_stream": test_yield_stream();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run(4);

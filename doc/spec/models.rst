@@ -97,7 +97,9 @@ Slice pipeline
 The model holds the slice chapter for one port. One rule firing is one cycle
 of the whole slice, whose inputs are the rule's parameters: a descriptor for
 any context with any first and last flags, in the order of a frame, and a
-tick. It contains the following parts of the slice.
+tick. With the constant ``ERRORS`` a descriptor may also carry the error
+flag, so that frames become errored. It contains the following parts of the
+slice.
 
 - The two-entry input buffer and the merge, which takes the port at most
   every other cycle, and not while the port waits for a sweep-held entry,
@@ -106,6 +108,10 @@ tick. It contains the following parts of the slice.
 - The claims of the arrival and of the sweep candidate in one cycle, with
   the takeover of an arrival-held entry, the wait on a sweep-held one, the
   collision rule of either policy and the free entries chosen a cycle ahead.
+  Under the revised policy (constant ``REVISED``) the arrival wins as the
+  change order's patch builds it: also when it has no free entry, with the
+  candidate kept and marked until its claim is issued, and with the yielded
+  visit refiling into slot ``T + 1`` whatever the context's state.
 - The read, update and result stages, the takeover's copy from the entry or
   from the result stage, and filing in cycle 4 with the filed bit and the
   deadline.
@@ -164,6 +170,9 @@ lock table and a wheel push in the cycle of an arrival's filing need two
 contexts. The deep runs cover the first and the wide runs the second. With
 two contexts and three fragments together the checker had visited 6.4
 million states after 266 s without finishing, so that size was given up.
+Errored frames need the error flag, which the deep revised run with
+``ERRORS`` offers. It has about 2 million states, and its liveness pass ran
+past 300 s, so that run checks safety alone.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +200,8 @@ million states after 266 s without finishing, so that size was given up.
        except one whose visit yielded in that tick
    * - starvation
      - the sweep candidate never waits 8 cycles in a row (the wide runs
-       reach 7)
+       reach 7), and never goes 8 cycles without a claim, lost collisions
+       included
    * - deadlock
      - every state has a cycle that leads to another state
    * - liveness
@@ -204,7 +214,8 @@ a takeover cancels, a full table, the starvation guard, a push through the
 held registers and one through the wheel word, a wheel push and an arrival's
 filing in one cycle, a timeout change, a yielded visit (revised), an errored
 mark after a won collision (base), and visits that expire, refile and unfile.
-The covers that need two contexts count in the wide runs only.
+The covers that need two contexts count in the wide runs only, and a yielded
+visit of an errored frame that is due counts in the run with ``ERRORS``.
 
 The model leaves out the other three ports, and with them the round-robin
 merge and the interleaved walk of four lists. It leaves out level 1 and the
@@ -212,20 +223,22 @@ cascade, and the scan of the lowered-timeout rule, which finds nothing to
 expire when the timeout moves between 1 and 2, because the filing slot then
 never moves earlier. The output queues, their levels and the hold-back of
 splices and frame descriptors are left to the buffer-ownership model.
-Buffers, byte counts, errored, wrong-bank and over-long fragments, the
-register interface, the counters and initialization are left out. The
+Buffers, byte counts, wrong-bank and over-long fragments, the register
+interface, ``STATUS.sweep_yield``, the counters and initialization are left
+out, and errored fragments are left out but for the run with ``ERRORS``. The
 level-0 read at the start of a walk takes one cycle in place of two. The
-liveness property is checked in the deep runs only, because rumur's liveness
-pass proved about 550 states a second on the 4.6 million states of a wide
-run.
+liveness property is checked in the deep runs without ``ERRORS`` only,
+because rumur's liveness pass proved about 550 states a second on the 4.6
+million states of a wide run.
 
 Decisions
 ---------
 
-The model needs the three rules below, which the slice chapter does not
-state. Each is a constant of the model that is true in the design, and each
-has a run of section Runs that fails without it. They belong in the slice
-chapter, sections Sweep, Visit and Write-back engine.
+The model needs the four rules below, which the slice chapter did not
+state at first. Each is a constant of the model that is true in the design,
+and each has a run of section Runs that fails without it. The slice chapter
+now gives them in sections Sweep, Visit, Write-back engine and Collision
+policies.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +269,12 @@ chapter, sections Sweep, Visit and Write-back engine.
      - The push enters the push queue at the end of S5. An entry picked in
        S5 is written back and released in the next cycle, before the wheel
        unit forms the link in it, and the context SRAM keeps the old link.
+   * - ``YIELD_WAITS``
+     - A cycle in which the candidate loses a collision counts toward the
+       starvation guard.
+     - A lost collision is an attempt, not a wait on an entry. If it restarts
+       the count, fragments that keep meeting the sweep's retries hold the
+       candidate off for longer than the guard allows.
 
 Two further points follow from the slice chapter as it stands and need no
 change. A takeover in the cycle of the write-back pick cannot happen, because
@@ -285,7 +304,7 @@ link write, the queue manager returns the chain at once and its splice reaches
 the bank first. With both rules kept the model passes, so the order rules are
 enough at this size.
 
-The slice pipeline model passes under both policies with the three rules of
+The slice pipeline model passes under both policies with the four rules of
 section Decisions. Without each rule it fails as follows.
 
 .. list-table::
@@ -309,6 +328,13 @@ section Decisions. Without each rule it fails as follows.
        refiles it into slot 3 through the wheel word, the write-back engine
        picks the entry in S5 and releases it, and the wheel unit then writes
        the link into a released entry.
+   * - ``YIELD_WAITS``
+     - Revised policy, timeout 1. A frame opens, and in the next tick its
+       middle fragment meets the walk's claim and wins. The frame's last
+       fragment reaches the claim register three cycles later. The guard,
+       whose count restarted at the collision, holds the port out a cycle
+       late, the last fragment takes the arrival's entry over, and the
+       candidate goes 8 cycles without a claim.
 
 Each counterexample has a directed test in ``tests/cases``, written for the
 slice or top testbench with the outcome that the specification requires.
@@ -330,14 +356,16 @@ slice or top testbench with the outcome that the specification requires.
      - ``yielded_frame_expiry``
    * - entry released before its wheel link
      - ``refile_link_before_write_back``
+   * - lost collisions not counted toward the guard
+     - ``yield_stream``
 
 Runs
 ----
 
 Each run sets the constants given and runs on the threads given. A run that
 must fail passes when the checker stops on the failure named. The times are
-those of one ``make model`` on the project's machine, which took 9 min 21 s
-in all.
+those of one ``make model`` with two runs at a time (``-j2``) on the
+project's machine, which took 7 min 37 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -352,31 +380,37 @@ in all.
      - as written
      - 2
      - 311,432
-     - 15 s
+     - 17 s
      - pass
    * - ``slice_base_deep``
      - as written
      - 2
      - 136,517
-     - 13 s
+     - 16 s
      - pass
    * - ``slice_revised_deep``
      - ``REVISED``
      - 2
      - 149,352
-     - 14 s
+     - 19 s
      - pass
    * - ``slice_base_wide``
      - two contexts, two fragments, no liveness
      - 2
      - 4,635,408
-     - 197 s
+     - 233 s
      - pass
    * - ``slice_revised_wide``
      - as the last, with ``REVISED``
      - 2
      - 4,472,430
-     - 178 s
+     - 228 s
+     - pass
+   * - ``slice_revised_errored``
+     - ``REVISED``, ``ERRORS``, no liveness
+     - 2
+     - 1,984,175
+     - 69 s
      - pass
    * - ``buffers_unordered_slice``
      - ``LINK_FIRST`` false, two buffers
@@ -388,23 +422,29 @@ in all.
      - ``BANK_FIFO`` false, two buffers
      - 1
      - 1,030
-     - 1 s
+     - 0 s
      - fails: a spliced chain has an unwritten link
    * - ``slice_port_rule``
      - ``SAME_KEY_CLAIM`` false
      - 1
      - 104,158
-     - 3 s
+     - 5 s
      - fails: collision cover not reached
    * - ``slice_yield_keeps_deadline``
      - ``REVISED``, ``YIELD_DEADLINE`` false
      - 1
      - 152,184
-     - 6 s
+     - 7 s
      - fails: frame open past its deadline
    * - ``slice_early_release``
      - ``PUSH_OUTSTANDING_IN_S5`` false
      - 1
      - 98,252
-     - 4 s
+     - 5 s
      - fails: wheel link into a released entry
+   * - ``slice_yield_not_counted``
+     - ``REVISED``, ``YIELD_WAITS`` false
+     - 1
+     - 94,976
+     - 5 s
+     - fails: candidate 8 cycles without a claim

@@ -143,7 +143,8 @@ these outcomes:
 
 The sweep's claim is issued only when it finds no entry. When it finds an
 entry of either owner, the sweep waits until that entry is released. A sweep
-claim that wins a collision carries a mark to its visit (section Visit).
+claim that wins a collision (base policy), or a candidate that has lost one
+(revised policy), carries a mark to its visit (section Visit).
 
 The arrival's free entry is the lowest-numbered free entry and the sweep's is
 the highest-numbered one. Both are chosen one cycle ahead from the entries
@@ -169,22 +170,38 @@ flip it.
    * - policy
      - arrival
      - sweep
-   * - base (built)
+   * - base
      - discarded, one-buffer splice, ``COLLIDED``
      - claims the entry. If its visit leaves the frame open (a refile, or a
        scan that does not expire it), the frame becomes errored, so that its
        last fragment returns the whole chain.
    * - revised
      - claims the entry and proceeds
-     - waits for the entry as for any arrival-held entry. In a walk or
-       cascade its visit then refiles the context into level-0 slot
-       ``T + 1`` without reading its deadline, and follows the list link as
-       usual. An open frame whose deadline is ``T`` gets the deadline
-       ``T + 1``, so that the visit in that slot expires it. In a scan the
-       visit is made as normal. ``STATUS.sweep_yield`` is set.
+     - withholds its claim and keeps its candidate, which is marked as
+       yielded. The next attempt finds the arrival's entry and waits for it
+       as for any arrival-held entry. The visit of a yielded candidate is
+       made as section Visit gives. ``STATUS.sweep_yield`` is set.
 
-Only the base policy is built. ``STATUS.sweep_yield`` keeps its bit position
-and reads 0.
+Both policies are built. The frozen RTL has the base policy, and the change
+order's patch, which the build applies to a copy of the RTL, gives the
+revised one. In the base revision ``STATUS.sweep_yield`` keeps its bit
+position and reads 0, and in the revised revision ``COLLIDED`` stays 0.
+
+Under the revised policy the arrival wins even when no free entry is left for
+it. Its claim then fails as in any other cycle without a free entry, the
+fragment stays in its buffer, and the sweep, which still holds its own free
+entry, can claim in the next cycle with the mark set. The patch changes the
+priority gates and moves the arrival's valid bit into the sweep's same-key
+input. Two claims of one key find an entry or miss together, so the sweep's
+gate needs only the compare of the two claim keys and not the arrival's hit
+reduction.
+
+A lost collision counts toward the starvation guard like any other cycle in
+which the candidate is loaded and its claim is not issued. Fragments that keep
+meeting the sweep's retries are therefore held out by the guard once the
+candidate has gone 8 cycles without a claim. A frame whose visit yields in
+several ticks is postponed by one tick each time. Nothing bounds the number
+of such ticks but the traffic, and each one sets ``STATUS.sweep_yield``.
 
 Write-back engine
 ~~~~~~~~~~~~~~~~~
@@ -391,6 +408,11 @@ visit's read has returned the context's link, in S4, so one list is visited
 at most every fourth cycle, and four interleaved lists give one visit a cycle.
 A scan cursor moves to the next context at once.
 
+Under the revised policy a candidate that loses a collision keeps a yield
+mark until its claim is issued. The mark goes with the claim to S4 in the
+stage registers that carry the base policy's collision mark, and a reset
+clears it.
+
 The candidate attempts its claim when it has not found its entry held, the
 sweep's free entry is available, the splice queue holds at most 7 requests
 and the push queue at most 4. An attempt is not issued when the arrival's
@@ -420,9 +442,18 @@ tick ``T``:
      - unfile: filed cleared
      - unchanged
 
-A visit whose claim won a collision makes an open frame that it does not
-expire errored. The cursor of a walk takes the link from the context as read.
-No refile lands in the slot being walked, because its delta is at least 1.
+A visit whose claim won a collision (base policy) makes an open frame that
+it does not expire errored.
+
+A yielded visit (revised policy) in a walk or cascade refiles the context
+into level-0 slot ``T + 1`` whatever its state and deadline. It expires
+nothing and unfiles nothing, and the state is kept. A frame, open or errored,
+whose deadline is ``T`` gets the deadline ``T + 1``, because the visit in that
+slot expires only a deadline equal to its tick. An idle context is unfiled by
+the visit in ``T + 1``. A yielded visit in a scan is made as the table gives.
+
+The cursor of a walk takes the link from the context as read. No refile
+lands in the slot being walked, because its delta is at least 1.
 
 Wheel unit
 ~~~~~~~~~~
@@ -433,6 +464,10 @@ reads the wheel word, then forms the link and the new word, then writes the
 word, in three cycles. In both cases the unit writes the context's link into
 the entry's image in the cycle in which it forms it, and the entry is not
 ready for write-back until then.
+
+A yielded refile is a push like any other. Slot ``T + 1`` is the held slot
+only while ``TIMEOUT_cur`` is 1, and the push then goes through the held
+registers, ahead of an arrival's filing into the same list in the same cycle.
 
 Starvation guard
 ~~~~~~~~~~~~~~~~
@@ -459,6 +494,10 @@ when nothing has been filed since reset.
 The scan visits every context and expires in place each open frame whose
 deadline is the current tick, leaving it filed, so that the slot's own walk
 later unfiles it.
+
+A yielded visit leaves ``H`` as it is. The context goes to slot ``T + 1``,
+which is never later than its deadline, and a deadline of ``T`` moves with
+it, so the scan is not needed to find it.
 
 Minimum tick interval
 ~~~~~~~~~~~~~~~~~~~~~
@@ -550,6 +589,13 @@ reset is low at either of the two edges that follow it.
      - cycle 5
    * - ``EXPIRED``
      - S5
+
+``STATUS.sweep_yield`` (revised policy) is set at the end of cycle 2 of an
+arrival that wins a collision. A write to ``STATUS`` with bit 1 set clears
+it at the end of cycle ``t + 1`` of the request, and a collision in that same
+cycle leaves it set. A read whose cycle ``t + 1`` is the cycle of the
+collision returns the bit as 0. A core reset clears the bit, and a reset of
+the ring side alone leaves it as it is.
 
 Initialization
 --------------

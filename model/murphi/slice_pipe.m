@@ -12,6 +12,9 @@ const
 
   REVISED : false;
 
+  -- fragments that carry the error flag, so that frames become errored
+  ERRORS : false;
+
   -- the return-to-rest liveness pass, too slow for the two-context runs
   REST_CHECK : true;
 
@@ -19,6 +22,7 @@ const
   SAME_KEY_CLAIM : true;
   YIELD_DEADLINE : true;
   PUSH_OUTSTANDING_IN_S5 : true;
+  YIELD_WAITS : true;
 
   NO_CONTEXT : CONTEXTS;
   NO_ENTRY : ENTRIES;
@@ -60,6 +64,7 @@ type
     context : Context;
     first : boolean;
     last : boolean;
+    flagged : boolean;
     sequence : Sequence;
   end;
 
@@ -163,6 +168,7 @@ type
     sent : array [Context] of Sent;
     due : array [Context] of boolean;
     yielded : array [Context] of boolean;
+    unclaimed : Wait;
   end;
 
 var
@@ -364,7 +370,7 @@ end;
 
 -- one cycle of the slice
 
-procedure cycle(arrival : Arrival; tick : boolean; timeout_next : Timeout);
+procedure cycle(arrival : Arrival; flagged : boolean; tick : boolean; timeout_next : Timeout);
 var
   was : Machine;
   past : Ghost;
@@ -454,7 +460,7 @@ begin
     opens := false;
     if image.state = Idle then
       if f.first & !f.last then
-        image.state := Open;
+        image.state := f.flagged ? Errored : Open;
         image.count := 1;
         opens := true;
       end;
@@ -471,6 +477,9 @@ begin
         undefine image.deadline;
       else
         image.count := image.count + 1;
+        if f.flagged then
+          image.state := Errored;
+        end;
       end;
     else
       if f.last then
@@ -478,7 +487,7 @@ begin
         undefine image.count;
         undefine image.deadline;
       else
-        image.state := Open;
+        image.state := f.flagged ? Errored : Open;
         image.count := 1;
         opens := true;
       end;
@@ -558,6 +567,8 @@ begin
     now.s5.push := false;
     undefine now.s5.slot;
     cover "a yielded visit is made" !REVISED | was.s4.yielded;
+    cover "a yielded visit finds an errored frame due"
+      !(REVISED & ERRORS) | (was.s4.yielded & image.state = Errored & image.deadline = 0);
     cover "a visit that won a collision leaves the frame errored"
       REVISED | (was.s4.won & image.state != Idle & image.deadline != 0);
     if was.s4.yielded then
@@ -677,6 +688,7 @@ begin
       now.candidate := NO_CONTEXT;
       now.candidate_yield := false;
       now.waited := 0;
+      ghost.unclaimed := 0;
       if was.hold = HoldCandidate then
         now.hold := HoldVisit;
         now.hold_entry := s_entry;
@@ -685,7 +697,12 @@ begin
   end;
   if s_key != NO_CONTEXT & !s_claimed then
     assert "the sweep waits too long for a claim" was.waited + 1 < WAIT_LIMIT;
+    assert "a sweep candidate goes unclaimed too long" ghost.unclaimed + 1 < WAIT_LIMIT;
+    ghost.unclaimed := ghost.unclaimed + 1;
     now.waited := was.waited + 1;
+    if !YIELD_WAITS & collision & REVISED then
+      now.waited := 0;
+    end;
     if now.waited >= PATIENCE & was.hold = NoHold then
       cover "the starvation guard holds the port" true;
       now.hold := HoldCandidate;
@@ -770,6 +787,7 @@ begin
     f.context := (arrival - 1) / 4;
     f.first := ((arrival - 1) % 4) >= 2;
     f.last := ((arrival - 1) % 2) = 1;
+    f.flagged := flagged;
     if f.first then
       f.sequence := 0;
       if f.last then
@@ -870,6 +888,7 @@ begin
     ghost.due[c] := false;
     ghost.yielded[c] := false;
   end;
+  ghost.unclaimed := 0;
   now.writeback.valid := false;
   now.last_pick := ENTRIES - 1;
   for s : Slot do
@@ -896,15 +915,16 @@ end;
 -- a tick arriving in mid-walk waits for the controller, and the timeout written
 -- last in a tick is the one taken at its flush, so both inputs are offered only
 -- where they take effect
-ruleset arrival : Arrival; tick : boolean; timeout_next : Timeout do
+ruleset arrival : Arrival; flagged : boolean; tick : boolean; timeout_next : Timeout do
   rule "cycle"
-    may_send(ghost, arrival)
+    (!flagged | ERRORS & arrival != 0)
+    & may_send(ghost, arrival)
     & (arrival = 0 | now.buffered < BUFFER_DEPTH)
     & (!tick | (now.step = Resting & !now.tick_pending))
     & (now.step = Flushing | timeout_next = now.timeout_cur)
   ==>
   begin
-    cycle(arrival, tick, timeout_next);
+    cycle(arrival, flagged, tick, timeout_next);
   end;
 end;
 

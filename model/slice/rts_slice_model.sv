@@ -1,5 +1,6 @@
 module rts_slice_model #(
-  parameter int LOCK_ENTRIES = 80
+  parameter int LOCK_ENTRIES = 80,
+  parameter bit REVISED = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -150,6 +151,9 @@ module rts_slice_model #(
   logic [1:0]  cand_list;
   logic [9:0]  cand_key;
   logic        cand_wait [ENTRIES];
+  logic        cand_yield;
+  // a collision of the two claims in the cycle before, for the benches
+  logic        collided;
   logic [1:0]  list_state [4];
   logic [9:0]  list_key [4];
   logic [1:0]  list_next;
@@ -222,6 +226,7 @@ module rts_slice_model #(
   logic        rsp_error;
   logic [31:0] rsp_rdata;
   logic [13:0] timeout_reg;
+  logic        sweep_yield;
   logic [31:0] counter [8];
   logic        init_busy;
   logic [7:0]  init_count;
@@ -304,6 +309,7 @@ module rts_slice_model #(
     logic        s_hit_vec [ENTRIES];
     logic        s_hit;
     logic        collide;
+    logic        yield;
     logic        a_take;
     logic        a_alloc;
     logic        a_discard;
@@ -351,6 +357,7 @@ module rts_slice_model #(
     int          e;
     logic [31:0] rdata;
     logic        err;
+    logic        yield_clear;
 
     if (!reset_q) begin
       for (int q = 0; q < 4; q++) begin
@@ -403,6 +410,8 @@ module rts_slice_model #(
       wb_entry <= 0;
       wb_next <= 0;
       cand_valid <= 1'b0;
+      cand_yield <= 1'b0;
+      collided <= 1'b0;
       list_next <= '0;
       ss3_valid <= 1'b0;
       ss4_valid <= 1'b0;
@@ -441,6 +450,7 @@ module rts_slice_model #(
       rsp_error <= 1'b0;
       rsp_rdata <= '0;
       timeout_reg <= 14'd16383;
+      sweep_yield <= 1'b0;
       for (int i = 0; i < 8; i++) begin
         counter[i] <= '0;
       end
@@ -548,11 +558,14 @@ module rts_slice_model #(
       s_attempt = cand_valid && !cand_held && free_s_valid && (queue_count[SPLICE] <= 7) && (pq_count <= 4);
       same_port = s2_valid && (s2_port == cand_key[9:8]) && (a_key != cand_key);
       collide = s2_valid && s_attempt && (a_key == cand_key) && !a_hit && !s_hit;
+      // the revised policy gives a collision to the arrival, and the sweep
+      // then waits for the arrival's entry as for any other
+      yield = collide && REVISED;
       a_take = s2_valid && a_hit && !a_hit_sweep;
       a_block = s2_valid && a_hit && a_hit_sweep;
-      a_discard = collide;
-      a_alloc = s2_valid && !a_hit && !collide && free_a_valid;
-      s_issue = s_attempt && !s_hit && !same_port;
+      a_discard = collide && !REVISED;
+      a_alloc = s2_valid && !a_hit && !a_discard && free_a_valid;
+      s_issue = s_attempt && !s_hit && !same_port && !yield;
       if (a_take || a_alloc || a_discard) begin
         pop[s2_port] = 1'b1;
       end
@@ -632,7 +645,9 @@ module rts_slice_model #(
       ss3_list <= cand_list;
       ss3_key <= cand_key;
       ss3_entry <= free_s;
-      ss3_collided <= collide;
+      ss3_collided <= REVISED ? cand_yield : collide;
+      cand_yield <= (cand_yield || yield) && !s_issue;
+      collided <= collide;
 
       // arrival read
       if (s5_valid && !s5_discard && (s5_entry == s3_entry)) begin
@@ -886,7 +901,16 @@ module rts_slice_model #(
       ss5_push <= 1'b0;
       ss5_push_level <= delta >= 14'd256;
       ss5_push_slot <= (delta >= 14'd256) ? {2'b00, c.deadline[13:8]} : c.deadline[7:0];
-      if (is_open && (c.deadline == tick_now)) begin
+      if (REVISED && ss4_collided && !ss4_scan) begin
+        // a yielded walk visit goes to level-0 slot T + 1, and a deadline of T
+        // moves with it
+        ss5_push <= ss4_valid;
+        ss5_push_level <= 1'b0;
+        ss5_push_slot <= 8'(tick_now + 14'd1);
+        if (is_open && (c.deadline == tick_now)) begin
+          u.deadline = tick_now + 14'd1;
+        end
+      end else if (is_open && (c.deadline == tick_now)) begin
         rcl_push = 1'b1;
         u.state = IDLE;
         if (!ss4_scan) begin
@@ -896,7 +920,7 @@ module rts_slice_model #(
         if (!ss4_scan) begin
           ss5_push <= ss4_valid;
         end
-        if (ss4_collided) begin
+        if (ss4_collided && !REVISED) begin
           u.state = ERRORED;
         end
       end else if (!ss4_scan) begin
@@ -1153,7 +1177,7 @@ module rts_slice_model #(
       err = init_busy;
       case (req_addr)
         8'h00: rdata = {18'd0, timeout_reg};
-        8'h01: rdata = {31'd0, !init_busy};
+        8'h01: rdata = {30'd0, sweep_yield, !init_busy};
         8'h04: rdata = counter[0];
         8'h05: rdata = counter[1];
         8'h06: rdata = counter[2];
@@ -1164,6 +1188,8 @@ module rts_slice_model #(
         8'h0B: rdata = counter[7];
         default: err = 1'b1;
       endcase
+      yield_clear = req_valid && req_write && !err && (req_addr == 8'h01) && req_wdata[1];
+      sweep_yield <= yield || (sweep_yield && !yield_clear);
       if (req_valid) begin
         rsp_error <= err;
         rsp_rdata <= (err || req_write) ? 32'd0 : rdata;

@@ -1,4 +1,6 @@
-module linth_rts_model (
+module linth_rts_model #(
+  parameter bit REVISED = 1'b0
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          ring_clk,
@@ -99,7 +101,7 @@ module linth_rts_model (
   logic [BANKS-1:0]     bwr_ready;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    rts_slice_model u_slice (
+    rts_slice_model #(.REVISED(REVISED)) u_slice (
       .clk           (clk),
       .rst_n         (top_reset_n),
       .slice_id      (2'(s)),

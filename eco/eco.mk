@@ -1,0 +1,54 @@
+# revised RTL, a patched copy of the frozen one
+
+BUILD ?= build/flow
+ECO_PATCH := eco/revised_policy.patch
+ECO_RTL := $(BUILD)/eco/rtl
+ECO_SOURCES := $(shell find rtl -type f -name '*.sv')
+
+# patch stops on a hunk that needs fuzz, so a patch that no longer fits the
+# frozen RTL fails here rather than landing in the wrong place
+$(ECO_RTL)/applied: $(ECO_PATCH) $(ECO_SOURCES) eco/eco.mk
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp -r rtl/. $(ECO_RTL)
+	patch --directory=$(BUILD)/eco --strip=1 --fuzz=0 --forward --batch --no-backup-if-mismatch \
+	  --reject-file=- < $(ECO_PATCH) > $(ECO_RTL)/patch.log 2>&1 || { cat $(ECO_RTL)/patch.log; rm -rf $(ECO_RTL); exit 1; }
+	! grep -q 'offset\|fuzz' $(ECO_RTL)/patch.log || { cat $(ECO_RTL)/patch.log; rm -rf $(ECO_RTL); exit 1; }
+	touch $@
+
+eco-rtl: $(ECO_RTL)/applied
+.PHONY: eco-rtl
+
+# The revised policy at both ends of the accepted LOCK_ENTRIES range, outside
+# sign-off: the workload and four collision runs on copies of the patched RTL,
+# the model and the bench with the parameter's default changed, since the
+# bench overrides no parameter. The starve run is left out, because at 24
+# entries its walks outlast the bench's tick period under either policy.
+ECO_ENTRIES := 24 80
+ECO_ENTRIES_RUNS := workload random collide_refile yield_stream yield_lowered_timeout
+ECO_ENTRIES_BUILD := $(BUILD)/eco/entries
+ECO_ICG_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ECO_MACRO_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeram7_256x32.v tb/macros/fakeram7_64x21.v
+eco_base_sources := $(shell $(or $(PYTHON),python3) -c 'import json; d = json.load(open("designs/rts_slice.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+eco_sources := $(patsubst rtl/slice/%,$(ECO_RTL)/slice/%,$(eco_base_sources))
+
+$(ECO_ENTRIES_BUILD)/%/done: $(ECO_RTL)/applied $(filter-out $(ECO_RTL)/%,$(eco_sources)) $(ECO_MACRO_MODELS)
+	rm -rf $(@D)
+	mkdir -p $(@D)/src
+	for file in $(eco_sources); do \
+	  sed 's/parameter int LOCK_ENTRIES = [0-9]*/parameter int LOCK_ENTRIES = $*/' $$file > $(@D)/src/$$(basename $$file); \
+	done
+	for run in $(ECO_ENTRIES_RUNS); do \
+	  $(call bench_sim,$(@D)/$$run.log,rts_slice_tb,+define+REVISED_POLICY $(addprefix $(@D)/src/,$(notdir $(eco_sources))) \
+	    $(ECO_MACRO_MODELS) $(ECO_ICG_MODEL) +test=$$run +period_ns=0.851); \
+	done
+	touch $@
+
+eco-entries: $(foreach entries,$(ECO_ENTRIES),$(ECO_ENTRIES_BUILD)/$(entries)/done)
+	@status=0; for entries in $(ECO_ENTRIES); do for run in $(ECO_ENTRIES_RUNS); do \
+	  log=$(ECO_ENTRIES_BUILD)/$$entries/$$run.log; \
+	  printf 'LOCK_ENTRIES %s, %s: %s %s\n' $$entries $$run "$$(tail -n 20 $$log | grep -h '^BENCH' | tail -n 1)" \
+	    "$$(grep -h '^FIGURE frags_per_cycle' $$log)"; \
+	  tail -n 20 $$log | grep -q '^BENCH PASS' || status=1; \
+	done; done; exit $$status
+.PHONY: eco-entries
