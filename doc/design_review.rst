@@ -6,9 +6,9 @@ began, by working concrete cases through it and recomputing its budgets.
 Rows R1 to R12 come from that review. Rows R13 to R16 were found later by
 reading the architecture, and rows R17 to R19 by the slice pipeline model
 (specification, chapter Protocol models). Every fix below is part of the
-specification, and R12 is the one finding that led to no change. A later
-change to the architecture is reviewed in the same way and adds its rows
-here.
+specification, and R12 is the one finding that led to no change. Rows R20
+to R30 come from the review of the change order's revised drop policy, made
+in the same way on the requirements and the plan of the change alone.
 
 Bench runs are named as the benches name them (``test=NAME``), model runs as
 the chapter Protocol models names them, and directed tests by the names of
@@ -259,3 +259,93 @@ their cases.
        write-back.
      - model run ``slice_early_release``; directed test
        ``refile_link_before_write_back``
+   * - R20
+     - Revised policy. An errored frame with deadline 1,000 yields at tick
+       1,000. Its refile into slot 1,001 keeps deadline 1,000, which at tick
+       1,001 reads as 16,383 ticks ahead, so the frame expires about 2 s late.
+     - high
+     - A yielded visit moves deadline ``T`` to ``T + 1`` for an open and an
+       errored frame alike.
+     - directed test ``yield_at_tick`` (errored frame); model run
+       ``slice_revised_errored``
+   * - R21
+     - Revised policy. Fragments of one context arrive every 5 cycles, each
+       in the cycle of the sweep's retry, and win each time. The candidate
+       never waits 8 consecutive cycles, the starvation guard never holds
+       the port, the walk never ends and later ticks are lost.
+     - high
+     - A lost collision counts as a cycle of waiting for the starvation
+       guard.
+     - directed test ``yield_stream``; model run ``slice_yield_not_counted``
+       fails without the rule
+   * - R22
+     - One write-back a cycle bounds new entries from both lanes together at
+       one a cycle. At 0.99 fragments a cycle on distinct contexts the sweep
+       gets about 1,469 visits per PON frame, so a scan tick with more than
+       445 walk visits overruns it. The revision adds the arrival's entry
+       and the revisit in ``T + 1`` to each collision.
+     - high at that load, in both revisions
+     - None in the change order, which alters the collision alone. The
+       bound of section Minimum tick interval assumes fragments that take
+       over entries, as the framers' ports send them.
+     - not covered: no bench run sustains 0.99 fragments a cycle on
+       distinct contexts with the scan running
+   * - R23
+     - Revised policy. A fragment meets the sweep's claim of its context at
+       ticks ``T`` to ``T + k``. Each yield moves the deadline one tick, so
+       the frame is not expired for ``k + 1`` ticks.
+     - medium
+     - None: a frame whose fragments keep meeting the sweep is still
+       arriving. The postponement of one tick for each yielding tick is
+       stated in the slice chapter.
+     - directed test ``yield_stream``, three consecutive ticks on one frame
+   * - R24
+     - Revised policy. Reset falls while a yielded candidate waits. Without
+       a reset value the yield mark would carry into the first visit after
+       initialization and refile a due frame instead of expiring it.
+     - medium
+     - ``candidate_yield`` and ``sweep_yield`` reset to 0 with the slice.
+     - directed test ``yield_reset``; four-state run of the revised netlist
+   * - R25
+     - The cycle in which ``STATUS.sweep_yield`` is set was not stated, so
+       a read or clear near a collision had two outcomes.
+     - medium
+     - Set at the end of the collision's claim cycle; a clear in the same
+       cycle leaves it set.
+     - top bench ``test=sweep_yield_ring``; directed test ``yield_at_tick``
+   * - R26
+     - Copying whole fan-in cones of the changed registers takes the 80
+       entries' compares and hit reductions, over 2,000 cells, against the
+       change order's 300.
+     - high
+     - The sweep's claim gate takes the compare of the two claim keys alone,
+       and the layout change copies only the logic that differs (run 14).
+     - change-order stage count of added and moved cells; ``[frozen]`` in
+       the revised slice's sign-off
+   * - R27
+     - A new flop on a gated clock leaf could miss the collision that sets
+       it, and a new clock gate would break the frozen tree.
+     - medium
+     - The two new flops have no clock gate and join ungated leaves of the
+       existing tree and an existing scan chain.
+     - equivalence of the revised netlist; scan shift of the revised slice
+   * - R28
+     - The change adds logic in the lock loop, and the plan named no timing
+       run, no sign-off with the top and no views for the top.
+     - medium
+     - The revised slice and top have their own sign-off configurations
+       with the lock loop's slack reported apart.
+     - ``signoff/rts_slice_eco.toml``, ``signoff/linth_rts_eco.toml``; make
+       targets of the revised revision
+   * - R29
+     - The plan's one yield flag needs a copy in S3 and S4.
+     - low
+     - The mark rides in the existing ``s3_collided`` and ``s4_collided``
+       registers, which the revised policy no longer needs for the base's
+       rule.
+     - directed test ``yielded_frame_expiry``
+   * - R30
+     - ``COLLIDED`` and ``STATUS`` bit 1 were not stated for each revision.
+     - low
+     - The interface manual gives both for each revision.
+     - slice bench ``test=random`` under both policies
