@@ -25,7 +25,7 @@ eco-rtl: $(ECO_RTL)/applied
 # bench overrides no parameter. The starve run is left out, because at 24
 # entries its walks outlast the bench's tick period under either policy.
 ECO_ENTRIES := 24 80
-ECO_ENTRIES_RUNS := workload random collide_refile yield_stream yield_lowered_timeout
+ECO_ENTRIES_RUNS := workload random collide_refile yield_stream yield_lowered_timeout first_meets_expiry
 ECO_ENTRIES_BUILD := $(BUILD)/eco/entries
 ECO_ICG_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 ECO_MACRO_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeram7_256x32.v tb/macros/fakeram7_64x21.v

@@ -423,6 +423,59 @@ module rts_slice_tb;
     return 0;
   endfunction
 
+  // A first fragment on a due frame aborts it or finds it expired, as the
+  // claims fall, and the ports show the same splice when it is taken after
+  // the fragment. The bench then takes the splice's lane from the reference
+  // model. The lane is kept in the seen output's counter field, because a
+  // later search for sweep events starts again from none.
+  bit model_swept[logic [33:0]];
+
+  function automatic int rcl_counter(context_check c, int index);
+    foreach (c.expected[i])
+      if (c.expected[i].kind == OUT_RCL) begin
+        if (index == 0) return c.expected[i].counter;
+        index--;
+      end
+    return CNT_NONE;
+  endfunction
+
+  // an expiry placed before a first fragment, so that the splice of the
+  // given index is an expiry
+  function automatic void expire_before_first(context_check c, int index);
+    int from;
+    from = c.items.size() > 16 ? c.items.size() - 16 : 0;
+    for (int position = from; position < c.items.size(); position++) begin
+      event_t trial[$];
+      event_t e;
+      int at;
+      if (!frags[c.items[position]].first) continue;
+      e.kind = EV_EXPIRE;
+      e.position = position;
+      trial = c.events;
+      at = 0;
+      while (at < trial.size() && trial[at].position <= position) at++;
+      trial.insert(at, e);
+      if (c.replay(trial) && c.fits(tick_now) && rcl_counter(c, index) == CNT_EXPIRED) begin
+        c.events = trial;
+        return;
+      end
+    end
+    void'(c.replay(c.events));
+  endfunction
+
+  function automatic void follow_model_lane(context_check c, out_t o);
+    int index;
+    if (o.kind == OUT_RCL && c.seen.size() > 0 && c.seen[$].data == o.data && model_swept.exists(o.data[33:0]) &&
+        model_swept[o.data[33:0]])
+      c.seen[$].counter = CNT_EXPIRED;
+    index = -1;
+    foreach (c.seen[i]) begin
+      if (c.seen[i].kind != OUT_RCL) continue;
+      index++;
+      if (c.seen[i].counter == CNT_EXPIRED && rcl_counter(c, index) == CNT_RETURNED) expire_before_first(c, index);
+    end
+  endfunction
+
   // an output of the slice against the frame-handling table
   function automatic void observe(out_t o);
     context_check c;
@@ -451,6 +504,7 @@ module rts_slice_tb;
       c.seen.delete();
       void'(c.replay(c.events));
     end
+    follow_model_lane(c, o);
     c.settle();
   endfunction
 
@@ -1699,6 +1753,8 @@ module rts_slice_tb;
       held_push_at = cycle + 1;
     if (model.s4_valid && !model.s4_discard) update_at[model.s4_desc.buffer] = cycle + 1;
     if (model.req_valid && model.req_addr == REG_STATUS) status_access_at.push_back(cycle + 1);
+    if (model.s5_rcl_valid) model_swept[model.s5_rcl] = 0;
+    if (model.ss5_rcl_valid) model_swept[model.ss5_rcl] = 1;
     if (model.collided) begin
       collisions_seen++;
       last_collision_at = cycle;
@@ -2206,6 +2262,64 @@ module rts_slice_tb;
     if (revised) expect_taken(OUT_RCL, rcl_word(frags[frags.size() - 4].buffer, b, 4), t + 4, "frame met three times");
   endtask
 
+  // A first fragment on a due frame is claimed one cycle before, in, and one
+  // and two cycles after the sweep's claim of the expiring visit, and is
+  // accepted before the frame's splice is taken. Only RETURNED and EXPIRED
+  // tell an abort from an expiry then.
+  task automatic test_first_meets_expiry();
+    int lead;
+    logic [31:0] data;
+    bit error;
+    begin_ticks(1, 300);
+    sweep_lead(0, 20, lead);
+    for (int offset = -1; offset <= 2; offset++) begin
+      int context_number;
+      int expired;
+      int returned;
+      bit swept;
+      longint meet;
+      longint accepted_at;
+      logic [11:0] head;
+      logic [11:0] b;
+      context_number = 50 + offset;
+      swept = offset > 0 || (offset == 0 && !revised);
+      wait_ticks(1);
+      wait_into_tick(20);
+      head = pool[bank_of_port(0)][0];
+      send(0, context_number, 64, 1, 0, 0);
+      wait_ports();
+      reg_access(0, REG_ACCEPTED + 8'(CNT_EXPIRED), 0, data, error);
+      expired = int'(data);
+      reg_access(0, REG_ACCEPTED + 8'(CNT_RETURNED), 0, data, error);
+      returned = int'(data);
+
+      wait_ticks(1);
+      meet = tick_cycle[$] + lead;
+      b = pool[bank_of_port(0)][0];
+      claim_at(0, context_number, b, 1, 0, meet + offset);
+      wait_port(0);
+      accepted_at = frags[$].cycle;
+      if (taken_tick(OUT_RCL, rcl_word(head, head, 1)) >= 0)
+        fail($sformatf("offset %0d: the splice of %03h was taken before the fragment", offset, head));
+      if (offset <= 0) expect_claim(b, meet + offset);
+      if (offset == 0 && last_collision_at != meet) fail("offset 0: the claims did not meet");
+      if (offset > 0) begin
+        while (arrival_claimed_at[b] < accepted_at && cycle < meet + 100) @(posedge clk);
+        if (sweep_claimed_at[context_number] != meet || arrival_claimed_at[b] <= meet)
+          fail($sformatf("offset %0d: the sweep claimed at edge %0d and the fragment at %0d, the case needs %0d first",
+                         offset, sweep_claimed_at[context_number], arrival_claimed_at[b], meet));
+      end
+
+      wait_into_tick(200);
+      reg_expect(REG_ACCEPTED + 8'(CNT_EXPIRED), 32'(expired + swept), $sformatf("EXPIRED at offset %0d", offset));
+      reg_expect(REG_ACCEPTED + 8'(CNT_RETURNED), 32'(returned + !swept), $sformatf("RETURNED at offset %0d", offset));
+      if (revised && offset == 0) begin
+        reg_expect(REG_STATUS, 32'd3, "STATUS after the collision");
+        clear_yield();
+      end
+    end
+  endtask
+
   initial begin
     cycle = 0;
     running = 0;
@@ -2272,6 +2386,7 @@ module rts_slice_tb;
       "yield_lowered_timeout": test_yield_lowered_timeout();
       "yield_reset": test_yield_reset();
       "yield_stream": test_yield_stream();
+      "first_meets_expiry": test_first_meets_expiry();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run(4);
