@@ -41,7 +41,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=registers",
-      "+test=reset"
+      "+test=reset",
+      "+test=reset_held"
     ]
   },
   "spec": "doc/specification.rst",

@@ -818,6 +818,36 @@ module rts_bufmgr_tb;
     finish_run();
   endtask
 
+  // A reset that finds every allocation port full and no write in flight, while each write port holds a splice
+  // from the reset edge into initialization.
+  task automatic run_reset_held();
+    set_hold(BANK_BUFFERS);
+    set_ready(100);
+    chain_on = 1'b0;
+    wait_cycles(50);
+    set_ready(0);
+    wait_cycles(8);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      next_bwr_valid[bank] = 1'b1;
+      next_bwr_data[35*bank +: 35] = bank_splice(held[bank][0], held[bank][0], 10'd1);
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready();
+    read_all();
+    set_ready(100);
+    set_hold(64);
+    chain_min = 1;
+    chain_max = 8;
+    chain_on = 1'b1;
+    wait_cycles(300);
+    finish_run();
+  endtask
+
   initial begin
     ledger = new();
     rst_n = 1'b0;
@@ -882,6 +912,7 @@ module rts_bufmgr_tb;
       "random": run_random();
       "registers": run_registers();
       "reset": run_reset();
+      "reset_held": run_reset_held();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end
