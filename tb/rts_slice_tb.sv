@@ -140,6 +140,7 @@ module rts_slice_tb;
   bit     reset_seen;
   bit     rst_n_before;
   longint init_end;
+  longint release_cycle;
   int     epoch;
   int     tick_now;
   int     tick_period;
@@ -672,8 +673,11 @@ module rts_slice_tb;
     end else if (!reset_hold && !rst_n) begin
       rst_n = 1;
       init_end = cycle + INIT_CYCLES + 1;
+      release_cycle = cycle;
     end
-    if (reset_seen || (rst_n && cycle < init_end)) begin
+    // After a reset of one cycle, rst_n rises before the slice has acted on
+    // it, so the ports stay closed for that cycle.
+    if (reset_seen || (rst_n && cycle < init_end && cycle != release_cycle)) begin
       if (checking && frag_ready != 0) fail("frag_ready high in reset or initialization");
       if (checking && (lnk_valid || rcl_valid || fdesc_valid)) fail("request presented in reset or initialization");
     end
@@ -706,9 +710,9 @@ module rts_slice_tb;
     end
 
     // request ports
-    lnk_ready = rst_n && !stall(lnk_stall_pct);
-    rcl_ready = rst_n && !stall(rcl_stall_pct);
-    fdesc_ready = rst_n && !stall(fdesc_stall_pct);
+    lnk_ready = rst_n && cycle != release_cycle && !stall(lnk_stall_pct);
+    rcl_ready = rst_n && cycle != release_cycle && !stall(rcl_stall_pct);
+    fdesc_ready = rst_n && cycle != release_cycle && !stall(fdesc_stall_pct);
 
     // queue manager returns transmitted chains
     while (queue_release.size() > 0 && queue_release[0] <= cycle) begin
@@ -757,7 +761,7 @@ module rts_slice_tb;
     end
 
     // transfers at the coming edge
-    if (rst_n && checking) begin
+    if (rst_n && checking && cycle != release_cycle) begin
       check_hold("lnk", lnk_valid, lnk_was_valid, 64'(lnk_data), 64'(lnk_last));
       check_hold("rcl", rcl_valid, rcl_was_valid, 64'(rcl_data), 64'(rcl_last));
       check_hold("fdesc", fdesc_valid, fdesc_was_valid, fdesc_data, fdesc_last);
@@ -1067,6 +1071,26 @@ module rts_slice_tb;
     if (lnk_latency_max > 7) fail($sformatf("link write %0d cycles after acceptance, limit 7", lnk_latency_max));
   endtask
 
+  // One refile through the wheel SRAM on port 0, and then frames of ports 1
+  // to 3 alone in level-0 slot 154, so that each non-empty row is read
+  // after other rows have been written.
+  task automatic test_slot_rows();
+    begin_ticks(4, 300);
+    send(0, 30, 64, 1, 0, 0);
+    wait_ports();
+    wait_ticks(1);
+    wait_into_tick(20);
+    send(0, 30, 64, 0, 1, 0);
+    send(0, 30, 64, 1, 0, 0);
+    wait_ports();
+    wait_ticks(5);
+    tick_jump = 150;
+    wait_ticks(1);
+    wait_into_tick(20);
+    for (int q = 1; q < PORTS; q++) send(q, 40, 64, 1, 0, 0);
+    wait_ports();
+  endtask
+
   // random flags, gaps and back-pressure on a few contexts of each port
   task automatic random_port(int port, int count, int contexts, int first_context = 0);
     bit open[CONTEXTS];
@@ -1169,6 +1193,8 @@ module rts_slice_tb;
     wait_cycles(100);
     set_stalls(0, 0, 0);
     wait_ports();
+    wait_ticks(3);
+    test_slot_rows();
   endtask
 
   // contexts reopened within the timeout, in the same tick and the next one,
@@ -1422,10 +1448,21 @@ module rts_slice_tb;
         for (int n = 0; n < 600; n++) send(0, 128 + n % 128, 64, 1, 1, 0);
       else
         for (int k = 128; k < 256; k++) send(0, k, 64, 1, 0, 0);
+      fork
+        trickle(1);
+        trickle(2);
+        trickle(3);
+      join_none
       wait_ports();
       wait_ticks(1);
       wait_into_tick(20);
     end
+  endtask
+
+  // one-buffer frames on another port while port 0 fills the lock table,
+  // so that some take entries just above the blocked ones of port 0
+  task automatic trickle(int port);
+    for (int n = 0; n < 60; n++) send(port, 200 + n % 16, 64, 1, 1, 0, 6 + 3 * port);
   endtask
 
   // lists headed by context 0, ending in it, and context 0 alone through
@@ -1570,6 +1607,20 @@ module rts_slice_tb;
       send(q, 21, 64, 1, 0, 0);
     end
     wait_ports();
+    short_resets();
+  endtask
+
+  // resets of one cycle, each sampled while an orphan is in a later stage
+  // of the fragment pipeline than the one before
+  task automatic short_resets();
+    wait_cycles(40);
+    for (int offset = 1; offset <= 5; offset++) begin
+      send(2, 11, 64, 0, 0, 0);
+      wait_ports();
+      while (cycle < frags[frags.size() - 1].cycle + offset) @(posedge clk);
+      core_reset(0);
+      wait_init();
+    end
   endtask
 
   // register map edges, and frames of 1,023 buffers from a framer that
@@ -1657,6 +1708,7 @@ module rts_slice_tb;
     checking = 0;
     reset_hold = 1;
     init_end = 0;
+    release_cycle = -1;
     frags_counted = 0;
     reclaims = 0;
     lnk_latency_max = 0;
