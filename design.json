@@ -86,7 +86,8 @@
       "+test=ticks",
       "+test=sweep",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

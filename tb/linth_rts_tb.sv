@@ -21,6 +21,7 @@ module linth_rts_tb;
   localparam int WATCHDOG_CYCLES = 200000;
   localparam int TICK_QUIET = 1300;
   localparam int COLLIDE_WINDOW = 40;
+  localparam int COLLIDE_WAIT = 7;
 
   // asynchronous clocks
   real period_ns = clock_period();
@@ -233,6 +234,11 @@ module linth_rts_tb;
   int expired_at[PORTS * CONTEXTS];
   int uncertain[SLICES];
 
+  // a framer that sends its few buffers again and again
+  int           reuse_port;
+  int           reuse_sent;
+  logic [11:0]  reuse_spare;
+
   // queue manager
   chain_t       returns[$];
   bit           efree_on;
@@ -416,6 +422,23 @@ module linth_rts_tb;
       strict_order[bank].push_back(buffer);
   endfunction
 
+  // The framer gets each buffer back at once and sends it again, which the
+  // interface forbids, so that one frame reaches 1,023 buffers from a few.
+  // The fragment after those carries a spare buffer, which the slice returns
+  // alone as too long.
+  function automatic void reuse_fragment(int port, fragment_t fragment);
+    accepted[port / 4]++;
+    reuse_sent++;
+    if (reuse_sent < MAX_CHAIN) begin
+      held[port].push_back(fragment.buffer);
+    end else if (reuse_sent == MAX_CHAIN) begin
+      held[port].delete();
+      held[port].push_back(reuse_spare);
+    end else begin
+      ledger.move(fragment.buffer, AT_FRAMER, RETURNING, "frame too long");
+    end
+  endfunction
+
   // frame handling of one fragment
   function automatic void apply_fragment(int port, fragment_t fragment);
     int slice = port / 4;
@@ -423,6 +446,10 @@ module linth_rts_tb;
     logic [11:0] buffer = fragment.buffer;
     descriptor_t descriptor;
 
+    if (port == reuse_port) begin
+      reuse_fragment(port, fragment);
+      return;
+    end
     accepted[slice]++;
     if (bank_of(buffer) != port % BANKS) begin
       wrong_bank[slice]++;
@@ -1655,6 +1682,78 @@ module linth_rts_tb;
     finish_run(1'b1, 1'b1);
   endtask
 
+  task automatic advance_to_tick(int number, int quiet);
+    ticks_wanted = 1;
+    while (tick_number != number)
+      wait_cycles(1);
+    wait_cycles(quiet);
+  endtask
+
+  // Limits of the slices inside the top. A framer of slice 0 sends a frame
+  // of 1,023 buffers from five. Meanwhile slice 3 lowers its timeout so that
+  // a filed slot becomes the held slot again, with bank 5 emptied first so
+  // that the chain that slice 3 returns from that slot is offered at once
+  // and compared with the model. Last, a core reset falls in the cycle
+  // before slice 1 discards a fragment that meets the sweep.
+  task automatic run_limits();
+    int start;
+    set_traffic(1, 1, 0);
+    new_frames = 1'b0;
+    hold_target[0] = 5;
+    hold_target[4] = 4;
+    hold_target[5] = BANK_BUFFERS / 2;
+    hold_target[7] = 2;
+    hold_target[13] = BANK_BUFFERS / 2;
+    timeout[1] = 4;
+    timeout[3] = 3;
+    ring_write(1, REG_TIMEOUT, 32'd4);
+    ring_write(3, REG_TIMEOUT, 32'd3);
+    while (held[0].size() < 5 || ledger.free_count[5] != 0)
+      wait_cycles(1);
+    start = tick_number;
+
+    // one frame of 1,023 buffers and one more fragment
+    reuse_sent = 0;
+    reuse_spare = held[0].pop_back();
+    reuse_port = 0;
+    push_frame(0, 30, MAX_CHAIN + 1, 1'b0);
+
+    // Slot start + 4 of slice 3 holds a frame of port 13 when its timeout
+    // falls from 3 to 1, and slot start + 5 of slice 1 holds one of port 4.
+    advance_to_tick(start + 1, 20);
+    push_frame(13, 50, 1, 1'b0);
+    push_frame(4, 96, 1, 1'b0);
+    advance_to_tick(start + 2, 20);
+    push_frame(13, 70, 1, 1'b0);
+    timeout[3] = 1;
+    ring_write(3, REG_TIMEOUT, 32'd1);
+    advance_to_tick(start + 3, 100);
+    advance_to_tick(start + 4, 20);
+    wait_framers(4000);
+    ring_read(0, REG_TOO_LONG, 32'd1);
+    reuse_port = -1;
+
+    // The fragment of port 4 enters the merge beside one of port 7, which
+    // goes first, and claims context 96 in the cycle in which the sweep
+    // claims it. The reset pulse covers one edge, so that the first reset
+    // edge of the slices is the edge of the discard. Both waits follow from
+    // the pipeline depths and hold only for this sequence.
+    advance_to_tick(start + 5, 0);
+    wait_cycles(COLLIDE_WAIT);
+    push_frame(7, 200, 1, 1'b0);
+    push_frame(4, 96, 1, 1'b0);
+    wait_cycles(1);
+    @(posedge clk);
+    #0.3 rst_n = 1'b0;
+    @(posedge clk);
+    #0.3 rst_n = 1'b1;
+    wait (release_edge >= 0);
+    wait_cycles(FRAG_FIRST + 2);
+    ring_read(1, REG_COLLIDED, 32'd0);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
   // random traffic
   task automatic run_random();
     logic [1:0] status;
@@ -1739,6 +1838,7 @@ module linth_rts_tb;
     tick_period = 4;
     seed = 0;
     closed_edge = -1;
+    reuse_port = -1;
     framers_on = 1'b0;
     new_frames = 1'b0;
     streams_used = 1;
@@ -1772,6 +1872,7 @@ module linth_rts_tb;
       "ticks": run_ticks();
       "sweep": run_sweep();
       "random": run_random();
+      "limits": run_limits();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end
