@@ -235,7 +235,7 @@ Not run
 -------
 
 Only the groups lock, design, bench and mutants were run. Gate-level
-simulation and coverage were not run, because the worktree had no
+simulation and coverage were not run in these runs, because their build had no
 synthesized netlists. The new runs use a reset of one cycle, a framer that
 sends buffers twice and fixed waits, and the netlists have not yet been
 seen to pass them.
