@@ -46,7 +46,11 @@ read_sdc -read_dir /opt/signoff $sdc
 # setup and for what placement loses
 set_layout_estimate -figures [list derate $synth_extra_derate]
 
-synthesize -effort $synth_effort -stages $out_dir/stages
+# A synthesis of changed RTL builds its operators as the base's did, so
+# that the layout's change stays small.
+set like [expr {[info exists ::env(SYNTH_LIKE)] ? [list -like $::env(SYNTH_LIKE)] : {}}]
+synthesize -effort $synth_effort -stages $out_dir/stages {*}$like
+report_choices > $out_dir/synth_choices.txt
 
 report_results > $out_dir/synth_results.txt
 report_estimate -path_count 4 > $out_dir/synth_estimate.txt
