@@ -33,7 +33,6 @@ all: route views gds pictures
 include checks/gate.mk
 include checks/targets.mk
 include checks/release.mk
-include eco/eco.mk
 
 # The RTL of each level is the file list of its design description.
 design_json = $(if $(filter linth_rts,$(1)),design.json,designs/$(1).json)
@@ -164,3 +163,8 @@ pictures: $(foreach level,$(LEVELS),picture-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 
 FORCE:
+
+# the change order's revision, whose rules use the stamps and stages above
+include eco/eco.mk
+include eco/layout.mk
+include eco/revision.mk

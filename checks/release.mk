@@ -4,8 +4,8 @@
 # The configurations that make signoff runs, in order, each judging the
 # layout in build/flow/NAME. A configuration NAME_eco of the revised drop
 # policy takes the place of NAME in the flat checks of its revision.
-SIGNOFF_CONFIGS ?= rts_slice rts_bufmgr linth_rts
-SIGNOFF_BUILD ?= route views gds pictures
+SIGNOFF_CONFIGS ?= rts_slice rts_bufmgr linth_rts rts_slice_eco linth_rts_eco
+SIGNOFF_BUILD ?= route views gds pictures eco-layout gds-linth_rts_eco
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_RECORD ?= --record
@@ -106,7 +106,7 @@ $(foreach top,$(revision_tops),$(eval $(call signoff_targets_rules,$(top))))
 # configuration names: HANDOFF/LEVEL holds what integration takes, and
 # BUILD/LEVEL/handoff the sessions' logs and checks. A level NAME_eco is the
 # cell NAME, with NAME's constraints and settings unless it has its own.
-HANDOFF_LEVELS ?= rts_slice rts_bufmgr linth_rts
+HANDOFF_LEVELS ?= rts_slice rts_bufmgr linth_rts rts_slice_eco linth_rts_eco
 HANDOFF ?= build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift

@@ -10,18 +10,25 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lef [memory_lefs $macro_masters] { read_lef $lef }
 set builds [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
-foreach block $block_views { read_lef $builds/$block/views/$block.lef }
+
+# a revision may take a partition's views from another folder of the build
+proc block_folder {block} {
+  global builds block_folders
+  if {[info exists block_folders] && [dict exists $block_folders $block]} { return $builds/[dict get $block_folders $block] }
+  return $builds/$block
+}
+foreach block $block_views { read_lef [block_folder $block]/views/$block.lef }
 # A stage that repairs hold names its corners before it sources this file.
 if {[info exists stage_corners] && [llength $stage_corners] > 1} {
   define_corners {*}$stage_corners
   foreach name $stage_corners {
     foreach lib [concat [cell_libs $name] [memory_libs $macro_masters]] { read_liberty -corner $name $lib }
-    foreach block $block_views { read_liberty -corner $name $builds/$block/views/${block}_$name.lib }
+    foreach block $block_views { read_liberty -corner $name [block_folder $block]/views/${block}_$name.lib }
   }
 } else {
   foreach lib [cell_libs $corner] { read_liberty $lib }
   foreach lib [memory_libs $macro_masters] { read_liberty $lib }
-  foreach block $block_views { read_liberty $builds/$block/views/${block}_$corner.lib }
+  foreach block $block_views { read_liberty [block_folder $block]/views/${block}_$corner.lib }
 }
 
 set_dont_use $dont_use_cells

@@ -6,10 +6,10 @@ source flow/$level.tcl
 set builds [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set lefs [concat [list $tech_lef] $cell_lefs [memory_lefs $macro_masters]]
 set layouts [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
-# a revision takes a partition's layout from another folder (FLOW_BLOCK_name)
+set block_folders [expr {[info exists block_folders] ? $block_folders : {}}]
 foreach block $block_views {
   set source $builds/$block
-  if {[info exists ::env(FLOW_BLOCK_$block)]} { set source $::env(FLOW_BLOCK_$block) }
+  if {[dict exists $block_folders $block]} { set source $builds/[dict get $block_folders $block] }
   lappend lefs $source/views/$block.lef
   lappend layouts $source/final.gds
 }
