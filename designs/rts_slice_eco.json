@@ -54,14 +54,14 @@
       "+test=latency +slice=0",
       "+test=random +seed=1 +slice=2",
       "+test=collide_refile",
-      "+test=yielded_frame_expiry +slice=0",
-      "+test=sweep_claim_same_key +slice=0",
-      "+test=yield_at_tick",
-      "+test=yield_held_slot",
-      "+test=yield_lowered_timeout",
-      "+test=yield_reset",
-      "+test=yield_stream",
-      "+test=starve"
+      "+test=starve",
+      "+test=reopen,yield_at_tick",
+      "+test=timeout_one,yield_held_slot",
+      "+test=sweep_rate,yield_lowered_timeout",
+      "+test=lowered_timeout,yield_stream",
+      "+test=core_reset,yield_reset +seed=3",
+      "+test=limits,context0 +slice=2",
+      "+test=yielded_frame_expiry,sweep_claim_same_key,first_meets_expiry +slice=0"
     ]
   },
   "spec": "doc/specification.rst",

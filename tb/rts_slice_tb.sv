@@ -1083,10 +1083,14 @@ module rts_slice_tb;
       fail($sformatf("STATUS reads %0h, error %0d", data, error));
   endtask
 
-  task automatic finish_run(int spare_ticks);
+  task automatic close_case(int spare_ticks);
     drain(spare_ticks);
     check_buffers();
     check_counters();
+  endtask
+
+  task automatic finish_run(int spare_ticks);
+    close_case(spare_ticks);
     $display("FIGURE cycles %0d", cycle);
     $display("counts: accepted %0d, frames %0d, expired %0d, returned %0d, orphans %0d, collided %0d",
              expected_count(CNT_ACCEPTED), expected_count(CNT_FRAMES), expected_count(CNT_EXPIRED),
@@ -1895,6 +1899,7 @@ module rts_slice_tb;
     int lead;
     int t;
     int expired;
+    int collided;
     longint meet;
     logic [31:0] data;
     bit error;
@@ -1910,9 +1915,10 @@ module rts_slice_tb;
     expired = int'(data);
     wait_ticks(1);
     meet = tick_cycle[$] + lead;
+    collided = collisions_seen;
     claim_at(0, 3, 12'h011, 0, 0, meet);
     expect_claim(12'h011, meet);
-    if (collisions_seen != 1 || last_collision_at != meet) fail("the claims did not meet");
+    if (collisions_seen != collided + 1 || last_collision_at != meet) fail("the claims did not meet");
     wait_into_tick(200);
     reg_expect(REG_STATUS, revised ? 32'd3 : 32'd1, "STATUS after the collision");
     reg_expect(REG_ACCEPTED + 8'(CNT_COLLIDED), revised ? 32'd0 : 32'd1, "COLLIDED");
@@ -2371,7 +2377,63 @@ module rts_slice_tb;
     end
   endtask
 
+  task automatic run_case(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "reopen": test_reopen();
+      "collide_refile": test_collide_refile();
+      "timeout_one": test_timeout_one();
+      "sweep_rate": test_sweep_rate();
+      "starve": test_starve();
+      "context0": test_context0();
+      "lowered_timeout": test_lowered_timeout();
+      "core_reset": test_core_reset();
+      "limits": test_limits();
+      "yielded_frame_expiry": test_yielded_frame_expiry();
+      "sweep_claim_same_key": test_sweep_claim_same_key();
+      "yield_at_tick": test_yield_at_tick();
+      "yield_held_slot": test_yield_held_slot();
+      "yield_lowered_timeout": test_yield_lowered_timeout();
+      "yield_reset": test_yield_reset();
+      "yield_stream": test_yield_stream();
+      "first_meets_expiry": test_first_meets_expiry();
+      default: fail($sformatf("no test named %s", name));
+    endcase
+  endtask
+
+  // Claims, collisions and taken requests are logged from the model by edge
+  // and by buffer, so they are cleared before each case. This also sets the
+  // counters where the simulator starts every variable at ones.
+  function automatic void clear_case_log();
+    foreach (sweep_claimed_at[i]) sweep_claimed_at[i] = 0;
+    foreach (arrival_claimed_at[i]) arrival_claimed_at[i] = 0;
+    foreach (update_at[i]) update_at[i] = 0;
+    collisions_seen = 0;
+    scan_collisions = 0;
+    last_collision_at = 0;
+    held_push_at = 0;
+    status_access_at.delete();
+    model_swept.delete();
+    taken_log.delete();
+  endfunction
+
+  // Several cases, named by a list such as +test=reopen,yield_at_tick, run
+  // in one simulation. Each ends with the checks of a whole run, and a core
+  // reset of the bench's own length comes before the next.
+  function automatic void split_names(string list, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin
+    string names[$];
     cycle = 0;
     running = 0;
     errors = 0;
@@ -2418,29 +2480,20 @@ module rts_slice_tb;
     reset_hold = 0;
     while (!rst_n) @(posedge clk);
     wait_init();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "random": test_random();
-      "reopen": test_reopen();
-      "collide_refile": test_collide_refile();
-      "timeout_one": test_timeout_one();
-      "sweep_rate": test_sweep_rate();
-      "starve": test_starve();
-      "context0": test_context0();
-      "lowered_timeout": test_lowered_timeout();
-      "core_reset": test_core_reset();
-      "limits": test_limits();
-      "yielded_frame_expiry": test_yielded_frame_expiry();
-      "sweep_claim_same_key": test_sweep_claim_same_key();
-      "yield_at_tick": test_yield_at_tick();
-      "yield_held_slot": test_yield_held_slot();
-      "yield_lowered_timeout": test_yield_lowered_timeout();
-      "yield_reset": test_yield_reset();
-      "yield_stream": test_yield_stream();
-      "first_meets_expiry": test_first_meets_expiry();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    split_names(test_name, names);
+    foreach (names[n]) begin
+      if (n > 0) begin
+        close_case(4);
+        core_reset(4);
+        wait_init();
+        overdue_slack = revised ? 1 : 0;
+        set_stalls(0, 0, 0);
+        tick_period = 300;
+        watchdog_cycles = cycle + 60000;
+      end
+      clear_case_log();
+      run_case(names[n]);
+    end
     finish_run(4);
   end
 
