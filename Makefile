@@ -35,7 +35,7 @@ include checks/targets.mk
 include checks/release.mk
 
 # The RTL of each level is the file list of its design description.
-design_json = $(if $(filter linth_rts,$(1)),design.json,designs/$(1).json)
+design_json = $(if $(filter linth_rts,$(1)),design.json,$(if $(filter linth_rts_eco,$(1)),design_eco.json,designs/$(1).json))
 rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1)) 2>/dev/null)
 
 # Content stamps: a stamp is rewritten only when the sum of its file

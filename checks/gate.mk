@@ -22,6 +22,20 @@ $(foreach level,$(GATE_LEVELS),$(eval GATE_CHAINS_$(level) ?= $$(BUILD)/$(level)
 
 gate_netlists = $(foreach level,$(GATE_DESIGN_$(1)),$(GATE_NETLIST_$(level)))
 
+# The change order's levels keep their modules' names: the revised slice's
+# netlist is its change-order stage's, with that stage's chain report, and
+# the revised top's is the base top's.
+GATE_ECO_LEVELS := rts_slice_eco linth_rts_eco
+GATE_MODULE_rts_slice_eco := rts_slice
+GATE_MODULE_linth_rts_eco := linth_rts
+GATE_DESIGN_rts_slice_eco := rts_slice_eco
+GATE_DESIGN_linth_rts_eco := linth_rts_eco rts_slice_eco rts_bufmgr
+GATE_NETLIST_rts_slice_eco ?= $(GATE)/netlist/rts_slice_eco.13_change_order.v
+GATE_NETLIST_linth_rts_eco ?= $(GATE_NETLIST_linth_rts)
+GATE_CHAINS_rts_slice_eco ?= $(BUILD)/rts_slice_eco/13_change_order.log
+GATE_CHAINS_linth_rts_eco ?= $(GATE_CHAINS_linth_rts)
+gate_module = $(or $(GATE_MODULE_$(1)),$(1))
+
 # The kit has models of its RVT cells only. The LVT and SLVT cells have the
 # same functions, so they get renamed copies.
 GATE_CELLS := $(GATE)/cells/asap7_cells.v
@@ -60,9 +74,10 @@ gate_verdict = grep -h "^ERROR" $(1)/sim.log | head -20; \
 # $(call gate_harness,LEVEL,FOLDER) writes the chain table and the harness
 # includes from the level's netlists and stitch reports
 gate_harness = rm -rf $(2) && mkdir -p $(2) && \
-  $(PYTHON) tb/gate/harness.py level $(1) $(2) && \
-  $(PYTHON) tb/gate/harness.py chains $(1) $(2) \
-    $(foreach level,$(GATE_DESIGN_$(1)),--netlist $(level)=$(GATE_NETLIST_$(level)) --report $(level)=$(GATE_CHAINS_$(level))) \
+  $(PYTHON) tb/gate/harness.py level $(call gate_module,$(1)) $(2) && \
+  $(PYTHON) tb/gate/harness.py chains $(call gate_module,$(1)) $(2) \
+    $(foreach level,$(GATE_DESIGN_$(1)),--netlist $(call gate_module,$(level))=$(GATE_NETLIST_$(level)) \
+      --report $(call gate_module,$(level))=$(GATE_CHAINS_$(level))) \
     > $(2)/chains.log
 
 define gate_rules
@@ -79,14 +94,14 @@ scan-shift-$(1): $(GATE_CELLS) $(filter $(GATE)/%,$(call gate_netlists,$(1)))
 xstate-netlist-$(1): $(GATE_CELLS) $(filter $(GATE)/%,$(call gate_netlists,$(1)))
 	@$$(call gate_inputs,$$(call gate_netlists,$(1)))
 	@rm -rf $$(GATE)/$(1)/xstate_netlist && mkdir -p $$(GATE)/$(1)/xstate_netlist
-	@$$(PYTHON) tb/gate/harness.py level $(1) $$(GATE)/$(1)/xstate_netlist
+	@$$(PYTHON) tb/gate/harness.py level $$(call gate_module,$(1)) $$(GATE)/$(1)/xstate_netlist
 	@printf '%s\n' $$(GATE_CELLS) $$(GATE_MACROS) $$(call gate_netlists,$(1)) tb/gate/xstate_tb.sv > $$(GATE)/$(1)/xstate_netlist/files.f
 	@$$(call gate_sim,$$(GATE)/$(1)/xstate_netlist,xstate_tb)
 	@$$(call gate_verdict,$$(GATE)/$(1)/xstate_netlist,XSTATE,$(1) netlist)
 
 xstate-rtl-$(1): $(GATE_CELLS)
 	@rm -rf $$(GATE)/$(1)/xstate_rtl && mkdir -p $$(GATE)/$(1)/xstate_rtl
-	@$$(PYTHON) tb/gate/harness.py level $(1) $$(GATE)/$(1)/xstate_rtl
+	@$$(PYTHON) tb/gate/harness.py level $$(call gate_module,$(1)) $$(GATE)/$(1)/xstate_rtl
 	@printf '%s\n' $$(GATE_CELLS) $$(GATE_MACROS) $$(call rtl_files,$(1)) tb/gate/xstate_tb.sv > $$(GATE)/$(1)/xstate_rtl/files.f
 	@$$(call gate_sim,$$(GATE)/$(1)/xstate_rtl,xstate_tb)
 	@$$(call gate_verdict,$$(GATE)/$(1)/xstate_rtl,XSTATE,$(1) RTL)
@@ -95,7 +110,7 @@ xstate-rtl-$(1): $(GATE_CELLS)
 xstate-$(1): xstate-netlist-$(1) xstate-rtl-$(1)
 endef
 
-$(foreach level,$(GATE_LEVELS),$(eval $(call gate_rules,$(level))))
+$(foreach level,$(GATE_LEVELS) $(GATE_ECO_LEVELS),$(eval $(call gate_rules,$(level))))
 
 # The scan shift must fail on a slice netlist with a broken chain: one scan
 # input cut open, two swapped at the same place (the lengths hold, only the

@@ -3,7 +3,7 @@ design = "design_eco.json"
 
 [files]
 synth = "build/flow/linth_rts/synth.v"
-def = "build/flow/linth_rts/12_eco.def"
+def = "build/flow/linth_rts_eco/12_eco.def"
 gds = "build/flow/linth_rts_eco/final.gds"
 
 [[mode]]
