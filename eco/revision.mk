@@ -42,3 +42,12 @@ ci-floorplan-$(1):
 	$$(call ci_session_end,$(1).floorplan,$$(CI_RESULTS)/$(1).floorplan.txt,$$(CI)/$(1)/floorplan_placed.log)
 endef
 $(foreach level,rts_slice_eco linth_rts_eco,$(eval $(call eco_check_rules,$(level))))
+
+# The revised top's database must be the base top's, byte for byte. This
+# stands in for sign-off's frozen check, which will not compare a layout
+# with itself.
+frozen-linth_rts_eco: $(ECO_TOP)/$(last_stage).def
+	@cmp $(ECO_TOP)/$(last_stage).def $(BUILD)/linth_rts/$(last_stage).def && \
+	  cmp $(ECO_TOP)/$(last_stage).odb $(BUILD)/linth_rts/$(last_stage).odb && \
+	  echo "pass linth_rts_eco.frozen the revised top's database is the base top's, byte for byte"
+.PHONY: frozen-linth_rts_eco

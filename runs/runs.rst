@@ -5,7 +5,7 @@ Runs 01 to 09 stopped at placement, at SS with ideal clocks, 5% derates
 and 26 ps of setup uncertainty, on wires estimated from the placement, so
 overflow and router DRC have no figure there. Run 10 is the first to reach
 detailed routing at every level, and run 11 adds the repair of the routed
-design. Their figures come from the flow check of the last database, with propagated clocks and extracted wires, setup at SS and
+design, run 14 the change order's stage. Their figures come from the flow check of the last database, with propagated clocks and extracted wires, setup at SS and
 hold at SS and FF. Its overflow is the number of tracks by which global
 routing exceeds the capacity left after the 25% adjustment, after repair,
 and no level exceeds the full capacity. Its DRC is the router's count of
@@ -309,3 +309,63 @@ there is one.
      - 0
      - 4,555
      - die 466.02 x 235.98; whole sign-off run PASS, setup +22.2 ps, hold +15.3 ps; the flow check's miss is on reset-gated outputs that sign-off passes
+   * - 13
+     - ``linth_rts``
+     - routed repair
+     - +3.9
+     - 0
+     - +13.6
+     - 44
+     - 0
+     - 4,154
+     - the top's misses at their cause (``13_top_causes.rst``): port reset synchronizers, chain ends by their partitions, extraction for the timer, clock offsets; sign-off setup +10.7 ps, hold +13.6 ps
+   * - 14
+     - ``rts_slice``
+     - routed repair
+     - +4.1
+     - 0
+     - +10.3
+     - 516
+     - 0
+     - 9,291
+     - ``make signoff`` (``14_release.rst``): whole sign-off run PASS, setup +18.5 ps, hold +9.5 ps
+   * - 14
+     - ``rts_bufmgr``
+     - routed repair
+     - +46.6
+     - 0
+     - +16.5
+     - 1
+     - 0
+     - 808
+     - whole sign-off run PASS, setup +61.5 ps, hold +16.2 ps
+   * - 14
+     - ``linth_rts``
+     - routed repair
+     - +3.9
+     - 0
+     - +13.6
+     - 44
+     - 0
+     - 4,154
+     - whole sign-off run PASS, setup +10.7 ps, hold +13.6 ps
+   * - 14
+     - ``rts_slice_eco``
+     - change order
+     - +3.7
+     - 0
+     - +10.3
+     - 516
+     - 0
+     - 9,305
+     - revised slice: 163 cells added, 13 removed, none moved; whole sign-off run PASS, setup +16.7 ps, hold +9.5 ps
+   * - 14
+     - ``linth_rts_eco``
+     - the base top's database
+     - +3.9
+     - 0
+     - +13.6
+     - 44
+     - 0
+     - 4,154
+     - revised top, the base top's database with the revised slices: 28 checks of the whole sign-off run pass, frozen open (pending, tool:), setup +10.7 ps, hold +13.6 ps

@@ -1,19 +1,34 @@
 name,figure,value
 linth_rts,bench_frags_per_cycle,4
 linth_rts,bench_one_buffer_frags_per_cycle,1
-linth_rts,cell_area_um2,4263.21
+linth_rts,cell_area_um2,4153.77
 linth_rts,core_area_um2,109214
 linth_rts,die_area_um2,109971
-linth_rts,excepted_endpoints,1901
-linth_rts,exceptions,18
-linth_rts,hold_slack_ns,0.015296
+linth_rts,excepted_endpoints,1870
+linth_rts,exceptions,17
+linth_rts,hold_slack_ns,0.013555
 linth_rts,max_delays_ns,10.851
 linth_rts,period_ns,0.851
-linth_rts,power_mw,6.52249
-linth_rts,setup_slack_ns,0.022178
-linth_rts,synth_cells,14784
-linth_rts,timed_endpoints,25239
-linth_rts,wire_length_um,297130
+linth_rts,power_mw,6.54079
+linth_rts,setup_slack_ns,0.010692
+linth_rts,synth_cells,14745
+linth_rts,timed_endpoints,25342
+linth_rts,wire_length_um,252543
+linth_rts_eco,bench_frags_per_cycle,4
+linth_rts_eco,bench_one_buffer_frags_per_cycle,1
+linth_rts_eco,cell_area_um2,4153.77
+linth_rts_eco,core_area_um2,109214
+linth_rts_eco,die_area_um2,109971
+linth_rts_eco,excepted_endpoints,1870
+linth_rts_eco,exceptions,17
+linth_rts_eco,hold_slack_ns,0.013555
+linth_rts_eco,max_delays_ns,10.851
+linth_rts_eco,period_ns,0.851
+linth_rts_eco,power_mw,6.54079
+linth_rts_eco,setup_slack_ns,0.010692
+linth_rts_eco,synth_cells,14745
+linth_rts_eco,timed_endpoints,25342
+linth_rts_eco,wire_length_um,252543
 rts_bufmgr,bench_allocs_per_cycle,8
 rts_bufmgr,bench_writes_per_cycle,8
 rts_bufmgr,cell_area_um2,808.082
@@ -44,3 +59,20 @@ rts_slice,setup_slack_ns,0.018469
 rts_slice,synth_cells,44874
 rts_slice,timed_endpoints,53106
 rts_slice,wire_length_um,556038
+rts_slice_eco,bench_cycles,4650
+rts_slice_eco,bench_frags_per_cycle,0.993
+rts_slice_eco,bench_link_latency_cycles,6
+rts_slice_eco,bench_reclaims_per_cycle,0.9884
+rts_slice_eco,cell_area_um2,9304.82
+rts_slice_eco,change_order_cells,163
+rts_slice_eco,core_area_um2,19788
+rts_slice_eco,die_area_um2,20114
+rts_slice_eco,excepted_endpoints,0
+rts_slice_eco,exceptions,2
+rts_slice_eco,hold_slack_ns,0.009454
+rts_slice_eco,period_ns,0.851
+rts_slice_eco,power_mw,34.2716
+rts_slice_eco,setup_slack_ns,0.016676
+rts_slice_eco,synth_cells,45375
+rts_slice_eco,timed_endpoints,53114
+rts_slice_eco,wire_length_um,559580
