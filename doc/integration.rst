@@ -18,8 +18,8 @@ change order, built as an ECO on the routed slice, with separate sign-off
 configurations for the slice and the top. The change order
 freezes outline, pins, SRAM placement and clock tree. Both revisions
 therefore have the same ports, the same LEF abstract and the same place on
-the chip, and the chip can take either. Run 11 built and signed off the base
-revision alone.
+the chip, and the chip can take either. Run 14 built and signed off both
+(run record One make signoff of both revisions).
 
 .. list-table::
    :header-rows: 1
@@ -231,16 +231,14 @@ of the block, since their drops add.
 
 The two shares use the whole 3% and leave none of it to the chip. The drop
 of the chip's grid up to the M9 straps comes on top of the block's and must
-be budgeted in the chip's plan. In run 11 (run record Top closure
-and RTL freeze, section Whole sign-off runs) the top dropped 0.49% on VDD
-and 0.48% on VSS, the slice 0.37% and 0.38% and the buffer manager 0.60%
-and 0.65%.
+be budgeted in the chip's plan. In run 14 the worst drop was 0.48% at the
+top, 0.38% in the slice of either revision and 0.65% in the buffer manager.
 
 Sign-off takes power at TT from each level's sustained workload run. In
-run 11 the whole sign-off runs gave 34.2 mW for each slice, 55.0 mW for the
-buffer manager and 6.5 mW for the top's logic outside the partitions, which
-is 198.4 mW for the block. The SRAMs draw 132.4 mW of it (run record Top
-closure and RTL freeze, section Targets across the levels). Their views are
+run 14 the whole sign-off runs gave 34.2 mW for each slice (34.3 mW in the
+revised revision), 55.0 mW for the buffer manager and 6.5 mW for the top's
+logic outside the partitions, which is 198.4 mW for the base block. The
+SRAMs draw 132.4 mW of it. Their views are
 typical-only, and these figures and the drops that rest on them are
 estimates.
 
@@ -275,7 +273,9 @@ chain, each chain holds one clock domain, and no chain holds more than
      - ``ring_clk``
      - 106
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains pass
+In the revised revision, chains 7 and 10 of each slice hold one flop more,
+the change order's two flops. Chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``. The chains pass
 through inverting scan cells, and the chip's pattern generation must take
 each chain's inversion from the delivered netlist. In mode ``shift`` both
 clocks run at 10 ns from the chip's scan controller and ``scan_en`` opens the
