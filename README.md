@@ -11,103 +11,138 @@ hardened buffer manager (`rts_bufmgr`, eight free-list banks) and a top
 (`linth_rts`) that holds the crossbar and bank queues, the register-ring
 master and the timebase.
 
-![The routed top level](runs/linth_rts_routed.png)
+<img src="runs/linth_rts_routed.png" alt="The routed top level" width="480">
 
-RTL is frozen at commit 05ec328 (see below). Every level passes its whole
-sign-off run (SIGNOFF PASS). Open items are listed below.
+**Release 1.0 is the commit that carries this README.** Its figures come
+from run 14: `make signoff` of commit 9e417b9, with the two revised
+configurations run again on commit 1b4212d after the fixes that the run's
+record gives. Every level of the base revision and the revised slice pass
+their whole sign-off runs (SIGNOFF PASS). The revised top passes 28 of its
+checks, and its frozen check is open in `signoff/pending` with a reason of
+the sign-off command's (`tool:`): its layout is the base top's database
+itself, which the command will not compare with itself. The project's own
+checks pass at every level of both revisions.
+
+## Revisions
+
+The block ships in two revisions, which differ in the slice's drop policy
+alone (interface manual, section Collisions; integration notes, section
+Revisions).
+
+| revision | an arrival and the sweep claim one context in one cycle | `STATUS.sweep_yield` | levels |
+|---|---|---|---|
+| base | the sweep wins; the fragment is discarded and counted in `COLLIDED` | reads 0 | `rts_slice`, `rts_bufmgr`, `linth_rts` |
+| revised (change order) | the arrival wins; the sweep refiles the context one level-0 slot later | sticky, set by each such collision, cleared by writing 1 | `rts_slice_eco`, `rts_bufmgr`, `linth_rts_eco` |
+
+The frozen RTL is the base revision. The revised RTL is the patch
+`eco/revised_policy.patch`, which `make eco-rtl` applies to a copy. The
+revised slice is a layout change of the routed base slice
+(`flow/change_order.tcl`): it adds 163 cells, removes 13
+and moves none, against the 300 cells allowed, and keeps the clock tree,
+SRAM places, outline and pins. The revised top is the base top's layout with
+the revised slice in all four places.
 
 ## Targets and results
 
-All figures are from the whole sign-off runs recorded in `runs/signoff.csv`
-(run 11): the slice's and the top's on the layout scripts of the commit that
-carries this README, the buffer manager's on those of commit f2e7b11, whose
-buffer manager is the same. The RTL is that of commit 05ec328 at every
-level. Figures that rest on the
-SRAMs' typical-only views are estimates.
+Every figure below is from run 14 (commits 9e417b9 and 1b4212d, whose
+design and layout files are those of this commit), recorded in
+`runs/signoff.csv` and `runs/14_release.rst`.
+Figures that rest on the SRAMs' typical-only views are estimates.
 
-| target | limit | slice | buffer manager | top |
-|---|---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | PASS (28 checks) | PASS (28 checks) | PASS (28 checks) |
-| setup at SS, both modes | 0.851 ns | +18.5 ps | +61.5 ps | +22.2 ps |
-| hold at SS and FF | 0 ps | +9.5 ps | +16.2 ps | +15.3 ps |
-| static IR drop | 1% in each partition, 2% at the top | 0.38% | 0.65% | 0.49% |
-| fragments a cycle | 0.99 slice, 3.96 top | 0.993 | | 4.00 |
-| allocations and writes a cycle | 7.92 each | | 8 and 8 | |
-| descriptor to link-write request | at most 7 cycles | 6 | | |
-| coverage (lines and branches) | 90% | 100% and 100% | 100% and 100% | 99.8% and 99.8% |
-| mutants caught (all, control) | 85%, 70% | 90%, 90% | 90%, 100% | 90%, 85% |
-| power (sign-off workload, TT) | | 34.2 mW | 55.0 mW | 6.5 mW of its own logic |
-| starting utilization | 66% | 65.9% | 66.3% | |
-| channels between partitions | at most 10 um | | | 9.73 um |
-| die | about 2:1 | 98.28 x 204.66 um | 28.62 x 142.29 um | 466.02 x 235.98 um (1.97:1) |
-| synthesized cells | planned 60,000 / 30,000 / 22,000 | 44,874 | 4,092 | 14,784 |
+| target | limit | slice | revised slice | buffer manager | top | revised top |
+|---|---|---|---|---|---|---|
+| whole sign-off run | SIGNOFF PASS | PASS | PASS | PASS | PASS | 28 checks pass; frozen open (`tool:`) |
+| setup, worst of both modes and all corners | 0 ps at 0.851 ns | +18.5 ps | +16.7 ps | +61.5 ps | +10.7 ps | +10.7 ps |
+| hold, worst of all corners | 0 ps | +9.5 ps | +9.5 ps | +16.2 ps | +13.6 ps | +13.6 ps |
+| static IR drop | 1% a partition, 2% at the top | 0.38% | 0.38% | 0.65% | 0.48% | 0.48% |
+| fragments a cycle | 0.99 a slice, 3.96 at the top | 0.993 | 0.993 | | 4.00 | 4.00 |
+| allocations and writes a cycle | 7.92 each | | | 8 and 8 | | |
+| fragment to its link-write request | at most 7 cycles | 6 | 6 | | | |
+| coverage, lines and branches | 90% | 100%, 100% | 99.7%, 99.7% | 100%, 100% | 99.8%, 99.8% | 99.8%, 99.8% |
+| mutants caught, all and control | 85%, 70% | 93.3%, 100% | 93.3%, 100% | 96.7%, 100% | 93.3%, 95% | 93.3%, 90% |
+| outline (die area) | 20,114 / 4,072.4 / 109,971.5 um2 | 20,114 | 20,114 | 4,072.3 | 109,971.4 | 109,971.4 |
+| cells added plus moved by the change order | at most 300 | | 163 + 0 | | | 0 (top unchanged) |
+| power, sign-off workload at TT | | 34.2 mW | 34.3 mW | 55.0 mW | 6.5 mW of its own logic | 6.5 mW of its own logic |
+| synthesized cells (sign-off's synthesis) | planned at RTL freeze | 44,874 | 45,375 | 4,092 | 14,745 | 14,745 |
+| flat setup at SS / hold at FF, chip | 0 ps | | | | +5.8 ps / +9.5 ps | +6.8 ps / +9.4 ps |
+| lock claim loop, setup at SS / FF (`u_slice0`) | 0 ps | | | | +50.0 ps / +386.6 ps | +49.2 ps / +386.1 ps |
+| clock offset of each partition from the top's registers | 10 ps at SS and FF | | | | -3.6 to +3.4 ps (SS), +1.4 to +7.7 ps (FF) | -3.6 to +3.8 ps (SS), +1.4 to +8.0 ps (FF) |
+| SLVT share of the chip's cells | 28% | | | | 11.00% | 11.07% |
+| SRAM power (typical-only views, estimate) | at or above the specification's assumption, so that the drop is not understated (review row R10) | | | | 132.4 mW against 72 mW assumed | 132.4 mW |
+| aspect ratio, channels | about 2:1, at most 10 um | | | | 1.97:1, 9.73 um | the same |
+| scan shift through every chain, four-state run from reset | pass | pass | pass | pass | pass | pass |
 
 The slice's sizing parameter `LOCK_ENTRIES` is 80, the accepted value
-nearest the planned 60,000 cells (run 07).
-
-## RTL freeze
-
-RTL is frozen at commit 05ec328, with `LOCK_ENTRIES` at 80. Synthesis gives
-44,880 cells and 12,674 flops in a slice, 4,100 and 1,021 in the buffer
-manager and 14,765 and 5,153 in the top's own logic (the flow's synthesis;
-sign-off's own synthesis counts 44,874, 4,092 and 14,784). The outlines
-below are fixed from here on; their derivation is in the specification's
-floorplan chapter, section Outline.
-
-| level | die (um) | core (um) | starting utilization |
-|---|---|---|---|
-| `rts_slice` | 98.28 x 204.66 | 97.20 x 203.58, at (0.54, 0.54) | 65.9% |
-| `rts_bufmgr` | 28.62 x 142.29 | 27.54 x 141.21, at (0.54, 0.54) | 66.3% |
-| `linth_rts` | 466.02 x 235.98 (1.97:1), channels 9.73 um | 464.94 x 234.90, at (0.54, 0.54) | |
-
-A later RTL change needs a reason from a report, a review row or a failing
-test.
+nearest the planned 60,000 cells (run 07). The planned size of each level
+is its measured cell count from RTL freeze on (specification, section
+Levels).
 
 ## What is closed and what is open
 
-Closed: the specification, interface manual and design-review table; the
-protocol and reference models; the RTL and self-checking testbench of every
-level; constraints by level and mode; the layout flow through clock trees,
-global and detailed routing, a repair of the routed design, GDS and
-partition views at every level; the whole sign-off run of every level; equivalence of every level's routed netlist to its RTL in
-CI; scan shift through every chain and a four-state run from reset of every
-level's routed netlist; the clock report and the floorplan and scan check of
-every level; coverage and mutants in CI; RTL freeze.
+Closed: the specification, interface manual and design review (with the
+change order's review, rows R20 to R30); the protocol and reference models;
+the RTL and self-checking testbenches of every level under both policies;
+constraints by level and mode; the layout flow of every level to GDS, the
+change order's layout stage, and the hand-off views of both revisions
+(`make handoff`); the whole sign-off runs of the three base levels and the revised slice; scan
+shift, four-state runs, clock reports and the floorplan check of every level;
+flat timing, clock offsets, SLVT share and SRAM power of both revisions.
 
-Open: the flow check's own timing reads the top's reset-gated outputs
-(`alloc_valid`, `frag_ready`) 29.3 ps short, where the top's whole
-sign-off run passes them; the row in `signoff/pending` gives the figures.
+Open:
 
-Also open, from `make targets` on the three whole runs (run 11): flat
-timing across the hierarchy misses setup by 1.8 ps at SS on the path from
-the west slice's last chain flop to `scan_out[14]` at the east edge, which
-carries the chain end's token budget of 100 ps in the functional mode; the
-buffer manager's registers stand 21.9 ps before the top's mean at SS, where
-the plan wants 10 ps (the slices stand within 9.0 ps at both corners, the
-buffer manager within 7.3 ps at FF). The lock tables' claim loops, hold
-across the hierarchy, the SLVT share (10.9%) and the SRAM power pass. The
-change order on the slice is specified but not built.
+- `make signoff` ran once on this machine (run 14) from a build folder that
+  `make` of the same flow scripts had filled, so its build step found every
+  stage up to date. It was not run from a clean clone. Its first pass failed
+  the two revised configurations (gatesim and mutants of the revised slice,
+  a frozen-check error at the revised top) and the revised levels' own
+  checks, which had no make rules. After the fixes both revised
+  configurations were run again, whole, on commit 1b4212d; the base rows
+  come from the first pass. The figures above therefore come from two
+  passes of run 14, which run 14's record gives.
+- Mutant survivors that have neither a killing test nor a shown equivalence:
+  mutant 100 of the base top (lock entry 17's `link_wait` in slice 0, which
+  needs a refile through the wheel SRAM with entries 18 to 79 held), and
+  mutants 21 and 23 of the revised slice, which run 12 shows equivalent for
+  the base RTL only.
+- Review row R22: one write-back a cycle bounds new lock entries from both
+  lanes; at 0.99 fragments a cycle on distinct contexts with a scan running,
+  the sweep's visits per PON frame can fall short. No bench run sustains
+  that load, and neither revision changes the rule.
+- The top bench's runs take 36 to 42 s together against sign-off's 40 s
+  aim, depending on the machine's load.
+- CI: a clean-clone `.ci/run` of commit 1b4212d passed (101 checks, exit 0)
+  in 1,285 s.
+- The revised top's frozen check (pending row `linth_rts_eco:frozen`):
+  `make frozen-linth_rts_eco` stands in and finds the copy byte-identical
+  to the base top's database.
+- The survivors of the revised top's mutant draw (93.3% and 90% caught,
+  above the bars) were not analysed one by one.
+- `signoff run --release` ran on the buffer manager alone, on commit
+  dd52030, and gave SIGNOFF PASS with 29 checks passed (the record check
+  among them, within 2% of `runs/signoff.csv`). It was not run on the other
+  four configurations, whose whole runs take 20 to 40 minutes each; the
+  revised top would give SIGNOFF OPEN with its frozen row pending.
 
 ## Building
 
 The tools the project needs are the sign-off command `signoff`, OpenROAD,
-Verilator, Yosys and the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME`, and the synthesis, layout, simulation and equivalence tools
-that `tools/` names (`tools/README.rst` gives their versions and which one
-runs each step).
+Yosys with ABC, Verilator, KLayout's Python module and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`, and the synthesis, layout,
+simulation and equivalence tools that `tools/` names (`tools/README.rst`
+gives their versions and which one runs each step).
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what CI runs on every landing |
-| `make` | synthesis and layout of every level through the repair of the routed design, the partitions' views, GDS and the layout pictures |
-| `make gds-linth_rts` | a level's GDS, with the cells' and partitions' layouts merged |
+| `make` | synthesis and layout of the base revision's levels, their views, GDS and pictures |
+| `make eco-layout gds-linth_rts_eco` | the revised slice from the routed base slice, and the revised top's GDS |
+| `make signoff` | every level of both revisions rebuilt to GDS, the whole sign-off run of each of the five configurations, and the project's own checks; `build/signoff/summary.txt` has one row a check |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and plain SDC by mode of every level of both revisions, in `build/handoff/` |
 | `make gate` | scan shift and four-state runs of every level's routed netlist |
-| `make clock-report-rts_slice` | insertion delay and skew of one level's tree at SS and FF |
-| `make targets` | flat timing, SLVT share and SRAM power from the whole sign-off runs |
-| `make route-rts_slice` | one level through detailed routing (likewise `place-`, `cts-`, `grt-`, and `rts_bufmgr`, `linth_rts`) |
-| `make early-rts_slice` | the early sign-off run on the placed design |
+| `make targets` | flat timing (with the lock loops apart), clock offsets, SLVT share and SRAM power from the whole sign-off runs |
+| `make eco-entries` | the revised slice bench at 24 and 80 lock entries |
+| `make throughput` | the base slice's workload at 24 and 80 lock entries |
 | `make model` | the protocol models (needs Debian's rumur; outside CI) |
-| `signoff run signoff/rts_slice.toml --only lock,design,bench --out build/NAME` | one level's bench under sign-off |
 
 A stage is redone when the content of its inputs changes. Build results go
 to `build/`, which is never committed.
@@ -117,7 +152,8 @@ to `build/`, which is never committed.
 | folder | contents |
 |---|---|
 | `doc/` | specification (with each level's chapter in `doc/spec/`), interface manual, design review, integration notes |
-| `rtl/` | the RTL, one module per file: `common/`, `slice/`, `bufmgr/`, `top/` |
+| `rtl/` | the frozen RTL, one module per file: `common/`, `slice/`, `bufmgr/`, `top/` |
+| `eco/` | the change order: the RTL patch and its make rules |
 | `model/` | reference models of each level, and the protocol models in `murphi/` |
 | `tb/` | testbenches, and the project's own simulation models of the SRAMs in `macros/` |
 | `tests/cases/` | directed cases written by the project |
