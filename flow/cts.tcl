@@ -120,7 +120,7 @@ if {[llength $block_views]} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni $block_views} continue
-    set file [open $builds/$master/views/${master}_SS.insertion]
+    set file [open [block_folder $master]/views/${master}_SS.insertion]
     set insertion [lindex [read $file] 0]
     close $file
     set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]

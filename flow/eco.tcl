@@ -41,10 +41,10 @@ if {[llength $block_views]} {
   proc larger {pair} { tcl::mathfunc::max {*}[lmap value $pair { expr {abs($value)} }] }
   set insertions {}
   foreach master $block_views {
-    set file [open $builds/$master/views/${master}_SS.insertion]
+    set file [open [block_folder $master]/views/${master}_SS.insertion]
     set slow [lindex [read $file] 0]
     close $file
-    set file [open $builds/$master/views/${master}_FF.insertion]
+    set file [open [block_folder $master]/views/${master}_FF.insertion]
     set fast [lindex [read $file] 1]
     close $file
     dict set insertions $master [list $slow $fast]
