@@ -85,6 +85,19 @@ signoff-checks-$(1):
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config_rules,$(config))))
 
+# The release bars: each configuration's whole run with --release, in a
+# folder of its own, so that it may run beside make signoff on the same
+# build. It records nothing. An open item fails here.
+SIGNOFF_RELEASE_OUT ?= build/signoff-release
+.PHONY: signoff-release
+signoff-release:
+	@mkdir -p $(SIGNOFF_RELEASE_OUT); for config in $(SIGNOFF_CONFIGS); do \
+	  TMPDIR=/tmp TERM=xterm signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RELEASE_OUT)/$$config \
+	    > $(SIGNOFF_RELEASE_OUT)/$$config.log 2>&1; \
+	  tail -1 $(SIGNOFF_RELEASE_OUT)/$$config.log | grep -q '^SIGNOFF PASS'; \
+	  $(call release_row,release,$$config); \
+	done | tee $(SIGNOFF_RELEASE_OUT)/summary.txt; ! grep -q ' fail$$' $(SIGNOFF_RELEASE_OUT)/summary.txt
+
 # Flat timing with the lock loops apart, clock offsets, SLVT share and SRAM
 # power of each revision, from its levels' whole sign-off runs.
 define signoff_targets_rules
