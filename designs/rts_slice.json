@@ -53,7 +53,7 @@
       "+test=reopen",
       "+test=collide_refile",
       "+test=timeout_one",
-      "+test=sweep_rate",
+      "+test=sweep_rate,distinct_load",
       "+test=starve",
       "+test=context0 +slice=2",
       "+test=lowered_timeout",

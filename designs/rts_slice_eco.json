@@ -57,7 +57,7 @@
       "+test=starve",
       "+test=reopen,yield_at_tick",
       "+test=timeout_one,yield_held_slot",
-      "+test=sweep_rate,yield_lowered_timeout",
+      "+test=sweep_rate,yield_lowered_timeout,distinct_load",
       "+test=lowered_timeout,yield_stream",
       "+test=core_reset,yield_reset +seed=3",
       "+test=limits,context0 +slice=2",

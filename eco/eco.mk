@@ -23,9 +23,11 @@ eco-rtl: $(ECO_RTL)/applied
 # sign-off: the workload and four collision runs on copies of the patched RTL,
 # the model and the bench with the parameter's default changed, since the
 # bench overrides no parameter. The starve run is left out, because at 24
-# entries its walks outlast the bench's tick period under either policy.
+# entries its walks outlast the bench's tick period under either policy. The
+# distinct-load run stays in although it fails at 24 entries, because its
+# ticks come at the specification's shortest interval (run 15).
 ECO_ENTRIES := 24 80
-ECO_ENTRIES_RUNS := workload random collide_refile yield_stream yield_lowered_timeout first_meets_expiry
+ECO_ENTRIES_RUNS := workload random collide_refile yield_stream yield_lowered_timeout first_meets_expiry distinct_load
 ECO_ENTRIES_BUILD := $(BUILD)/eco/entries
 ECO_ICG_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 ECO_MACRO_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeram7_256x32.v tb/macros/fakeram7_64x21.v

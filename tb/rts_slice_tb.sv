@@ -2377,6 +2377,201 @@ module rts_slice_tb;
     end
   endtask
 
+  // Sustained load on distinct contexts. Each port sends to each of its
+  // contexts 0 to 247 once a round, so a context is met again only after
+  // about 1,000 cycles and no claim takes an entry over. A context's
+  // fragments alternate between a first one, which opens a frame, and a last
+  // one, which closes it. Context 255 of each port holds a frame that is
+  // never continued.
+  localparam int ROTATION = 248;
+  localparam int ABANDONED_CONTEXT = 255;
+  localparam int WARM_TICK_CYCLES = 1200;
+  localparam int MIN_TICK_CYCLES = 65536;
+  localparam int SCAN_TICK = 4;
+
+  // sweep controller states, numbered as in the reference model
+  localparam int CTL_IDLE = 0;
+  localparam int CTL_FLUSH = 2;
+
+  bit     distinct_stop;
+
+  // sweep work by the controller's tick, from the reference model
+  bit     load_watch;
+  bit     expiry_watch;
+  bit     work_busy;
+  int     walk_visits[int];
+  int     scan_visits[int];
+  longint work_end_at[int];
+  longint frags_at_end[int];
+  longint frags_at_tick[int];
+  int     ticks_overrun;
+  int     ticks_lost;
+  int     lateness_max;
+
+  always @(posedge clk) begin
+    // a visit expires only a deadline equal to the controller's tick
+    if (expiry_watch && rst_n && model.ss5_rcl_valid && tick_now - int'(model.tick_now) > lateness_max)
+      lateness_max = tick_now - int'(model.tick_now);
+
+    if (load_watch && rst_n) begin
+      if (model.ss3_valid && model.ss3_scan) scan_visits[model.tick_now]++;
+      if (model.ss3_valid && !model.ss3_scan) walk_visits[model.tick_now]++;
+
+      if (int'(model.ctl) != CTL_IDLE) begin
+        work_busy = 1;
+      end else if (work_busy) begin
+        work_end_at[model.tick_now] = cycle;
+        frags_at_end[model.tick_now] = frags_counted;
+        work_busy = 0;
+      end
+
+      // A tick that arrives while the one before is pending replaces it,
+      // unless the controller takes the pending one at the same edge.
+      if (tick_valid) begin
+        if (int'(model.ctl) != CTL_IDLE || model.tick_pending) ticks_overrun++;
+        if (model.tick_pending && int'(model.ctl) != CTL_FLUSH) ticks_lost++;
+        frags_at_tick[tick_now] = frags_counted;
+      end
+    end
+  end
+
+  // Each port's framer takes 99 fragments in 400 cycles from its line, 0.99 a
+  // cycle for the four, and queues what the slice has not yet accepted until
+  // its bank runs out of buffers. Framers run apart, so that a port held out
+  // by the starvation guard leaves the other three loaded. Each port steps
+  // through its contexts with a stride of its own, prime to 248. In plain
+  // order the arrivals would follow the scan's cursors and wait on the
+  // sweep's entries, which leaves the sweep idle cycles of the merge that a
+  // load on distinct contexts does not give it. Once stopped, one more round
+  // closes the frames still open, so that none is left to expire under a
+  // deadline taken from a tick that the controller had not yet taken.
+  task automatic distinct_feed(int port);
+    bit open[ROTATION];
+    int stride;
+    int credit;
+    int n;
+    int stop_at;
+    running++;
+    foreach (open[k]) open[k] = 0;
+    stride = 61 + 36 * port;
+    credit = 0;
+    n = 0;
+    stop_at = -1;
+    while (stop_at < 0 || n < stop_at) begin
+      int k;
+      if (distinct_stop && stop_at < 0) stop_at = n + ROTATION;
+      k = (n * stride) % ROTATION;
+      if (stop_at >= 0 && !open[k]) begin
+        n++;
+        continue;
+      end
+      credit += 99;
+      if (credit >= 400) begin
+        credit -= 400;
+        send(port, k, 64, !open[k], open[k], 0);
+        open[k] = !open[k];
+        n++;
+      end
+      @(posedge clk);
+    end
+    running--;
+  endtask
+
+  // Ticks 1 to 3 find nothing to walk, so they come 1,200 cycles apart. The
+  // frames opened in tick 1 under a timeout of 3 fill slot 4, and the timeout
+  // lowered to 2 makes tick 4 end with a scan. Tick 5 is due 65,536 cycles
+  // after tick 4, the shortest interval that the specification allows. The
+  // load stops once the work of tick 4 has ended, or else at tick 6.
+  task automatic test_distinct_load();
+    logic [11:0] abandoned[PORTS];
+    longint work_cycles;
+    longint stop_at;
+    int most_walk;
+    int taken;
+    int on_time;
+    watchdog_cycles = cycle + 200000;
+    work_busy = 0;
+    ticks_overrun = 0;
+    ticks_lost = 0;
+    lateness_max = 0;
+    walk_visits.delete();
+    scan_visits.delete();
+    work_end_at.delete();
+    frags_at_end.delete();
+    frags_at_tick.delete();
+    load_watch = 1;
+    expiry_watch = 1;
+
+    begin_ticks(3, WARM_TICK_CYCLES);
+    for (int q = 0; q < PORTS; q++) begin
+      abandoned[q] = pool[bank_of_port(q)][0];
+      send_buffer(q, ABANDONED_CONTEXT, abandoned[q], 1, 0);
+    end
+    distinct_stop = 0;
+    for (int q = 0; q < PORTS; q++)
+      fork
+        automatic int port = q;
+        distinct_feed(port);
+      join_none
+    wait_ticks(2);
+    tick_period = MIN_TICK_CYCLES;
+    wait_into_tick(20);
+    write_timeout(2);
+    wait_ticks(1);
+    while (!work_end_at.exists(SCAN_TICK) && tick_now < SCAN_TICK + 2) @(posedge clk);
+    wait_cycles(2);
+    distinct_stop = 1;
+    tick_period = WARM_TICK_CYCLES;
+    while (running > 0) @(posedge clk);
+    load_watch = 0;
+
+    // frames due in tick 4 and not yet expired may still expire late
+    stop_at = cycle;
+    do begin
+      taken = 0;
+      for (int q = 0; q < PORTS; q++)
+        if (taken_tick(OUT_RCL, rcl_word(abandoned[q], abandoned[q], 1)) >= 0) taken++;
+      if (taken < PORTS) wait_cycles(64);
+    end while (taken < PORTS && cycle < stop_at + 20000);
+    expiry_watch = 0;
+
+    // figures
+    for (int t = 1; t <= tick_now; t++) begin
+      string ended;
+      if (!work_end_at.exists(t)) ended = "work not ended when the load stopped";
+      else ended = $sformatf("work ended %0d cycles after the tick", work_end_at[t] - tick_cycle[t]);
+      $display("tick %0d: walk %0d visits, scan %0d visits, %s", t, walk_visits.exists(t) ? walk_visits[t] : 0,
+               scan_visits.exists(t) ? scan_visits[t] : 0, ended);
+    end
+    work_cycles = (work_end_at.exists(SCAN_TICK) ? work_end_at[SCAN_TICK] : cycle) - tick_cycle[SCAN_TICK];
+    most_walk = 0;
+    foreach (walk_visits[t])
+      if (walk_visits[t] > most_walk) most_walk = walk_visits[t];
+    $display("FIGURE load_frags_per_cycle %0.4f", real'(frags_at_tick[SCAN_TICK] - frags_at_tick[2]) /
+             real'(tick_cycle[SCAN_TICK] - tick_cycle[2]));
+    if (work_end_at.exists(SCAN_TICK))
+      $display("FIGURE scan_tick_frags_per_cycle %0.4f", real'(frags_at_end[SCAN_TICK] - frags_at_tick[SCAN_TICK]) /
+               real'(work_cycles));
+    $display("FIGURE scan_tick_visits %0d", walk_visits[SCAN_TICK] + scan_visits[SCAN_TICK]);
+    $display("FIGURE scan_tick_work_cycles %0d", work_cycles);
+    $display("FIGURE walk_visits_max %0d", most_walk);
+    $display("FIGURE ticks_overrun %0d", ticks_overrun);
+    $display("FIGURE ticks_lost %0d", ticks_lost);
+    $display("FIGURE expiry_lateness_ticks %0d", lateness_max);
+    $display("collisions in the load: %0d", collisions_seen);
+
+    // a tick's work ends before the next tick, and each frame expires in the
+    // tick of its deadline
+    if (ticks_overrun != 0) fail($sformatf("%0d ticks arrived before the work of the tick before had ended",
+                                           ticks_overrun));
+    if (ticks_lost != 0) fail($sformatf("%0d pending ticks were replaced", ticks_lost));
+    if (lateness_max != 0) fail($sformatf("a frame expired %0d ticks after its deadline", lateness_max));
+    on_time = 0;
+    for (int q = 0; q < PORTS; q++)
+      if (taken_tick(OUT_RCL, rcl_word(abandoned[q], abandoned[q], 1)) == SCAN_TICK) on_time++;
+    if (on_time != PORTS) fail($sformatf("%0d of %0d frames due in tick %0d expired in it", on_time, PORTS, SCAN_TICK));
+  endtask
+
   task automatic run_case(string name);
     case (name)
       "workload": test_workload();
@@ -2399,6 +2594,7 @@ module rts_slice_tb;
       "yield_reset": test_yield_reset();
       "yield_stream": test_yield_stream();
       "first_meets_expiry": test_first_meets_expiry();
+      "distinct_load": test_distinct_load();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
