@@ -288,8 +288,12 @@ their cases.
      - None in the change order, which alters the collision alone. The
        bound of section Minimum tick interval assumes fragments that take
        over entries, as the framers' ports send them.
-     - not covered: no bench run sustains 0.99 fragments a cycle on
-       distinct contexts with the scan running
+     - slice bench ``test=distinct_load`` on both revisions: framers offer
+       0.99 fragments a cycle on distinct contexts, and a scan tick with 996
+       walk and 1,024 scan visits has the next tick 65,536 cycles later. At
+       80 entries its work ended after 45,163 to 60,466 cycles, with no tick
+       late or lost. At 24 entries (``make eco-entries``) it outlasts two
+       tick intervals and a tick is lost (run 15).
    * - R23
      - Revised policy. A fragment meets the sweep's claim of its context at
        ticks ``T`` to ``T + k``. Each yield moves the deadline one tick, so
