@@ -287,7 +287,9 @@ their cases.
      - high at that load, in both revisions
      - None in the change order, which alters the collision alone. The
        bound of section Minimum tick interval assumes fragments that take
-       over entries, as the framers' ports send them.
+       over entries, as the framers' ports send them. Under this load it
+       holds at the built size of 80 entries and not at 24, which stays
+       open (specification, section Lock-table size).
      - slice bench ``test=distinct_load`` on both revisions: framers offer
        0.99 fragments a cycle on distinct contexts, and a scan tick with 996
        walk and 1,024 scan visits has the next tick 65,536 cycles later. At

@@ -105,8 +105,10 @@ instantiated through a wrapper (``ctx_ram``, ``wheel0_ram``, ``wheel1_ram``,
 ``link_ram``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``).
 
 The slice parameter ``LOCK_ENTRIES`` is the sizing parameter. It was
-planned at 64, and any value from 24 to 80 is accepted because throughput
-holds over that whole range (section Lock-table size). It is set from the
+planned at 64, and any value from 24 to 80 is accepted because the
+arrivals' throughput holds over that whole range (section Lock-table size,
+which also gives the sweep's rate under a load on distinct contexts, which
+holds at 80 entries and not at 24). It is set from the
 first synthesis so that a slice comes as near its estimate of 60,000 cells
 as the range allows. No accepted value reaches that figure, so it stands at
 80, the top of the range. The RTL's default is 80.
@@ -648,8 +650,17 @@ at their full rate. Fragments that follow each other on one context take one
 entry over and need fewer. The entries beyond these hold claims whose
 write-back waits, for a slot of its context SRAM or for a wheel link from
 the wheel unit. The smallest accepted size of 24 leaves 12 such entries and
-the chosen 80 leaves 68, so throughput holds over the whole accepted range
-of 24 to 80, and the size is free to follow the cell budget.
+the chosen 80 leaves 68, so the arrivals' throughput holds over the whole
+accepted range of 24 to 80, and the size is free to follow the cell budget.
+
+The sweep's rate does not hold over the whole range. With fragments at 0.99
+a cycle on distinct contexts, arrivals take nearly every entry that a
+write-back frees, and the sweep's claims come mostly from the cycles in
+which the merge takes no port. The slice bench's ``distinct_load`` run
+(run 15) gives a tick with a full walk and a scan under that load. At 80
+entries the tick's work ended within the minimum tick interval under both
+policies. At 24 entries it did not, and a later tick was lost. The bound of
+section Minimum tick interval therefore holds at the built size only.
 
 .. include:: spec/slice.rst
 

@@ -513,6 +513,13 @@ ticks may come as soon as the controller is idle. With nothing filed, a tick
 keeps the controller busy from the second to the eighth cycle after its
 ``tick_valid``.
 
+The waits above assume fragments that take entries over, as the framers'
+ports send them. Fragments at 0.99 a cycle on distinct contexts leave the
+sweep only the cycles in which the merge takes no port, and a scan visit
+then took 38 cycles on average at 80 entries (run 15). The tick's work still
+ended within 65,536 cycles at 80 entries, because the walk's visits are
+shorter, but not at 24 entries (specification, section Lock-table size).
+
 Output queues
 -------------
 
