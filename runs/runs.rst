@@ -369,3 +369,53 @@ there is one.
      - 0
      - 4,154
      - revised top, the base top's database with the revised slices: 28 checks of the whole sign-off run pass, frozen open (pending, tool:), setup +10.7 ps, hold +13.6 ps
+   * - 15
+     - ``rts_slice``
+     - routed repair
+     - +4.1
+     - 0
+     - +10.3
+     - 516
+     - 0
+     - 9,291
+     - ``make signoff`` from a clean clone (``15_release.rst``), layout byte-identical to run 14: whole sign-off run PASS, release bars PASS, setup +18.5 ps, hold +9.5 ps
+   * - 15
+     - ``rts_bufmgr``
+     - routed repair
+     - +46.6
+     - 0
+     - +16.5
+     - 1
+     - 0
+     - 808
+     - ``make signoff`` from a clean clone: whole sign-off run PASS, release bars PASS, setup +61.5 ps, hold +16.2 ps
+   * - 15
+     - ``linth_rts``
+     - routed repair
+     - +3.9
+     - 0
+     - +13.6
+     - 44
+     - 0
+     - 4,154
+     - ``make signoff`` from a clean clone: whole sign-off run PASS, release bars PASS, setup +10.7 ps, hold +13.6 ps
+   * - 15
+     - ``rts_slice_eco``
+     - change order
+     - +3.7
+     - 0
+     - +10.3
+     - 516
+     - 0
+     - 9,305
+     - ``make signoff`` from a clean clone: whole sign-off run PASS, release bars PASS, 163 cells added, 13 removed, none moved
+   * - 15
+     - ``linth_rts_eco``
+     - the base top's database
+     - +3.9
+     - 0
+     - +13.6
+     - 44
+     - 0
+     - 4,154
+     - ``make signoff`` from a clean clone: 28 checks pass, frozen open (pending, tool:, three attempts), release bars FAIL on frozen alone

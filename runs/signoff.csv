@@ -44,9 +44,17 @@ rts_bufmgr,synth_cells,4092
 rts_bufmgr,timed_endpoints,6466
 rts_bufmgr,wire_length_um,51947.7
 rts_slice,bench_cycles,4650
+rts_slice,bench_expiry_lateness_ticks,0
 rts_slice,bench_frags_per_cycle,0.993
 rts_slice,bench_link_latency_cycles,6
+rts_slice,bench_load_frags_per_cycle,0.99
 rts_slice,bench_reclaims_per_cycle,0.9884
+rts_slice,bench_scan_tick_frags_per_cycle,0.9623
+rts_slice,bench_scan_tick_visits,2020
+rts_slice,bench_scan_tick_work_cycles,51736
+rts_slice,bench_ticks_lost,0
+rts_slice,bench_ticks_overrun,0
+rts_slice,bench_walk_visits_max,996
 rts_slice,cell_area_um2,9290.8
 rts_slice,core_area_um2,19788
 rts_slice,die_area_um2,20114
@@ -60,9 +68,17 @@ rts_slice,synth_cells,44874
 rts_slice,timed_endpoints,53106
 rts_slice,wire_length_um,556038
 rts_slice_eco,bench_cycles,4650
+rts_slice_eco,bench_expiry_lateness_ticks,0
 rts_slice_eco,bench_frags_per_cycle,0.993
 rts_slice_eco,bench_link_latency_cycles,6
+rts_slice_eco,bench_load_frags_per_cycle,0.99
 rts_slice_eco,bench_reclaims_per_cycle,0.9884
+rts_slice_eco,bench_scan_tick_frags_per_cycle,0.9568
+rts_slice_eco,bench_scan_tick_visits,2020
+rts_slice_eco,bench_scan_tick_work_cycles,45163
+rts_slice_eco,bench_ticks_lost,0
+rts_slice_eco,bench_ticks_overrun,0
+rts_slice_eco,bench_walk_visits_max,996
 rts_slice_eco,cell_area_um2,9304.82
 rts_slice_eco,change_order_cells,163
 rts_slice_eco,core_area_um2,19788
