@@ -13,15 +13,17 @@ master and the timebase.
 
 <img src="runs/linth_rts_routed.png" alt="The routed top level" width="480">
 
-**Release 1.0 is the commit that carries this README.** Its figures come
-from run 14: `make signoff` of commit 9e417b9, with the two revised
-configurations run again on commit 1b4212d after the fixes that the run's
-record gives. Every level of the base revision and the revised slice pass
-their whole sign-off runs (SIGNOFF PASS). The revised top passes 28 of its
-checks, and its frozen check is open in `signoff/pending` with a reason of
-the sign-off command's (`tool:`): its layout is the base top's database
-itself, which the command will not compare with itself. The project's own
-checks pass at every level of both revisions.
+**Release 1.0.** Every figure below comes from run 15: one `make signoff`
+of commit 0312c87 from a clean clone with an empty build folder, and
+`make signoff-release` beside it on the same build (`runs/15_release.rst`).
+Every level of the base revision and the revised slice pass their whole
+sign-off runs (SIGNOFF PASS), under the release bars too. The revised top
+passes 28 of its checks, and its frozen check is open in `signoff/pending`
+with a reason of the sign-off command's (`tool:`): its layout is the base
+top's database itself, which the command will not compare with itself, and
+three attempts to give it a start it accepts missed. The project's own
+checks pass at every level of both revisions. The commits after 0312c87
+change documents, run records and `runs/signoff.csv` only.
 
 ## Revisions
 
@@ -44,20 +46,22 @@ the revised slice in all four places.
 
 ## Targets and results
 
-Every figure below is from run 14 (commits 9e417b9 and 1b4212d, whose
-design and layout files are those of this commit), recorded in
-`runs/signoff.csv` and `runs/14_release.rst`.
+Every figure below is from run 15 (commit 0312c87, whose design, bench and
+layout files are those of this commit), recorded in `runs/signoff.csv` and
+`runs/15_release.rst`.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | limit | slice | revised slice | buffer manager | top | revised top |
 |---|---|---|---|---|---|---|
 | whole sign-off run | SIGNOFF PASS | PASS | PASS | PASS | PASS | 28 checks pass; frozen open (`tool:`) |
+| whole sign-off run, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | FAIL on the open frozen check |
 | setup, worst of both modes and all corners | 0 ps at 0.851 ns | +18.5 ps | +16.7 ps | +61.5 ps | +10.7 ps | +10.7 ps |
 | hold, worst of all corners | 0 ps | +9.5 ps | +9.5 ps | +16.2 ps | +13.6 ps | +13.6 ps |
 | static IR drop | 1% a partition, 2% at the top | 0.38% | 0.38% | 0.65% | 0.48% | 0.48% |
 | fragments a cycle | 0.99 a slice, 3.96 at the top | 0.993 | 0.993 | | 4.00 | 4.00 |
 | allocations and writes a cycle | 7.92 each | | | 8 and 8 | | |
 | fragment to its link-write request | at most 7 cycles | 6 | 6 | | | |
+| a tick with a full walk and a scan at 0.99 fragments a cycle on distinct contexts (review row R22) | work ends within 65,536 cycles, no tick lost | 51,736 cycles, none lost | 45,163 cycles, none lost | | | |
 | coverage, lines and branches | 90% | 100%, 100% | 99.7%, 99.7% | 100%, 100% | 99.8%, 99.8% | 99.8%, 99.8% |
 | mutants caught, all and control | 85%, 70% | 93.3%, 100% | 93.3%, 100% | 96.7%, 100% | 93.3%, 95% | 93.3%, 90% |
 | outline (die area) | 20,114 / 4,072.4 / 109,971.5 um2 | 20,114 | 20,114 | 4,072.3 | 109,971.4 | 109,971.4 |
@@ -84,44 +88,38 @@ change order's review, rows R20 to R30); the protocol and reference models;
 the RTL and self-checking testbenches of every level under both policies;
 constraints by level and mode; the layout flow of every level to GDS, the
 change order's layout stage, and the hand-off views of both revisions
-(`make handoff`); the whole sign-off runs of the three base levels and the revised slice; scan
-shift, four-state runs, clock reports and the floorplan check of every level;
-flat timing, clock offsets, SLVT share and SRAM power of both revisions.
+(`make handoff`); one `make signoff` from a clean clone (run 15), in which
+the whole sign-off runs of the three base levels and the revised slice pass,
+under the release bars too; scan shift, four-state runs, clock reports and
+the floorplan check of every level; flat timing, clock offsets, SLVT share
+and SRAM power of both revisions.
 
 Open:
 
-- `make signoff` ran once on this machine (run 14) from a build folder that
-  `make` of the same flow scripts had filled, so its build step found every
-  stage up to date. It was not run from a clean clone. Its first pass failed
-  the two revised configurations (gatesim and mutants of the revised slice,
-  a frozen-check error at the revised top) and the revised levels' own
-  checks, which had no make rules. After the fixes both revised
-  configurations were run again, whole, on commit 1b4212d; the base rows
-  come from the first pass. The figures above therefore come from two
-  passes of run 14, which run 14's record gives.
-- Mutant survivors that have neither a killing test nor a shown equivalence:
-  mutant 100 of the base top (lock entry 17's `link_wait` in slice 0, which
-  needs a refile through the wheel SRAM with entries 18 to 79 held), and
-  mutants 21 and 23 of the revised slice, which run 12 shows equivalent for
-  the base RTL only.
-- Review row R22: one write-back a cycle bounds new lock entries from both
-  lanes; at 0.99 fragments a cycle on distinct contexts with a scan running,
-  the sweep's visits per PON frame can fall short. No bench run sustains
-  that load, and neither revision changes the rule.
-- The top bench's runs take 36 to 42 s together against sign-off's 40 s
-  aim, depending on the machine's load.
-- CI: a clean-clone `.ci/run` of commit 1b4212d passed (101 checks, exit 0)
-  in 1,285 s.
-- The revised top's frozen check (pending row `linth_rts_eco:frozen`):
-  `make frozen-linth_rts_eco` stands in and finds the copy byte-identical
-  to the base top's database.
-- The survivors of the revised top's mutant draw (93.3% and 90% caught,
-  above the bars) were not analysed one by one.
-- `signoff run --release` ran on the buffer manager alone, on commit
-  dd52030, and gave SIGNOFF PASS with 29 checks passed (the record check
-  among them, within 2% of `runs/signoff.csv`). It was not run on the other
-  four configurations, whose whole runs take 20 to 40 minutes each; the
-  revised top would give SIGNOFF OPEN with its frozen row pending.
+- The revised top's frozen check (pending row `linth_rts_eco:frozen`,
+  `tool:`). Sign-off refuses a start that is the final layout itself, cannot
+  read the router tool's newer .odb as a start, and a top rebuilt for the
+  revision is a different top that the change order does not allow (run 15).
+  `make frozen-linth_rts_eco` stands in and finds the revised top's database
+  byte-identical to the base top's. The revised top is therefore SIGNOFF
+  OPEN, and FAIL under the release bars, with every other check passing.
+- Review row R22 at 24 lock entries. With fragments at 0.99 a cycle on
+  distinct contexts, a tick's walk and scan outlast the minimum tick
+  interval at 24 entries under both policies, and a later tick is lost
+  (`make eco-entries` fails its two `distinct_load` runs at 24). At the built
+  size of 80 the same case passes in both revisions. The arrivals'
+  throughput holds over 24 to 80; the sweep's rate under this load does not
+  (specification, section Lock-table size).
+- Mutant 100 of both tops (lock entry 17's `link_wait` in slice 0) has no
+  killing run: reaching it needs a refile through the wheel SRAM with
+  entries 18 to 79 held, and such a run does not fit the top bench's time.
+  The other survivors of every draw are shown equivalent in runs 12 and 15,
+  which sign-off still counts as survivors.
+- The top bench's runs took 31.7 s (base) and 31.0 s (revised) of simulator
+  time in run 15, against sign-off's aim of 40 s; the revised bench lists
+  hold twelve runs, the most the bench takes, so new slice cases join a list.
+- CI: see the closing lines of `runs/15_release.rst` for the clean-clone
+  `.ci/run` of this release.
 
 ## Building
 
@@ -137,6 +135,7 @@ gives their versions and which one runs each step).
 | `make` | synthesis and layout of the base revision's levels, their views, GDS and pictures |
 | `make eco-layout gds-linth_rts_eco` | the revised slice from the routed base slice, and the revised top's GDS |
 | `make signoff` | every level of both revisions rebuilt to GDS, the whole sign-off run of each of the five configurations, and the project's own checks; `build/signoff/summary.txt` has one row a check |
+| `make signoff-release` | each configuration's whole run again under the release bars, into `build/signoff-release/`; it records nothing and can run beside `make signoff` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and plain SDC by mode of every level of both revisions, in `build/handoff/` |
 | `make gate` | scan shift and four-state runs of every level's routed netlist |
 | `make targets` | flat timing (with the lock loops apart), clock offsets, SLVT share and SRAM power from the whole sign-off runs |
