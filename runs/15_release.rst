@@ -167,10 +167,21 @@ hold buffers, which the frozen top of the change order does not allow, so it
 was not adopted. ``make frozen-linth_rts_eco`` stands in and found the
 revised top's database byte-identical to the base top's.
 
+Hand-off views
+--------------
+
+``make handoff`` ran in the same clone after the runs above, from 12:15 to
+12:17, and exited 0. It wrote the GDS, LEF, Liberty at SS, TT and FF,
+netlists, SPEF (sign-off's extraction of each level, whose DEF it found
+identical to the one signed off) and plain SDC by mode for all five levels
+into ``build/handoff/``. Its 40 checks of the written SDC, each read back
+alone, passed.
+
 Not run
 -------
 
-``make handoff`` ran in the same clone after the runs above. CI was run
-from a clean clone of commit 79dc029 with an empty HOME (see the README for
-its result). Mutant 100 of both tops still has no killing run (run 15,
-mutant survivors).
+Mutant 100 of both tops still has no killing run (run 15, mutant
+survivors). The ``distinct_load`` case at 24 entries runs only in ``make
+eco-entries`` (revised policy), which fails there; the base policy at 24
+entries was run on a scratch copy only (run 15, section Sustained load on
+distinct contexts).
