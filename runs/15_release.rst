@@ -185,3 +185,11 @@ survivors). The ``distinct_load`` case at 24 entries runs only in ``make
 eco-entries`` (revised policy), which fails there; the base policy at 24
 entries was run on a scratch copy only (run 15, section Sustained load on
 distinct contexts).
+
+CI
+--
+
+A clean clone of commit 79dc029, with the lock beside it and an empty HOME,
+ran ``.ci/run`` from 12:14:54 to 12:34:17 (1,163 s), beside ``make
+handoff``, and ended ``101 passed, 0 failed`` with exit 0. The later commits
+change documents and run records only.

@@ -118,8 +118,8 @@ Open:
 - The top bench's runs took 31.7 s (base) and 31.0 s (revised) of simulator
   time in run 15, against sign-off's aim of 40 s; the revised bench lists
   hold twelve runs, the most the bench takes, so new slice cases join a list.
-- CI: see the closing lines of `runs/15_release.rst` for the clean-clone
-  `.ci/run` of this release.
+- CI: a clean-clone `.ci/run` of commit 79dc029 passed (101 checks, exit 0)
+  in 1,163 s; the later commits change documents and run records only.
 
 ## Building
 
