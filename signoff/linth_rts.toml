@@ -14,16 +14,18 @@ sdc = ["constraints/linth_rts_func.sdc"]
 name = "shift"
 sdc = ["constraints/linth_rts_shift.sdc"]
 
-# The partitions' views come from their placed databases until they are
-# routed. Figures that rest on them are estimates.
+# hardened partitions: routed layouts and their own runs' views, each
+# timing view written with one corner loaded
 [[macro]]
 name = "rts_slice"
 lef = "build/flow/rts_slice/views/rts_slice.lef"
+gds = "build/flow/rts_slice/final.gds"
 lib = { slow = "build/flow/rts_slice/views/rts_slice_SS.lib", typical = "build/flow/rts_slice/views/rts_slice_TT.lib", fast = "build/flow/rts_slice/views/rts_slice_FF.lib" }
 
 [[macro]]
 name = "rts_bufmgr"
 lef = "build/flow/rts_bufmgr/views/rts_bufmgr.lef"
+gds = "build/flow/rts_bufmgr/final.gds"
 lib = { slow = "build/flow/rts_bufmgr/views/rts_bufmgr_SS.lib", typical = "build/flow/rts_bufmgr/views/rts_bufmgr_TT.lib", fast = "build/flow/rts_bufmgr/views/rts_bufmgr_FF.lib" }
 
 [[macro]]

@@ -25,11 +25,14 @@ reason = "the change order alters the slice alone; the top's cells, wires and pi
 [[macro]]
 name = "rts_slice"
 lef = "build/flow/rts_slice_eco/views/rts_slice.lef"
+gds = "build/flow/rts_slice_eco/final.gds"
+report = "build/signoff/rts_slice_eco/report.json"
 lib = { slow = "build/flow/rts_slice_eco/views/rts_slice_SS.lib", typical = "build/flow/rts_slice_eco/views/rts_slice_TT.lib", fast = "build/flow/rts_slice_eco/views/rts_slice_FF.lib" }
 
 [[macro]]
 name = "rts_bufmgr"
 lef = "build/flow/rts_bufmgr/views/rts_bufmgr.lef"
+gds = "build/flow/rts_bufmgr/final.gds"
 lib = { slow = "build/flow/rts_bufmgr/views/rts_bufmgr_SS.lib", typical = "build/flow/rts_bufmgr/views/rts_bufmgr_TT.lib", fast = "build/flow/rts_bufmgr/views/rts_bufmgr_FF.lib" }
 
 [[macro]]
