@@ -43,9 +43,17 @@ ci-floorplan-$(1):
 endef
 $(foreach level,rts_slice_eco linth_rts_eco,$(eval $(call eco_check_rules,$(level))))
 
-# The revised top's database must be the base top's, byte for byte. This
-# stands in for sign-off's frozen check, which will not compare a layout
-# with itself.
+# The base top's routed netlist is the start of sign-off's frozen check of
+# the revised top (ports, netlist, clock tree and logic). That check takes no
+# layout as a start that is the final layout itself, so placement, pins, pin
+# order and outline are shown here instead: the revised top's database must
+# be the base top's, byte for byte.
+$(BUILD)/linth_rts/final.v: $(BUILD)/linth_rts/$(last_stage).odb $(call stamp,flow/netlist.tcl flow/load.tcl flow/platform.tcl)
+	$(call layout,linth_rts,netlist,$<,$@)
+
+netlist-linth_rts: $(BUILD)/linth_rts/final.v
+.PHONY: netlist-linth_rts
+
 frozen-linth_rts_eco: $(ECO_TOP)/$(last_stage).def
 	@cmp $(ECO_TOP)/$(last_stage).def $(BUILD)/linth_rts/$(last_stage).def && \
 	  cmp $(ECO_TOP)/$(last_stage).odb $(BUILD)/linth_rts/$(last_stage).odb && \

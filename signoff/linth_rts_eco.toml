@@ -15,12 +15,15 @@ name = "shift"
 sdc = ["constraints/linth_rts_shift.sdc"]
 
 # The revised revision is the base top's layout with the change order's
-# slice in all four places: the slice keeps its outline, pins and clock
-# tree, so the top's database is taken as it stands.
+# slice in all four places, so the top's database is the base top's. The
+# check takes the base top's routed netlist as its start, since it refuses a
+# start that is the final layout itself, and make frozen-linth_rts_eco shows
+# placement, pins, pin order and outline by a byte comparison of the two
+# databases, a row of make signoff.
 [frozen]
-start = "build/flow/linth_rts/12_eco.def"
-keep = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the change order alters the slice alone; the top's cells, wires and pins are those of the base revision"
+start = "build/flow/linth_rts/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the change order alters the slice alone; the top's ports, cells, connections and clock tree are those of the base revision"
 
 [[macro]]
 name = "rts_slice"
