@@ -54,6 +54,12 @@ set pdn_straps {
 }
 set pdn_connects {{{M1 M2}} {{M2 M5}} {{M5 M6}} {{M6 M7} 0.078} {{M7 M8}} {{M8 M9} 0.114}}
 set pdn_macro_connects {{{M6 M7} 0.078}}
+# The buffer manager draws 55 mW in 29 x 142 um, eight times a slice's
+# density, so it takes M7 straps at a quarter of the core's pitch to keep its
+# drop within the limit.
+set pdn_macro_grids {
+  {cells rts_bufmgr straps {{M7 0.544 0.096 2.7 0.5}} connects {{{M6 M7} 0.078} {{M7 M8}}}}
+}
 
 # scan: chains by clock, the scan_in and scan_out bits that each clock uses,
 # and the first stages of the synchronizers left off the chains
