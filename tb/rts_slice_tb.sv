@@ -206,6 +206,7 @@ module rts_slice_tb;
   longint lnk_latency_max;
   longint lnk_latency_count;
   longint frags_counted;
+  longint frags_queued;
   longint reclaims;
   longint reclaim_last_at;
 
@@ -924,6 +925,7 @@ module rts_slice_tb;
     f.error = error;
     port_queue[port].push_back(f);
     port_gap[port].push_back(gap);
+    frags_queued++;
   endfunction
 
   task automatic send(int port, int context_number, int length, bit first, bit last, bit error, int gap = 0,
@@ -2392,6 +2394,8 @@ module rts_slice_tb;
   // sweep controller states, numbered as in the reference model
   localparam int CTL_IDLE = 0;
   localparam int CTL_FLUSH = 2;
+  localparam int CTL_WALK = 10;
+  localparam int CTL_SCAN = 11;
 
   bit     distinct_stop;
 
@@ -2434,6 +2438,245 @@ module rts_slice_tb;
       end
     end
   end
+
+  // With +visit_report the run also breaks the sweep's work in the scan tick
+  // down from the reference model. A visit's cycles run from the cycle after
+  // the claim before it in the same phase to its own claim, and each cycle in
+  // which its candidate made no claim is put down to the first hold below.
+  localparam int PHASE_WALK = 0;
+  localparam int PHASE_SCAN = 1;
+  localparam int KIND_WALK = 0;
+  localparam int KIND_PUSH = 1;
+  localparam int KIND_WALK_WAIT = 2;
+  localparam int KIND_SCAN = 3;
+  localparam int KIND_SCAN_WAIT = 4;
+  localparam int HOLD_CLAIM = 0;
+  localparam int HOLD_CURSOR = 1;
+  localparam int HOLD_ENTRY = 2;
+  localparam int HOLD_GUARD = 3;
+  localparam int HOLD_WRITE_BACK = 4;
+  localparam int HOLD_QUEUE = 5;
+  localparam int HOLD_PORT = 6;
+  localparam int HOLDS = 7;
+  localparam string KIND_NAME[5] = '{"walk", "walk_push", "walk_wait", "scan", "scan_wait"};
+  localparam string HOLD_NAME[HOLDS] = '{"claim", "cursor", "no_entry", "guard", "write_back", "queue", "port"};
+
+  typedef struct {
+    int phase;
+    bit waited;
+    int held[HOLDS];
+  } visit_t;
+
+  bit     visit_report;
+  int     open_phase;
+  int     last_cause;
+  int     last_idle;
+  visit_t open_visit;
+  visit_t claimed[$];
+  int     kind_visits[5];
+  longint kind_held[5][HOLDS];
+  longint phase_cycles[2];
+  longint phase_tail[2];
+  longint phase_merge_idle[2];
+  longint phase_idle_empty[2];
+  longint phase_idle_alternate[2];
+  longint phase_idle_guard[2];
+  longint phase_idle_queue[2];
+  longint phase_idle_blocked[2];
+  longint phase_idle_other[2];
+  longint phase_arrival_fail[2];
+  longint phase_write_backs[2];
+  longint phase_entries_held[2];
+  longint phase_guard_on[2];
+  longint phase_pool_empty[2];
+  longint phase_guard_armed[2];
+  longint phase_idle_armed[2];
+  int     phase_backlog_start[2];
+  int     phase_backlog_end[2];
+  longint phase_queued_start[2];
+  longint phase_queued_end[2];
+
+  function automatic void clear_visit_report();
+    open_phase = -1;
+    last_cause = -1;
+    last_idle = -1;
+    open_visit = '{phase: -1, waited: 0, held: '{default: 0}};
+    claimed.delete();
+    foreach (kind_visits[k]) kind_visits[k] = 0;
+    foreach (kind_held[k, h]) kind_held[k][h] = 0;
+    for (int p = 0; p < 2; p++) begin
+      phase_cycles[p] = 0;
+      phase_tail[p] = 0;
+      phase_merge_idle[p] = 0;
+      phase_idle_empty[p] = 0;
+      phase_idle_alternate[p] = 0;
+      phase_idle_guard[p] = 0;
+      phase_idle_queue[p] = 0;
+      phase_idle_blocked[p] = 0;
+      phase_idle_other[p] = 0;
+      phase_arrival_fail[p] = 0;
+      phase_write_backs[p] = 0;
+      phase_entries_held[p] = 0;
+      phase_guard_on[p] = 0;
+      phase_pool_empty[p] = 0;
+      phase_guard_armed[p] = 0;
+      phase_idle_armed[p] = 0;
+      phase_backlog_start[p] = 0;
+      phase_backlog_end[p] = 0;
+      phase_queued_start[p] = 0;
+      phase_queued_end[p] = 0;
+    end
+  endfunction
+
+  // the sweep candidate's hold in the current cycle, if it makes no claim
+  function automatic int candidate_hold();
+    bit held;
+    if (!model.cand_valid) return HOLD_CURSOR;
+    held = 0;
+    for (int i = 0; i < $size(model.ent_valid); i++)
+      held |= model.cand_wait[i] || (model.ent_valid[i] && model.ent_key[i] == model.cand_key);
+    if (held) return HOLD_WRITE_BACK;
+    if (!model.free_s_valid) return model.guard_on ? HOLD_GUARD : HOLD_ENTRY;
+    if (model.queue_count[2] > 7 || model.pq_count > 4) return HOLD_QUEUE;
+    return HOLD_PORT;
+  endfunction
+
+  // why the merge may take no port in the current cycle: 0 no descriptor,
+  // 1 only the port in the claim register has one, 2 the guard holds out the
+  // rest, 3 an output queue at its limit, 4 a claim waits for a sweep-held
+  // entry, 5 another rule
+  function automatic int merge_hold();
+    int loaded;
+    int other;
+    int free;
+    loaded = 0;
+    other = 0;
+    free = 0;
+    for (int q = 0; q < PORTS; q++)
+      if (model.in_count[q] != 0) begin
+        loaded++;
+        if (model.s2_valid && model.s2_port == q) continue;
+        other++;
+        if (!(model.guard_on && model.guard_port == q)) free++;
+      end
+    if (loaded == 0) return 0;
+    if (other == 0) return 1;
+    if (free == 0) return 2;
+    if (model.queue_count[0] > 4 || model.queue_count[1] > 3 || model.queue_count[2] > 7) return 3;
+    for (int q = 0; q < PORTS; q++)
+      for (int i = 0; i < $size(model.ent_valid); i++)
+        if (model.blocked[q][i]) return 4;
+    return 5;
+  endfunction
+
+  always @(posedge clk) begin
+    if (visit_report && load_watch && rst_n && int'(model.tick_now) == SCAN_TICK) begin
+      int phase;
+      int entries;
+
+      // the cycle before: a claim closes its visit, which is sorted at S5
+      if (last_cause >= 0) begin
+        if (model.ss3_valid) begin
+          open_visit.held[HOLD_CLAIM]++;
+          claimed.push_back(open_visit);
+          open_visit = '{phase: open_phase, waited: 0, held: '{default: 0}};
+        end else begin
+          open_visit.held[last_cause]++;
+          if (last_cause != HOLD_CURSOR) open_visit.waited = 1;
+        end
+      end
+      if (model.ss5_valid && claimed.size() > 0) begin
+        visit_t v;
+        int kind;
+        v = claimed.pop_front();
+        if (v.phase == PHASE_SCAN) kind = v.waited ? KIND_SCAN_WAIT : KIND_SCAN;
+        else if (v.waited) kind = KIND_WALK_WAIT;
+        else kind = model.ss5_push ? KIND_PUSH : KIND_WALK;
+        kind_visits[kind]++;
+        for (int h = 0; h < HOLDS; h++) kind_held[kind][h] += v.held[h];
+      end
+
+      // cycles after the last claim of a phase are its tail
+      phase = int'(model.ctl) == CTL_WALK ? PHASE_WALK : int'(model.ctl) == CTL_SCAN ? PHASE_SCAN : -1;
+      if (phase != open_phase) begin
+        if (open_phase >= 0)
+          for (int h = 0; h < HOLDS; h++) phase_tail[open_phase] += open_visit.held[h];
+        open_phase = phase;
+        open_visit = '{phase: phase, waited: 0, held: '{default: 0}};
+      end
+
+      // arrivals, write-backs and the guard, and the framers' backlog and
+      // pools
+      if (phase >= 0) begin
+        int backlog;
+        backlog = 0;
+        for (int q = 0; q < PORTS; q++) begin
+          backlog += port_queue[q].size();
+          if (pool[bank_of_port(q)].size() == 0) phase_pool_empty[phase]++;
+        end
+        if (phase_cycles[phase] == 0) begin
+          phase_backlog_start[phase] = backlog;
+          phase_queued_start[phase] = frags_queued;
+        end
+        phase_backlog_end[phase] = backlog;
+        phase_queued_end[phase] = frags_queued;
+        phase_cycles[phase]++;
+        if (!model.s2_valid) begin
+          phase_merge_idle[phase]++;
+          if (model.guard_armed) phase_idle_armed[phase]++;
+          case (last_idle)
+            0: phase_idle_empty[phase]++;
+            1: phase_idle_alternate[phase]++;
+            2: phase_idle_guard[phase]++;
+            3: phase_idle_queue[phase]++;
+            4: phase_idle_blocked[phase]++;
+            5: phase_idle_other[phase]++;
+            default: ;
+          endcase
+        end else if (!model.free_a_valid) begin
+          phase_arrival_fail[phase]++;
+        end
+        if (model.wb_valid) phase_write_backs[phase]++;
+        if (model.guard_on) phase_guard_on[phase]++;
+        if (model.guard_on && model.guard_armed) phase_guard_armed[phase]++;
+        entries = 0;
+        for (int i = 0; i < $size(model.ent_valid); i++) entries += model.ent_valid[i];
+        phase_entries_held[phase] += entries;
+      end
+      last_cause = phase >= 0 ? candidate_hold() : -1;
+      last_idle = merge_hold();
+    end
+  end
+
+  function automatic void print_visit_report(int interval);
+    string line;
+    $display("LOAD tick_cycles %0d entries %0d", interval, $size(model.ent_valid));
+    for (int k = 0; k < 5; k++) begin
+      longint total;
+      total = 0;
+      for (int h = 0; h < HOLDS; h++) total += kind_held[k][h];
+      line = $sformatf("VISITS %s %0d cycles %0d", KIND_NAME[k], kind_visits[k], total);
+      for (int h = 0; h < HOLDS; h++) line = {line, $sformatf(" %s %0d", HOLD_NAME[h], kind_held[k][h])};
+      $display("%s", line);
+    end
+    for (int p = 0; p < 2; p++) begin
+      line = $sformatf("PHASE %s cycles %0d tail %0d merge_idle %0d idle_no_descriptor %0d idle_alternate %0d",
+                       p == PHASE_WALK ? "walk" : "scan", phase_cycles[p], phase_tail[p], phase_merge_idle[p],
+                       phase_idle_empty[p], phase_idle_alternate[p]);
+      line = {line, $sformatf(" idle_guard %0d idle_queue %0d idle_blocked %0d idle_other %0d",
+                              phase_idle_guard[p], phase_idle_queue[p], phase_idle_blocked[p], phase_idle_other[p])};
+      line = {line, $sformatf(" arrival_no_entry %0d", phase_arrival_fail[p])};
+      line = {line, $sformatf(" write_backs %0d guard_on %0d guard_armed %0d idle_armed %0d", phase_write_backs[p],
+                              phase_guard_on[p], phase_guard_armed[p], phase_idle_armed[p])};
+      line = {line, $sformatf(" backlog_start %0d backlog_end %0d pool_empty %0d", phase_backlog_start[p],
+                              phase_backlog_end[p], phase_pool_empty[p])};
+      line = {line, $sformatf(" offered %0.4f", phase_cycles[p] > 0 ?
+                              real'(phase_queued_end[p] - phase_queued_start[p]) / real'(phase_cycles[p]) : 0.0)};
+      line = {line, $sformatf(" entries_held %0.1f",
+                              phase_cycles[p] > 0 ? real'(phase_entries_held[p]) / real'(phase_cycles[p]) : 0.0)};
+      $display("%s", line);
+    end
+  endfunction
 
   // Each port's framer takes 99 fragments in 400 cycles from its line, 0.99 a
   // cycle for the four, and queues what the slice has not yet accepted until
@@ -2480,16 +2723,19 @@ module rts_slice_tb;
   // Ticks 1 to 3 find nothing to walk, so they come 1,200 cycles apart. The
   // frames opened in tick 1 under a timeout of 3 fill slot 4, and the timeout
   // lowered to 2 makes tick 4 end with a scan. Tick 5 is due 65,536 cycles
-  // after tick 4, the shortest interval that the specification allows. The
-  // load stops once the work of tick 4 has ended, or else at tick 6.
+  // after tick 4, the shortest interval that the specification allows, or
+  // +load_tick_cycles=N later. The load stops once the work of tick 4 has
+  // ended, or else at tick 6.
   task automatic test_distinct_load();
     logic [11:0] abandoned[PORTS];
     longint work_cycles;
     longint stop_at;
+    int interval;
     int most_walk;
     int taken;
     int on_time;
-    watchdog_cycles = cycle + 200000;
+    if (!$value$plusargs("load_tick_cycles=%d", interval)) interval = MIN_TICK_CYCLES;
+    watchdog_cycles = cycle + 200000 + 2 * (interval - MIN_TICK_CYCLES);
     work_busy = 0;
     ticks_overrun = 0;
     ticks_lost = 0;
@@ -2499,6 +2745,8 @@ module rts_slice_tb;
     work_end_at.delete();
     frags_at_end.delete();
     frags_at_tick.delete();
+    visit_report = $test$plusargs("visit_report");
+    clear_visit_report();
     load_watch = 1;
     expiry_watch = 1;
 
@@ -2514,7 +2762,7 @@ module rts_slice_tb;
         distinct_feed(port);
       join_none
     wait_ticks(2);
-    tick_period = MIN_TICK_CYCLES;
+    tick_period = interval;
     wait_into_tick(20);
     write_timeout(2);
     wait_ticks(1);
@@ -2559,6 +2807,7 @@ module rts_slice_tb;
     $display("FIGURE ticks_lost %0d", ticks_lost);
     $display("FIGURE expiry_lateness_ticks %0d", lateness_max);
     $display("collisions in the load: %0d", collisions_seen);
+    if (visit_report) print_visit_report(interval);
 
     // a tick's work ends before the next tick, and each frame expires in the
     // tick of its deadline
@@ -2640,6 +2889,7 @@ module rts_slice_tb;
     init_end = 0;
     release_cycle = -1;
     frags_counted = 0;
+    frags_queued = 0;
     reclaims = 0;
     lnk_latency_max = 0;
     lnk_latency_count = 0;
