@@ -54,3 +54,43 @@ eco-entries: $(foreach entries,$(ECO_ENTRIES),$(ECO_ENTRIES_BUILD)/$(entries)/do
 	  tail -n 20 $$log | grep -q '^BENCH PASS' || status=1; \
 	done; done; exit $$status
 .PHONY: eco-entries
+
+# The sweep under fragments on distinct contexts (review row R22): the slice
+# bench's distinct_load run of both policies at three lock-table sizes, with
+# tick 5 at the shortest interval of the slice chapter and at the PON frame.
+# A run that misses stays in the table and fails the target.
+SWEEP_LOAD := $(BUILD)/sweep_load
+SWEEP_LOAD_ENTRIES := 24 64 80
+SWEEP_LOAD_INTERVALS := 65536 146875
+SWEEP_LOAD_POLICIES := base revised
+sweep_load_sources = $(if $(filter revised,$(1)),$(eco_sources),$(eco_base_sources))
+sweep_load_logs := $(foreach policy,$(SWEEP_LOAD_POLICIES),$(foreach entries,$(SWEEP_LOAD_ENTRIES), \
+  $(foreach interval,$(SWEEP_LOAD_INTERVALS),$(SWEEP_LOAD)/$(policy)/$(entries)/$(interval).log)))
+
+# $(call sweep_load_copy,POLICY,ENTRIES)
+define sweep_load_copy
+$(SWEEP_LOAD)/$(1)/$(2)/src/done: $(ECO_RTL)/applied $(eco_base_sources) $(ECO_MACRO_MODELS)
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	for file in $(call sweep_load_sources,$(1)); do \
+	  sed 's/parameter int LOCK_ENTRIES = [0-9]*/parameter int LOCK_ENTRIES = $(2)/' $$$$file > $$(@D)/$$$$(basename $$$$file); \
+	done
+	touch $$@
+endef
+
+# $(call sweep_load_run,POLICY,ENTRIES,INTERVAL)
+define sweep_load_run
+$(SWEEP_LOAD)/$(1)/$(2)/$(3).log: $(SWEEP_LOAD)/$(1)/$(2)/src/done
+	-$$(call bench_sim,$$@,rts_slice_tb,$(if $(filter revised,$(1)),+define+REVISED_POLICY) \
+	  $(addprefix $(SWEEP_LOAD)/$(1)/$(2)/src/,$(notdir $(call sweep_load_sources,$(1)))) \
+	  $(ECO_MACRO_MODELS) $(ECO_ICG_MODEL) +test=distinct_load +period_ns=0.851 +load_tick_cycles=$(3) +visit_report)
+	@grep -q '^BENCH \(PASS\|FAIL\)' $$@ || { tail -n 20 $$@; echo "$$@: the run did not end"; rm -f $$@; exit 1; }
+endef
+
+$(foreach policy,$(SWEEP_LOAD_POLICIES),$(foreach entries,$(SWEEP_LOAD_ENTRIES), \
+  $(eval $(call sweep_load_copy,$(policy),$(entries))) \
+  $(foreach interval,$(SWEEP_LOAD_INTERVALS),$(eval $(call sweep_load_run,$(policy),$(entries),$(interval))))))
+
+sweep-load: $(sweep_load_logs)
+	$(or $(PYTHON),python3) checks/sweep_load.py $(sweep_load_logs)
+.PHONY: sweep-load
