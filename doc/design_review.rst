@@ -288,14 +288,21 @@ their cases.
      - None in the change order, which alters the collision alone. The
        bound of section Minimum tick interval assumes fragments that take
        over entries, as the framers' ports send them. Under this load it
-       holds at the built size of 80 entries and not at 24, which stays
-       open (specification, section Lock-table size).
+       holds at 64 and 80 entries and not at 24, where even the PON frame
+       is not met with margin. The 24-entry case stays open
+       (specification, section Lock-table size).
      - slice bench ``test=distinct_load`` on both revisions: framers offer
        0.99 fragments a cycle on distinct contexts, and a scan tick with 996
        walk and 1,024 scan visits has the next tick 65,536 cycles later. At
        80 entries its work ended after 45,163 to 60,466 cycles, with no tick
        late or lost. At 24 entries (``make eco-entries``) it outlasts two
-       tick intervals and a tick is lost (run 15).
+       tick intervals and a tick is lost (run 15). ``make sweep-load`` runs
+       it at 24, 64 and 80 entries with the next tick 65,536 and 146,875
+       cycles later. At 64 and 80 entries the work ended after at most
+       63,642 cycles. At 24 entries a tick is lost at 65,536 cycles, and the
+       work took 139,544 to 156,412 cycles, so that the next tick came late
+       at 146,875 cycles in make's simulator (run record The sweep under a
+       load on distinct contexts at three table sizes, section Results).
    * - R23
      - Revised policy. A fragment meets the sweep's claim of its context at
        ticks ``T`` to ``T + k``. Each yield moves the deadline one tick, so

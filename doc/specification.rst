@@ -656,11 +656,16 @@ accepted range of 24 to 80, and the size is free to follow the cell budget.
 The sweep's rate does not hold over the whole range. With fragments at 0.99
 a cycle on distinct contexts, arrivals take nearly every entry that a
 write-back frees, and the sweep's claims come mostly from the cycles in
-which the merge takes no port. The slice bench's ``distinct_load`` run
-(run 15) gives a tick with a full walk and a scan under that load. At 80
-entries the tick's work ended within the minimum tick interval under both
-policies. At 24 entries it did not, and a later tick was lost. The bound of
-section Minimum tick interval therefore holds at the built size only.
+which the merge takes no port. The slice bench's ``distinct_load`` run gives
+a tick with a full walk and a scan under that load. At 64 and 80 entries the
+tick's work ended within the minimum tick interval under both policies,
+after at most 63,642 cycles. At 24 entries it did not, and a later tick was
+lost. With ticks at the PON frame of 146,875 cycles the same tick took
+139,544 to 156,412 cycles at 24 entries, so a tick can also arrive late at
+that interval (run record The sweep under a load on distinct contexts at
+three table sizes, section Results). The bound of section Minimum tick
+interval therefore holds under this load at the planned size of 64 and the
+built size of 80, and not at 24. Sizes between 24 and 64 were not run.
 
 .. include:: spec/slice.rst
 

@@ -514,11 +514,53 @@ keeps the controller busy from the second to the eighth cycle after its
 ``tick_valid``.
 
 The waits above assume fragments that take entries over, as the framers'
-ports send them. Fragments at 0.99 a cycle on distinct contexts leave the
-sweep only the cycles in which the merge takes no port, and a scan visit
-then took 38 cycles on average at 80 entries (run 15). The tick's work still
-ended within 65,536 cycles at 80 entries, because the walk's visits are
-shorter, but not at 24 entries (specification, section Lock-table size).
+ports send them. Fragments at 0.99 a cycle on distinct contexts need a new
+entry each, and one write-back a cycle bounds the claims of both lanes
+together at one a cycle. The arrival takes every entry that is freed while
+the merge takes ports, so the sweep claims only in the cycles in which the
+merge takes none, and the guard does not shorten the wait. The table gives
+the tick with 996 walk visits and 1,024 scan visits that the slice bench's
+``distinct_load`` run makes under this load, under both policies and in both
+simulators (run record The sweep under a load on distinct contexts at three
+table sizes, section Results).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LOCK_ENTRIES``
+     - cycles a scan visit
+     - cycles a visit over the tick
+     - largest work of the tick (cycles)
+     - ticks 65,536 cycles apart
+     - ticks 146,875 cycles apart
+   * - 24
+     - 86 to 103
+     - 69 to 77
+     - 156,412
+     - not held, a tick is lost
+     - not held with margin (139,544 to 156,412 cycles)
+   * - 64
+     - 32 to 40
+     - 28 to 30
+     - 61,187
+     - held
+     - held
+   * - 80
+     - 30 to 40
+     - 28 to 32
+     - 63,642
+     - held
+     - held
+
+Under this load the minimum interval of 65,536 cycles therefore holds at 64
+and 80 entries only, with the largest work at 97% of it. The PON frame of
+146,875 cycles is not held at every size from 24 to 80. At 24 entries a tick
+may arrive before the work of the tick before has ended even at the PON
+frame. Sizes between 24 and 64 were not run. The figures at 64 and 80
+entries rest partly on the bench's framers, whose load fell to 0.97 a cycle
+during the tick when their buffer banks ran empty. A load that stayed at
+0.99 would leave the sweep fewer cycles (same run record, section Why the
+larger tables leave more cycles without a claim).
 
 Output queues
 -------------
