@@ -191,6 +191,7 @@ module linth_rts_tb;
 
   // core state
   string        test;
+  bit           last_case;
   int           seed;
   int           cycle;
   int           release_edge;
@@ -1194,6 +1195,13 @@ module linth_rts_tb;
       settle();
     read_counters(every);
     $display("ring answers: %0d, frame descriptors: %0d", ring_answers, descriptors_seen);
+    end_case();
+  endtask
+
+  // the last case of a list ends the run
+  task automatic end_case();
+    if (!last_case)
+      return;
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1771,8 +1779,7 @@ module linth_rts_tb;
     wait (release_edge >= 0);
     wait_cycles(FRAG_FIRST + 2);
     ring_read(1, REG_COLLIDED, 32'd0);
-    $display("BENCH PASS");
-    $finish;
+    end_case();
   endtask
 
   // random traffic
@@ -1966,6 +1973,7 @@ module linth_rts_tb;
   endtask
 
   initial begin
+    string names[$];
     ledger = new();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -2049,7 +2057,17 @@ module linth_rts_tb;
     wait_cycles(FRAG_FIRST + 2);
     last_progress = cycle;
 
-    case (test)
+    split_names(test, names);
+    foreach (names[index]) begin
+      last_case = index == names.size() - 1;
+      if (index > 0)
+        restart_core();
+      run_case(names[index]);
+    end
+  end
+
+  task automatic run_case(string name);
+    case (name)
       "workload": run_workload();
       "one_buffer": run_one_buffer();
       "ordering": run_ordering();
@@ -2061,8 +2079,36 @@ module linth_rts_tb;
       "random": run_random();
       "sweep_yield_ring": run_sweep_yield_ring();
       "limits": run_limits();
-      default: fail($sformatf("unknown test %s", test));
+      default: fail($sformatf("unknown test %s", name));
     endcase
-  end
+  endtask
+
+  // Several cases, named by a list such as +test=sweep,limits, run in one simulation. Each ends with the
+  // checks of a whole run, and a core reset of the bench's own length comes before the next.
+  function automatic void split_names(string list, ref string names[$]);
+    int first = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        names.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+  endfunction
+
+  task automatic restart_core();
+    @(posedge clk);
+    #0.3 rst_n = 1'b0;
+    #(RESET_NS);
+    @(posedge clk);
+    #0.4 rst_n = 1'b1;
+    wait (release_edge >= 0);
+    wait_cycles(FRAG_FIRST + 2);
+    set_traffic(1, 1, 0);
+    framers_on = 1'b0;
+    new_frames = 1'b0;
+    tick_period = 4;
+    reuse_port = -1;
+    closed_edge = -1;
+    last_progress = cycle;
+  endtask
 
 endmodule
