@@ -84,7 +84,7 @@
       "+test=ring_reset",
       "+test=core_reset",
       "+test=ticks",
-      "+test=sweep",
+      "+test=sweep,refile_load",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=limits"

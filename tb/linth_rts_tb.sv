@@ -1711,6 +1711,62 @@ module linth_rts_tb;
     finish_run(1'b1, 1'b1);
   endtask
 
+  // Slice 0's sweep refiles contexts through the wheel SRAM while its lock table is full. Ports 0 and 1 open
+  // frames on contexts 0 to 111 in one tick and open them again in the next, so that the walk of their slot two
+  // ticks on refiles each of them into slot start + 3, which is not the held slot. Through that walk ports 0
+  // and 2 send one-buffer frames on other contexts at the merge's full rate. In a cycle in which the claim
+  // register holds port 2 and the sweep attempts a claim on port 0, the write-back engine leaves out every
+  // arrival's entry, so the table stays full and the sweep takes low entries as they are written back. A
+  // refiled port-1 context is then often the only entry that the engine could pick, and only its outstanding
+  // wheel link keeps it from being written back before its new link is formed. The frames expire in the next
+  // tick from the lists that the refiles built.
+  task automatic run_refile_load();
+    int start;
+    int guard;
+    logic [1:0] status;
+    logic [31:0] data;
+    set_timeouts(2, 2);
+    ticks_wanted = 1;
+    wait_cycles(100);
+    set_traffic(1, 1, 8);
+    new_frames = 1'b0;
+    start = tick_number;
+
+    // filed in slot start + 2
+    for (int number = 0; number < 112; number++)
+      for (int port = 0; port < 2; port++) begin
+        push_frame(port, number, 1, 1'b0);
+        planned[port * CONTEXTS + number] = 1'b1;
+      end
+    wait_framers(4000);
+
+    // opened again, and eight new frames a port filed in slot start + 3
+    advance_to_tick(start + 1, 20);
+    for (int number = 0; number < 120; number++)
+      for (int port = 0; port < 2; port++) begin
+        push_frame(port, number, 1, 1'b0);
+        planned[port * CONTEXTS + number] = 1'b1;
+      end
+    wait_framers(4000);
+
+    // load through the walk of slot start + 2
+    for (int index = 0; index < 300; index++)
+      for (int port = 0; port < 4; port += 2)
+        push_frame(port, 144 + index % 112, 1, 1'b1);
+    advance_to_tick(start + 2, 0);
+    wait_framers(8000);
+
+    // The walk of slot start + 3 can start well after its tick, because the tick waits for the loaded walk.
+    advance_to_tick(start + 3, 0);
+    guard = 0;
+    do begin
+      wait_cycles(100);
+      ring_access(1'b0, 0, REG_EXPIRED, '0, status, data);
+      guard++;
+    end while (data != 32'(expired[0]) && guard < 40);
+    finish_run(1'b1, 1'b0);
+  endtask
+
   task automatic advance_to_tick(int number, int quiet);
     ticks_wanted = 1;
     while (tick_number != number)
@@ -2079,11 +2135,12 @@ module linth_rts_tb;
       "random": run_random();
       "sweep_yield_ring": run_sweep_yield_ring();
       "limits": run_limits();
+      "refile_load": run_refile_load();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
-  // Several cases, named by a list such as +test=sweep,limits, run in one simulation. Each ends with the
+  // Several cases, named by a list such as +test=sweep,refile_load, run in one simulation. Each ends with the
   // checks of a whole run, and a core reset of the bench's own length comes before the next.
   function automatic void split_names(string list, ref string names[$]);
     int first = 0;
