@@ -191,6 +191,7 @@ module linth_rts_tb;
 
   // core state
   string        test;
+  bit           last_case;
   int           seed;
   int           cycle;
   int           release_edge;
@@ -1194,6 +1195,13 @@ module linth_rts_tb;
       settle();
     read_counters(every);
     $display("ring answers: %0d, frame descriptors: %0d", ring_answers, descriptors_seen);
+    end_case();
+  endtask
+
+  // the last case of a list ends the run
+  task automatic end_case();
+    if (!last_case)
+      return;
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1703,6 +1711,62 @@ module linth_rts_tb;
     finish_run(1'b1, 1'b1);
   endtask
 
+  // Slice 0's sweep refiles contexts through the wheel SRAM while its lock table is full. Ports 0 and 1 open
+  // frames on contexts 0 to 111 in one tick and open them again in the next, so that the walk of their slot two
+  // ticks on refiles each of them into slot start + 3, which is not the held slot. Through that walk ports 0
+  // and 2 send one-buffer frames on other contexts at the merge's full rate. In a cycle in which the claim
+  // register holds port 2 and the sweep attempts a claim on port 0, the write-back engine leaves out every
+  // arrival's entry, so the table stays full and the sweep takes low entries as they are written back. A
+  // refiled port-1 context is then often the only entry that the engine could pick, and only its outstanding
+  // wheel link keeps it from being written back before its new link is formed. The frames expire in the next
+  // tick from the lists that the refiles built.
+  task automatic run_refile_load();
+    int start;
+    int guard;
+    logic [1:0] status;
+    logic [31:0] data;
+    set_timeouts(2, 2);
+    ticks_wanted = 1;
+    wait_cycles(100);
+    set_traffic(1, 1, 8);
+    new_frames = 1'b0;
+    start = tick_number;
+
+    // filed in slot start + 2
+    for (int number = 0; number < 112; number++)
+      for (int port = 0; port < 2; port++) begin
+        push_frame(port, number, 1, 1'b0);
+        planned[port * CONTEXTS + number] = 1'b1;
+      end
+    wait_framers(4000);
+
+    // opened again, and eight new frames a port filed in slot start + 3
+    advance_to_tick(start + 1, 20);
+    for (int number = 0; number < 120; number++)
+      for (int port = 0; port < 2; port++) begin
+        push_frame(port, number, 1, 1'b0);
+        planned[port * CONTEXTS + number] = 1'b1;
+      end
+    wait_framers(4000);
+
+    // load through the walk of slot start + 2
+    for (int index = 0; index < 300; index++)
+      for (int port = 0; port < 4; port += 2)
+        push_frame(port, 144 + index % 112, 1, 1'b1);
+    advance_to_tick(start + 2, 0);
+    wait_framers(8000);
+
+    // The walk of slot start + 3 can start well after its tick, because the tick waits for the loaded walk.
+    advance_to_tick(start + 3, 0);
+    guard = 0;
+    do begin
+      wait_cycles(100);
+      ring_access(1'b0, 0, REG_EXPIRED, '0, status, data);
+      guard++;
+    end while (data != 32'(expired[0]) && guard < 40);
+    finish_run(1'b1, 1'b0);
+  endtask
+
   task automatic advance_to_tick(int number, int quiet);
     ticks_wanted = 1;
     while (tick_number != number)
@@ -1771,8 +1835,7 @@ module linth_rts_tb;
     wait (release_edge >= 0);
     wait_cycles(FRAG_FIRST + 2);
     ring_read(1, REG_COLLIDED, 32'd0);
-    $display("BENCH PASS");
-    $finish;
+    end_case();
   endtask
 
   // random traffic
@@ -1966,6 +2029,7 @@ module linth_rts_tb;
   endtask
 
   initial begin
+    string names[$];
     ledger = new();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -2049,7 +2113,17 @@ module linth_rts_tb;
     wait_cycles(FRAG_FIRST + 2);
     last_progress = cycle;
 
-    case (test)
+    split_names(test, names);
+    foreach (names[index]) begin
+      last_case = index == names.size() - 1;
+      if (index > 0)
+        restart_core();
+      run_case(names[index]);
+    end
+  end
+
+  task automatic run_case(string name);
+    case (name)
       "workload": run_workload();
       "one_buffer": run_one_buffer();
       "ordering": run_ordering();
@@ -2061,8 +2135,37 @@ module linth_rts_tb;
       "random": run_random();
       "sweep_yield_ring": run_sweep_yield_ring();
       "limits": run_limits();
-      default: fail($sformatf("unknown test %s", test));
+      "refile_load": run_refile_load();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-  end
+  endtask
+
+  // Several cases, named by a list such as +test=sweep,refile_load, run in one simulation. Each ends with the
+  // checks of a whole run, and a core reset of the bench's own length comes before the next.
+  function automatic void split_names(string list, ref string names[$]);
+    int first = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        names.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+  endfunction
+
+  task automatic restart_core();
+    @(posedge clk);
+    #0.3 rst_n = 1'b0;
+    #(RESET_NS);
+    @(posedge clk);
+    #0.4 rst_n = 1'b1;
+    wait (release_edge >= 0);
+    wait_cycles(FRAG_FIRST + 2);
+    set_traffic(1, 1, 0);
+    framers_on = 1'b0;
+    new_frames = 1'b0;
+    tick_period = 4;
+    reuse_port = -1;
+    closed_edge = -1;
+    last_progress = cycle;
+  endtask
 
 endmodule
