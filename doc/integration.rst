@@ -231,13 +231,17 @@ of the block, since their drops add.
 
 The two shares use the whole 3% and leave none of it to the chip. The drop
 of the chip's grid up to the M9 straps comes on top of the block's and must
-be budgeted in the chip's plan. In run 15 the worst drop was 0.48% at the
-top, 0.38% in the slice of either revision and 0.65% in the buffer manager.
+be budgeted in the chip's plan. In run 16 the worst drop was 1.58% at the
+top, with the partitions' power drawn through their supply pins, 0.38% in
+the slice of either revision and 0.65% in the buffer manager. The top's
+worst point lies over the buffer manager, whose density needs the denser M7
+straps that the top places over it.
 
 Sign-off takes power at TT from each level's sustained workload run. In
-run 15 the whole sign-off runs gave 34.2 mW for each slice (34.3 mW in the
-revised revision), 55.0 mW for the buffer manager and 6.5 mW for the top's
-logic outside the partitions, which is 198.4 mW for the base block. The
+run 16 the whole sign-off runs gave 34.2 mW for each slice (34.3 mW in the
+revised revision) and 55.0 mW for the buffer manager, and the top, which
+counts each partition with its own run's power, gave 198.7 mW for the base
+block (198.8 mW revised). The
 SRAMs draw 132.4 mW of it. Their views are
 typical-only, and these figures and the drops that rest on them are
 estimates.

@@ -176,7 +176,20 @@ top, which holds every mutant of the draw, in place of
 Not run
 -------
 
-The check's own mutants run was not repeated, so its table still lists
-mutant 100 as a survivor until the next sign-off run. The other mutants
-were not run against the new case. Gate-level simulation and coverage were
+The other mutants were not run against the new case outside sign-off. Gate-level simulation and coverage were
 not run, and the project's simulator ran only the runs named above.
+
+In sign-off
+-----------
+
+The whole sign-off runs of release 1.0.1 (run 16, make signoff from a clean
+clone) caught mutant 100 at both tops, with the run that this case joins:
+
+.. code-block:: text
+
+   100,control,caught,"test=sweep,refile_load","rtl/slice/lock_table.sv:150: ..."
+
+The base top's mutants check then caught 100% of its control mutants, and
+the revised top's 95%, whose one control survivor is mutant 110, shown
+equivalent in run 15. The tops' bench lists took 37.0 s and 37.7 s there,
+with the release bars' runs loading the same machine.

@@ -419,3 +419,53 @@ there is one.
      - 0
      - 4,154
      - ``make signoff`` from a clean clone: 28 checks pass, frozen open (pending, tool:, three attempts), release bars FAIL on frozen alone
+   * - 16
+     - ``rts_slice``
+     - routed repair
+     - +4.1
+     - 0
+     - +10.3
+     - 516
+     - 0
+     - 9,291
+     - ``make signoff`` from a clean clone (``16_release.rst``), layout byte-identical to run 15: whole sign-off run PASS, release bars PASS, setup +18.5 ps, hold +9.5 ps
+   * - 16
+     - ``rts_bufmgr``
+     - routed repair
+     - +46.6
+     - 0
+     - +16.5
+     - 1
+     - 0
+     - 808
+     - ``make signoff`` from a clean clone, layout byte-identical to run 15: whole sign-off run PASS, release bars PASS, setup +61.5 ps, hold +16.2 ps
+   * - 16
+     - ``linth_rts``
+     - routed repair
+     - +3.9
+     - 0
+     - +15.3
+     - 54
+     - 0
+     - 4,145
+     - ``make signoff`` from a clean clone, M7 straps at 2.7 um over the buffer manager: whole sign-off run PASS with both partitions hardened (levels 2 of 2), release bars PASS, setup +8.4 ps, hold +15.2 ps, drop 1.58%
+   * - 16
+     - ``rts_slice_eco``
+     - change order
+     - +3.7
+     - 0
+     - +10.3
+     - 516
+     - 0
+     - 9,305
+     - ``make signoff`` from a clean clone, layout byte-identical to run 15: whole sign-off run PASS, release bars PASS, 163 cells added, 13 removed, none moved
+   * - 16
+     - ``linth_rts_eco``
+     - the base top's database
+     - +3.9
+     - 0
+     - +15.3
+     - 54
+     - 0
+     - 4,145
+     - ``make signoff`` from a clean clone: whole sign-off run PASS, frozen 4 of 4 against the base top's netlist, frozen_layout pass, levels 2 of 2, release bars PASS

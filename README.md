@@ -13,17 +13,16 @@ master and the timebase.
 
 <img src="runs/linth_rts_routed.png" alt="The routed top level" width="480">
 
-**Release 1.0.** Every figure below comes from run 15: one `make signoff`
-of commit 0312c87 from a clean clone with an empty build folder, and
-`make signoff-release` beside it on the same build (`runs/15_release.rst`).
-Every level of the base revision and the revised slice pass their whole
-sign-off runs (SIGNOFF PASS), under the release bars too. The revised top
-passes 28 of its checks, and its frozen check is open in `signoff/pending`
-with a reason of the sign-off command's (`tool:`): its layout is the base
-top's database itself, which the command will not compare with itself, and
-three attempts to give it a start it accepts missed. The project's own
-checks pass at every level of both revisions. The commits after 0312c87
-change documents, run records and `runs/signoff.csv` only.
+**Release 1.0.1.** Every figure below comes from run 16: one `make signoff`
+of commit ac4100c from a clean clone with an empty build folder, with
+`make signoff-release` beside it on the same build and `make handoff` after
+it (`runs/16_release.rst`). Every level of both revisions passes its whole
+sign-off run (SIGNOFF PASS), under the release bars too. Each top signs off
+over its hardened partitions: the `levels` check finds each slice and the
+buffer manager signed on the same GDS and RTL, and the top's drop analysis
+counts their power. The project's own checks pass at every level of both
+revisions. The commits after ac4100c change documents, run records and
+`runs/signoff.csv` only.
 
 ## Revisions
 
@@ -46,32 +45,33 @@ the revised slice in all four places.
 
 ## Targets and results
 
-Every figure below is from run 15 (commit 0312c87, whose design, bench and
+Every figure below is from run 16 (commit ac4100c, whose design, bench and
 layout files are those of this commit), recorded in `runs/signoff.csv` and
-`runs/15_release.rst`.
+`runs/16_release.rst`.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | limit | slice | revised slice | buffer manager | top | revised top |
 |---|---|---|---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | PASS | PASS | PASS | PASS | 28 checks pass; frozen open (`tool:`) |
-| whole sign-off run, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | FAIL on the open frozen check |
-| setup, worst of both modes and all corners | 0 ps at 0.851 ns | +18.5 ps | +16.7 ps | +61.5 ps | +10.7 ps | +10.7 ps |
-| hold, worst of all corners | 0 ps | +9.5 ps | +9.5 ps | +16.2 ps | +13.6 ps | +13.6 ps |
-| static IR drop | 1% a partition, 2% at the top | 0.38% | 0.38% | 0.65% | 0.48% | 0.48% |
+| whole sign-off run | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
+| whole sign-off run, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
+| setup, worst of both modes and all corners | 0 ps at 0.851 ns | +18.5 ps | +16.7 ps | +61.5 ps | +8.4 ps | +8.4 ps |
+| hold, worst of all corners | 0 ps | +9.5 ps | +9.5 ps | +16.2 ps | +15.2 ps | +15.2 ps |
+| static IR drop | 1% a partition, 2% at the top (the partitions' power included) | 0.38% | 0.38% | 0.65% | 1.58% | 1.58% |
 | fragments a cycle | 0.99 a slice, 3.96 at the top | 0.993 | 0.993 | | 4.00 | 4.00 |
 | allocations and writes a cycle | 7.92 each | | | 8 and 8 | | |
 | fragment to its link-write request | at most 7 cycles | 6 | 6 | | | |
 | a tick with a full walk and a scan at 0.99 fragments a cycle on distinct contexts (review row R22) | work ends within 65,536 cycles, no tick lost | 51,736 cycles, none lost | 45,163 cycles, none lost | | | |
+| hardened partitions signed on the same GDS and RTL (`levels`) | pass | | | | pass, 2 of 2 | pass, 2 of 2 |
 | coverage, lines and branches | 90% | 100%, 100% | 99.7%, 99.7% | 100%, 100% | 99.8%, 99.8% | 99.8%, 99.8% |
-| mutants caught, all and control | 85%, 70% | 93.3%, 100% | 93.3%, 100% | 96.7%, 100% | 93.3%, 95% | 93.3%, 90% |
+| mutants caught, all and control | 85%, 70% | 93.3%, 100% | 93.3%, 100% | 96.7%, 100% | 93.3%, 100% | 93.3%, 95% |
 | outline (die area) | 20,114 / 4,072.4 / 109,971.5 um2 | 20,114 | 20,114 | 4,072.3 | 109,971.4 | 109,971.4 |
-| cells added plus moved by the change order | at most 300 | | 163 + 0 | | | 0 (top unchanged) |
-| power, sign-off workload at TT | | 34.2 mW | 34.3 mW | 55.0 mW | 6.5 mW of its own logic | 6.5 mW of its own logic |
+| cells added plus moved by the change order | at most 300 | | 163 + 0 | | | 0 (top unchanged; frozen against the base top's netlist, and its database byte-identical) |
+| power, sign-off workload at TT | | 34.2 mW | 34.3 mW | 55.0 mW | 198.7 mW with its partitions | 198.8 mW with its partitions |
 | synthesized cells (sign-off's synthesis) | planned at RTL freeze | 44,874 | 45,375 | 4,092 | 14,745 | 14,745 |
-| flat setup at SS / hold at FF, chip | 0 ps | | | | +5.8 ps / +9.5 ps | +6.8 ps / +9.4 ps |
+| flat setup at SS / hold at FF, chip | 0 ps | | | | +5.0 ps / +9.5 ps | +12.0 ps / +9.4 ps |
 | lock claim loop, setup at SS / FF (`u_slice0`) | 0 ps | | | | +50.0 ps / +386.6 ps | +49.2 ps / +386.1 ps |
-| clock offset of each partition from the top's registers | 10 ps at SS and FF | | | | -3.6 to +3.4 ps (SS), +1.4 to +7.7 ps (FF) | -3.6 to +3.8 ps (SS), +1.4 to +8.0 ps (FF) |
-| SLVT share of the chip's cells | 28% | | | | 11.00% | 11.07% |
+| clock offset of each partition from the top's registers | 10 ps at SS and FF | | | | -4.6 to +1.3 ps (SS), 0.0 to +4.7 ps (FF) | -4.1 to +1.7 ps (SS), 0.0 to +5.0 ps (FF) |
+| SLVT share of the chip's cells | 28% | | | | 11.08% | 11.15% |
 | SRAM power (typical-only views, estimate) | at or above the specification's assumption, so that the drop is not understated (review row R10) | | | | 132.4 mW against 72 mW assumed | 132.4 mW |
 | aspect ratio, channels | about 2:1, at most 10 um | | | | 1.97:1, 9.73 um | the same |
 | scan shift through every chain, four-state run from reset | pass | pass | pass | pass | pass | pass |
@@ -88,38 +88,45 @@ change order's review, rows R20 to R30); the protocol and reference models;
 the RTL and self-checking testbenches of every level under both policies;
 constraints by level and mode; the layout flow of every level to GDS, the
 change order's layout stage, and the hand-off views of both revisions
-(`make handoff`); one `make signoff` from a clean clone (run 15), in which
-the whole sign-off runs of the three base levels and the revised slice pass,
-under the release bars too; scan shift, four-state runs, clock reports and
-the floorplan check of every level; flat timing, clock offsets, SLVT share
-and SRAM power of both revisions.
+(`make handoff`); one `make signoff` from a clean clone (run 16), in which
+the whole sign-off runs of all five configurations pass, under the release
+bars too, with each top signed off over its hardened partitions; the
+revised top's frozen check, against the base top's routed netlist, with
+placement, pins and outline shown by a byte comparison of the databases
+(`make frozen-linth_rts_eco`, a row of `make signoff`); mutant 100 of both
+tops, caught by the top bench's `refile_load` case (run 16); scan shift,
+four-state runs, clock reports and the floorplan check of every level; flat
+timing, clock offsets, SLVT share and SRAM power of both revisions.
 
 Open:
 
-- The revised top's frozen check (pending row `linth_rts_eco:frozen`,
-  `tool:`). Sign-off refuses a start that is the final layout itself, cannot
-  read the router tool's newer .odb as a start, and a top rebuilt for the
-  revision is a different top that the change order does not allow (run 15).
-  `make frozen-linth_rts_eco` stands in and finds the revised top's database
-  byte-identical to the base top's. The revised top is therefore SIGNOFF
-  OPEN, and FAIL under the release bars, with every other check passing.
-- Review row R22 at 24 lock entries. With fragments at 0.99 a cycle on
-  distinct contexts, a tick's walk and scan outlast the minimum tick
-  interval at 24 entries under both policies, and a later tick is lost
-  (`make eco-entries` fails its two `distinct_load` runs at 24). At the built
-  size of 80 the same case passes in both revisions. The arrivals'
-  throughput holds over 24 to 80; the sweep's rate under this load does not
-  (specification, section Lock-table size).
-- Mutant 100 of both tops (lock entry 17's `link_wait` in slice 0) has no
-  killing run: reaching it needs a refile through the wheel SRAM with
-  entries 18 to 79 held, and such a run does not fit the top bench's time.
-  The other survivors of every draw are shown equivalent in runs 12 and 15,
-  which sign-off still counts as survivors.
-- The top bench's runs took 31.7 s (base) and 31.0 s (revised) of simulator
-  time in run 15, against sign-off's aim of 40 s; the revised bench lists
-  hold twelve runs, the most the bench takes, so new slice cases join a list.
-- CI: a clean-clone `.ci/run` of commit 79dc029 passed (101 checks, exit 0)
-  in 1,163 s; the later commits change documents and run records only.
+- Review row R22 below 64 lock entries. With fragments at 0.99 a cycle on
+  distinct contexts, a tick's walk and scan took at most 63,642 cycles at
+  64 and 80 entries, within the minimum tick interval of 65,536. At 24
+  entries a tick is lost at that interval under both policies, and even
+  with ticks at the PON frame of 146,875 cycles the work took 139,544 to
+  156,412 cycles, so the frame is not held there with margin
+  (`make sweep-load` and `make eco-entries` fail their runs at 24 entries;
+  run 16, the sweep under a load on distinct contexts). Sizes between 24
+  and 64 were not run. The built size is 80. The arrivals' throughput holds
+  over 24 to 80; the sweep's rate under this load does not (specification,
+  section Lock-table size).
+- The top bench's runs took 37.0 s (base) and 37.7 s (revised) of simulator
+  time in run 16, on a loaded machine, against sign-off's limit of 40 s.
+  The revised lists hold twelve runs, the most the bench takes, so new
+  cases join an existing run.
+- The tops' survivors 13, 14 and, at the revised top, 110 are shown
+  equivalent by written arguments with simulation probes (runs 12 and 15),
+  not by formal proofs; sign-off still counts them as survivors.
+- The top's drop is 1.58% against its 2% limit once the partitions' power is
+  counted. The grid change's commit message quoted 0.45%, from a run that
+  left the partitions' power out (run 16, section The partitions as
+  hardened blocks).
+- The lock check read N/A in run 16's clone, which had no lock beside it;
+  `signoff lock` in the project's checkout at the same commit passed.
+- CI: a clean-clone `.ci/run` of commit ac4100c with an empty HOME passed
+  (101 checks, exit 0) in 1,299 s; the later commits change documents and
+  run records only.
 
 ## Building
 
@@ -141,6 +148,8 @@ gives their versions and which one runs each step).
 | `make targets` | flat timing (with the lock loops apart), clock offsets, SLVT share and SRAM power from the whole sign-off runs |
 | `make eco-entries` | the revised slice bench at 24 and 80 lock entries |
 | `make throughput` | the base slice's workload at 24 and 80 lock entries |
+| `make sweep-load` | the slice bench's `distinct_load` tick under both policies at 24, 64 and 80 lock entries and two tick intervals, as one table (review row R22; fails on its listed misses at 24) |
+| `make frozen-linth_rts_eco` | the revised top's database compared byte for byte with the base top's |
 | `make model` | the protocol models (needs Debian's rumur; outside CI) |
 
 A stage is redone when the content of its inputs changes. Build results go
@@ -160,5 +169,5 @@ to `build/`, which is never committed.
 | `flow/` | one script per layout stage, and each level's settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `checks/` | CI and the project's own checks |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations and locked limits; a pending list when an item is open (none in release 1.0.1) |
 | `runs/` | table of runs, run records, layout pictures |
