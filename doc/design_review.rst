@@ -8,7 +8,12 @@ reading the architecture, and rows R17 to R19 by the slice pipeline model
 (specification, chapter Protocol models). Every fix below is part of the
 specification, and R12 is the one finding that led to no change. Rows R20
 to R30 come from the review of the change order's revised drop policy, made
-in the same way on the requirements and the plan of the change alone.
+in the same way on the requirements and the plan of the change alone. Rows
+R31 to R33 come from the review of release 1.1, which gives the sweep its
+share of the lock table. It was made in the same way on the requirements and
+the plan of the change, and also read the slice chapter, the run record The
+sweep under a load on distinct contexts at three table sizes, and the RTL of
+the slice's merge, sweep controller and lock table.
 
 Bench runs are named as the benches name them (``test=NAME``), model runs as
 the chapter Protocol models names them, and directed tests by the names of
@@ -283,26 +288,22 @@ their cases.
        one a cycle. At 0.99 fragments a cycle on distinct contexts the sweep
        gets about 1,469 visits per PON frame, so a scan tick with more than
        445 walk visits overruns it. The revision adds the arrival's entry
-       and the revisit in ``T + 1`` to each collision.
+       and the revisit in ``T + 1`` to each collision. In release 1.0.1 a
+       scan tick's work held the minimum interval at 64 and 80 entries only,
+       and took 139,544 to 156,412 cycles at 24 (run record The sweep under
+       a load on distinct contexts at three table sizes, section Results).
      - high at that load, in both revisions
-     - None in the change order, which alters the collision alone. The
-       bound of section Minimum tick interval assumes fragments that take
-       over entries, as the framers' ports send them. Under this load it
-       holds at 64 and 80 entries and not at 24, where even the PON frame
-       is not met with margin. The 24-entry case stays open
-       (specification, section Lock-table size).
-     - slice bench ``test=distinct_load`` on both revisions: framers offer
-       0.99 fragments a cycle on distinct contexts, and a scan tick with 996
-       walk and 1,024 scan visits has the next tick 65,536 cycles later. At
-       80 entries its work ended after 45,163 to 60,466 cycles, with no tick
-       late or lost. At 24 entries (``make eco-entries``) it outlasts two
-       tick intervals and a tick is lost (run 15). ``make sweep-load`` runs
-       it at 24, 64 and 80 entries with the next tick 65,536 and 146,875
-       cycles later. At 64 and 80 entries the work ended after at most
-       63,642 cycles. At 24 entries a tick is lost at 65,536 cycles, and the
-       work took 139,544 to 156,412 cycles, so that the next tick came late
-       at 146,875 cycles in make's simulator (run record The sweep under a
-       load on distinct contexts at three table sizes, section Results).
+     - Release 1.1, in both revisions. The starvation guard stops the merge
+       until its claim issues, a later guard takes over an armed one, and
+       the write-back engine takes the held key's entry first (slice
+       chapter, sections Starvation guard and Write-back engine). A visit's
+       wait and a tick's work are then bounded at every size from 24 to 80,
+       within the minimum interval (slice chapter, section Minimum tick
+       interval).
+     - ``make sweep-load``: the slice bench's scan tick under both policies
+       at 24, 32, 48, 64 and 80 entries, with framers that never run short
+       of buffers and the next tick 65,536 and 146,875 cycles later (run
+       record The sweep under an unlimited load at five table sizes)
    * - R23
      - Revised policy. A fragment meets the sweep's claim of its context at
        ticks ``T`` to ``T + k``. Each yield moves the deadline one tick, so
@@ -362,3 +363,50 @@ their cases.
      - low
      - The interface manual gives both for each revision.
      - slice bench ``test=random`` under both policies
+   * - R31
+     - Release 1.1 as first planned, with 80 entries and 0.99 fragments a
+       cycle on distinct contexts. The guard stops the merge, its claim
+       issues two cycles later, and one or two more candidates claim entries
+       freed meanwhile. The arrivals then take every freed entry again, and
+       the next guard could be set only once the armed guard's entry was
+       released, which the round-robin write-back reaches after about 77
+       cycles. One guard serves at most three visits in 55 to 80 cycles, and
+       2,048 visits take 37,000 to 60,000 cycles against the 32,768 aimed
+       at.
+     - high
+     - A candidate that has waited 8 cycles sets the guard while an earlier
+       one is armed, and the new guard takes over with its own port and
+       entry (slice chapter, section Starvation guard).
+     - ``make sweep-load`` at 24, 32, 48, 64 and 80 entries under both
+       policies (run record The sweep under an unlimited load at five table
+       sizes); slice pipeline model, starvation check under both policies
+   * - R32
+     - A write-back priority for the held key with a readiness search of its
+       own over 80 entries costs about 140 cells, and the revised slice's
+       change order has already added 163 of its 300 (run record One make
+       signoff of both revisions, release 1.0).
+     - medium
+     - Each revision's release 1.1 change is a layout change of its own, of
+       at most 300 cells added plus moved. The priority pick starts from
+       flops: the held candidate's wait mask takes the place of the
+       round-robin mask, and no new search over the entries is added (about
+       85 cells; slice chapter, section Write-back engine).
+     - change-order stage count of added and moved cells in the slice of
+       each revision
+   * - R33
+     - The release's first target had framers keep up 0.99 fragments a
+       cycle on distinct contexts through a tick with a full walk and scan.
+       That needs 0.99 x 146,875 + 2,048 = 147,454 entry releases in a PON
+       frame of 146,875 cycles, and 0.99 x 65,536 + 2,048 = 66,929 in the
+       minimum interval, against one release a cycle. The framers fall
+       behind by about 580 and 1,390 fragments a tick, run out of buffers
+       and slow down, so a bound measured that way rests on the source
+       slowing.
+     - high
+     - The target names framers that never run short of buffers and reports
+       the arrivals' accepted rate over the tick's work and over the
+       interval. The specification states the loss for each visit and the
+       backlog that a tick can leave (section Throughput).
+     - ``make sweep-load`` at 24, 32, 48, 64 and 80 entries under both
+       policies (run record The sweep under an unlimited load at five table
+       sizes)
