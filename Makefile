@@ -38,6 +38,11 @@ include checks/release.mk
 design_json = $(if $(filter linth_rts,$(1)),design.json,$(if $(filter linth_rts_eco,$(1)),design_eco.json,designs/$(1).json))
 rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1)) 2>/dev/null)
 
+# The slice's stages take its RTL as release 1.0.1 had it (eco/eco.mk).
+RELEASED_RTL_FILES = $(patsubst rtl/%,$(BUILD)/released/rtl/%,$(call rtl_files,rts_slice))
+layout_rtl_files = $(if $(filter rts_slice,$(1)),$(RELEASED_RTL_FILES),$(call rtl_files,$(1)))
+$(foreach file,$(RELEASED_RTL_FILES),$(eval $(STAMPS)/$(file).sha: $(BUILD)/released/rtl/applied))
+
 # Content stamps: a stamp is rewritten only when the sum of its file
 # changes, so a stage reruns on new content and never on a new date.
 $(STAMPS)/%.sha: FORCE
@@ -84,11 +89,11 @@ section_of_eco = views clock routing
 define level_rules
 
 # synthesis
-$(BUILD)/$(1)/synth.v: $(call stamp,$(call rtl_files,$(1)) tools/synth.tcl tools/tools.mk flow/platform.tcl $(call sdc_of,$(1))) \
+$(BUILD)/$(1)/synth.v: $(call stamp,$(call layout_rtl_files,$(1)) tools/synth.tcl tools/tools.mk flow/platform.tcl $(call sdc_of,$(1))) \
     $(call sections,$(1),synthesis) $(STAMPS)/tools.version
 	@test -n "$(call rtl_files,$(1))" || { echo "$(call design_json,$(1)) names no RTL"; exit 1; }
 	mkdir -p $(BUILD)/$(1)
-	printf '%s\n' $(call rtl_files,$(1)) > $(BUILD)/$(1)/rtl.f
+	printf '%s\n' $(call layout_rtl_files,$(1)) > $(BUILD)/$(1)/rtl.f
 	$(call synthesize,$(1),$(BUILD)/$(1),$(BUILD)/$(1)/rtl.f)
 
 synth-$(1): $(BUILD)/$(1)/synth.v

@@ -11,11 +11,15 @@ eco_rtl_files = $(patsubst build/flow/%,$(BUILD)/%,$(call rtl_files,$(ECO_LEVEL)
 $(BUILD)/rts_slice/synth_choices.txt: $(BUILD)/rts_slice/synth.v
 	@test -f $@ || { echo "$@ is missing: synthesize the base slice again"; exit 1; }
 
-$(ECO_BUILD)/synth.v: $(ECO_RTL)/applied $(call stamp,$(filter-out $(ECO_RTL)/%,$(eco_rtl_files)) tools/synth.tcl tools/tools.mk \
+# The revised slice of release 1.0.1 is synthesized from the released RTL
+# with the released policy patch, as it was then.
+released_eco_rtl_files = $(patsubst $(ECO_RTL)/%,$(RELEASED_ECO)/rtl/%,$(eco_rtl_files))
+
+$(ECO_BUILD)/synth.v: $(RELEASED_ECO)/rtl/applied $(call stamp,$(filter-out $(RELEASED_ECO)/%,$(released_eco_rtl_files)) tools/synth.tcl tools/tools.mk \
     flow/platform.tcl $(call sdc_of,rts_slice)) $(call sections,rts_slice,synthesis) $(STAMPS)/tools.version \
     $(BUILD)/rts_slice/synth_choices.txt
 	mkdir -p $(ECO_BUILD)
-	printf '%s\n' $(eco_rtl_files) > $(ECO_BUILD)/rtl.f
+	printf '%s\n' $(released_eco_rtl_files) > $(ECO_BUILD)/rtl.f
 	SYNTH_LIKE=$(BUILD)/rts_slice/synth_choices.txt $(call synthesize,rts_slice,$(ECO_BUILD),$(ECO_BUILD)/rtl.f)
 
 $(ECO_BUILD)/13_change_order.odb: $(BUILD)/rts_slice/$(last_stage).odb $(ECO_BUILD)/synth.v \

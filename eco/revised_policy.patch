@@ -1,6 +1,6 @@
 diff -ruN a/rtl/slice/claim_priority.sv b/rtl/slice/claim_priority.sv
---- a/rtl/slice/claim_priority.sv	2026-12-23 02:32:28.232848962 +0000
-+++ b/rtl/slice/claim_priority.sv	2026-12-23 02:59:48.158560342 +0000
+--- a/rtl/slice/claim_priority.sv	2026-12-23 22:26:26.528040698 +0000
++++ b/rtl/slice/claim_priority.sv	2026-12-23 22:26:26.516862012 +0000
 @@ -4,16 +4,20 @@
    input  logic same_key,
    output logic arrival_claims,
@@ -30,8 +30,8 @@ diff -ruN a/rtl/slice/claim_priority.sv b/rtl/slice/claim_priority.sv
  
  endmodule
 diff -ruN a/rtl/slice/lock_table.sv b/rtl/slice/lock_table.sv
---- a/rtl/slice/lock_table.sv	2026-12-23 02:32:28.233267956 +0000
-+++ b/rtl/slice/lock_table.sv	2026-12-23 02:59:48.334235571 +0000
+--- a/rtl/slice/lock_table.sv	2026-12-23 22:26:26.528238929 +0000
++++ b/rtl/slice/lock_table.sv	2026-12-23 22:26:26.521879761 +0000
 @@ -18,6 +18,8 @@
    input  logic               sweep_room,
    output logic               sweep_issue,
@@ -87,9 +87,9 @@ diff -ruN a/rtl/slice/lock_table.sv b/rtl/slice/lock_table.sv
    end
  
 diff -ruN a/rtl/slice/rts_slice.sv b/rtl/slice/rts_slice.sv
---- a/rtl/slice/rts_slice.sv	2026-12-23 02:32:28.233544695 +0000
-+++ b/rtl/slice/rts_slice.sv	2026-12-23 02:32:43.800414277 +0000
-@@ -68,6 +68,8 @@
+--- a/rtl/slice/rts_slice.sv	2026-12-23 22:26:26.528381075 +0000
++++ b/rtl/slice/rts_slice.sv	2026-12-23 22:26:26.521987563 +0000
+@@ -69,6 +69,8 @@
    logic               sweep_room;
    logic               sweep_issue;
    logic [ENTRIES-1:0] sweep_entry;
@@ -98,7 +98,7 @@ diff -ruN a/rtl/slice/rts_slice.sv b/rtl/slice/rts_slice.sv
    logic [ENTRIES-1:0] take_held;
    logic [ENTRIES-1:0] frag_held;
    logic [ENTRIES-1:0] sweep_held;
-@@ -202,6 +204,8 @@
+@@ -204,6 +206,8 @@
      .sweep_room      (sweep_room),
      .sweep_issue     (sweep_issue),
      .sweep_entry     (sweep_entry),
@@ -107,7 +107,7 @@ diff -ruN a/rtl/slice/rts_slice.sv b/rtl/slice/rts_slice.sv
      .take_held       (take_held),
      .busy            (frag_held | sweep_held),
      .link_set        (link_set),
-@@ -291,7 +295,7 @@
+@@ -293,7 +297,7 @@
      .rst_n          (reset_n),
      .issue          (sweep_issue),
      .issue_entry    (sweep_entry),
@@ -116,7 +116,7 @@ diff -ruN a/rtl/slice/rts_slice.sv b/rtl/slice/rts_slice.sv
      .candidate_key  (candidate_key),
      .candidate_list (candidate_list),
      .scan_phase     (scan_phase),
-@@ -463,6 +467,7 @@
+@@ -466,6 +470,7 @@
      .count_expired    (count_expired),
      .count_returned   (count_returned),
      .count_too_long   (count_too_long),
@@ -125,8 +125,8 @@ diff -ruN a/rtl/slice/rts_slice.sv b/rtl/slice/rts_slice.sv
      .init_busy        (init_busy),
      .init_count       (init_count),
 diff -ruN a/rtl/slice/slice_regs.sv b/rtl/slice/slice_regs.sv
---- a/rtl/slice/slice_regs.sv	2026-12-23 02:32:28.233782720 +0000
-+++ b/rtl/slice/slice_regs.sv	2026-12-23 02:32:40.735957571 +0000
+--- a/rtl/slice/slice_regs.sv	2026-12-23 22:26:26.528490630 +0000
++++ b/rtl/slice/slice_regs.sv	2026-12-23 22:26:26.516592328 +0000
 @@ -19,6 +19,7 @@
    input  logic        count_expired,
    input  logic [1:0]  count_returned,
@@ -178,8 +178,8 @@ diff -ruN a/rtl/slice/slice_regs.sv b/rtl/slice/slice_regs.sv
    clock_gate u_timeout_gate (
      .clk         (clk),
 diff -ruN a/rtl/slice/sweep_pipe.sv b/rtl/slice/sweep_pipe.sv
---- a/rtl/slice/sweep_pipe.sv	2026-12-23 02:32:28.233926429 +0000
-+++ b/rtl/slice/sweep_pipe.sv	2026-12-23 02:32:35.789182878 +0000
+--- a/rtl/slice/sweep_pipe.sv	2026-12-23 22:26:26.528598341 +0000
++++ b/rtl/slice/sweep_pipe.sv	2026-12-23 22:26:26.516687696 +0000
 @@ -69,9 +69,11 @@
    context_t              updated;
    logic                  is_open;

@@ -144,7 +144,7 @@ module rts_slice_model #(
   int          free_s;
   logic        wb_valid;
   int          wb_entry;
-  int          wb_next;
+  logic        wb_after [ENTRIES];
 
   // sweep lane
   logic        cand_valid;
@@ -348,6 +348,8 @@ module rts_slice_model #(
     logic [3:0]  port_busy;
     logic        wb_found;
     int          wb_pick;
+    logic        wb_ready [ENTRIES];
+    logic        guard_fire;
     logic        done;
     logic        waiting;
     logic        loaded;
@@ -408,7 +410,9 @@ module rts_slice_model #(
       free_s <= 0;
       wb_valid <= 1'b0;
       wb_entry <= 0;
-      wb_next <= 0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        wb_after[i] <= 1'b1;
+      end
       cand_valid <= 1'b0;
       cand_yield <= 1'b0;
       collided <= 1'b0;
@@ -529,7 +533,7 @@ module rts_slice_model #(
           pop[pick_port] = 1'b1;
         end
       end
-      s2_valid <= picked && !wrong_bank;
+      s2_valid <= picked && !wrong_bank && !(guard_on && !guard_armed);
       wrong_q <= picked && wrong_bank;
       n_counter[1] = n_counter[1] + 32'(wrong_q);
       s2_port <= pick_port;
@@ -982,20 +986,32 @@ module rts_slice_model #(
       if (s_attempt) begin
         port_busy[cand_key[9:8]] = 1'b1;
       end
+      for (int i = 0; i < ENTRIES; i++) begin
+        wb_ready[i] = ent_valid[i] && !busy[i] && !ent_link_wait[i] && !(wb_valid && (wb_entry == i))
+                      && !port_busy[ent_key[i][9:8]];
+      end
       wb_found = 1'b0;
       wb_pick = 0;
       for (int i = 0; i < ENTRIES; i++) begin
-        e = (wb_next + i) % ENTRIES;
-        if (!wb_found && ent_valid[e] && !busy[e] && !ent_link_wait[e] && !(wb_valid && (wb_entry == e))
-            && !port_busy[ent_key[e][9:8]]) begin
+        if (!wb_found && wb_ready[i] && wb_after[i]) begin
           wb_found = 1'b1;
-          wb_pick = e;
+          wb_pick = i;
+        end
+      end
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (!wb_found && wb_ready[i]) begin
+          wb_found = 1'b1;
+          wb_pick = i;
         end
       end
       wb_valid <= wb_found;
       wb_entry <= wb_pick;
+
+      // a held candidate's wait mask replaces the round-robin mask
       if (wb_found) begin
-        wb_next <= (wb_pick + 1) % ENTRIES;
+        for (int i = 0; i < ENTRIES; i++) begin
+          wb_after[i] <= cand_held ? cand_wait[i] : (i > wb_pick);
+        end
       end
 
       // sweep candidate
@@ -1026,19 +1042,19 @@ module rts_slice_model #(
 
       // starvation guard
       waiting = cand_valid && !s_issue;
+      guard_fire = waiting && (wait_count == 3'd7) && !(guard_on && !guard_armed);
       if (waiting) begin
-        if ((wait_count == 3'd7) && !guard_on) begin
-          guard_on <= 1'b1;
-          guard_port <= cand_key[9:8];
-          guard_armed <= 1'b0;
-        end
         if (wait_count != 3'd7) begin
           wait_count <= wait_count + 3'd1;
         end
       end else begin
         wait_count <= '0;
       end
-      if (guard_on && guard_armed && release_vec[guard_entry]) begin
+      if (guard_fire) begin
+        guard_on <= 1'b1;
+        guard_port <= cand_key[9:8];
+        guard_armed <= 1'b0;
+      end else if (guard_on && guard_armed && release_vec[guard_entry]) begin
         guard_on <= 1'b0;
         guard_armed <= 1'b0;
       end else if (guard_on && !guard_armed && s_issue) begin

@@ -271,9 +271,14 @@ module lock_table #(
     .gated_clk   (after_clk)
   );
 
+  // While a candidate is held, a write-back loads the round-robin mask with
+  // the candidate's wait mask, so that the next pick tries the entry with the
+  // candidate's key first. Both are flops, and the pick itself is unchanged.
   always_ff @(posedge after_clk) begin
     if (!rst_n) begin
       writeback_after <= '1;
+    end else if (candidate_held) begin
+      writeback_after <= candidate_wait;
     end else begin
       writeback_after <= found_upper ? after_upper : after_any;
     end

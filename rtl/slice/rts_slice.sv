@@ -50,6 +50,7 @@ module rts_slice
   logic               credit;
   logic [3:0]         port_blocked;
   logic               guard_on;
+  logic               guard_stop;
   logic [1:0]         guard_port;
   logic               claim_valid;
   logic [1:0]         claim_port;
@@ -174,6 +175,7 @@ module rts_slice
     .credit        (credit),
     .port_blocked  (port_blocked),
     .guard_on      (guard_on),
+    .guard_stop    (guard_stop),
     .guard_port    (guard_port),
     .consume       (claim_take | claim_alloc | claim_discard),
     .claim_valid   (claim_valid),
@@ -345,6 +347,7 @@ module rts_slice
     .candidate_list     (candidate_list),
     .scan_phase         (scan_phase),
     .guard_on           (guard_on),
+    .guard_stop         (guard_stop),
     .guard_port         (guard_port),
     .tick_now           (tick_now),
     .filing             (filing),

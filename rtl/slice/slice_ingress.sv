@@ -15,6 +15,7 @@ module slice_ingress
   input  logic         credit,
   input  logic [3:0]   port_blocked,
   input  logic         guard_on,
+  input  logic         guard_stop,
   input  logic [1:0]   guard_port,
   input  logic         consume,
 
@@ -81,7 +82,8 @@ module slice_ingress
     end
   end
 
-  // round-robin merge
+  // round-robin merge; while a fired guard waits for its claim, a pick goes
+  // no further than the merge and the descriptor stays in its buffer
   rotate_pick u_pick (
     .request (eligible),
     .start   (merge_next),
@@ -103,7 +105,7 @@ module slice_ingress
       if (picked) begin
         merge_next <= pick_port + 2'd1;
       end
-      claim_valid <= picked & ~pick_wrong;
+      claim_valid <= picked & ~pick_wrong & ~guard_stop;
       claim_port <= pick_port;
       accepted <= push;
       wrong_bank <= picked & pick_wrong;

@@ -33,6 +33,7 @@ module sweep_control #(
   output logic [1:0]         candidate_list,
   output logic               scan_phase,
   output logic               guard_on,
+  output logic               guard_stop,
   output logic [1:0]         guard_port,
 
   output logic [13:0]        tick_now,
@@ -299,10 +300,11 @@ module sweep_control #(
 
   // starvation guard
   assign waiting = candidate_valid & ~sweep_issue;
+  assign guard_stop = guard_on & ~guard_armed;
 
   clock_gate u_guard_gate (
     .clk         (clk),
-    .enable      ((guard_on & ~guard_armed) | ~rst_n),
+    .enable      (guard_stop | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (guard_clk)
   );
@@ -315,6 +317,9 @@ module sweep_control #(
     end
   end
 
+  // A candidate that has waited eight cycles fires a guard even while an
+  // earlier one is armed, and takes it over. Waiting for the armed entry's
+  // release would cost a round-robin pass of the write-back.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= 3'd0;
@@ -327,14 +332,15 @@ module sweep_control #(
       end else if (wait_count != 3'd7) begin
         wait_count <= wait_count + 3'd1;
       end
-      if (guard_on & guard_armed & |(guard_entry & released)) begin
+      if (waiting & (wait_count == 3'd7) & ~guard_stop) begin
+        guard_on <= 1'b1;
+        guard_armed <= 1'b0;
+        guard_port <= candidate_key[9:8];
+      end else if (guard_on & guard_armed & |(guard_entry & released)) begin
         guard_on <= 1'b0;
         guard_armed <= 1'b0;
-      end else if (guard_on & ~guard_armed & sweep_issue) begin
+      end else if (guard_stop & sweep_issue) begin
         guard_armed <= 1'b1;
-      end else if (~guard_on & waiting & (wait_count == 3'd7)) begin
-        guard_on <= 1'b1;
-        guard_port <= candidate_key[9:8];
       end
     end
   end
