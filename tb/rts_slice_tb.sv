@@ -158,8 +158,10 @@ module rts_slice_tb;
   int     timeout_next;
   int     scan_last;
 
-  // fragment ports
+  // fragment ports, and fragments that a framer holds before it takes
+  // their buffers
   frag_t  port_queue[PORTS][$];
+  frag_t  framer_line[PORTS][$];
   int     port_gap[PORTS][$];
   int     gap_left[PORTS];
   bit     presenting[PORTS];
@@ -206,7 +208,7 @@ module rts_slice_tb;
   longint lnk_latency_max;
   longint lnk_latency_count;
   longint frags_counted;
-  longint frags_queued;
+  longint frags_offered;
   longint reclaims;
   longint reclaim_last_at;
 
@@ -274,6 +276,7 @@ module rts_slice_tb;
     epoch++;
     for (int q = 0; q < PORTS; q++) begin
       port_queue[q].delete();
+      framer_line[q].delete();
       port_gap[q].delete();
       gap_left[q] = -1;
       presenting[q] = 0;
@@ -925,7 +928,6 @@ module rts_slice_tb;
     f.error = error;
     port_queue[port].push_back(f);
     port_gap[port].push_back(gap);
-    frags_queued++;
   endfunction
 
   task automatic send(int port, int context_number, int length, bit first, bit last, bit error, int gap = 0,
@@ -2397,7 +2399,10 @@ module rts_slice_tb;
   localparam int CTL_WALK = 10;
   localparam int CTL_SCAN = 11;
 
+  localparam int FRAMER_STAGED = 2;
+
   bit     distinct_stop;
+  longint framer_short;
 
   // sweep work by the controller's tick, from the reference model
   bit     load_watch;
@@ -2408,9 +2413,21 @@ module rts_slice_tb;
   longint work_end_at[int];
   longint frags_at_end[int];
   longint frags_at_tick[int];
+  longint offered_at_end[int];
+  longint offered_at_tick[int];
+  int     backlog_at_end[int];
+  int     backlog_at_tick[int];
   int     ticks_overrun;
   int     ticks_lost;
   int     lateness_max;
+
+  // fragments offered and not yet accepted by the slice
+  function automatic int framer_backlog();
+    int backlog;
+    backlog = 0;
+    for (int q = 0; q < PORTS; q++) backlog += framer_line[q].size() + port_queue[q].size() + presenting[q];
+    return backlog;
+  endfunction
 
   always @(posedge clk) begin
     // a visit expires only a deadline equal to the controller's tick
@@ -2426,6 +2443,8 @@ module rts_slice_tb;
       end else if (work_busy) begin
         work_end_at[model.tick_now] = cycle;
         frags_at_end[model.tick_now] = frags_counted;
+        offered_at_end[model.tick_now] = frags_offered;
+        backlog_at_end[model.tick_now] = framer_backlog();
         work_busy = 0;
       end
 
@@ -2435,6 +2454,8 @@ module rts_slice_tb;
         if (int'(model.ctl) != CTL_IDLE || model.tick_pending) ticks_overrun++;
         if (model.tick_pending && int'(model.ctl) != CTL_FLUSH) ticks_lost++;
         frags_at_tick[tick_now] = frags_counted;
+        offered_at_tick[tick_now] = frags_offered;
+        backlog_at_tick[tick_now] = framer_backlog();
       end
     end
   end
@@ -2493,8 +2514,8 @@ module rts_slice_tb;
   longint phase_idle_armed[2];
   int     phase_backlog_start[2];
   int     phase_backlog_end[2];
-  longint phase_queued_start[2];
-  longint phase_queued_end[2];
+  longint phase_offered_start[2];
+  longint phase_offered_end[2];
 
   function automatic void clear_visit_report();
     open_phase = -1;
@@ -2523,8 +2544,8 @@ module rts_slice_tb;
       phase_idle_armed[p] = 0;
       phase_backlog_start[p] = 0;
       phase_backlog_end[p] = 0;
-      phase_queued_start[p] = 0;
-      phase_queued_end[p] = 0;
+      phase_offered_start[p] = 0;
+      phase_offered_end[p] = 0;
     end
   endfunction
 
@@ -2609,17 +2630,15 @@ module rts_slice_tb;
       // pools
       if (phase >= 0) begin
         int backlog;
-        backlog = 0;
-        for (int q = 0; q < PORTS; q++) begin
-          backlog += port_queue[q].size();
+        backlog = framer_backlog();
+        for (int q = 0; q < PORTS; q++)
           if (pool[bank_of_port(q)].size() == 0) phase_pool_empty[phase]++;
-        end
         if (phase_cycles[phase] == 0) begin
           phase_backlog_start[phase] = backlog;
-          phase_queued_start[phase] = frags_queued;
+          phase_offered_start[phase] = frags_offered;
         end
         phase_backlog_end[phase] = backlog;
-        phase_queued_end[phase] = frags_queued;
+        phase_offered_end[phase] = frags_offered;
         phase_cycles[phase]++;
         if (!model.s2_valid) begin
           phase_merge_idle[phase]++;
@@ -2671,7 +2690,7 @@ module rts_slice_tb;
       line = {line, $sformatf(" backlog_start %0d backlog_end %0d pool_empty %0d", phase_backlog_start[p],
                               phase_backlog_end[p], phase_pool_empty[p])};
       line = {line, $sformatf(" offered %0.4f", phase_cycles[p] > 0 ?
-                              real'(phase_queued_end[p] - phase_queued_start[p]) / real'(phase_cycles[p]) : 0.0)};
+                              real'(phase_offered_end[p] - phase_offered_start[p]) / real'(phase_cycles[p]) : 0.0)};
       line = {line, $sformatf(" entries_held %0.1f",
                               phase_cycles[p] > 0 ? real'(phase_entries_held[p]) / real'(phase_cycles[p]) : 0.0)};
       $display("%s", line);
@@ -2679,15 +2698,17 @@ module rts_slice_tb;
   endfunction
 
   // Each port's framer takes 99 fragments in 400 cycles from its line, 0.99 a
-  // cycle for the four, and queues what the slice has not yet accepted until
-  // its bank runs out of buffers. Framers run apart, so that a port held out
-  // by the starvation guard leaves the other three loaded. Each port steps
-  // through its contexts with a stride of its own, prime to 248. In plain
-  // order the arrivals would follow the scan's cursors and wait on the
-  // sweep's entries, which leaves the sweep idle cycles of the merge that a
-  // load on distinct contexts does not give it. Once stopped, one more round
-  // closes the frames still open, so that none is left to expire under a
-  // deadline taken from a tick that the controller had not yet taken.
+  // cycle for the four, whatever the slice accepts. A fragment takes its
+  // buffer only when the framer stages it, at most FRAMER_STAGED ahead of
+  // the port, so the backlog stays in the framer's line and its bank never
+  // runs dry. Framers run apart, so that a port held out by the starvation
+  // guard leaves the other three loaded. Each port steps through its
+  // contexts with a stride of its own, prime to 248. In plain order the
+  // arrivals would follow the scan's cursors and wait on the sweep's entries,
+  // which leaves the sweep idle cycles of the merge that a load on distinct
+  // contexts does not give it. Once stopped, one more round closes the
+  // frames still open, so that none is left to expire under a deadline taken
+  // from a tick that the controller had not yet taken.
   task automatic distinct_feed(int port);
     bit open[ROTATION];
     int stride;
@@ -2700,20 +2721,39 @@ module rts_slice_tb;
     credit = 0;
     n = 0;
     stop_at = -1;
-    while (stop_at < 0 || n < stop_at) begin
-      int k;
+    while (stop_at < 0 || n < stop_at || framer_line[port].size() > 0) begin
       if (distinct_stop && stop_at < 0) stop_at = n + ROTATION;
-      k = (n * stride) % ROTATION;
-      if (stop_at >= 0 && !open[k]) begin
-        n++;
-        continue;
-      end
+      while (stop_at >= 0 && n < stop_at && !open[(n * stride) % ROTATION]) n++;
+
+      // offer
       credit += 99;
-      if (credit >= 400) begin
+      if (credit >= 400 && (stop_at < 0 || n < stop_at)) begin
+        frag_t f;
+        int k;
         credit -= 400;
-        send(port, k, 64, !open[k], open[k], 0);
+        k = (n * stride) % ROTATION;
+        f.context_id = k;
+        f.length = 64;
+        f.first = !open[k];
+        f.last = open[k];
+        f.error = 0;
+        framer_line[port].push_back(f);
+        frags_offered++;
         open[k] = !open[k];
         n++;
+      end
+
+      // stage
+      while (framer_line[port].size() > 0 && port_queue[port].size() < FRAMER_STAGED) begin
+        frag_t f;
+        logic [11:0] b;
+        if (pool[bank_of_port(port)].size() == 0) begin
+          framer_short++;
+          break;
+        end
+        f = framer_line[port].pop_front();
+        take_buffer(bank_of_port(port), b);
+        queue_frag(port, f.context_id, b, f.length, f.first, f.last, f.error, 0);
       end
       @(posedge clk);
     end
@@ -2724,11 +2764,12 @@ module rts_slice_tb;
   // frames opened in tick 1 under a timeout of 3 fill slot 4, and the timeout
   // lowered to 2 makes tick 4 end with a scan. Tick 5 is due 65,536 cycles
   // after tick 4, the shortest interval that the specification allows, or
-  // +load_tick_cycles=N later. The load stops once the work of tick 4 has
-  // ended, or else at tick 6.
+  // +load_tick_cycles=N later. The load runs on until tick 5 has come and the
+  // work of tick 4 has ended, or else until tick 6.
   task automatic test_distinct_load();
     logic [11:0] abandoned[PORTS];
     longint work_cycles;
+    longint interval_cycles;
     longint stop_at;
     int interval;
     int most_walk;
@@ -2745,6 +2786,11 @@ module rts_slice_tb;
     work_end_at.delete();
     frags_at_end.delete();
     frags_at_tick.delete();
+    offered_at_end.delete();
+    offered_at_tick.delete();
+    backlog_at_end.delete();
+    backlog_at_tick.delete();
+    framer_short = 0;
     visit_report = $test$plusargs("visit_report");
     clear_visit_report();
     load_watch = 1;
@@ -2766,7 +2812,7 @@ module rts_slice_tb;
     wait_into_tick(20);
     write_timeout(2);
     wait_ticks(1);
-    while (!work_end_at.exists(SCAN_TICK) && tick_now < SCAN_TICK + 2) @(posedge clk);
+    while ((!work_end_at.exists(SCAN_TICK) || tick_now < SCAN_TICK + 1) && tick_now < SCAN_TICK + 2) @(posedge clk);
     wait_cycles(2);
     distinct_stop = 1;
     tick_period = WARM_TICK_CYCLES;
@@ -2797,9 +2843,26 @@ module rts_slice_tb;
       if (walk_visits[t] > most_walk) most_walk = walk_visits[t];
     $display("FIGURE load_frags_per_cycle %0.4f", real'(frags_at_tick[SCAN_TICK] - frags_at_tick[2]) /
              real'(tick_cycle[SCAN_TICK] - tick_cycle[2]));
-    if (work_end_at.exists(SCAN_TICK))
+    if (work_end_at.exists(SCAN_TICK)) begin
+      $display("FIGURE scan_tick_offered_frags %0d", offered_at_end[SCAN_TICK] - offered_at_tick[SCAN_TICK]);
+      $display("FIGURE scan_tick_accepted_frags %0d", frags_at_end[SCAN_TICK] - frags_at_tick[SCAN_TICK]);
+      $display("FIGURE scan_tick_offered_per_cycle %0.4f",
+               real'(offered_at_end[SCAN_TICK] - offered_at_tick[SCAN_TICK]) / real'(work_cycles));
       $display("FIGURE scan_tick_frags_per_cycle %0.4f", real'(frags_at_end[SCAN_TICK] - frags_at_tick[SCAN_TICK]) /
                real'(work_cycles));
+      $display("FIGURE scan_tick_backlog_start %0d", backlog_at_tick[SCAN_TICK]);
+      $display("FIGURE scan_tick_backlog_end %0d", backlog_at_end[SCAN_TICK]);
+    end
+    if (frags_at_tick.exists(SCAN_TICK + 1)) begin
+      interval_cycles = tick_cycle[SCAN_TICK + 1] - tick_cycle[SCAN_TICK];
+      $display("FIGURE interval_cycles %0d", interval_cycles);
+      $display("FIGURE interval_offered_per_cycle %0.4f",
+               real'(offered_at_tick[SCAN_TICK + 1] - offered_at_tick[SCAN_TICK]) / real'(interval_cycles));
+      $display("FIGURE interval_frags_per_cycle %0.4f",
+               real'(frags_at_tick[SCAN_TICK + 1] - frags_at_tick[SCAN_TICK]) / real'(interval_cycles));
+      $display("FIGURE interval_backlog_end %0d", backlog_at_tick[SCAN_TICK + 1]);
+    end
+    $display("FIGURE framer_short_cycles %0d", framer_short);
     $display("FIGURE scan_tick_visits %0d", walk_visits[SCAN_TICK] + scan_visits[SCAN_TICK]);
     $display("FIGURE scan_tick_work_cycles %0d", work_cycles);
     $display("FIGURE walk_visits_max %0d", most_walk);
@@ -2889,7 +2952,7 @@ module rts_slice_tb;
     init_end = 0;
     release_cycle = -1;
     frags_counted = 0;
-    frags_queued = 0;
+    frags_offered = 0;
     reclaims = 0;
     lnk_latency_max = 0;
     lnk_latency_count = 0;
