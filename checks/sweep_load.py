@@ -3,8 +3,17 @@ import re
 import sys
 
 SCAN_TICK = 4
+WORK_LIMIT = 32768
+LOAD_RATE = 0.99
+# each of the four framers can hold one fragment of credit back at either edge of the work
+OFFER_SHORTFALL = 4
+# 8 fragments accepted before the work wait in the input buffers, and the last guard's 3 idle merge cycles free 2 spare entries
+EDGE_FRAGMENTS = 10
 FIGURES = ("load_frags_per_cycle", "scan_tick_visits", "scan_tick_work_cycles", "ticks_overrun", "ticks_lost",
-           "expiry_lateness_ticks")
+           "expiry_lateness_ticks", "framer_short_cycles", "interval_cycles", "interval_offered_per_cycle",
+           "interval_frags_per_cycle", "interval_backlog_end")
+WORK_FIGURES = ("scan_tick_offered_frags", "scan_tick_accepted_frags", "scan_tick_offered_per_cycle",
+                "scan_tick_frags_per_cycle", "scan_tick_backlog_end")
 KINDS = ("walk", "walk_push", "walk_wait", "scan", "scan_wait")
 HOLDS = ("claim", "cursor", "no_entry", "guard", "write_back", "queue", "port")
 
@@ -31,8 +40,13 @@ def read_run(path):
     run["late"] = int(figures["ticks_overrun"])
     run["lost"] = int(figures["ticks_lost"])
     run["lateness"] = int(figures["expiry_lateness_ticks"])
-    run["offered"] = float(figures["load_frags_per_cycle"])
-    run["in_tick"] = float(figures["scan_tick_frags_per_cycle"]) if "scan_tick_frags_per_cycle" in figures else None
+    run["short"] = int(figures["framer_short_cycles"])
+    run["interval_cycles"] = int(figures["interval_cycles"])
+    run["interval_offered"] = float(figures["interval_offered_per_cycle"])
+    run["interval_accepted"] = float(figures["interval_frags_per_cycle"])
+    run["interval_backlog"] = int(figures["interval_backlog_end"])
+    if run["interval_cycles"] != run["interval"]:
+        raise MissingFigure(f"{path}: tick {SCAN_TICK + 1} came {run['interval_cycles']} cycles after tick {SCAN_TICK}")
 
     tick = re.search(rf"^tick {SCAN_TICK}: walk (\d+) visits, scan (\d+) visits, (.*)$", text, re.M)
     if not tick:
@@ -40,8 +54,23 @@ def read_run(path):
     run["walk"] = int(tick.group(1))
     run["scan"] = int(tick.group(2))
     run["ended"] = tick.group(3).startswith("work ended")
-    if run["walk"] + run["scan"] != int(figures["scan_tick_visits"]):
+    run["visits"] = int(figures["scan_tick_visits"])
+    if run["walk"] + run["scan"] != run["visits"]:
         raise MissingFigure(f"{path}: the visits of tick {SCAN_TICK} do not add up to FIGURE scan_tick_visits")
+    run["loss"] = None
+    if run["ended"]:
+        for name in WORK_FIGURES:
+            if name not in figures:
+                raise MissingFigure(f"{path}: no FIGURE {name}")
+        run["work_offered"] = float(figures["scan_tick_offered_per_cycle"])
+        run["work_accepted"] = float(figures["scan_tick_frags_per_cycle"])
+        run["backlog"] = int(figures["scan_tick_backlog_end"])
+        run["offered_frags"] = int(figures["scan_tick_offered_frags"])
+        run["lost_frags"] = run["offered_frags"] - int(figures["scan_tick_accepted_frags"])
+        if run["visits"] == 0:
+            raise MissingFigure(f"{path}: tick {SCAN_TICK} made no visits")
+        run["loss"] = run["lost_frags"] / run["visits"]
+        run["bound"] = 1.0 + EDGE_FRAGMENTS / run["visits"]
 
     load = re.search(r"^LOAD tick_cycles (\d+) entries (\d+)$", text, re.M)
     if not load:
@@ -74,6 +103,14 @@ def read_run(path):
     problems = []
     if not run["ended"]:
         problems.append("work not ended")
+    elif run["work"] > WORK_LIMIT:
+        problems.append(f"work {run['work']} cycles")
+    if run["loss"] is not None and run["lost_frags"] > run["visits"] + EDGE_FRAGMENTS:
+        problems.append(f"loss {run['loss']:.4f} a visit against {run['bound']:.4f}")
+    if run["ended"] and run["offered_frags"] < LOAD_RATE * run["work"] - OFFER_SHORTFALL:
+        problems.append(f"offered {run['offered_frags']} in {run['work']} cycles")
+    if run["short"]:
+        problems.append(f"framers short of buffers in {run['short']} port-cycles")
     if run["lost"]:
         problems.append(f"{run['lost']} lost")
     if run["late"]:
@@ -108,12 +145,24 @@ def main(paths):
     rows = []
     for run in runs:
         scan_cycles = run["phases"]["scan"]["cycles"]
+        ended = run["loss"] is not None
         rows.append([run["policy"], run["entries"], run["interval"],
                      run["work"] if run["ended"] else f">{run['work']}", run["walk"], run["scan"],
                      per_visit(scan_cycles, run["scan"]), run["late"], run["lost"],
-                     f"{run['in_tick']:.3f}" if run["in_tick"] is not None else "-", run["verdict"]])
+                     f"{run['loss']:.3f}" if ended else "-", f"{run['bound']:.3f}" if ended else "-", run["verdict"]])
     print_table(["policy", "entries", "interval", "tick 4 work", "walk", "scan", "cycles/scan visit", "late", "lost",
-                 "frags/cycle", "verdict"], rows)
+                 "loss/visit", "bound", "verdict"], rows)
+
+    print()
+    rows = []
+    for run in runs:
+        ended = run["loss"] is not None
+        rows.append([run["policy"], run["entries"], run["interval"],
+                     f"{run['work_offered']:.3f}" if ended else "-", f"{run['work_accepted']:.3f}" if ended else "-",
+                     run["backlog"] if ended else "-", f"{run['interval_offered']:.3f}",
+                     f"{run['interval_accepted']:.3f}", run["interval_backlog"], run["short"]])
+    print_table(["policy", "entries", "interval", "work offered", "work accepted", "backlog", "interval offered",
+                 "interval accepted", "backlog at tick 5", "framer short"], rows)
 
     print()
     rows = []

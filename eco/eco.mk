@@ -43,8 +43,8 @@ released-rtl: $(RELEASED)/rtl/applied $(RELEASED_ECO)/rtl/applied
 # the model and the bench with the parameter's default changed, since the
 # bench overrides no parameter. The starve run is left out, because at 24
 # entries its walks outlast the bench's tick period under either policy. The
-# distinct-load run stays in although it fails at 24 entries, because its
-# ticks come at the specification's shortest interval (run 15).
+# distinct-load run brings its scan tick's successor at the specification's
+# shortest interval.
 ECO_ENTRIES := 24 80
 ECO_ENTRIES_RUNS := workload random collide_refile yield_stream yield_lowered_timeout first_meets_expiry distinct_load
 ECO_ENTRIES_BUILD := $(BUILD)/eco/entries
@@ -75,11 +75,11 @@ eco-entries: $(foreach entries,$(ECO_ENTRIES),$(ECO_ENTRIES_BUILD)/$(entries)/do
 .PHONY: eco-entries
 
 # The sweep under fragments on distinct contexts (review row R22): the slice
-# bench's distinct_load run of both policies at three lock-table sizes, with
+# bench's distinct_load run of both policies at five lock-table sizes, with
 # tick 5 at the shortest interval of the slice chapter and at the PON frame.
 # A run that misses stays in the table and fails the target.
 SWEEP_LOAD := $(BUILD)/sweep_load
-SWEEP_LOAD_ENTRIES := 24 64 80
+SWEEP_LOAD_ENTRIES := 24 32 48 64 80
 SWEEP_LOAD_INTERVALS := 65536 146875
 SWEEP_LOAD_POLICIES := base revised
 sweep_load_sources = $(if $(filter revised,$(1)),$(eco_sources),$(eco_base_sources))
