@@ -50,7 +50,8 @@ ci:
 # for, and the top's function run, whose mutants repeat a long testbench.
 ci-steps: ci-place-partitions ci-place-linth_rts ci-function-linth_rts \
   $(foreach level,$(CI_PARTITIONS),ci-function-$(level)) ci-lock \
-  $(foreach step,flow early equiv floorplan gate clocks,$(foreach level,$(CI_LEVELS),ci-$(step)-$(level))) ci-gate-fault
+  $(foreach step,flow early equiv floorplan gate clocks,$(foreach level,$(CI_LEVELS),ci-$(step)-$(level))) ci-gate-fault \
+  ci-sweep-load-fault
 
 ci-lock:
 	@signoff lock > $(CI)/lock.log 2>&1; $(call ci_record,project.lock,$(CI)/lock.log,$$(tail -1 $(CI)/lock.log))
@@ -155,3 +156,9 @@ $(eval $(call ci_level_rules,linth_rts,ci-place-linth_rts,ci-gate-fault))
 ci-gate-fault: ci-gate-rts_bufmgr
 	@$(MAKE) --no-print-directory scan-shift-fault > $(CI)/scan_shift_fault.log 2>&1; \
 	$(call ci_record,rts_slice.scan_shift_fault,$(CI)/scan_shift_fault.log,$$(grep -c ': caught' $(CI)/scan_shift_fault.log) broken copies caught)
+
+# the sweep-load check must fail on edited copies of one run's log
+.PHONY: ci-sweep-load-fault
+ci-sweep-load-fault:
+	@$(MAKE) --no-print-directory sweep-load-fault > $(CI)/sweep_load_fault.log 2>&1; \
+	$(call ci_record,rts_slice.sweep_load_fault,$(CI)/sweep_load_fault.log,$$(grep -c ': caught' $(CI)/sweep_load_fault.log) edited logs caught)

@@ -114,6 +114,15 @@ sweep-load: $(sweep_load_logs)
 	$(or $(PYTHON),python3) checks/sweep_load.py $(sweep_load_logs)
 .PHONY: sweep-load
 
+# The same check on edited copies of one run's log: each must be caught, and
+# the unedited copy and one whose loss sits exactly at the bound must pass.
+SWEEP_LOAD_FAULT_LOG := $(SWEEP_LOAD)/revised/80/65536.log
+
+sweep-load-fault: $(SWEEP_LOAD_FAULT_LOG)
+	rm -rf $(SWEEP_LOAD)/fault
+	$(or $(PYTHON),python3) checks/sweep_load_fault.py $(SWEEP_LOAD_FAULT_LOG) $(SWEEP_LOAD)/fault
+.PHONY: sweep-load-fault
+
 # eco/released.patch is generated: this target writes it from the RTL of the
 # release's tag, with the file dates left out so that it repeats exactly
 RELEASED_TAG := v1.0.1
