@@ -15,6 +15,11 @@ STAGES := 1_floorplan:floorplan:synth.v 2_macros:macros:1_floorplan.odb 3_pins:p
           12_eco:eco:11_route.odb
 # the last stage, whose database the views, the GDS and the checks take
 last_stage = $(word 1,$(subst :, ,$(lastword $(STAGES))))
+# The slice of release 1.1 is a change order on the released slice: the
+# stages above rebuild release 1.0.1's layout, whose views the top's layout
+# takes, and the slice's GDS and checks take the change order's database.
+FINAL_DATABASE_rts_slice = $(BUILD)/rts_slice/sweep_share/13_sweep_share
+final_database = $(or $(FINAL_DATABASE_$(1)),$(BUILD)/$(1)/$(last_stage))
 OPENROAD ?= openroad
 PYTHON ?= python3
 # a Python with KLayout's module, for the GDS
@@ -25,7 +30,7 @@ include tools/tools.mk
 .PHONY: all place route gds views pictures early FORCE
 .DELETE_ON_ERROR:
 
-all: route views gds pictures
+all: route views gds pictures sweep-share
 
 -include model/model.mk
 -include checks/checks.mk
@@ -108,15 +113,15 @@ early-$(1): $(BUILD)/$(1)/8_place.odb
 gds-$(1): $(BUILD)/$(1)/final.gds
 .PHONY: gds-$(1)
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/$(last_stage).odb $(call stamp,flow/stream.tcl flow/gds.py flow/platform.tcl) \
+$(BUILD)/$(1)/final.gds: $(call final_database,$(1)).odb $(call stamp,flow/stream.tcl flow/gds.py flow/platform.tcl) \
     $(call sections,$(1),views) $(foreach block,$(call blocks_of,$(1)),$(call stamp,$(BUILD)/$(block)/final.gds))
-	FLOW_BUILD=$(BUILD) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tclsh flow/stream.tcl $(1) $(BUILD)/$(1)/$(last_stage).def $$@ > $(BUILD)/$(1)/final.gds.log 2>&1
+	FLOW_BUILD=$(BUILD) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tclsh flow/stream.tcl $(1) $(call final_database,$(1)).def $$@ > $(BUILD)/$(1)/final.gds.log 2>&1
 
 $(STAMPS)/$(BUILD)/$(1)/final.gds.sha: $(BUILD)/$(1)/final.gds
 
-runs/$(1)_routed.png: $(BUILD)/$(1)/$(last_stage).odb $(call stamp,flow/picture.tcl flow/platform.tcl flow/defaults.tcl) \
+runs/$(1)_routed.png: $(call final_database,$(1)).odb $(call stamp,flow/picture.tcl flow/platform.tcl flow/defaults.tcl) \
     $(call sections,$(1),views)
-	FLOW_BUILD=$(BUILD) LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/$(last_stage).def PICTURE_PNG=$$@ PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	FLOW_BUILD=$(BUILD) LEVEL=$(1) PICTURE_DEF=$(call final_database,$(1)).def PICTURE_PNG=$$@ PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture_routed.log 2>&1
 
 runs/$(1)_placed.png: $(BUILD)/$(1)/8_place.odb $(call stamp,flow/picture.tcl flow/platform.tcl flow/defaults.tcl) \

@@ -16,6 +16,9 @@ include tools/equiv.mk
 ci_stage = $(word 1,$(subst :, ,$(lastword $(STAGES))))
 ci_stage_target = $(word 2,$(subst :, ,$(lastword $(STAGES))))
 ci_start_stage = $(basename $(firstword $(foreach stage,$(STAGES),$(if $(filter gpl,$(word 2,$(subst :, ,$(stage)))),$(word 3,$(subst :, ,$(stage)))))))
+# the database that a level's checks judge, and the target that makes it
+ci_database = $(call final_database,$(1))
+ci_target = $(if $(FINAL_DATABASE_$(1)),sweep-share-$(1),$(ci_stage_target)-$(1))
 
 # $(call ci_record,KEY,LOG,TEXT) after a command: pass when it exited 0
 ci_record = status=$$?; { if [ $$status = 0 ]; then echo "pass $(1) $(3)"; \
@@ -78,18 +81,18 @@ define ci_level_rules
 ci-clocks-$(1): $(2)
 	@rm -f $$(CI_RESULTS)/$(1).clocks.txt; mkdir -p $$(CI)/$(1); \
 	for corner in SS FF; do \
-	  $$(call ci_check,$(1),$(1).clocks,$$(BUILD)/$(1)/$$(ci_stage).odb,clocks_$$$$corner,checks/clock_report.tcl,FLOW_CORNER=$$$$corner CLOCK_REPORT=$$(CI)/$(1)/clock_report_$$$$corner.txt); \
+	  $$(call ci_check,$(1),$(1).clocks,$$(call ci_database,$(1)).odb,clocks_$$$$corner,checks/clock_report.tcl,FLOW_CORNER=$$$$corner CLOCK_REPORT=$$(CI)/$(1)/clock_report_$$$$corner.txt); \
 	done
 
 clock-report-$(1):
 	@mkdir -p $$(CI)/$(1); rm -f $$(CI)/$(1)/clocks.txt; \
 	for corner in SS FF; do \
-	  LEVEL=$(1) FLOW_IN=$$(BUILD)/$(1)/$$(ci_stage).odb FLOW_OUT=$$(CI)/$(1)/clocks_$$$$corner FLOW_BUILD=$$(BUILD) FLOW_CORNER=$$$$corner \
+	  LEVEL=$(1) FLOW_IN=$$(call ci_database,$(1)).odb FLOW_OUT=$$(CI)/$(1)/clocks_$$$$corner FLOW_BUILD=$$(BUILD) FLOW_CORNER=$$$$corner \
 	    CHECK_RESULTS=$$(CI)/$(1)/clocks.txt CLOCK_REPORT=$$(CI)/$(1)/clock_report_$$$$corner.txt \
 	    $$(call session,$$(CI_THREADS),checks/clock_report.tcl) > $$(CI)/$(1)/clocks_$$$$corner.log 2>&1 || exit 1; \
 	done; cat $$(CI)/$(1)/clock_report_SS.txt $$(CI)/$(1)/clock_report_FF.txt; ! grep -q '^fail' $$(CI)/$(1)/clocks.txt
 
-ci-placed-$(1): $$(ci_stage_target)-$(1)
+ci-placed-$(1): $$(call ci_target,$(1))
 	@touch $$(CI)/placed/$(1)
 
 # lock, design, bench, coverage and mutants from the sources
@@ -100,7 +103,7 @@ ci-function-$(1):
 # Constraints and taps on the placed layout, after the level's other run.
 # A level that the flow could not place is judged on its synthesized netlist.
 ci-early-$(1): ci-function-$(1) $(2)
-	@input=$$(BUILD)/$(1)/$$(ci_stage).def; \
+	@input=$$(call ci_database,$(1)).def; \
 	if [ ! -f $$(CI)/placed/$(1) ] && [ -f $$(BUILD)/$(1)/synth.v ]; then input=$$(BUILD)/$(1)/synth.v; fi; \
 	signoff run signoff/$(1).toml --early $$$$input --out $$(CI)/$(1).early -j $$(CI_THREADS) > $$(CI)/$(1).early.log 2>&1; \
 	$$(call ci_signoff_record,$(1).early,$$(CI)/$(1).early.log,on $$$$input: )
@@ -109,7 +112,7 @@ ci-early-$(1): ci-function-$(1) $(2)
 ci-flow-$(1): $(2)
 	@rm -f $$(CI_RESULTS)/$(1).flow_check.txt; mkdir -p $$(CI)/$(1); design=1; \
 	for mode in $$(CI_MODES); do \
-	  $$(call ci_check,$(1),$(1).flow_check,$$(BUILD)/$(1)/$$(ci_stage).odb,flow_$$$$mode,checks/flow_check.tcl,CHECK_MODE=$$$$mode CHECK_DESIGN=$$$$design); \
+	  $$(call ci_check,$(1),$(1).flow_check,$$(call ci_database,$(1)).odb,flow_$$$$mode,checks/flow_check.tcl,CHECK_MODE=$$$$mode CHECK_DESIGN=$$$$design); \
 	  design=0; \
 	done
 
@@ -117,7 +120,7 @@ ci-flow-$(1): $(2)
 ci-floorplan-$(1): $(2)
 	@rm -f $$(CI_RESULTS)/$(1).floorplan.txt; mkdir -p $$(CI)/$(1); \
 	$$(call ci_check,$(1),$(1).floorplan,$$(BUILD)/$(1)/$$(ci_start_stage).odb,floorplan_start,checks/floorplan.tcl,FLOORPLAN_STAGE=start); \
-	$$(call ci_check,$(1),$(1).floorplan,$$(BUILD)/$(1)/$$(ci_stage).odb,floorplan_placed,checks/floorplan.tcl,FLOORPLAN_STAGE=placed)
+	$$(call ci_check,$(1),$(1).floorplan,$$(call ci_database,$(1)).odb,floorplan_placed,checks/floorplan.tcl,FLOORPLAN_STAGE=placed)
 
 # The last netlist of the flow against the RTL: the placed one where the
 # level was placed, else the synthesized one.
@@ -125,7 +128,7 @@ ci-equiv-$(1): $(2)
 	@mkdir -p $$(EQUIV_DIR); \
 	if [ -f $$(CI)/placed/$(1) ]; then \
 	  rm -f $$(EQUIV_DIR)/$(1).$$(ci_stage).v; \
-	  $$(call stage_netlist,$(1),$$(BUILD)/$(1)/$$(ci_stage).odb,$$(EQUIV_DIR)/$(1).$$(ci_stage).v); \
+	  $$(call stage_netlist,$(1),$$(call ci_database,$(1)).odb,$$(EQUIV_DIR)/$(1).$$(ci_stage).v); \
 	  netlist=$$(EQUIV_DIR)/$(1).$$(ci_stage).v; name=$$(ci_stage); \
 	else netlist=$$(BUILD)/$(1)/synth.v; name=synth; fi; \
 	if [ -f $$$$netlist ]; then \

@@ -5,12 +5,13 @@
 # layout in build/flow/NAME. A configuration NAME_eco of the revised drop
 # policy takes the place of NAME in the flat checks of its revision.
 SIGNOFF_CONFIGS ?= rts_slice rts_bufmgr linth_rts rts_slice_eco linth_rts_eco
-SIGNOFF_BUILD ?= route views gds pictures eco-layout gds-linth_rts_eco netlist-linth_rts
+SIGNOFF_BUILD ?= route views gds pictures sweep-share eco-layout gds-linth_rts_eco netlist-linth_rts
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_RECORD ?= --record
 SIGNOFF_ROWS := $(SIGNOFF_OUT)/rows
 SIGNOFF_LAYOUT_FROZEN := linth_rts_eco
+SIGNOFF_ABSTRACT := rts_slice rts_slice_eco
 SIGNOFF_CHECKS := $(SIGNOFF_OUT)/checks
 
 top_level := $(filter-out $(PARTITIONS),$(LEVELS))
@@ -68,7 +69,8 @@ signoff-$(1):
 
 # scan shift and the four-state run on the routed netlists, the clock report
 # and the floorplan and scan check, which takes the placed and routed
-# databases as they stand, and for a frozen layout its byte comparison
+# databases as they stand, for a frozen layout its byte comparison, and for a
+# slice changed by release 1.1 the comparison of its abstract with the released one
 signoff-checks-$(1):
 	@mkdir -p $(SIGNOFF_ROWS) $(SIGNOFF_CHECKS)/results $(SIGNOFF_CHECKS)/logs; \
 	rm -f $(SIGNOFF_CHECKS)/results/$(1).*; \
@@ -84,6 +86,8 @@ signoff-checks-$(1):
 	  $$(call release_items,floorplan,floorplan,$(1),$(SIGNOFF_CHECKS)/results/$(1).floorplan.txt,$$$$?); \
 	  $(if $(filter $(1),$(SIGNOFF_LAYOUT_FROZEN)),$(MAKE) --no-print-directory frozen-$(1) > $(SIGNOFF_CHECKS)/logs/$(1).frozen.log 2>&1; \
 	    $$(call release_row,frozen_layout,$(1));) \
+	  $(if $(filter $(1),$(SIGNOFF_ABSTRACT)),$(MAKE) --no-print-directory abstract-$(1) > $(SIGNOFF_CHECKS)/logs/$(1).abstract.log 2>&1; \
+	    $$(call release_row,abstract,$(1));) \
 	} > $(SIGNOFF_ROWS)/checks.$(1).txt; cat $(SIGNOFF_ROWS)/checks.$(1).txt
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config_rules,$(config))))

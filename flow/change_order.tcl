@@ -25,10 +25,26 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -start_incremental
 
 # The router tool takes on the revised netlist as the base should become,
-# and keeps every cell that still serves.
+# and keeps every cell that still serves. A change made to a netlist that
+# already holds an earlier change order is patched onto the routed netlist
+# instead: synthesis maps a whole cone anew for one changed gate, and taken
+# whole the new cones cost more cells than the change order allows.
 read_revised_netlist $::env(CHANGE_ORDER_NETLIST)
 set change_order_target $::results/change_order_target.v
-write_target_netlist $change_order_target
+if {[info exists ::env(CHANGE_ORDER_PATCH)]} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[llength [get_lib_cells -quiet */[$master getName]]] == 0} { lappend physical [$master getName] }
+    }
+  }
+  set routed_netlist $::results/change_order_start.v
+  write_verilog -remove_cells $physical $routed_netlist
+  puts [exec $::env(PYTHON) flow/eco_patch.py --base $routed_netlist --revised $::env(CHANGE_ORDER_NETLIST) --libs $lib_dir \
+    --out $change_order_target --report $::results/change_order_patch.txt --prefix $::env(CHANGE_ORDER_PATCH)]
+} else {
+  write_target_netlist $change_order_target
+}
 source tools/hooks/change_order.tcl
 read_constraints
 

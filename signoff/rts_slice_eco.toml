@@ -2,23 +2,21 @@ include = "signoff/rts_slice_eco.limits.toml"
 design = "designs/rts_slice_eco.json"
 
 [files]
-synth = "build/flow/rts_slice_eco/synth.v"
-def = "build/flow/rts_slice_eco/13_change_order.def"
+synth = "build/flow/rts_slice_eco/sweep_share/synth.v"
+def = "build/flow/rts_slice_eco/sweep_share/14_sweep_share.def"
 gds = "build/flow/rts_slice_eco/final.gds"
 
-# The change order is laid out on the routed base slice: its clock tree,
-# cell places, pins and outline stay.
+# Release 1.1 is a change order on the revised slice of release 1.0.1, which
+# make rebuilds from the released RTL and policy patch: its clock tree, cell
+# places, pins and outline stay.
 [frozen]
-start = "build/flow/rts_slice/12_eco.def"
+start = "build/flow/rts_slice_eco/13_change_order.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-  # the two flops that the change order adds, each on an existing leaf
-  "u_lock.candidate_yield$_SDFF_PP0_", "u_regs.sweep_yield$_SDFF_PP0_",
-  # base logic that the revised logic replaces
-  "_071475_", "_071483_", "_071484_", "_071841_", "_071845_", "_071846_", "_075838_", "_076565_", "_076566_",
-  "remap10780", "remap10781", "remap10782", "rebuffer11155"
+  # released logic that the patch replaces
+  "_053210_", "_075817_", "_076570_", "remap14086"
 ]
-reason = "the change order adds two flops on existing leaves of the tree and replaces thirteen cells of the base's logic; no other cell of the base moves, and no SRAM"
+reason = "the change order of release 1.1 adds cells beside the released revised slice's and removes four whose logic it replaces; no other cell moves, and no SRAM"
 
 # at most 300 cells added or moved, as the change order allows
 [[goal]]
