@@ -215,6 +215,15 @@ attempting a claim. It takes the first such entry at or after the
 entry following its last pick, in order of entry number, and wraps at
 ``LOCK_ENTRIES``.
 
+The entry that holds the key of a waiting sweep candidate goes first. A
+claim attempt of the sweep that finds its key in an entry records that entry
+in a wait mask, a register, and from the next cycle until the entry is
+released the engine searches the mask in place of the entries after its
+last pick. When the held entry is not ready, the engine takes the
+lowest-numbered ready entry instead. In both cases the next search starts
+after the entry picked. The wait mask replaces a mask that the engine
+already holds, so the pick needs no second search over the entries.
+
 In cycle ``t + 1`` the image is written to word ``context`` of the SRAM of
 port ``q``, and the entry is released at the end of the cycle. It stays
 valid when an arrival takes it over in cycle ``t`` or ``t + 1``, in which case
@@ -472,10 +481,22 @@ registers, ahead of an arrival's filing into the same list in the same cycle.
 Starvation guard
 ~~~~~~~~~~~~~~~~
 
-When the sweep candidate has waited for 8 consecutive cycles, the merge holds
-its port out from the next cycle until the visit claimed from that candidate
-has been written back and its entry released. Only one port is held at a
-time.
+A cycle counts as waiting when the sweep candidate is loaded and its claim is
+not issued, whatever the cause. When the candidate has waited for 8
+consecutive cycles, the guard is set at the end of the eighth. From the next
+cycle up to and including the cycle in which its claim issues, the merge
+takes no port at all, so that the entries which the write-back engine
+releases go to the free entries of the two lanes and not to new arrivals.
+From the cycle after the claim, the merge holds out only the candidate's
+port, until the entry claimed under the guard has been released, and the
+guard is then cleared.
+
+A later candidate that has waited for 8 cycles sets the guard again while
+the earlier guard still holds its port out. The new guard takes over with
+its own port and, once its claim issues, its own entry, and the earlier
+entry is no longer watched. One port at most is held at a time. The guard is
+kept in registers, so the merge's eligibility in cycle 1 takes it from flops
+and the lock claim is not changed.
 
 Lowered timeout
 ~~~~~~~~~~~~~~~
