@@ -523,65 +523,149 @@ it, so the scan is not needed to find it.
 Minimum tick interval
 ~~~~~~~~~~~~~~~~~~~~~
 
-In one tick the cascade and the level-0 walk visit each context at most
-once, and the scan visits each once more, so a tick takes at most 2,048
-visits. A visit takes at most four cycles on a single list, a push three
-cycles, and a visit that waits is served within 8 cycles by the guard and
-about 20 more for the port's entries to drain, so a tick's work stays below
-2,048 x 32 = 65,536 cycles. Ticks must therefore be at least 65,536 cycles
-apart, against the PON frame of 146,875 cycles. When there is less to walk,
-ticks may come as soon as the controller is idle. With nothing filed, a tick
-keeps the controller busy from the second to the eighth cycle after its
-``tick_valid``.
+In one tick the cascade and the level-0 walk visit each context at most once
+between them, and the scan visits each once more, so a tick makes at most
+2,048 visits. A visit lasts from the cycle after the sweep's previous claim
+to its own claim. It takes one cycle when its candidate is loaded at once and
+claims at once. On a single list the cursor first waits three cycles for the
+link (section Sweep), and the candidate then waits as long as it cannot
+claim. A push takes three cycles in the wheel unit and holds visits back
+only while they do not wait.
 
-The waits above assume fragments that take entries over, as the framers'
-ports send them. Fragments at 0.99 a cycle on distinct contexts need a new
-entry each, and one write-back a cycle bounds the claims of both lanes
-together at one a cycle. The arrival takes every entry that is freed while
-the merge takes ports, so the sweep claims only in the cycles in which the
-merge takes none, and the guard does not shorten the wait. The table gives
-the tick with 996 walk visits and 1,024 scan visits that the slice bench's
-``distinct_load`` run makes under this load, under both policies and in both
-simulators (run record The sweep under a load on distinct contexts at three
-table sizes, section Results).
+The table gives the terms of the longest wait, which comes with a full
+table, as under fragments on distinct contexts that need a new entry each.
+Cycle ``c`` is the first in which the candidate is loaded, and ``rcl_*`` is
+taken to be ready, so that the splice queue stays below its limit. The push
+queue holds at most 8 pushes after the sweep's last claim, and the wheel
+unit takes at most 3 cycles for each, so the queue is back within its limit
+by ``c + 12`` and does not lengthen the wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - term
+     - what happens
+   * - 8 (``c`` to ``c + 7``)
+     - guard delay
+     - the candidate waits, and the starvation guard is set at the end of
+       the eighth cycle
+   * - 1 (``c + 8``)
+     - guard register
+     - the merge takes no port from ``c + 8``, but the arrival that it took
+       in ``c + 7`` is still in the claim register. It may use up the
+       arrival's free entry, or take over the entry that the engine picked
+       in ``c + 7``, which is then not released. The engine's pick in
+       ``c + 8`` leaves the arrival's port out.
+   * - 2 (``c + 9``, ``c + 10``)
+     - write-backs before the sweep's free entry
+     - from ``c + 9`` no arrival claims, and the sweep makes no attempt
+       without a free entry, so no port is left out and the engine releases
+       an entry in ``c + 10`` and another in ``c + 11``. The
+       first refills the arrival's free entry, which comes first when one
+       entry is left, and the second becomes the sweep's.
+   * - 2 (``c + 11``, ``c + 12``)
+     - free-entry reload
+     - an entry released in cycle ``t`` can be claimed from ``t + 2``, so the
+       sweep's claim can issue in ``c + 13``
+   * - 3 (``c + 13`` to ``c + 15``)
+     - held key written back first
+     - only a claim attempt, which needs the sweep's free entry, finds the
+       key held. The wait mask takes the entry at the end of ``c + 13``, the
+       engine picks it in ``c + 14`` and releases it in ``c + 15``, and the
+       claim issues in ``c + 16``.
+
+A visit therefore waits at most 16 cycles, and at most 13 when its key is not
+held. An arrival holds its entry in cycles 3 and 4, so an entry that the
+arrival of ``c + 8`` claims or takes over is ready from ``c + 11``, before
+the sweep can find it held at the latest, and its busy time adds nothing.
+While the sweep has no free entry, at least ``LOCK_ENTRIES - 2`` entries are
+valid, and at most 11 of them are not ready: two arrivals in cycles 3 and 4,
+the entry being written and eight entries waiting for a wheel link, one for
+each entry of the push queue. The engine therefore finds a ready entry in
+every cycle at any size of 14 or more, and the size enters the bound nowhere
+else. Without the held key's priority the engine would reach that entry only
+after a pass over the valid entries, about 77 cycles at 80 entries (run
+record The sweep under a load on distinct contexts at three table sizes,
+section Why the larger tables leave more cycles without a claim).
+
+The longest wait needs no release in cycles ``c + 7`` to ``c + 9``. That
+happens only when the arrivals of ``c + 7`` and ``c + 8`` take over the
+entries just picked, or when every ready entry belongs to the port in the
+claim register. When the engine releases an entry in every cycle, the sweep
+has its free entry by ``c + 10``, and a visit waits at most 10 cycles, or 13
+with a held key. Under the revised policy a lost collision needs the sweep's
+free entry, and the arrival's new entry is held in cycles 3 and 4, so the
+visit waits at most 13 cycles.
+
+The slice pipeline model has one port and two entries (chapter Protocol
+models), so it cannot show how long a pass of the write-back engine over a
+full table lasts, and the bound is derived here instead. The model checks
+the guard's rule at its own size.
+
+A visit takes its claim cycle on top of its wait. In the scan each cursor
+moves on at once, so a visit takes at most 17 cycles. In the cascade and the
+walk a visit on a single list adds the cursor's 3 cycles and takes at most
+20. The cascade and the walk make at most 1,024 visits between them, and the
+scan 1,024. The controller adds fewer than 100 cycles: 9 from the tick to the
+first read of a slot, 3 to read and set up each slot and load its first
+candidate, at the end of the cascade and of the walk the last visit's stages
+S3 to S5 and at most 8 pushes of 3 cycles, and 7 at the start and end of the
+scan. The work of a tick is therefore at most
+1,024 x 20 + 1,024 x 17 + 100 = 37,988 cycles at every size from 24 to 80.
+Ticks must be at least 65,536 cycles apart, against the PON
+frame of 146,875 cycles, and the bound takes 58% of that interval.
+
+Release 1.1 aims to end a tick with a full walk and scan within half the
+minimum interval, 32,768 cycles, under fragments on distinct contexts. The
+bound does not give that, because 2,048 visits in 32,768 cycles leave 16
+cycles a visit, and the bound allows 17 in the scan and 20 on a single
+list. Without a held key the bound is 1,024 x 17 + 1,024 x 14 + 100 =
+31,844 cycles. Whether the half interval holds is therefore measured.
+``make sweep-load`` runs the slice bench's scan tick, with a full level-0
+walk and a scan, under fragments offered at 0.99 a cycle on distinct
+contexts by framers that never run short of buffers. It runs both policies
+at five sizes, with the next tick 65,536 and 146,875 cycles later (run record
+The sweep under an unlimited load at five table sizes). The table gives the
+larger work and the smaller rates of the two policies.
 
 .. list-table::
    :header-rows: 1
 
    * - ``LOCK_ENTRIES``
-     - cycles a scan visit
-     - cycles a visit over the tick
      - largest work of the tick (cycles)
-     - ticks 65,536 cycles apart
-     - ticks 146,875 cycles apart
+     - fragments accepted a cycle during the work
+     - fragments accepted a cycle over 65,536 cycles
+     - ticks late or lost
    * - 24
-     - 86 to 103
-     - 69 to 77
-     - 156,412
-     - not held, a tick is lost
-     - not held with margin (139,544 to 156,412 cycles)
+     - FIGURE-PENDING
+     - FIGURE-PENDING
+     - FIGURE-PENDING
+     - FIGURE-PENDING
+   * - 32
+     - FIGURE-PENDING
+     - FIGURE-PENDING
+     - FIGURE-PENDING
+     - FIGURE-PENDING
+   * - 48
+     - FIGURE-PENDING
+     - FIGURE-PENDING
+     - FIGURE-PENDING
+     - FIGURE-PENDING
    * - 64
-     - 32 to 40
-     - 28 to 30
-     - 61,187
-     - held
-     - held
+     - FIGURE-PENDING
+     - FIGURE-PENDING
+     - FIGURE-PENDING
+     - FIGURE-PENDING
    * - 80
-     - 30 to 40
-     - 28 to 32
-     - 63,642
-     - held
-     - held
+     - FIGURE-PENDING
+     - FIGURE-PENDING
+     - FIGURE-PENDING
+     - FIGURE-PENDING
 
-Under this load the minimum interval of 65,536 cycles therefore holds at 64
-and 80 entries only, with the largest work at 97% of it. The PON frame of
-146,875 cycles is not held at every size from 24 to 80. At 24 entries a tick
-may arrive before the work of the tick before has ended even at the PON
-frame. Sizes between 24 and 64 were not run. The figures at 64 and 80
-entries rest partly on the bench's framers, whose load fell to 0.97 a cycle
-during the tick when their buffer banks ran empty. A load that stayed at
-0.99 would leave the sweep fewer cycles (same run record, section Why the
-larger tables leave more cycles without a claim).
+When there is less to walk, ticks may come as soon as the controller is
+idle. With nothing filed, a tick keeps the controller busy from the second to
+the eighth cycle after its ``tick_valid``.
 
 Output queues
 -------------
