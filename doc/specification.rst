@@ -106,9 +106,8 @@ instantiated through a wrapper (``ctx_ram``, ``wheel0_ram``, ``wheel1_ram``,
 
 The slice parameter ``LOCK_ENTRIES`` is the sizing parameter. It was
 planned at 64, and any value from 24 to 80 is accepted because the
-arrivals' throughput holds over that whole range (section Lock-table size,
-which also gives the sweep's rate under a load on distinct contexts, which
-holds at 80 entries and not at 24). It is set from the
+arrivals' throughput and the sweep's share of the table hold over that whole
+range (section Lock-table size). It is set from the
 first synthesis so that a slice comes as near its estimate of 60,000 cells
 as the range allows. No accepted value reaches that figure, so it stands at
 80, the top of the range. The RTL's default is 80.
@@ -630,13 +629,32 @@ block accepts one fragment a cycle. The sustained workload states its frame
 mix, and a run of one-buffer frames measures the rate that the egress-free
 port then allows.
 
-The write-back engine retires one lock-table entry a cycle, which is also
-the highest claim rate of the arrivals. While the sweep walks, its visits and
-the arrivals share that rate, and each visit costs about one arrival. A tick
-brings at most 2,048 visits (slice chapter, section Minimum tick interval),
-so the loss is at most 2,048 fragments in a tick of
-125 us x 1.175 GHz = 146,875 cycles, which is 1.4%. Without a lowered
-timeout there is no scan, and a tick's walks cost at most half of that.
+The write-back engine releases at most one lock-table entry a cycle, so the
+arrivals and the sweep together claim at most one new entry a cycle. A
+fragment on a context that no entry holds needs a new entry, and while the
+sweep walks, each of its visits takes the place of about one such fragment.
+A tick brings at most 2,048 visits (slice chapter, section Minimum tick
+interval), so fragments on distinct contexts lose up to about 2,048
+accepted fragments in a tick. That is 1.4% of the PON frame of
+125 us x 1.175 GHz = 146,875 cycles, and 3.1% of the minimum tick interval of
+65,536 cycles. Without a lowered timeout there is no scan, and a tick's walks
+cost at most half of that. Fragments that take an entry over need no new
+entry and lose less.
+
+What is not accepted waits in the framers. A tick with a full walk and scan
+can leave them a backlog of about 2,048 fragments a slice, which drains at
+``1 - r`` fragments a cycle once the sweep is idle, at an offered rate ``r``.
+At 0.99 a cycle that takes 204,800 cycles, longer than either interval, so
+fragments on distinct contexts at 0.99 a cycle cannot be accepted through
+ticks that each bring a full walk and scan. Over a tick interval of ``I``
+cycles the accepted rate is then at most ``1 - 2,048 / I``, which is 0.969
+at 65,536 cycles and 0.986 at 146,875. Each waiting fragment also holds its
+buffer, and 2,048 fragments are 512 for each port, a whole bank for the two
+ports that share it, so framers that draw on the pool run short of buffers
+before such a backlog builds. Under the
+load on distinct contexts the slice bench's scan tick cost the arrivals
+FIGURE-PENDING fragments a visit (run record The sweep under an unlimited
+load at five table sizes).
 
 Lock-table size
 ===============
@@ -653,19 +671,17 @@ the wheel unit. The smallest accepted size of 24 leaves 12 such entries and
 the chosen 80 leaves 68, so the arrivals' throughput holds over the whole
 accepted range of 24 to 80, and the size is free to follow the cell budget.
 
-The sweep's rate does not hold over the whole range. With fragments at 0.99
-a cycle on distinct contexts, arrivals take nearly every entry that a
-write-back frees, and the sweep's claims come mostly from the cycles in
-which the merge takes no port. The slice bench's ``distinct_load`` run gives
-a tick with a full walk and a scan under that load. At 64 and 80 entries the
-tick's work ended within the minimum tick interval under both policies,
-after at most 63,642 cycles. At 24 entries it did not, and a later tick was
-lost. With ticks at the PON frame of 146,875 cycles the same tick took
-139,544 to 156,412 cycles at 24 entries, so a tick can also arrive late at
-that interval (run record The sweep under a load on distinct contexts at
-three table sizes, section Results). The bound of section Minimum tick
-interval therefore holds under this load at the planned size of 64 and the
-built size of 80, and not at 24. Sizes between 24 and 64 were not run.
+The sweep's share of the table does not depend on its size. With fragments
+on distinct contexts the arrivals take nearly every entry that a write-back
+frees, and the starvation guard then stops the merge until the sweep has
+claimed, while the write-back engine takes a held key's entry first. The
+slice chapter, section Minimum tick interval, derives from this the longest
+wait of a visit and the work of a tick. The size enters only through the
+ready entries that the write-back engine needs while the sweep waits, which
+any size of 14 or more leaves, so the bound holds at every size from 24 to
+80. ``make sweep-load`` measures the work at 24, 32, 48, 64 and 80 entries
+under both policies (run record The sweep under an unlimited load at five
+table sizes).
 
 .. include:: spec/slice.rst
 
