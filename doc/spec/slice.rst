@@ -561,9 +561,9 @@ by ``c + 12`` and does not lengthen the wait.
      - write-backs before the sweep's free entry
      - from ``c + 9`` no arrival claims, and the sweep makes no attempt
        without a free entry, so no port is left out and the engine releases
-       an entry in ``c + 10`` and another in ``c + 11``. The
-       first refills the arrival's free entry, which comes first when one
-       entry is left, and the second becomes the sweep's.
+       an entry in ``c + 10`` and another in ``c + 11``. The first refills
+       the arrival's free entry, which comes first when one entry is left,
+       and the second becomes the sweep's.
    * - 2 (``c + 11``, ``c + 12``)
      - free-entry reload
      - an entry released in cycle ``t`` can be claimed from ``t + 2``, so the
@@ -595,13 +595,13 @@ entries just picked, or when every ready entry belongs to the port in the
 claim register. When the engine releases an entry in every cycle, the sweep
 has its free entry by ``c + 10``, and a visit waits at most 10 cycles, or 13
 with a held key. Under the revised policy a lost collision needs the sweep's
-free entry, and the arrival's new entry is held in cycles 3 and 4, so the
-visit waits at most 13 cycles.
+free entry, and the arrival's new entry is held in cycles 3 and 4, so a
+visit that loses a collision waits at most 13 cycles.
 
 The slice pipeline model has one port and two entries (chapter Protocol
 models), so it cannot show how long a pass of the write-back engine over a
 full table lasts, and the bound is derived here instead. The model checks
-the guard's rule at its own size.
+the candidate's wait at its own size.
 
 A visit takes its claim cycle on top of its wait. In the scan each cursor
 moves on at once, so a visit takes at most 17 cycles. In the cascade and the
@@ -613,8 +613,8 @@ candidate, at the end of the cascade and of the walk the last visit's stages
 S3 to S5 and at most 8 pushes of 3 cycles, and 7 at the start and end of the
 scan. The work of a tick is therefore at most
 1,024 x 20 + 1,024 x 17 + 100 = 37,988 cycles at every size from 24 to 80.
-Ticks must be at least 65,536 cycles apart, against the PON
-frame of 146,875 cycles, and the bound takes 58% of that interval.
+Ticks must be at least 65,536 cycles apart, against the PON frame of 146,875
+cycles, and the bound takes 58% of that interval.
 
 Release 1.1 aims to end a tick with a full walk and scan within half the
 minimum interval, 32,768 cycles, under fragments on distinct contexts. The
