@@ -86,8 +86,8 @@ Input buffers and merge
 Each port has a two-entry input buffer. ``frag_ready[q]`` is a register that
 is high when the buffer will hold at most one descriptor after the current
 edge, and it is low during reset and initialization. A descriptor leaves its
-buffer when its claim succeeds or when it is discarded, and stays there when
-its claim waits.
+buffer when its claim succeeds or when it is discarded. It stays there when
+its claim waits, and when the starvation guard stops it at the merge.
 
 In cycle 1 the merge considers each port ``q`` whose buffer holds a
 descriptor. The port is eligible when all of the following hold:
@@ -105,7 +105,8 @@ The merge takes the first eligible port in the order ``r``, ``r + 1``,
 last, and ``r`` is 0 after reset. A descriptor whose buffer lies outside the
 slice's port bank (``buffer[11:9]`` other than ``{slice_id[0], q}``) is
 removed at the merge, counted in ``WRONG_BANK`` and goes no further. Any
-other descriptor moves to the claim register.
+other descriptor moves to the claim register, except while the starvation
+guard stops the merge (section Starvation guard).
 
 Lock table
 ----------
@@ -215,14 +216,24 @@ attempting a claim. It takes the first such entry at or after the
 entry following its last pick, in order of entry number, and wraps at
 ``LOCK_ENTRIES``.
 
-The entry that holds the key of a waiting sweep candidate goes first. A
-claim attempt of the sweep that finds its key in an entry records that entry
-in a wait mask, a register, and from the next cycle until the entry is
-released the engine searches the mask in place of the entries after its
-last pick. When the held entry is not ready, the engine takes the
-lowest-numbered ready entry instead. In both cases the next search starts
-after the entry picked. The wait mask replaces a mask that the engine
-already holds, so the pick needs no second search over the entries.
+The engine holds the entries after its last pick in a mask register
+(``writeback_after``). It takes the lowest-numbered ready entry in the mask,
+or the lowest-numbered ready entry of all when the mask holds none, and the
+mask is loaded only in a cycle in which an entry is picked.
+
+The entry that holds the key of a waiting sweep candidate is written back
+ahead of the round robin. A claim attempt of the sweep that finds its key in
+an entry records that entry in a wait mask (``candidate_wait``), and the held
+flag (``candidate_held``) is set from the next cycle until the entry is
+released. Both are registers. While the flag is set, a pick loads the wait
+mask into ``writeback_after`` in place of the entries after the pick, so the
+next pick tries the held entry first and takes the lowest-numbered ready
+entry when the held entry is not ready. The pick in the first cycle of the
+flag still follows the round robin, and the priority starts with the pick
+after the first write-back made while the flag is set. The first pick after
+the release finds nothing in the mask and takes the lowest-numbered ready
+entry, and the round robin goes on from there. The search itself is not
+changed, and no second search over the entries is added.
 
 In cycle ``t + 1`` the image is written to word ``context`` of the SRAM of
 port ``q``, and the entry is released at the end of the cycle. It stays
@@ -483,20 +494,33 @@ Starvation guard
 
 A cycle counts as waiting when the sweep candidate is loaded and its claim is
 not issued, whatever the cause. When the candidate has waited for 8
-consecutive cycles, the guard is set at the end of the eighth. From the next
-cycle up to and including the cycle in which its claim issues, the merge
-takes no port at all, so that the entries which the write-back engine
-releases go to the free entries of the two lanes and not to new arrivals.
-From the cycle after the claim, the merge holds out only the candidate's
-port, until the entry claimed under the guard has been released, and the
-guard is then cleared.
+consecutive cycles, the guard is set at the end of the eighth, and from the
+next cycle the merge holds the candidate's port out.
+
+The guard first stops arrivals at the merge. From the cycle after the guard
+is set up to and including the cycle in which its claim issues, no pick of
+the merge is loaded into the claim register. The merge still picks a port in
+round-robin order and moves on its pointer, and a descriptor outside the
+slice's port bank is still removed, but any other picked descriptor stays in
+its input buffer. No arrival then reaches the lock table, and the entries
+which the write-back engine releases go to the free entries of the two
+lanes. The claim issued under the guard is recorded as the guard's entry.
+From the cycle after the claim only the candidate's port is held out, until
+that entry has been released, and the guard is then cleared.
 
 A later candidate that has waited for 8 cycles sets the guard again while
-the earlier guard still holds its port out. The new guard takes over with
-its own port and, once its claim issues, its own entry, and the earlier
-entry is no longer watched. One port at most is held at a time. The guard is
-kept in registers, so the merge's eligibility in cycle 1 takes it from flops
-and the lock claim is not changed.
+the earlier guard holds its port out after its claim. The new guard takes
+over with its port and, once its claim issues, its entry, and the earlier
+entry is no longer watched. When the earlier entry is released in the cycle
+in which the new guard is set, the new guard wins. A candidate does not set
+the guard while a guard is stopping the merge, so one port at most is held
+at a time.
+
+The guard is kept in registers (``guard_on``, ``guard_armed``,
+``guard_port``), and the stop is ``guard_on & ~guard_armed``. It gates only
+the valid bit of the claim register. The merge's eligibility, whose path
+through the round-robin pick to the claim descriptor has little slack, and
+the lock claim are not changed.
 
 Lowered timeout
 ~~~~~~~~~~~~~~~
