@@ -576,8 +576,8 @@ by ``c + 12`` and does not lengthen the wait.
        the eighth cycle
    * - 1 (``c + 8``)
      - guard register
-     - the merge takes no port from ``c + 8``, but the arrival that it took
-       in ``c + 7`` is still in the claim register. It may use up the
+     - the merge's pick of ``c + 8`` stays in its buffer, but the arrival
+       picked in ``c + 7`` is in the claim register. It may use up the
        arrival's free entry, or take over the entry that the engine picked
        in ``c + 7``, which is then not released. The engine's pick in
        ``c + 8`` leaves the arrival's port out.
@@ -585,107 +585,126 @@ by ``c + 12`` and does not lengthen the wait.
      - write-backs before the sweep's free entry
      - from ``c + 9`` no arrival claims, and the sweep makes no attempt
        without a free entry, so no port is left out and the engine releases
-       an entry in ``c + 10`` and another in ``c + 11``. The first refills
-       the arrival's free entry, which comes first when one entry is left,
-       and the second becomes the sweep's.
+       an entry in ``c + 10`` and another in ``c + 11``. The arrival's empty
+       free-entry register takes a single free entry first, so the first
+       release refills it and the second becomes the sweep's.
    * - 2 (``c + 11``, ``c + 12``)
      - free-entry reload
      - an entry released in cycle ``t`` can be claimed from ``t + 2``, so the
-       sweep's claim can issue in ``c + 13``
-   * - 3 (``c + 13`` to ``c + 15``)
+       sweep's first attempt comes in ``c + 13``
+   * - 4 (``c + 13`` to ``c + 16``)
      - held key written back first
      - only a claim attempt, which needs the sweep's free entry, finds the
-       key held. The wait mask takes the entry at the end of ``c + 13``, the
-       engine picks it in ``c + 14`` and releases it in ``c + 15``, and the
-       claim issues in ``c + 16``.
+       key held. The wait mask takes the entry at the end of ``c + 13`` and
+       the held flag is set from ``c + 14``. The pick of ``c + 14`` still
+       follows the round robin and may take another entry, and it loads the
+       wait mask into the round-robin mask. The pick of ``c + 15`` takes the
+       held entry, which is written and released in ``c + 16``, and the
+       claim issues in ``c + 17``.
 
-A visit therefore waits at most 16 cycles, and at most 13 when its key is not
-held. An arrival holds its entry in cycles 3 and 4, so an entry that the
-arrival of ``c + 8`` claims or takes over is ready from ``c + 11``, before
-the sweep can find it held at the latest, and its busy time adds nothing.
-While the sweep has no free entry, at least ``LOCK_ENTRIES - 2`` entries are
-valid, and at most 11 of them are not ready: two arrivals in cycles 3 and 4,
-the entry being written and eight entries waiting for a wheel link, one for
-each entry of the push queue. The engine therefore finds a ready entry in
-every cycle at any size of 14 or more, and the size enters the bound nowhere
-else. Without the held key's priority the engine would reach that entry only
-after a pass over the valid entries, about 77 cycles at 80 entries (run
-record The sweep under a load on distinct contexts at three table sizes,
-section Why the larger tables leave more cycles without a claim).
+A visit therefore waits at most 17 cycles, and at most 13 when its key is not
+held. The held entry is ready in ``c + 15``, because no arrival claims after
+``c + 8``, the entry written in ``c + 15`` is the one picked in ``c + 14``,
+and a held candidate makes no attempt, so its port is not left out. An
+arrival holds its entry in cycles 3 and 4, so an entry that the arrival of
+``c + 8`` claims or takes over is ready from ``c + 11`` and its busy time
+adds nothing. While the sweep has no free entry, at least
+``LOCK_ENTRIES - 2`` entries are valid, and at most 11 of them are not
+ready: two arrivals in cycles 3 and 4, the entry being written and eight
+entries waiting for a wheel link, one for each entry of the push queue. The
+engine therefore finds a ready entry in every cycle from ``c + 9`` at any
+size of 14 or more, and the size enters the bound nowhere else. Without the
+held key's priority the engine would reach the held entry only after a pass
+over the valid entries, about 77 cycles at 80 entries (run record The sweep
+under a load on distinct contexts at three table sizes, section Why the
+larger tables leave more cycles without a claim).
 
 The longest wait needs no release in cycles ``c + 7`` to ``c + 9``. That
 happens only when the arrivals of ``c + 7`` and ``c + 8`` take over the
 entries just picked, or when every ready entry belongs to the port in the
 claim register. When the engine releases an entry in every cycle, the sweep
-has its free entry by ``c + 10``, and a visit waits at most 10 cycles, or 13
+has its free entry by ``c + 10``, and a visit waits at most 10 cycles, or 14
 with a held key. Under the revised policy a lost collision needs the sweep's
-free entry, and the arrival's new entry is held in cycles 3 and 4, so a
-visit that loses a collision waits at most 13 cycles.
+free entry, and the last one comes in ``c + 8``, when the arrival claims a
+new entry. The attempt of ``c + 9`` finds that entry, which is busy in
+``c + 9`` and ``c + 10``. The engine picks it in ``c + 11``, or in ``c + 12``
+when no write-back in ``c + 10`` loaded the wait mask, so a visit that loses
+a collision waits at most 14 cycles.
+
+The stop of the merge lasts from ``c + 8`` to the claim, at most 10 cycles,
+and the claim register stays empty for as many cycles from ``c + 9``.
 
 The slice pipeline model has one port and two entries (chapter Protocol
 models), so it cannot show how long a pass of the write-back engine over a
-full table lasts, and the bound is derived here instead. The model checks
-the candidate's wait at its own size.
+full table lasts, and the bound is derived here instead. The model checks a
+bound on the candidate's wait at its own size under both policies.
 
 A visit takes its claim cycle on top of its wait. In the scan each cursor
-moves on at once, so a visit takes at most 17 cycles. In the cascade and the
+moves on at once, so a visit takes at most 18 cycles. In the cascade and the
 walk a visit on a single list adds the cursor's 3 cycles and takes at most
-20. The cascade and the walk make at most 1,024 visits between them, and the
+21. The cascade and the walk make at most 1,024 visits between them, and the
 scan 1,024. The controller adds fewer than 100 cycles: 9 from the tick to the
 first read of a slot, 3 to read and set up each slot and load its first
 candidate, at the end of the cascade and of the walk the last visit's stages
 S3 to S5 and at most 8 pushes of 3 cycles, and 7 at the start and end of the
 scan. The work of a tick is therefore at most
-1,024 x 20 + 1,024 x 17 + 100 = 37,988 cycles at every size from 24 to 80.
+1,024 x 21 + 1,024 x 18 + 100 = 40,036 cycles at every size from 24 to 80.
 Ticks must be at least 65,536 cycles apart, against the PON frame of 146,875
-cycles, and the bound takes 58% of that interval.
+cycles, and the bound takes 61% of that interval.
 
 Release 1.1 aims to end a tick with a full walk and scan within half the
 minimum interval, 32,768 cycles, under fragments on distinct contexts. The
-bound does not give that, because 2,048 visits in 32,768 cycles leave 16
-cycles a visit, and the bound allows 17 in the scan and 20 on a single
-list. Without a held key the bound is 1,024 x 17 + 1,024 x 14 + 100 =
-31,844 cycles. Whether the half interval holds is therefore measured.
-``make sweep-load`` runs the slice bench's scan tick, with a full level-0
-walk and a scan, under fragments offered at 0.99 a cycle on distinct
-contexts by framers that never run short of buffers. It runs both policies
-at five sizes, with the next tick 65,536 and 146,875 cycles later (run record
-The sweep under an unlimited load at five table sizes). The table gives the
-larger work and the smaller rates of the two policies.
+bound does not show that. At 2,048 visits, 32,768 cycles leave 16 cycles a
+visit, and the bound allows 18 in the scan and 21 on a single list, because
+the held key's 4 cycles come on top of the wait for the free entries.
+Without a held key the bound is 1,024 x 17 + 1,024 x 14 + 100 = 31,844
+cycles. Whether the half interval holds is therefore measured.
+
+``make sweep-load`` runs the slice bench's scan tick (tick 4), a level-0
+walk of four lists with 996 visits and a scan with 1,024, under fragments
+offered at 0.99 a cycle on distinct contexts by framers that never run short
+of buffers. It runs both policies at five sizes, with the next tick 65,536
+and 146,875 cycles later, and all 20 points pass (run record The sweep under
+an unlimited load at five table sizes). The table gives the larger work and
+the smaller rates of the two policies. The tick has no level-1 cascade, and
+its walk interleaves four lists, so few of its visits wait for a cursor. A
+tick with a full level-1 cascade and a scan under this load was not
+measured, and the half interval is not shown for it.
 
 .. list-table::
    :header-rows: 1
 
    * - ``LOCK_ENTRIES``
-     - largest work of the tick (cycles)
+     - largest work of tick 4 (cycles)
      - fragments accepted a cycle during the work
-     - fragments accepted a cycle over 65,536 cycles
+     - fragments accepted a cycle up to the next tick, at 65,536 / 146,875
+       cycles
      - ticks late or lost
    * - 24
-     - FIGURE-PENDING
-     - FIGURE-PENDING
-     - FIGURE-PENDING
-     - FIGURE-PENDING
+     - 8,685
+     - 0.769
+     - 0.969 / 0.986
+     - none
    * - 32
-     - FIGURE-PENDING
-     - FIGURE-PENDING
-     - FIGURE-PENDING
-     - FIGURE-PENDING
+     - 8,548
+     - 0.766
+     - 0.970 / 0.986
+     - none
    * - 48
-     - FIGURE-PENDING
-     - FIGURE-PENDING
-     - FIGURE-PENDING
-     - FIGURE-PENDING
+     - 8,392
+     - 0.760
+     - 0.970 / 0.987
+     - none
    * - 64
-     - FIGURE-PENDING
-     - FIGURE-PENDING
-     - FIGURE-PENDING
-     - FIGURE-PENDING
+     - 7,939
+     - 0.749
+     - 0.970 / 0.987
+     - none
    * - 80
-     - FIGURE-PENDING
-     - FIGURE-PENDING
-     - FIGURE-PENDING
-     - FIGURE-PENDING
+     - 7,494
+     - 0.739
+     - 0.970 / 0.987
+     - none
 
 When there is less to walk, ticks may come as soon as the controller is
 idle. With nothing filed, a tick keeps the controller busy from the second to
