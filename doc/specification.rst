@@ -638,8 +638,15 @@ interval), so fragments on distinct contexts lose up to about 2,048
 accepted fragments in a tick. That is 1.4% of the PON frame of
 125 us x 1.175 GHz = 146,875 cycles, and 3.1% of the minimum tick interval of
 65,536 cycles. Without a lowered timeout there is no scan, and a tick's walks
-cost at most half of that. Fragments that take an entry over need no new
-entry and lose less.
+cost at most half of that.
+
+Where entries do not bind, as with fragments that take entries over, the
+loss comes from the starvation guard instead. Its stop keeps every port out
+of the claim register, whether or not the port's fragment needs a new entry,
+so a guarded visit can cost the arrivals one merge cycle for each cycle of
+the stop (slice chapter, section Minimum tick interval). The arrivals
+therefore lose at most one fragment a visit where entries bind, and
+otherwise at most the stop's length in merge cycles for each guarded visit.
 
 What is not accepted waits in the framers. A tick with a full walk and scan
 can leave them a backlog of about 2,048 fragments a slice, which drains at
@@ -647,14 +654,21 @@ can leave them a backlog of about 2,048 fragments a slice, which drains at
 At 0.99 a cycle that takes 204,800 cycles, longer than either interval, so
 fragments on distinct contexts at 0.99 a cycle cannot be accepted through
 ticks that each bring a full walk and scan. Over a tick interval of ``I``
-cycles the accepted rate is then at most ``1 - 2,048 / I``, which is 0.969
-at 65,536 cycles and 0.986 at 146,875. Each waiting fragment also holds its
-buffer, and 2,048 fragments are 512 for each port, a whole bank for the two
-ports that share it, so framers that draw on the pool run short of buffers
-before such a backlog builds. Under the
-load on distinct contexts the slice bench's scan tick cost the arrivals
-FIGURE-PENDING fragments a visit (run record The sweep under an unlimited
-load at five table sizes).
+cycles the arrivals then claim new entries at no more than about
+``1 - 2,048 / I`` a cycle, which is 0.969 at 65,536 cycles and 0.986 at
+146,875. Each waiting fragment also holds its buffer, and 2,048 fragments
+are 512 for each port, a whole bank for the two ports that share it, so
+framers that draw on the pool run short of buffers before such a backlog
+builds.
+
+The slice bench's scan tick makes 2,020 visits. Under fragments on distinct
+contexts from framers that never run short of buffers, it cost the arrivals
+0.930 to 0.952 fragments a visit at 24 to 80 entries under both policies.
+``make sweep-load`` holds it to 1.005, which is one fragment a visit and 10
+for the pipeline's edges. The backlog at the end of the tick's work was
+1,880 to 1,925 fragments (run record The sweep under an unlimited load at
+five table sizes). The slice chapter gives the accepted rates of that run in
+section Minimum tick interval.
 
 Lock-table size
 ===============
@@ -673,9 +687,10 @@ accepted range of 24 to 80, and the size is free to follow the cell budget.
 
 The sweep's share of the table does not depend on its size. With fragments
 on distinct contexts the arrivals take nearly every entry that a write-back
-frees, and the starvation guard then stops the merge until the sweep has
-claimed, while the write-back engine takes a held key's entry first. The
-slice chapter, section Minimum tick interval, derives from this the longest
+frees. The starvation guard then keeps new arrivals out of the claim
+register until the sweep has claimed, and while the sweep's key is held each
+write-back points the next pick at the entry that holds it. The slice
+chapter, section Minimum tick interval, derives from this the longest
 wait of a visit and the work of a tick. The size enters only through the
 ready entries that the write-back engine needs while the sweep waits, which
 any size of 14 or more leaves, so the bound holds at every size from 24 to
