@@ -293,9 +293,10 @@ their cases.
        and took 139,544 to 156,412 cycles at 24 (run record The sweep under
        a load on distinct contexts at three table sizes, section Results).
      - high at that load, in both revisions
-     - Release 1.1, in both revisions. The starvation guard stops the merge
-       until its claim issues, a later guard takes over an armed one, and
-       the write-back engine takes the held key's entry first (slice
+     - Release 1.1, in both revisions. The starvation guard keeps new
+       arrivals out of the claim register until its claim issues, a later
+       guard takes over an armed one, and while the sweep's key is held each
+       write-back points the next pick at the entry that holds it (slice
        chapter, sections Starvation guard and Write-back engine). A visit's
        wait and a tick's work are then bounded at every size from 24 to 80,
        within the minimum interval (slice chapter, section Minimum tick
@@ -387,10 +388,10 @@ their cases.
        signoff of both revisions, release 1.0).
      - medium
      - Each revision's release 1.1 change is a layout change of its own, of
-       at most 300 cells added plus moved. The priority pick starts from
-       flops: the held candidate's wait mask takes the place of the
-       round-robin mask, and no new search over the entries is added (about
-       85 cells; slice chapter, section Write-back engine).
+       at most 300 cells added plus moved. The priority starts from flops.
+       While a candidate is held, a write-back loads the round-robin mask
+       with the candidate's wait mask, and no new search over the entries is
+       added (slice chapter, section Write-back engine).
      - change-order stage count of added and moved cells in the slice of
        each revision
    * - R33
