@@ -106,7 +106,7 @@ last, and ``r`` is 0 after reset. A descriptor whose buffer lies outside the
 slice's port bank (``buffer[11:9]`` other than ``{slice_id[0], q}``) is
 removed at the merge, counted in ``WRONG_BANK`` and goes no further. Any
 other descriptor moves to the claim register, except while the starvation
-guard stops the merge (section Starvation guard).
+guard stops arrivals (section Starvation guard).
 
 Lock table
 ----------
@@ -513,8 +513,8 @@ the earlier guard holds its port out after its claim. The new guard takes
 over with its port and, once its claim issues, its entry, and the earlier
 entry is no longer watched. When the earlier entry is released in the cycle
 in which the new guard is set, the new guard wins. A candidate does not set
-the guard while a guard is stopping the merge, so one port at most is held
-at a time.
+the guard while the stop of a guard lasts, so one port at most is held at a
+time.
 
 The guard is kept in registers (``guard_on``, ``guard_armed``,
 ``guard_port``), and the stop is ``guard_on & ~guard_armed``. It gates only
@@ -631,8 +631,8 @@ new entry. The attempt of ``c + 9`` finds that entry, which is busy in
 when no write-back in ``c + 10`` loaded the wait mask, so a visit that loses
 a collision waits at most 14 cycles.
 
-The stop of the merge lasts from ``c + 8`` to the claim, at most 10 cycles,
-and the claim register stays empty for as many cycles from ``c + 9``.
+The guard's stop lasts from ``c + 8`` to the claim, at most 10 cycles, and
+the claim register stays empty for as many cycles from ``c + 9``.
 
 The slice pipeline model has one port and two entries (chapter Protocol
 models), so it cannot show how long a pass of the write-back engine over a
