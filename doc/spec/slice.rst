@@ -230,10 +230,11 @@ mask into ``writeback_after`` in place of the entries after the pick, so the
 next pick tries the held entry first and takes the lowest-numbered ready
 entry when the held entry is not ready. The pick in the first cycle of the
 flag still follows the round robin, and the priority starts with the pick
-after the first write-back made while the flag is set. The first pick after
-the release finds nothing in the mask and takes the lowest-numbered ready
-entry, and the round robin goes on from there. The search itself is not
-changed, and no second search over the entries is added.
+after the first write-back made while the flag is set. After the release
+the mask keeps the released entry until the next pick, which takes the
+lowest-numbered ready entry when that entry is not ready, and the round
+robin goes on from there. The search itself is not changed, and no second
+search over the entries is added.
 
 In cycle ``t + 1`` the image is written to word ``context`` of the SRAM of
 port ``q``, and the entry is released at the end of the cycle. It stays
