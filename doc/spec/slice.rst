@@ -214,12 +214,9 @@ entry for a write in cycle ``t + 1``, leaving out the port of the descriptor
 in the claim register and the port of the sweep candidate when the sweep is
 attempting a claim. It takes the first such entry at or after the
 entry following its last pick, in order of entry number, and wraps at
-``LOCK_ENTRIES``.
-
-The engine holds the entries after its last pick in a mask register
-(``writeback_after``). It takes the lowest-numbered ready entry in the mask,
-or the lowest-numbered ready entry of all when the mask holds none, and the
-mask is loaded only in a cycle in which an entry is picked.
+``LOCK_ENTRIES``. The entries after the last pick are held in a mask
+register (``writeback_after``), which is loaded only in a cycle in which an
+entry is picked.
 
 The entry that holds the key of a waiting sweep candidate is written back
 ahead of the round robin. A claim attempt of the sweep that finds its key in
