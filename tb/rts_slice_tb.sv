@@ -1544,6 +1544,85 @@ module rts_slice_tb;
     for (int n = 0; n < 60; n++) send(port, 200 + n % 16, 64, 1, 1, 0, 6 + 3 * port);
   endtask
 
+  // A guard that fires in the cycle in which the armed guard's entry is
+  // released, counted from the reference model, since the bench does not
+  // look inside the slice. It counts as held out when a descriptor waits on
+  // the new guard's port in the next cycle, which the merge would pick had
+  // the release cleared the guard.
+  localparam int TAKEOVER_CONTEXTS = 32;
+
+  bit     takeover_watch;
+  bit     takeover_stop;
+  bit     takeover_due;
+  int     takeover_entry;
+  int     takeovers;
+  int     takeovers_held_out;
+
+  always @(posedge clk) begin
+    if (takeover_watch && rst_n) begin
+      if (takeover_due && model.guard_on && !model.guard_armed && !model.ent_valid[takeover_entry]) begin
+        takeovers++;
+        if (model.in_count[model.guard_port] != 0) takeovers_held_out++;
+      end
+      takeover_due = model.guard_on && model.guard_armed && model.wb_valid && model.wb_entry == model.guard_entry
+                     && model.cand_valid && model.wait_count == 3'd7;
+      takeover_entry = model.guard_entry;
+    end
+  end
+
+  // descriptors of another bank, removed by the merge without a claim
+  task automatic wrong_bank_feed(int port);
+    running++;
+    while (!takeover_stop) begin
+      send(port, 0, 64, 1, 1, 0, 0, bank_of_port(port) ^ 1);
+      wait_port(port, 1);
+    end
+    running--;
+  endtask
+
+  // Every context of the four ports opens a frame in one tick and opens
+  // again in the next, except the even contexts of ports 1 and 2. The walk
+  // two ticks on expires those and refiles the rest through the wheel SRAM,
+  // in groups of eight visits, port 0 first, with six pushes a group. The
+  // wheel unit takes three cycles a push, so each port-0 candidate waits for
+  // room in the push queue and fires a guard. Its refile's entry waits for
+  // its wheel link and is written back 15 cycles after its claim, which is
+  // the eighth waiting cycle of the next port-0 candidate, loaded after the 7
+  // claims that follow. Port 0 sends descriptors of another bank through
+  // the walk, so that a cleared guard shows as an early pick of port 0.
+  task automatic test_guard_takeover();
+    int t;
+    takeovers = 0;
+    takeovers_held_out = 0;
+    takeover_due = 0;
+    begin_ticks(2, 1000);
+    t = tick_now;
+    for (int k = 0; k < TAKEOVER_CONTEXTS; k++)
+      for (int q = 0; q < PORTS; q++) send(q, k, 64, 1, 0, 0);
+    wait_ports();
+    wait_ticks(1);
+    wait_into_tick(20);
+    for (int k = 0; k < TAKEOVER_CONTEXTS; k++)
+      for (int q = 0; q < PORTS; q++)
+        if (k % 2 == 1 || q == 0 || q == 3) send(q, k, 64, 1, 0, 0);
+    wait_ports();
+
+    // the walk
+    takeover_stop = 0;
+    fork
+      wrong_bank_feed(0);
+    join_none
+    while (tick_now < t + 2) @(posedge clk);
+    takeover_watch = 1;
+    wait_ticks(1);
+    takeover_watch = 0;
+    takeover_stop = 1;
+    while (running > 0) @(posedge clk);
+
+    $display("guard takeovers at a release: %0d, %0d with a descriptor held out", takeovers, takeovers_held_out);
+    if (takeovers_held_out == 0) fail("no guard fired in the cycle of the armed entry's release with a descriptor held out");
+  endtask
+
   // lists headed by context 0, ending in it, and context 0 alone through
   // empty slots, with deadlines across the wrap of the tick number
   task automatic test_context0();
@@ -2907,6 +2986,7 @@ module rts_slice_tb;
       "yield_stream": test_yield_stream();
       "first_meets_expiry": test_first_meets_expiry();
       "distinct_load": test_distinct_load();
+      "guard_takeover": test_guard_takeover();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
