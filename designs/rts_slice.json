@@ -54,7 +54,7 @@
       "+test=collide_refile",
       "+test=timeout_one",
       "+test=sweep_rate,distinct_load",
-      "+test=starve",
+      "+test=starve,guard_takeover",
       "+test=context0 +slice=2",
       "+test=lowered_timeout",
       "+test=core_reset +seed=3",

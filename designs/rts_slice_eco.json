@@ -54,7 +54,7 @@
       "+test=latency +slice=0",
       "+test=random +seed=1 +slice=2",
       "+test=collide_refile",
-      "+test=starve",
+      "+test=starve,guard_takeover",
       "+test=reopen,yield_at_tick",
       "+test=timeout_one,yield_held_slot",
       "+test=sweep_rate,yield_lowered_timeout,distinct_load",
