@@ -2471,10 +2471,12 @@ module rts_slice_tb;
   localparam int WARM_TICK_CYCLES = 1200;
   localparam int MIN_TICK_CYCLES = 65536;
   localparam int SCAN_TICK = 4;
+  localparam int CASCADE_TICK = 512;
 
   // sweep controller states, numbered as in the reference model
   localparam int CTL_IDLE = 0;
   localparam int CTL_FLUSH = 2;
+  localparam int CTL_CASCADE = 7;
   localparam int CTL_WALK = 10;
   localparam int CTL_SCAN = 11;
 
@@ -2484,6 +2486,9 @@ module rts_slice_tb;
   longint framer_short;
 
   // sweep work by the controller's tick, from the reference model
+  int     work_tick;
+  int     load_interval;
+  logic [11:0] abandoned[PORTS];
   bit     load_watch;
   bit     expiry_watch;
   bit     work_busy;
@@ -2670,7 +2675,7 @@ module rts_slice_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (visit_report && load_watch && rst_n && int'(model.tick_now) == SCAN_TICK) begin
+    if (visit_report && load_watch && rst_n && int'(model.tick_now) == work_tick) begin
       int phase;
       int entries;
 
@@ -2697,7 +2702,8 @@ module rts_slice_tb;
       end
 
       // cycles after the last claim of a phase are its tail
-      phase = int'(model.ctl) == CTL_WALK ? PHASE_WALK : int'(model.ctl) == CTL_SCAN ? PHASE_SCAN : -1;
+      phase = (int'(model.ctl) == CTL_WALK || int'(model.ctl) == CTL_CASCADE) ? PHASE_WALK :
+              int'(model.ctl) == CTL_SCAN ? PHASE_SCAN : -1;
       if (phase != open_phase) begin
         if (open_phase >= 0)
           for (int h = 0; h < HOLDS; h++) phase_tail[open_phase] += open_visit.held[h];
@@ -2749,6 +2755,7 @@ module rts_slice_tb;
   function automatic void print_visit_report(int interval);
     string line;
     $display("LOAD tick_cycles %0d entries %0d", interval, $size(model.ent_valid));
+    $display("LOAD work_tick %0d", work_tick);
     for (int k = 0; k < 5; k++) begin
       longint total;
       total = 0;
@@ -2839,23 +2846,13 @@ module rts_slice_tb;
     running--;
   endtask
 
-  // Ticks 1 to 3 find nothing to walk, so they come 1,200 cycles apart. The
-  // frames opened in tick 1 under a timeout of 3 fill slot 4, and the timeout
-  // lowered to 2 makes tick 4 end with a scan. Tick 5 is due 65,536 cycles
-  // after tick 4, the shortest interval that the specification allows, or
-  // +load_tick_cycles=N later. The load runs on until tick 5 has come and the
-  // work of tick 4 has ended, or else until tick 6.
-  task automatic test_distinct_load();
-    logic [11:0] abandoned[PORTS];
-    longint work_cycles;
-    longint interval_cycles;
-    longint stop_at;
-    int interval;
-    int most_walk;
-    int taken;
-    int on_time;
-    if (!$value$plusargs("load_tick_cycles=%d", interval)) interval = MIN_TICK_CYCLES;
-    watchdog_cycles = cycle + 200000 + 2 * (interval - MIN_TICK_CYCLES);
+  // The load starts in tick 1 under the given timeout, with the abandoned
+  // frames opened first. The tick after the measured one is due 65,536
+  // cycles after it, the shortest interval that the specification allows, or
+  // +load_tick_cycles=N later.
+  task automatic begin_load(int timeout);
+    if (!$value$plusargs("load_tick_cycles=%d", load_interval)) load_interval = MIN_TICK_CYCLES;
+    watchdog_cycles = cycle + 200000 + 2 * (load_interval - MIN_TICK_CYCLES);
     work_busy = 0;
     ticks_overrun = 0;
     ticks_lost = 0;
@@ -2875,7 +2872,7 @@ module rts_slice_tb;
     load_watch = 1;
     expiry_watch = 1;
 
-    begin_ticks(3, WARM_TICK_CYCLES);
+    begin_ticks(timeout, WARM_TICK_CYCLES);
     for (int q = 0; q < PORTS; q++) begin
       abandoned[q] = pool[bank_of_port(q)][0];
       send_buffer(q, ABANDONED_CONTEXT, abandoned[q], 1, 0);
@@ -2886,19 +2883,29 @@ module rts_slice_tb;
         automatic int port = q;
         distinct_feed(port);
       join_none
-    wait_ticks(2);
-    tick_period = interval;
-    wait_into_tick(20);
-    write_timeout(2);
-    wait_ticks(1);
-    while ((!work_end_at.exists(SCAN_TICK) || tick_now < SCAN_TICK + 1) && tick_now < SCAN_TICK + 2) @(posedge clk);
+  endtask
+
+  // The load runs on until the tick after the measured one has come and the
+  // measured tick's work has ended, or else for one more tick. The figures
+  // follow, and the checks that each tick's work ends before the next tick
+  // and that each frame expires in the tick of its deadline.
+  task automatic end_load();
+    longint work_cycles;
+    longint interval_cycles;
+    longint stop_at;
+    int interval;
+    int most_walk;
+    int taken;
+    int on_time;
+    interval = load_interval;
+    while ((!work_end_at.exists(work_tick) || tick_now < work_tick + 1) && tick_now < work_tick + 2) @(posedge clk);
     wait_cycles(2);
     distinct_stop = 1;
     tick_period = WARM_TICK_CYCLES;
     while (running > 0) @(posedge clk);
     load_watch = 0;
 
-    // frames due in tick 4 and not yet expired may still expire late
+    // frames due in the measured tick and not yet expired may still expire late
     stop_at = cycle;
     do begin
       taken = 0;
@@ -2911,38 +2918,39 @@ module rts_slice_tb;
     // figures
     for (int t = 1; t <= tick_now; t++) begin
       string ended;
+      if (t < work_tick && !frags_at_tick.exists(t)) continue;
       if (!work_end_at.exists(t)) ended = "work not ended when the load stopped";
       else ended = $sformatf("work ended %0d cycles after the tick", work_end_at[t] - tick_cycle[t]);
       $display("tick %0d: walk %0d visits, scan %0d visits, %s", t, walk_visits.exists(t) ? walk_visits[t] : 0,
                scan_visits.exists(t) ? scan_visits[t] : 0, ended);
     end
-    work_cycles = (work_end_at.exists(SCAN_TICK) ? work_end_at[SCAN_TICK] : cycle) - tick_cycle[SCAN_TICK];
+    work_cycles = (work_end_at.exists(work_tick) ? work_end_at[work_tick] : cycle) - tick_cycle[work_tick];
     most_walk = 0;
     foreach (walk_visits[t])
       if (walk_visits[t] > most_walk) most_walk = walk_visits[t];
-    $display("FIGURE load_frags_per_cycle %0.4f", real'(frags_at_tick[SCAN_TICK] - frags_at_tick[2]) /
-             real'(tick_cycle[SCAN_TICK] - tick_cycle[2]));
-    if (work_end_at.exists(SCAN_TICK)) begin
-      $display("FIGURE scan_tick_offered_frags %0d", offered_at_end[SCAN_TICK] - offered_at_tick[SCAN_TICK]);
-      $display("FIGURE scan_tick_accepted_frags %0d", frags_at_end[SCAN_TICK] - frags_at_tick[SCAN_TICK]);
+    $display("FIGURE load_frags_per_cycle %0.4f", real'(frags_at_tick[work_tick] - frags_at_tick[2]) /
+             real'(tick_cycle[work_tick] - tick_cycle[2]));
+    if (work_end_at.exists(work_tick)) begin
+      $display("FIGURE scan_tick_offered_frags %0d", offered_at_end[work_tick] - offered_at_tick[work_tick]);
+      $display("FIGURE scan_tick_accepted_frags %0d", frags_at_end[work_tick] - frags_at_tick[work_tick]);
       $display("FIGURE scan_tick_offered_per_cycle %0.4f",
-               real'(offered_at_end[SCAN_TICK] - offered_at_tick[SCAN_TICK]) / real'(work_cycles));
-      $display("FIGURE scan_tick_frags_per_cycle %0.4f", real'(frags_at_end[SCAN_TICK] - frags_at_tick[SCAN_TICK]) /
+               real'(offered_at_end[work_tick] - offered_at_tick[work_tick]) / real'(work_cycles));
+      $display("FIGURE scan_tick_frags_per_cycle %0.4f", real'(frags_at_end[work_tick] - frags_at_tick[work_tick]) /
                real'(work_cycles));
-      $display("FIGURE scan_tick_backlog_start %0d", backlog_at_tick[SCAN_TICK]);
-      $display("FIGURE scan_tick_backlog_end %0d", backlog_at_end[SCAN_TICK]);
+      $display("FIGURE scan_tick_backlog_start %0d", backlog_at_tick[work_tick]);
+      $display("FIGURE scan_tick_backlog_end %0d", backlog_at_end[work_tick]);
     end
-    if (frags_at_tick.exists(SCAN_TICK + 1)) begin
-      interval_cycles = tick_cycle[SCAN_TICK + 1] - tick_cycle[SCAN_TICK];
+    if (frags_at_tick.exists(work_tick + 1)) begin
+      interval_cycles = tick_cycle[work_tick + 1] - tick_cycle[work_tick];
       $display("FIGURE interval_cycles %0d", interval_cycles);
       $display("FIGURE interval_offered_per_cycle %0.4f",
-               real'(offered_at_tick[SCAN_TICK + 1] - offered_at_tick[SCAN_TICK]) / real'(interval_cycles));
+               real'(offered_at_tick[work_tick + 1] - offered_at_tick[work_tick]) / real'(interval_cycles));
       $display("FIGURE interval_frags_per_cycle %0.4f",
-               real'(frags_at_tick[SCAN_TICK + 1] - frags_at_tick[SCAN_TICK]) / real'(interval_cycles));
-      $display("FIGURE interval_backlog_end %0d", backlog_at_tick[SCAN_TICK + 1]);
+               real'(frags_at_tick[work_tick + 1] - frags_at_tick[work_tick]) / real'(interval_cycles));
+      $display("FIGURE interval_backlog_end %0d", backlog_at_tick[work_tick + 1]);
     end
     $display("FIGURE framer_short_cycles %0d", framer_short);
-    $display("FIGURE scan_tick_visits %0d", walk_visits[SCAN_TICK] + scan_visits[SCAN_TICK]);
+    $display("FIGURE scan_tick_visits %0d", walk_visits[work_tick] + scan_visits[work_tick]);
     $display("FIGURE scan_tick_work_cycles %0d", work_cycles);
     $display("FIGURE walk_visits_max %0d", most_walk);
     $display("FIGURE ticks_overrun %0d", ticks_overrun);
@@ -2959,8 +2967,44 @@ module rts_slice_tb;
     if (lateness_max != 0) fail($sformatf("a frame expired %0d ticks after its deadline", lateness_max));
     on_time = 0;
     for (int q = 0; q < PORTS; q++)
-      if (taken_tick(OUT_RCL, rcl_word(abandoned[q], abandoned[q], 1)) == SCAN_TICK) on_time++;
-    if (on_time != PORTS) fail($sformatf("%0d of %0d frames due in tick %0d expired in it", on_time, PORTS, SCAN_TICK));
+      if (taken_tick(OUT_RCL, rcl_word(abandoned[q], abandoned[q], 1)) == work_tick) on_time++;
+    if (on_time != PORTS) fail($sformatf("%0d of %0d frames due in tick %0d expired in it", on_time, PORTS, work_tick));
+  endtask
+
+  // Ticks 1 to 3 find nothing to walk, so they come 1,200 cycles apart. The
+  // frames opened in tick 1 under a timeout of 3 fill slot 4, and the timeout
+  // lowered to 2 makes tick 4 end with a scan.
+  task automatic test_distinct_load();
+    work_tick = SCAN_TICK;
+    begin_load(3);
+    wait_ticks(2);
+    tick_period = load_interval;
+    wait_into_tick(20);
+    write_timeout(2);
+    wait_ticks(1);
+    end_load();
+  endtask
+
+  // Under a timeout of 511 every frame opened in ticks 1 to 3 files in
+  // level-1 slot 2, which tick 512 cascades. The load meets each of its
+  // contexts at least twice in those ticks, and contexts 248 to 254 of each
+  // port open a frame that is never continued, so the slot lists all 1,024
+  // keys. The timebase then jumps to tick 511, and the timeout lowered to 2
+  // makes tick 512 end with a scan. Its cascade expires the frames still
+  // open from tick 1 and refiles the open frames of later ticks.
+  task automatic test_cascade_load();
+    work_tick = CASCADE_TICK;
+    begin_load(CASCADE_TICK - 1);
+    for (int k = ROTATION; k < ABANDONED_CONTEXT; k++)
+      for (int q = 0; q < PORTS; q++) send(q, k, 64, 1, 0, 0);
+    wait_ticks(2);
+    tick_jump = CASCADE_TICK - 1;
+    wait_ticks(1);
+    tick_period = load_interval;
+    wait_into_tick(20);
+    write_timeout(2);
+    wait_ticks(1);
+    end_load();
   endtask
 
   task automatic run_case(string name);
@@ -2986,6 +3030,7 @@ module rts_slice_tb;
       "yield_stream": test_yield_stream();
       "first_meets_expiry": test_first_meets_expiry();
       "distinct_load": test_distinct_load();
+      "cascade_load": test_cascade_load();
       "guard_takeover": test_guard_takeover();
       default: fail($sformatf("no test named %s", name));
     endcase
