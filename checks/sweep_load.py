@@ -2,6 +2,7 @@
 import re
 import sys
 
+# the measured tick, where a run does not name it
 SCAN_TICK = 4
 WORK_LIMIT = 32768
 LOAD_RATE = 0.99
@@ -32,6 +33,10 @@ def read_run(path):
     except OSError as error:
         raise MissingFigure(f"{path}: {error.strerror}")
 
+    named = re.search(r"^LOAD work_tick (\d+)$", text, re.M)
+    work_tick = int(named.group(1)) if named else SCAN_TICK
+    run["tick"] = work_tick
+
     figures = dict(re.findall(r"^FIGURE (\w+) (\S+)$", text, re.M))
     for name in FIGURES:
         if name not in figures:
@@ -46,17 +51,17 @@ def read_run(path):
     run["interval_accepted"] = float(figures["interval_frags_per_cycle"])
     run["interval_backlog"] = int(figures["interval_backlog_end"])
     if run["interval_cycles"] != run["interval"]:
-        raise MissingFigure(f"{path}: tick {SCAN_TICK + 1} came {run['interval_cycles']} cycles after tick {SCAN_TICK}")
+        raise MissingFigure(f"{path}: tick {work_tick + 1} came {run['interval_cycles']} cycles after tick {work_tick}")
 
-    tick = re.search(rf"^tick {SCAN_TICK}: walk (\d+) visits, scan (\d+) visits, (.*)$", text, re.M)
+    tick = re.search(rf"^tick {work_tick}: walk (\d+) visits, scan (\d+) visits, (.*)$", text, re.M)
     if not tick:
-        raise MissingFigure(f"{path}: no line for tick {SCAN_TICK}")
+        raise MissingFigure(f"{path}: no line for tick {work_tick}")
     run["walk"] = int(tick.group(1))
     run["scan"] = int(tick.group(2))
     run["ended"] = tick.group(3).startswith("work ended")
     run["visits"] = int(figures["scan_tick_visits"])
     if run["walk"] + run["scan"] != run["visits"]:
-        raise MissingFigure(f"{path}: the visits of tick {SCAN_TICK} do not add up to FIGURE scan_tick_visits")
+        raise MissingFigure(f"{path}: the visits of tick {work_tick} do not add up to FIGURE scan_tick_visits")
     run["loss"] = None
     if run["ended"]:
         for name in WORK_FIGURES:
@@ -68,7 +73,7 @@ def read_run(path):
         run["offered_frags"] = int(figures["scan_tick_offered_frags"])
         run["lost_frags"] = run["offered_frags"] - int(figures["scan_tick_accepted_frags"])
         if run["visits"] == 0:
-            raise MissingFigure(f"{path}: tick {SCAN_TICK} made no visits")
+            raise MissingFigure(f"{path}: tick {work_tick} made no visits")
         run["loss"] = run["lost_frags"] / run["visits"]
         run["bound"] = 1.0 + EDGE_FRAGMENTS / run["visits"]
 
@@ -146,11 +151,11 @@ def main(paths):
     for run in runs:
         scan_cycles = run["phases"]["scan"]["cycles"]
         ended = run["loss"] is not None
-        rows.append([run["policy"], run["entries"], run["interval"],
+        rows.append([run["policy"], run["entries"], run["interval"], run["tick"],
                      run["work"] if run["ended"] else f">{run['work']}", run["walk"], run["scan"],
                      per_visit(scan_cycles, run["scan"]), run["late"], run["lost"],
                      f"{run['loss']:.3f}" if ended else "-", f"{run['bound']:.3f}" if ended else "-", run["verdict"]])
-    print_table(["policy", "entries", "interval", "tick 4 work", "walk", "scan", "cycles/scan visit", "late", "lost",
+    print_table(["policy", "entries", "interval", "tick", "work", "walk", "scan", "cycles/scan visit", "late", "lost",
                  "loss/visit", "bound", "verdict"], rows)
 
     print()
@@ -162,7 +167,7 @@ def main(paths):
                      run["backlog"] if ended else "-", f"{run['interval_offered']:.3f}",
                      f"{run['interval_accepted']:.3f}", run["interval_backlog"], run["short"]])
     print_table(["policy", "entries", "interval", "work offered", "work accepted", "backlog", "interval offered",
-                 "interval accepted", "backlog at tick 5", "framer short"], rows)
+                 "interval accepted", "backlog at next tick", "framer short"], rows)
 
     print()
     rows = []

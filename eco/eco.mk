@@ -114,6 +114,32 @@ sweep-load: $(sweep_load_logs)
 	$(or $(PYTHON),python3) checks/sweep_load.py $(sweep_load_logs)
 .PHONY: sweep-load
 
+# The same load through tick 512, which cascades a full level-1 slot of
+# 1,024 keys and then scans (review row R37), at both ends of the accepted
+# range with tick 513 at the shortest interval, judged as tick 4 is above.
+CASCADE_LOAD_ENTRIES := 24 80
+CASCADE_LOAD_INTERVAL := 65536
+cascade_load_logs := $(foreach policy,$(SWEEP_LOAD_POLICIES),$(foreach entries,$(CASCADE_LOAD_ENTRIES), \
+  $(SWEEP_LOAD)/cascade/$(policy)/$(entries)/$(CASCADE_LOAD_INTERVAL).log))
+
+# $(call cascade_load_run,POLICY,ENTRIES)
+define cascade_load_run
+$(SWEEP_LOAD)/cascade/$(1)/$(2)/$(CASCADE_LOAD_INTERVAL).log: $(SWEEP_LOAD)/$(1)/$(2)/src/done
+	mkdir -p $$(@D)
+	-$$(call bench_sim,$$@,rts_slice_tb,$(if $(filter revised,$(1)),+define+REVISED_POLICY) \
+	  $(addprefix $(SWEEP_LOAD)/$(1)/$(2)/src/,$(notdir $(call sweep_load_sources,$(1)))) \
+	  $(ECO_MACRO_MODELS) $(ECO_ICG_MODEL) +test=cascade_load +period_ns=0.851 \
+	  +load_tick_cycles=$(CASCADE_LOAD_INTERVAL) +visit_report)
+	@grep -q '^BENCH \(PASS\|FAIL\)' $$@ || { tail -n 20 $$@; echo "$$@: the run did not end"; rm -f $$@; exit 1; }
+endef
+
+$(foreach policy,$(SWEEP_LOAD_POLICIES),$(foreach entries,$(CASCADE_LOAD_ENTRIES), \
+  $(eval $(call cascade_load_run,$(policy),$(entries)))))
+
+cascade-load: $(cascade_load_logs)
+	$(or $(PYTHON),python3) checks/sweep_load.py $(cascade_load_logs)
+.PHONY: cascade-load
+
 # The same check on edited copies of one run's log: each must be caught, and
 # the unedited copy and one whose loss sits exactly at the bound must pass.
 SWEEP_LOAD_FAULT_LOG := $(SWEEP_LOAD)/revised/80/65536.log
