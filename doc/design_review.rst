@@ -488,12 +488,16 @@ their cases.
      - The slice chapter derives the bound term by term. ``make sweep-load``
        measures tick 4, a four-list walk and a scan, at five sizes under
        both policies with framers that never run short of buffers (slice
-       chapter, section Minimum tick interval). A tick with a full level-1
-       cascade and a scan under this load is not measured and stays open,
-       and so does the derived worst case above 32,768 cycles.
+       chapter, section Minimum tick interval). ``make cascade-load``
+       measures a tick that cascades a level-1 slot of 1,024 keys and then
+       scans, under the same load: 9,541 to 11,926 cycles at 24 and 80
+       entries. About 530 of the slot's frames were open, since the load
+       cannot keep all 1,024 open. The derived worst case above 32,768
+       cycles stays open.
      - ``make sweep-load`` at 24, 32, 48, 64 and 80 entries under both
        policies (run record The sweep under an unlimited load at five table
-       sizes); no run covers the cascade
+       sizes); slice bench ``test=cascade_load`` (run record A cascade tick
+       under the unlimited load)
    * - R38
      - Port 0 sends one frame's fragments on one context every other cycle,
        and ports 1 to 3 take over their own entries, so the table is not
@@ -514,13 +518,16 @@ their cases.
        the cycle in which the armed guard's entry is released, where the
        firing wins. A mutant in which the release wins instead clears the
        guard and fires a cycle later, so one more arrival reaches the claim
-       register. It passes every sign-off run of the slice at 80 entries, and
-       ``test=distinct_load`` fails it at 24, 32, 48 and 64 entries.
+       register. With the first load source it passed every sign-off run of
+       the slice at 80 entries, and ``test=distinct_load`` failed it at 24,
+       32, 48 and 64 entries.
      - low
-     - Open. A directed case at 80 entries, with the armed entry released
-       in the next candidate's eighth waiting cycle, is planned and not
-       written.
-     - none yet
+     - A directed case at 80 entries meets the armed entry's release in the
+       next candidate's eighth waiting cycle 14 times in one walk. With the
+       unlimited load source, ``test=distinct_load`` fails the mutant at 80
+       entries too.
+     - slice bench ``test=starve,guard_takeover`` under both policies (run
+       record A guard that fires as the armed guard's entry is released)
    * - R40
      - In the released routed slice at the slow corner, the path from a
        port's input-buffer count through the merge's eligibility and the

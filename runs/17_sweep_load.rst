@@ -1,5 +1,5 @@
-Run 17: the sweep under a source that never runs short of buffers
-==================================================================
+Run 17: the sweep under an unlimited load at five table sizes
+==============================================================
 
 Source
 ------
@@ -248,6 +248,61 @@ runs from 12.2 s to 17.6 s together, within the 40 s that sign-off allows.
 ``rts_slice_eco``, and Verilator gave the same figures as make's simulator
 at 80 entries and 65,536 cycles.
 
+Results on the RTL as built
+---------------------------
+
+The table above comes from a first version of the change, in which the
+guard's stop masked the merge's eligibility and the held key changed the
+write-back pick's mask in the same cycle. The RTL as built keeps the
+eligibility and stops picks at the claim register, and loads the round-robin
+mask with the held key's wait mask at the next write-back (commit f2f7667,
+chosen to keep the layout change small). ``make sweep-load`` on commit
+3f6b5bc gave 20 of 20 points passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entries
+     - tick 4's work, base / revised (cycles)
+     - lost a visit, base / revised
+     - accepted a cycle in the work
+     - accepted a cycle to tick 5, at 65,536 / 146,875
+     - backlog at tick 5, at 65,536 / 146,875
+   * - 24
+     - 8,673 / 8,685
+     - 0.951 / 0.952
+     - 0.769
+     - 0.969 / 0.986
+     - 1,353 / 538
+   * - 32
+     - 8,548 / 8,536
+     - 0.947 / 0.949
+     - 0.766
+     - 0.970 / 0.986
+     - 1,342 / 527
+   * - 48
+     - 8,253 / 8,392
+     - 0.941 / 0.941
+     - 0.760 / 0.763
+     - 0.970 / 0.987
+     - 1,328 / 513
+   * - 64
+     - 7,857 / 7,939
+     - 0.937 / 0.936
+     - 0.749 / 0.752
+     - 0.970 / 0.987
+     - 1,315 / 500
+   * - 80
+     - 7,494 / 7,494
+     - 0.930 / 0.930
+     - 0.739
+     - 0.970 / 0.987
+     - 1,299 / 484
+
+No tick was late or lost, no framer was short, and the framers offered
+0.990 a cycle at every point. Backlogs are the base policy's, and the
+revised ones differ by at most 5 fragments.
+
 Not run
 -------
 
@@ -257,8 +312,8 @@ tried. Tick 5's own scan is not judged, because the load stops two cycles
 after tick 5. The bench's tick 4 starts on a nearly empty table, so a scan
 tick that meets a full table and a standing backlog, the case that the
 allowance of 10 fragments is derived for, was not produced. The
-specification's section Minimum tick interval and review row R22 still give
-run 16's figures.
+tables above judge tick 4 only, a four-list walk and a scan; a tick with
+a level-1 cascade is measured by ``make cascade-load``.
 
 Commands
 --------
