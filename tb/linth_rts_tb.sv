@@ -20,6 +20,7 @@ module linth_rts_tb;
   localparam int CONTEXTS = 256;
   localparam int WATCHDOG_CYCLES = 200000;
   localparam int TICK_QUIET = 1300;
+  localparam int IDLE_FIRST = 16;
   localparam int COLLIDE_WINDOW = 40;
   localparam int COLLIDE_WAIT = 7;
 
@@ -1004,6 +1005,44 @@ module linth_rts_tb;
     repeat (count) @(negedge ring_clk);
   endtask
 
+  // work left in the reference model at the last edge
+  bit [SLICES-1:0] slice_working;
+  bit [BANKS-1:0]  bank_working;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_work
+    always @(posedge clk) begin
+      bit working;
+      working = model.g_slice[s].u_slice.ctl != 4'd0 || model.g_slice[s].u_slice.tick_pending ||
+                model.g_slice[s].u_slice.pq_count != 0;
+      for (int kind = 0; kind < 3; kind++)
+        working |= model.g_slice[s].u_slice.queue_count[kind] != 0;
+      for (int entry = 0; entry < $size(model.g_slice[s].u_slice.ent_valid); entry++)
+        working |= model.g_slice[s].u_slice.ent_valid[entry];
+      slice_working[s] = working;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_work
+    always @(posedge clk)
+      bank_working[b] = model.stored[b] != 0 || model.out_valid[b];
+  end
+
+  function automatic bit run_idle();
+    return slice_working == 0 && bank_working == 0 && ticks_wanted == 0 && tick_phase == 0 && framers_idle() &&
+           !efree_on && (returns_held || returns.size() == 0);
+  endfunction
+
+  // The wait ends before its limit once the reference model has nothing left to do. Its first cycles let a tick
+  // reach the slices.
+  task automatic wait_idle(int most);
+    int waited = IDLE_FIRST;
+    wait_cycles(IDLE_FIRST);
+    while (waited < most && !run_idle()) begin
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
   // ring transaction
   task automatic ring_access(bit write, int unit, logic [7:0] register, logic [31:0] data, output logic [1:0] status,
                              output logic [31:0] rdata);
@@ -1168,7 +1207,7 @@ module linth_rts_tb;
     for (int port = 0; port < PORTS; port++)
       if (held[port].size() != 0)
         fail($sformatf("framer %0d still holds %0d buffers", port, held[port].size()));
-    wait_cycles(200);
+    wait_idle(200);
     if (ledger.count(IN_CHAIN) != 0 || ledger.count(AT_QUEUE) != 0 || ledger.count(AT_FRAMER) != 0)
       fail("buffers are left in chains after the run");
   endtask
@@ -1185,7 +1224,7 @@ module linth_rts_tb;
     wait_framers(40000);
     for (int port = 0; port < PORTS; port++)
       hold_target[port] = 0;
-    wait_cycles(200);
+    wait_idle(200);
   endtask
 
   task automatic finish_run(bit full_return, bit every);
@@ -1322,7 +1361,7 @@ module linth_rts_tb;
 
     // ticks come before TIMEOUT is lowered, since every tick after a lowering scans all contexts
     ticks_wanted = 3;
-    wait_cycles(100);
+    wait_idle(100);
     ring_read(UNIT_TOP, REG_TICK, 32'd3);
     ring_write(UNIT_TOP, REG_TICK, 32'h1fff);
     ring_read(UNIT_TOP, REG_TICK, 32'd3);
@@ -1522,7 +1561,7 @@ module linth_rts_tb;
     wait_framers(4000);
     wait_cycles(20);
     ticks_wanted = 1;
-    wait_cycles(quiet);
+    wait_idle(quiet);
   endtask
 
   // fragments of one frame straight onto a framer's first stream
@@ -1556,7 +1595,7 @@ module linth_rts_tb;
     // miss the held slot and go through the wheel SRAM.
     set_timeouts(4, 4);
     ticks_wanted = 1;
-    wait_cycles(100);
+    wait_idle(100);
     refiled = tick_number;
     set_traffic(1, 1, 6);
     new_frames = 1'b0;
@@ -1570,13 +1609,13 @@ module linth_rts_tb;
       if (round == 0)
         set_timeouts(300, 296);
       ticks_wanted = 1;
-      wait_cycles(100);
+      wait_idle(100);
     end
     timeout[3] = 600;
     ring_write(3, REG_TIMEOUT, 32'd600);
     while (tick_number != refiled + 4) begin
       ticks_wanted = 1;
-      wait_cycles(100);
+      wait_idle(100);
     end
     opened = tick_number;
     tick_round(100, 60);
@@ -1593,7 +1632,7 @@ module linth_rts_tb;
       while (tick_number != next)
         wait_cycles(1);
       if (next == 256 || next < opened + 4 || next == opened + 296 || next == opened + 300)
-        wait_cycles(400);
+        wait_idle(400);
     end
     tick_period = 4;
     read_expired();
@@ -1603,13 +1642,13 @@ module linth_rts_tb;
 
     set_timeouts(4097, 4098);
     ticks_wanted = 1;
-    wait_cycles(100);
+    wait_idle(100);
     for (int port = 0; port < PORTS; port++)
       pointer[port] = context_pointer[port];
     tick_round(100, 20);
     set_timeouts(2, 1);
     ticks_wanted = 1;
-    wait_cycles(TICK_QUIET);
+    wait_idle(TICK_QUIET);
     for (int port = 0; port < PORTS; port++)
       context_pointer[port] = pointer[port];
     tick_round(TICK_QUIET, 20);
@@ -1625,7 +1664,7 @@ module linth_rts_tb;
     int opened;
     set_timeouts(2, 3);
     ticks_wanted = 1;
-    wait_cycles(100);
+    wait_idle(100);
 
     // In slices 0 and 1 a long frame opens on the last context of port 0's list in the tick that walks it. The
     // sweep meets the frame in flight, waits for its entry until the starvation guard holds the port, and then
@@ -1677,7 +1716,7 @@ module linth_rts_tb;
     // A timeout of 8 lets the frames left open under load expire within the run.
     set_timeouts(8, 8);
     ticks_wanted = 1;
-    wait_cycles(100);
+    wait_idle(100);
 
     set_traffic(2, 6, 8);
     error_percent = 5;
@@ -1702,7 +1741,7 @@ module linth_rts_tb;
     wait_cycles(40);
     for (int round = 0; round < 3; round++) begin
       ticks_wanted = 1;
-      wait_cycles(300);
+      wait_idle(300);
     end
     tick_period = 4;
     for (int slice = 0; slice < SLICES; slice++)
@@ -1727,7 +1766,7 @@ module linth_rts_tb;
     logic [31:0] data;
     set_timeouts(2, 2);
     ticks_wanted = 1;
-    wait_cycles(100);
+    wait_idle(100);
     set_traffic(1, 1, 8);
     new_frames = 1'b0;
     start = tick_number;
@@ -1760,7 +1799,7 @@ module linth_rts_tb;
     advance_to_tick(start + 3, 0);
     guard = 0;
     do begin
-      wait_cycles(100);
+      wait_idle(100);
       ring_access(1'b0, 0, REG_EXPIRED, '0, status, data);
       guard++;
     end while (data != 32'(expired[0]) && guard < 40);
@@ -1931,7 +1970,7 @@ module linth_rts_tb;
 
     set_timeouts(1, 1);
     ticks_wanted = 1;
-    wait_cycles(100);
+    wait_idle(100);
     set_traffic(1, 1, 8);
     new_frames = 1'b0;
     wait_cycles(100);
@@ -1942,7 +1981,7 @@ module linth_rts_tb;
     start = core_edge;
     sweep_claim_edge[20] = 0;
     ticks_wanted = 1;
-    wait_cycles(200);
+    wait_idle(200);
     tick_lead = sweep_claim_edge[20] - start;
     start = core_edge;
     arrival_claim_edge[21] = 0;
@@ -1995,7 +2034,7 @@ module linth_rts_tb;
         ring_access_at(ring_edge, clear, 0, REG_STATUS, clear ? 32'd2 : 32'd0, status, data);
       join
       wait_framers(4000);
-      wait_cycles(100);
+      wait_idle(100);
       if (collision_edges.size() != collisions + 1 || status_edges.size() != 1) begin
         fail($sformatf("round %0d: %0d collisions and %0d STATUS requests", round,
                        collision_edges.size() - collisions, status_edges.size()));
@@ -2020,7 +2059,7 @@ module linth_rts_tb;
       if (REVISED)
         ring_write(0, REG_STATUS, 32'd2);
       ticks_wanted = 2;
-      wait_cycles(300);
+      wait_idle(300);
     end
     if (!read_met || !clear_met)
       fail("no round met the collision with a STATUS read and a clear");
