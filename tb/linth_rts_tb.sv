@@ -1297,7 +1297,7 @@ module linth_rts_tb;
   task automatic run_one_buffer();
     real rate;
     set_traffic(1, 1, 6);
-    measure(1700, 800, rate);
+    measure(1500, 400, rate);
     $display("FIGURE one_buffer_frags_per_cycle %0.4f", rate);
     if (rate > 1.0 || rate < 0.9)
       fail($sformatf("one-buffer rate %0.4f is not the egress-bound rate of one a cycle", rate));
