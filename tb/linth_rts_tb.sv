@@ -1456,7 +1456,7 @@ module linth_rts_tb;
   task automatic run_ring_reset();
     set_traffic(2, 6, 6);
     error_percent = 10;
-    wait_cycles(600);
+    wait_cycles(200);
     ring_read(UNIT_BUFMGR, REG_STATUS, 32'd1);
     for (int round = 0; round < 2; round++) begin
       wait_capture(ring_request(NODE, 1'b0, 4'(round == 0 ? UNIT_BUFMGR : 2), REG_STATUS, '0));
@@ -1483,7 +1483,7 @@ module linth_rts_tb;
         wait_ring(1);
       if (ring_status != RING_DONE || ring_rdata != 32'd1)
         fail("the first request after the ring reset was not answered normally");
-      wait_cycles(300);
+      wait_cycles(100);
     end
     finish_run(1'b1, 1'b0);
   endtask
@@ -1509,7 +1509,7 @@ module linth_rts_tb;
     streams_used = 2;
     context_span = 8;
     for (int round = 0; round < 3; round++) begin
-      wait_cycles(500 + 97 * round);
+      wait_cycles(150 + 97 * round);
       // The reset comes a few edges after a frame's last fragment, so that its descriptor is dropped inside
       // the slice.
       wait_capture(ring_request(NODE, 1'b0, 4'(round == 1 ? UNIT_BUFMGR : round), REG_ACCEPTED, '0));
@@ -1546,7 +1546,7 @@ module linth_rts_tb;
       streams_used = 2;
       context_span = 8;
     end
-    wait_cycles(300);
+    wait_cycles(150);
     finish_run(1'b1, 1'b0);
   endtask
 
