@@ -1734,11 +1734,11 @@ module linth_rts_tb;
 
     // five empty slots, then the deadlines of the three ticks under load
     opened = tick_number;
-    tick_period = 40;
+    tick_period = 14;
     ticks_wanted = 5;
     while (tick_number != opened + 5)
       wait_cycles(1);
-    wait_cycles(40);
+    wait_idle(40);
     for (int round = 0; round < 3; round++) begin
       ticks_wanted = 1;
       wait_idle(300);
