@@ -1758,7 +1758,8 @@ module linth_rts_tb;
   // arrival's entry, so the table stays full and the sweep takes low entries as they are written back. A
   // refiled port-1 context is then often the only entry that the engine could pick, and only its outstanding
   // wheel link keeps it from being written back before its new link is formed. The frames expire in the next
-  // tick from the lists that the refiles built.
+  // tick from the lists that the refiles built. Ports 12 to 14 give slice 3 the same load, because its lock
+  // table then also has cycles in which entries 8 to 15 are the only ones ready for write-back.
   task automatic run_refile_load();
     int start;
     int guard;
@@ -1773,25 +1774,28 @@ module linth_rts_tb;
 
     // filed in slot start + 2
     for (int number = 0; number < 112; number++)
-      for (int port = 0; port < 2; port++) begin
-        push_frame(port, number, 1, 1'b0);
-        planned[port * CONTEXTS + number] = 1'b1;
-      end
+      for (int first = 0; first < PORTS; first += 12)
+        for (int port = first; port < first + 2; port++) begin
+          push_frame(port, number, 1, 1'b0);
+          planned[port * CONTEXTS + number] = 1'b1;
+        end
     wait_framers(4000);
 
     // opened again, and eight new frames a port filed in slot start + 3
     advance_to_tick(start + 1, 20);
     for (int number = 0; number < 120; number++)
-      for (int port = 0; port < 2; port++) begin
-        push_frame(port, number, 1, 1'b0);
-        planned[port * CONTEXTS + number] = 1'b1;
-      end
+      for (int first = 0; first < PORTS; first += 12)
+        for (int port = first; port < first + 2; port++) begin
+          push_frame(port, number, 1, 1'b0);
+          planned[port * CONTEXTS + number] = 1'b1;
+        end
     wait_framers(4000);
 
     // load through the walk of slot start + 2
     for (int index = 0; index < 300; index++)
-      for (int port = 0; port < 4; port += 2)
-        push_frame(port, 144 + index % 112, 1, 1'b1);
+      for (int first = 0; first < PORTS; first += 12)
+        for (int port = first; port < first + 4; port += 2)
+          push_frame(port, 144 + index % 112, 1, 1'b1);
     advance_to_tick(start + 2, 0);
     wait_framers(8000);
 
