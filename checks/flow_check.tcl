@@ -110,9 +110,13 @@ if {$tree_built} {
   verdict $mode.hold [expr {$worst >= 0}] [format "worst hold slack %.1f ps, total %.1f ps, corners %s" $worst $total $stage_corners]
 }
 
-# the router's own count of rule violations, from its report
+# the router's own count of rule violations, from its report, which a
+# change-order stage writes under its own name
 if {$::env(CHECK_DESIGN) && $routed} {
   set report [file join [file dirname $::env(FLOW_IN)] route_drc.rpt]
+  if {![file exists $report] && [string match *_sweep_share* [file tail $::env(FLOW_IN)]]} {
+    set report [file join [file dirname $::env(FLOW_IN)] change_order_drc.rpt]
+  }
   if {![file exists $report]} {
     verdict route_drc 0 "no report $report"
   } else {
