@@ -37,11 +37,11 @@ endef
 
 # the design's configurations
 $(eval $(call model_run,buffers,buffers,2,pass,))
-$(eval $(call model_run,slice_base_deep,slice_pipe,2,pass,))
-$(eval $(call model_run,slice_revised_deep,slice_pipe,2,pass,REVISED=true))
-$(eval $(call model_run,slice_base_wide,slice_pipe,2,pass,CONTEXTS=2 FRAGMENTS=2 REST_CHECK=false))
-$(eval $(call model_run,slice_revised_wide,slice_pipe,2,pass,REVISED=true CONTEXTS=2 FRAGMENTS=2 REST_CHECK=false))
-$(eval $(call model_run,slice_revised_errored,slice_pipe,2,pass,REVISED=true ERRORS=true REST_CHECK=false))
+$(eval $(call model_run,slice_base_deep,slice_pipe,2,pass,WAIT_BOUND=7))
+$(eval $(call model_run,slice_revised_deep,slice_pipe,2,pass,REVISED=true WAIT_BOUND=7))
+$(eval $(call model_run,slice_base_wide,slice_pipe,4,pass,CONTEXTS=2 FRAGMENTS=2 REST_CHECK=false))
+$(eval $(call model_run,slice_revised_wide,slice_pipe,4,pass,REVISED=true CONTEXTS=2 FRAGMENTS=2 REST_CHECK=false))
+$(eval $(call model_run,slice_revised_errored,slice_pipe,4,pass,REVISED=true ERRORS=true REST_CHECK=false WAIT_BOUND=7))
 
 # Each of these leaves out one rule that the design keeps and must fail on the
 # check that the rule protects. One thread gives the same counterexample every
@@ -51,7 +51,7 @@ $(eval $(call model_run,buffers_unordered_top,buffers,1,a spliced chain has an u
 $(eval $(call model_run,slice_port_rule,slice_pipe,1,cover "a claim collides with the sweep" not hit,SAME_KEY_CLAIM=false))
 $(eval $(call model_run,slice_yield_keeps_deadline,slice_pipe,1,invariant "a walk leaves no frame open past its deadline" failed,REVISED=true YIELD_DEADLINE=false))
 $(eval $(call model_run,slice_early_release,slice_pipe,1,the wheel unit links a released entry,PUSH_OUTSTANDING_IN_S5=false))
-$(eval $(call model_run,slice_yield_not_counted,slice_pipe,1,a sweep candidate goes unclaimed too long,REVISED=true YIELD_WAITS=false))
+$(eval $(call model_run,slice_yield_not_counted,slice_pipe,1,a sweep candidate goes unclaimed too long,REVISED=true YIELD_WAITS=false WAIT_BOUND=7))
 
 model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .log,$(MODEL_NAMES)))
 .PHONY: model

@@ -1,6 +1,8 @@
--- sizes: one port of one slice
+-- sizes: one or two ports of one slice
 const
+  PORTS : 1;
   CONTEXTS : 1;
+  LOAD_CONTEXTS : 0;
   ENTRIES : 2;
   SLOTS : 4;
   TIMEOUT_MAX : 2;
@@ -8,7 +10,23 @@ const
   BUFFER_DEPTH : 2;
   PUSH_DEPTH : 2;
   PATIENCE : 2;
-  WAIT_LIMIT : 8;
+
+  -- The guard fires in the candidate's PATIENCE-th cycle of waiting, and the
+  -- merge may still take a fragment in that cycle. Its claim, read and update
+  -- take three more cycles, and the write-back picks the entry in the result
+  -- cycle and writes and releases it in the next. The sweep claims in the
+  -- cycle after the release when its free entry is loaded (PATIENCE + 5).
+  -- When the visit before took that entry, the entry freed first goes to the
+  -- arrival, and the sweep's register loads the next a cycle after its
+  -- release (PATIENCE + 6).
+  WAIT_BOUND : PATIENCE + 6;
+
+  -- port 1 sends one-fragment frames in every cycle that its buffer has room
+  -- for, its contexts in turn, as the framers of the distinct-context load do
+  LOAD_STREAM : false;
+
+  -- ticks offered in a run, 0 for any number
+  TICKS : 0;
 
   REVISED : false;
 
@@ -24,27 +42,40 @@ const
   PUSH_OUTSTANDING_IN_S5 : true;
   YIELD_WAITS : true;
 
-  NO_CONTEXT : CONTEXTS;
+  -- the release 1.1 guard and write-back, true in the design
+  GUARD_STOPS_MERGE : true;
+  GUARD_TAKES_OVER : true;
+  WRITEBACK_FOR_CANDIDATE : true;
+
+  ALL_CONTEXTS : CONTEXTS + (PORTS - 1) * LOAD_CONTEXTS;
+  NO_CONTEXT : ALL_CONTEXTS;
   NO_ENTRY : ENTRIES;
 
 type
-  Context : 0 .. CONTEXTS - 1;
-  Pointer : 0 .. CONTEXTS;
+  Port : 0 .. PORTS - 1;
+  Context : 0 .. ALL_CONTEXTS - 1;
+  Pointer : 0 .. ALL_CONTEXTS;
   Entry : 0 .. ENTRIES - 1;
   EntryPointer : 0 .. ENTRIES;
   Slot : 0 .. SLOTS - 1;
   Timeout : 1 .. TIMEOUT_MAX;
   Sequence : 0 .. FRAGMENTS - 1;
+  PortSet : array [Port] of boolean;
   Count : 1 .. FRAGMENTS;
   Sent : 0 .. FRAGMENTS;
   Depth : 0 .. BUFFER_DEPTH;
   Position : 0 .. BUFFER_DEPTH - 1;
   PushCount : 0 .. PUSH_DEPTH;
   PushIndex : 0 .. PUSH_DEPTH - 1;
-  Wait : 0 .. WAIT_LIMIT;
+  Patience : 0 .. PATIENCE - 1;
+  Wait : 0 .. WAIT_BOUND;
   -- 0 for none, else 1 + 4 * context + 2 * first + last
+  Descriptor : 0 .. 4 * ALL_CONTEXTS;
   Arrival : 0 .. 4 * CONTEXTS;
-  Census : 0 .. 4 * CONTEXTS + 8;
+  -- port 1 sends frames of one fragment, 0 for none, else 1 + its context's
+  -- number after those of port 0
+  Load : 0 .. LOAD_CONTEXTS;
+  Census : 0 .. 4 * ALL_CONTEXTS + 8;
 
   FrameState : enum { Idle, Open, Errored };
   Owner : enum { ByArrival, BySweep };
@@ -129,9 +160,10 @@ type
   end;
 
   Machine : record
-    buffered : Depth;
-    buffer : array [Position] of Fragment;
-    blocked : EntryPointer;
+    buffered : array [Port] of Depth;
+    buffer : array [Port] of array [Position] of Fragment;
+    merge_next : Port;
+    blocked : array [Port] of EntryPointer;
     claim : ClaimStage;
     read : ReadStage;
     update : UpdateStage;
@@ -142,17 +174,20 @@ type
     ram : array [Context] of Image;
     writeback : WriteBack;
     last_pick : Entry;
-    heads : array [Slot] of Pointer;
-    held : Pointer;
+    heads : array [Slot] of array [Port] of Pointer;
+    held : array [Port] of Pointer;
     timeout_cur : Timeout;
     step : Step;
     tick_pending : boolean;
-    cursor : Pointer;
-    cursor_wait : boolean;
+    cursor : array [Port] of Pointer;
+    cursor_wait : array [Port] of boolean;
+    list_next : Port;
     candidate : Pointer;
     candidate_yield : boolean;
-    waited : Wait;
+    candidate_wait : EntryPointer;
+    waited : Patience;
     hold : HoldState;
+    hold_port : Port;
     hold_entry : EntryPointer;
     s3 : Visit;
     s4 : Visit;
@@ -169,6 +204,8 @@ type
     due : array [Context] of boolean;
     yielded : array [Context] of boolean;
     unclaimed : Wait;
+    load_next : 0 .. LOAD_CONTEXTS;
+    ticks : 0 .. TICKS;
   end;
 
 var
@@ -177,7 +214,21 @@ var
 
 -- common steps
 
-function hit(m : Machine; c : Context) : EntryPointer;
+-- the contexts of port 0 come first
+function port_of(c : Context) : Port;
+begin
+  if c < CONTEXTS then
+    return 0;
+  end;
+  return PORTS - 1;
+end;
+
+function arrival_context(a : Descriptor) : Context;
+begin
+  return (a - 1) / 4;
+end;
+
+function hit(var m : Machine; c : Context) : EntryPointer;
 begin
   for e : Entry do
     if m.entry[e].valid & m.entry[e].key = c then
@@ -187,7 +238,7 @@ begin
   return NO_ENTRY;
 end;
 
-function may_send(g : Ghost; a : Arrival) : boolean;
+function may_send(var g : Ghost; a : Descriptor) : boolean;
 var
   c : Context;
   first : boolean;
@@ -206,9 +257,9 @@ begin
     return false;
   end;
   if last then
-    return g.sent[c] <= FRAGMENTS - 1;
+    return g.sent[c] + 1 <= FRAGMENTS;
   end;
-  return g.sent[c] <= FRAGMENTS - 2;
+  return g.sent[c] + 2 <= FRAGMENTS;
 end;
 
 -- deadlines and slots count from the current tick, modulo the wheel
@@ -237,16 +288,22 @@ begin
   undefine m.entry[e].key;
   undefine m.entry[e].owner;
   undefine m.entry[e].image;
-  if m.blocked = e then
-    m.blocked := NO_ENTRY;
+  for q : Port do
+    if m.blocked[q] = e then
+      m.blocked[q] := NO_ENTRY;
+    end;
+  end;
+  if m.candidate_wait = e then
+    m.candidate_wait := NO_ENTRY;
   end;
   if m.hold = HoldVisit & m.hold_entry = e then
     m.hold := NoHold;
+    undefine m.hold_port;
     m.hold_entry := NO_ENTRY;
   end;
 end;
 
-function outstanding(m : Machine; e : Entry) : boolean;
+function outstanding(var m : Machine; e : Entry) : boolean;
 begin
   for i : PushIndex do
     if i < m.pushed & m.pushes[i].entry = e then
@@ -259,7 +316,7 @@ begin
   return false;
 end;
 
-function ready(m : Machine; e : Entry) : boolean;
+function ready(var m : Machine; e : Entry) : boolean;
 begin
   return m.entry[e].valid
     & !(m.read.valid & m.read.entry = e)
@@ -272,37 +329,40 @@ end;
 
 -- a push on the front of a wheel list, into the held registers or the SRAM word
 procedure push_front(var m : Machine; c : Context; slot : Slot; var image : Image);
+var
+  q : Port;
 begin
+  q := port_of(c);
   if slot = m.timeout_cur then
     assert "a push reaches the held slot while it is not held" m.step != Loading & m.step != Heading;
-    image.link := m.held;
-    m.held := c;
+    image.link := m.held[q];
+    m.held[q] := c;
   else
-    image.link := m.heads[slot];
-    m.heads[slot] := c;
+    image.link := m.heads[slot][q];
+    m.heads[slot][q] := c;
   end;
   image.filed := true;
 end;
 
 -- lists as seen by the reference state
 
-function list_count(g : Ghost; start : Pointer; c : Context) : Census;
+function list_count(var g : Ghost; start : Pointer; c : Context) : Census;
 var
   x : Pointer;
   n : Census;
 begin
   x := start;
   n := 0;
-  for i : 0 .. CONTEXTS do
+  for i : 0 .. ALL_CONTEXTS do
     if x != NO_CONTEXT then
-      if i = CONTEXTS then
-        return 4 * CONTEXTS + 8;
+      if i = ALL_CONTEXTS then
+        return 4 * ALL_CONTEXTS + 8;
       end;
       if x = c then
         n := n + 1;
       end;
       if isundefined(g.truth[x].link) then
-        return 4 * CONTEXTS + 8;
+        return 4 * ALL_CONTEXTS + 8;
       end;
       x := g.truth[x].link;
     end;
@@ -310,40 +370,49 @@ begin
   return n;
 end;
 
-function walk_head(m : Machine) : Pointer;
+-- a list has at most one context between its cursor and the visit decision
+function walk_head(var m : Machine; q : Port) : Pointer;
 begin
   if m.candidate != NO_CONTEXT then
-    return m.candidate;
+    if port_of(m.candidate) = q then
+      return m.candidate;
+    end;
   end;
   if m.s3.valid then
-    return m.s3.context;
+    if port_of(m.s3.context) = q then
+      return m.s3.context;
+    end;
   end;
   if m.s4.valid then
-    return m.s4.context;
+    if port_of(m.s4.context) = q then
+      return m.s4.context;
+    end;
   end;
-  if m.cursor_wait then
+  if m.cursor_wait[q] then
     return NO_CONTEXT;
   end;
-  if isundefined(m.cursor) then
+  if isundefined(m.cursor[q]) then
     return NO_CONTEXT;
   end;
-  return m.cursor;
+  return m.cursor[q];
 end;
 
-function wheel_count(m : Machine; g : Ghost; c : Context) : Census;
+function wheel_count(var m : Machine; var g : Ghost; c : Context) : Census;
 var
   n : Census;
 begin
   n := 0;
-  for s : Slot do
-    if !isundefined(m.heads[s]) then
-      n := n + list_count(g, m.heads[s], c);
+  for q : Port do
+    for s : Slot do
+      if !isundefined(m.heads[s][q]) then
+        n := n + list_count(g, m.heads[s][q], c);
+      end;
     end;
+    if !isundefined(m.held[q]) then
+      n := n + list_count(g, m.held[q], c);
+    end;
+    n := n + list_count(g, walk_head(m, q), c);
   end;
-  if !isundefined(m.held) then
-    n := n + list_count(g, m.held, c);
-  end;
-  n := n + list_count(g, walk_head(m), c);
   for i : PushIndex do
     if i < m.pushed & m.pushes[i].context = c then
       n := n + 1;
@@ -358,39 +427,137 @@ begin
   return n;
 end;
 
-function sweep_lane_empty(m : Machine) : boolean;
+function sweep_lane_empty(var m : Machine) : boolean;
 begin
-  if m.cursor_wait then
-    return false;
+  for q : Port do
+    if m.cursor_wait[q] then
+      return false;
+    end;
+    if m.cursor[q] != NO_CONTEXT then
+      return false;
+    end;
   end;
-  return m.cursor = NO_CONTEXT & m.candidate = NO_CONTEXT
+  return m.candidate = NO_CONTEXT
     & !m.s3.valid & !m.s4.valid & !m.s5.valid
     & m.pushed = 0 & m.wheel.phase = WheelIdle;
 end;
 
+-- merge eligibility, with or without the guard's stop of every port
+function eligible(var m : Machine; q : Port; stop : boolean) : boolean;
+begin
+  if m.buffered[q] = 0 | m.blocked[q] != NO_ENTRY then
+    return false;
+  end;
+  if m.claim.valid then
+    if port_of(m.claim.fragment.context) = q then
+      return false;
+    end;
+  end;
+  if m.hold != NoHold then
+    if m.hold_port = q then
+      return false;
+    end;
+    if stop & m.hold = HoldCandidate then
+      return false;
+    end;
+  end;
+  return m.step != Draining & m.step != Flushing & m.step != Loading & m.step != Heading;
+end;
+
+function writable(var m : Machine; e : Entry; var busy : PortSet) : boolean;
+begin
+  if !ready(m, e) then
+    return false;
+  end;
+  return !busy[port_of(m.entry[e].key)];
+end;
+
+function sram_accesses(var m : Machine; q : Port) : 0 .. 3;
+var
+  n : 0 .. 3;
+begin
+  n := 0;
+  if m.read.valid then
+    if port_of(m.read.fragment.context) = q then
+      n := n + 1;
+    end;
+  end;
+  if m.s3.valid then
+    if port_of(m.s3.context) = q then
+      n := n + 1;
+    end;
+  end;
+  if m.writeback.valid then
+    if port_of(m.entry[m.writeback.entry].key) = q then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+procedure enqueue(var m : Machine; var g : Ghost; a : Descriptor; flagged : boolean);
+var
+  f : Fragment;
+  q : Port;
+begin
+  f.context := arrival_context(a);
+  f.first := ((a - 1) % 4) >= 2;
+  f.last := ((a - 1) % 2) = 1;
+  f.flagged := flagged;
+  if f.first then
+    f.sequence := 0;
+    if f.last then
+      g.sent[f.context] := 0;
+    else
+      g.sent[f.context] := 1;
+    end;
+  else
+    f.sequence := g.sent[f.context];
+    if f.last then
+      g.sent[f.context] := 0;
+    else
+      g.sent[f.context] := g.sent[f.context] + 1;
+    end;
+  end;
+  q := port_of(f.context);
+  m.buffer[q][m.buffered[q]] := f;
+  m.buffered[q] := m.buffered[q] + 1;
+end;
+
 -- one cycle of the slice
 
-procedure cycle(arrival : Arrival; flagged : boolean; tick : boolean; timeout_next : Timeout);
+procedure cycle(arrival : Arrival; load : Load; flagged : boolean; tick : boolean; timeout_next : Timeout);
 var
   was : Machine;
   past : Ghost;
   f : Fragment;
   c : Context;
+  q : Port;
+  l : Port;
   image : Image;
   opens : boolean;
   a_hit : EntryPointer;
   s_key : Pointer;
   s_hit : EntryPointer;
-  s_can : boolean;
+  s_attempt : boolean;
+  s_free : boolean;
+  s_issue : boolean;
   s_entry : EntryPointer;
-  s_claimed : boolean;
+  same_key : boolean;
   a_fresh : boolean;
   a_taken : boolean;
   collision : boolean;
   taken_over : EntryPointer;
+  busy : PortSet;
   pick : EntryPointer;
+  turn_pick : EntryPointer;
   p : Entry;
-  rotated : array [Slot] of Pointer;
+  lowest : EntryPointer;
+  highest : EntryPointer;
+  used_arrival : boolean;
+  used_sweep : boolean;
+  loaded : boolean;
+  rotated : array [Slot] of array [Port] of Pointer;
   wheel_pushed : boolean;
 begin
   was := now;
@@ -398,9 +565,10 @@ begin
   taken_over := NO_ENTRY;
   wheel_pushed := false;
 
-  -- context SRAM, single-ported
-  assert "the context SRAM takes two accesses in one cycle"
-    (was.read.valid ? 1 : 0) + (was.s3.valid ? 1 : 0) + (was.writeback.valid ? 1 : 0) <= 1;
+  -- context SRAMs, single-ported
+  for q : Port do
+    assert "the context SRAM takes two accesses in one cycle" sram_accesses(was, q) <= 1;
+  end;
 
   -- wheel unit, before the arrival's filing of the same cycle
   if was.wheel.phase = Forming then
@@ -411,13 +579,14 @@ begin
       w.phase := Writing;
     end;
   elsif was.wheel.phase = Writing then
-    now.heads[was.wheel.push.slot] := was.wheel.push.context;
+    now.heads[was.wheel.push.slot][port_of(was.wheel.push.context)] := was.wheel.push.context;
     now.wheel.phase := WheelIdle;
     undefine now.wheel.push;
     undefine now.wheel.head;
   elsif was.pushed > 0 then
     alias q : was.pushes[0]; x : now.entry[was.pushes[0].entry] do
       assert "the wheel unit pushes a released entry" x.valid & x.key = q.context & x.owner = BySweep;
+      cover "a sweep push goes through the wheel word" TIMEOUT_MAX = 1 | q.slot != now.timeout_cur;
       if q.slot = now.timeout_cur then
         cover "a sweep push goes through the held registers" true;
         wheel_pushed := true;
@@ -425,10 +594,9 @@ begin
         ghost.truth[q.context].link := x.image.link;
         ghost.truth[q.context].filed := true;
       else
-        cover "a sweep push goes through the wheel word" true;
         now.wheel.phase := Forming;
         now.wheel.push := q;
-        now.wheel.head := now.heads[q.slot];
+        now.wheel.head := now.heads[q.slot][port_of(q.context)];
       end;
     end;
     for i : PushIndex do
@@ -458,6 +626,9 @@ begin
     image := was.update.image;
     assert "an update works on a stale image" image = past.truth[c];
     opens := false;
+    if f.last then
+      cover "a frame closes complete" FRAGMENTS = 1 | !f.first & image.state = Open;
+    end;
     if image.state = Idle then
       if f.first & !f.last then
         image.state := f.flagged ? Errored : Open;
@@ -469,9 +640,6 @@ begin
         assert "fragments of a frame are applied out of order" f.sequence = image.count;
       end;
       if f.last then
-        if image.state = Open then
-          cover "a frame closes complete" true;
-        end;
         image.state := Idle;
         undefine image.count;
         undefine image.deadline;
@@ -561,8 +729,8 @@ begin
     image := was.s4.image;
     assert "the sweep visits a context that is not filed" image.filed;
     assert "a visit decides on a stale image" image = past.truth[c];
-    now.cursor := image.link;
-    now.cursor_wait := false;
+    now.cursor[port_of(c)] := image.link;
+    now.cursor_wait[port_of(c)] := false;
     now.s5 := was.s4;
     now.s5.push := false;
     undefine now.s5.slot;
@@ -621,21 +789,27 @@ begin
   end;
   s_key := was.candidate;
   s_hit := NO_ENTRY;
-  s_can := false;
+  s_attempt := false;
+  s_free := false;
+  same_key := false;
   if s_key != NO_CONTEXT then
     s_hit := hit(was, s_key);
-    s_can := s_hit = NO_ENTRY & was.sweep_pick != NO_ENTRY;
-    if was.claim.valid & !(SAME_KEY_CLAIM & was.claim.fragment.context = s_key) then
-      s_can := false;
+    s_attempt := was.candidate_wait = NO_ENTRY & was.sweep_pick != NO_ENTRY;
+    s_free := s_attempt & s_hit = NO_ENTRY;
+    if was.claim.valid then
+      same_key := was.claim.fragment.context = s_key;
+      if port_of(was.claim.fragment.context) = port_of(s_key) & !(SAME_KEY_CLAIM & same_key) then
+        s_free := false;
+      end;
     end;
   end;
-  collision := was.claim.valid & a_hit = NO_ENTRY & s_can & was.claim.fragment.context = s_key;
+  collision := s_free & same_key;
+  s_issue := s_free & !(collision & REVISED);
   if collision then
     cover "a claim collides with the sweep" true;
   end;
   a_fresh := false;
   a_taken := false;
-  s_claimed := false;
   s_entry := NO_ENTRY;
 
   if was.claim.valid then
@@ -650,7 +824,7 @@ begin
         taken_over := a_hit;
         a_taken := true;
       else
-        now.blocked := a_hit;
+        now.blocked[port_of(f.context)] := a_hit;
       end;
     elsif collision & !REVISED then
       a_taken := true;
@@ -669,64 +843,82 @@ begin
   cover "an arrival finds the table full"
     CONTEXTS = 1 | (was.claim.valid & a_hit = NO_ENTRY & !collision & was.arrival_pick = NO_ENTRY);
 
-  if s_can then
-    if collision & REVISED then
-      now.candidate_yield := true;
-      ghost.yielded[s_key] := true;
-    elsif !(a_fresh & was.arrival_pick = was.sweep_pick) then
-      s_entry := was.sweep_pick;
-      s_claimed := true;
-      now.entry[s_entry].valid := true;
-      now.entry[s_entry].key := s_key;
-      now.entry[s_entry].owner := BySweep;
-      undefine now.entry[s_entry].image;
-      now.s3.valid := true;
-      now.s3.context := s_key;
-      now.s3.entry := s_entry;
-      now.s3.won := collision;
-      now.s3.yielded := was.candidate_yield;
-      now.candidate := NO_CONTEXT;
-      now.candidate_yield := false;
-      now.waited := 0;
-      ghost.unclaimed := 0;
-      if was.hold = HoldCandidate then
-        now.hold := HoldVisit;
-        now.hold_entry := s_entry;
-      end;
+  if collision & REVISED then
+    now.candidate_yield := true;
+    ghost.yielded[s_key] := true;
+  end;
+  if s_issue then
+    s_entry := was.sweep_pick;
+    now.entry[s_entry].valid := true;
+    now.entry[s_entry].key := s_key;
+    now.entry[s_entry].owner := BySweep;
+    undefine now.entry[s_entry].image;
+    now.s3.valid := true;
+    now.s3.context := s_key;
+    now.s3.entry := s_entry;
+    now.s3.won := collision;
+    now.s3.yielded := was.candidate_yield;
+    now.candidate := NO_CONTEXT;
+    now.candidate_yield := false;
+    ghost.unclaimed := 0;
+    if was.hold = HoldCandidate then
+      now.hold := HoldVisit;
+      now.hold_entry := s_entry;
     end;
   end;
-  if s_key != NO_CONTEXT & !s_claimed then
-    assert "the sweep waits too long for a claim" was.waited + 1 < WAIT_LIMIT;
-    assert "a sweep candidate goes unclaimed too long" ghost.unclaimed + 1 < WAIT_LIMIT;
+  if s_attempt & s_hit != NO_ENTRY then
+    now.candidate_wait := s_hit;
+  end;
+
+  -- starvation guard
+  if s_key != NO_CONTEXT & !s_issue then
+    assert "a sweep candidate goes unclaimed too long" ghost.unclaimed < WAIT_BOUND;
     ghost.unclaimed := ghost.unclaimed + 1;
-    now.waited := was.waited + 1;
+    if was.waited = PATIENCE - 1 & (GUARD_TAKES_OVER ? was.hold != HoldCandidate : was.hold = NoHold) then
+      cover "the starvation guard holds the port" true;
+      cover "a guard takes over an armed guard"
+        CONTEXTS = 1 | PATIENCE > 2 | !GUARD_TAKES_OVER | was.hold = HoldVisit;
+      now.hold := HoldCandidate;
+      now.hold_port := port_of(s_key);
+      now.hold_entry := NO_ENTRY;
+    end;
+    if was.waited != PATIENCE - 1 then
+      now.waited := was.waited + 1;
+    end;
     if !YIELD_WAITS & collision & REVISED then
       now.waited := 0;
     end;
-    if now.waited >= PATIENCE & was.hold = NoHold then
-      cover "the starvation guard holds the port" true;
-      now.hold := HoldCandidate;
-    end;
+  else
+    now.waited := 0;
   end;
 
-  -- sweep candidate from the cursor
-  if now.candidate = NO_CONTEXT & !was.cursor_wait & !isundefined(was.cursor) then
-    if was.cursor != NO_CONTEXT then
-      now.candidate := was.cursor;
-      undefine now.cursor;
-      now.cursor_wait := true;
+  -- sweep candidate from the lists in turn
+  if now.candidate = NO_CONTEXT then
+    loaded := false;
+    for i : 0 .. PORTS - 1 do
+      l := (was.list_next + i) % PORTS;
+      if !loaded & !was.cursor_wait[l] & !isundefined(was.cursor[l]) then
+        if was.cursor[l] != NO_CONTEXT then
+          loaded := true;
+          now.candidate := was.cursor[l];
+          undefine now.cursor[l];
+          now.cursor_wait[l] := true;
+          now.list_next := (l + 1) % PORTS;
+        end;
+      end;
     end;
   end;
 
   -- input buffer leaves on a claim or a discard
   if a_taken then
+    q := port_of(was.claim.fragment.context);
     for i : Position do
-      if i + 1 < was.buffered then
-        now.buffer[i] := was.buffer[i + 1];
+      if i + 1 < was.buffered[q] then
+        now.buffer[q][i] := was.buffer[q][i + 1];
       end;
     end;
-    now.buffered := was.buffered - 1;
-    undefine now.buffer[now.buffered];
+    now.buffered[q] := was.buffered[q] - 1;
+    undefine now.buffer[q][now.buffered[q]];
   end;
 
   -- write-back picked in the cycle before
@@ -746,70 +938,96 @@ begin
   now.writeback.valid := false;
   undefine now.writeback.entry;
 
-  -- write-back pick for the next cycle, never on the port of a claim
-  if !was.claim.valid & !s_can then
+  -- write-back pick for the next cycle, off the ports that either claim may read
+  for q : Port do
+    busy[q] := false;
+  end;
+  if was.claim.valid then
+    busy[port_of(was.claim.fragment.context)] := true;
+  end;
+  if s_attempt then
+    busy[port_of(s_key)] := true;
+  end;
+  turn_pick := NO_ENTRY;
+  for i : 1 .. ENTRIES do
+    if turn_pick = NO_ENTRY & writable(was, (was.last_pick + i) % ENTRIES, busy) then
+      turn_pick := (was.last_pick + i) % ENTRIES;
+    end;
+  end;
+  pick := turn_pick;
+  if WRITEBACK_FOR_CANDIDATE & was.candidate_wait != NO_ENTRY then
     pick := NO_ENTRY;
-    for i : 1 .. ENTRIES do
-      if pick = NO_ENTRY & ready(was, (was.last_pick + i) % ENTRIES) then
-        pick := (was.last_pick + i) % ENTRIES;
+    if writable(was, was.candidate_wait, busy) then
+      pick := was.candidate_wait;
+    else
+      for i : Entry do
+        if pick = NO_ENTRY & writable(was, i, busy) then
+          pick := i;
+        end;
       end;
     end;
-    if pick != NO_ENTRY then
-      now.writeback.valid := true;
-      now.writeback.entry := pick;
-      now.last_pick := pick;
-    end;
+  end;
+  if pick != NO_ENTRY then
+    now.writeback.valid := true;
+    now.writeback.entry := pick;
+    now.last_pick := pick;
   end;
 
-  -- free entries for the next cycle's claims
-  now.arrival_pick := NO_ENTRY;
-  now.sweep_pick := NO_ENTRY;
+  -- free entries for the next cycle's claims, the arrival's first
+  used_arrival := a_fresh | was.arrival_pick = NO_ENTRY;
+  used_sweep := s_issue | was.sweep_pick = NO_ENTRY;
+  lowest := NO_ENTRY;
+  highest := NO_ENTRY;
   for i : Entry do
-    if !was.entry[i].valid & now.entry[i].valid = false then
-      if now.arrival_pick = NO_ENTRY then
-        now.arrival_pick := i;
+    if !was.entry[i].valid & i != was.arrival_pick & i != was.sweep_pick then
+      if lowest = NO_ENTRY then
+        lowest := i;
       end;
-      now.sweep_pick := i;
+      highest := i;
+    end;
+  end;
+  if used_arrival then
+    now.arrival_pick := lowest;
+  end;
+  if used_sweep then
+    if highest != NO_ENTRY & !(used_arrival & lowest = highest) then
+      now.sweep_pick := highest;
+    else
+      now.sweep_pick := NO_ENTRY;
     end;
   end;
 
-  -- cycle 1: merge
+  -- cycle 1: merge, in turn from the port after the one taken last
   now.claim.valid := false;
   undefine now.claim.fragment;
-  if was.buffered > 0 & !was.claim.valid & was.blocked = NO_ENTRY & was.hold = NoHold
-     & was.step != Draining & was.step != Flushing & was.step != Loading & was.step != Heading then
-    now.claim.valid := true;
-    now.claim.fragment := was.buffer[0];
+  for i : 0 .. PORTS - 1 do
+    q := (was.merge_next + i) % PORTS;
+    cover "the guard stops the merge on another port"
+      PORTS = 1 | !GUARD_STOPS_MERGE | (eligible(was, q, false) & !eligible(was, q, true));
+    if !now.claim.valid & eligible(was, q, GUARD_STOPS_MERGE) then
+      now.claim.valid := true;
+      now.claim.fragment := was.buffer[q][0];
+      now.merge_next := (q + 1) % PORTS;
+    end;
   end;
 
-  -- cycle 0: input buffer
+  -- cycle 0: input buffers
   if arrival != 0 then
-    f.context := (arrival - 1) / 4;
-    f.first := ((arrival - 1) % 4) >= 2;
-    f.last := ((arrival - 1) % 2) = 1;
-    f.flagged := flagged;
-    if f.first then
-      f.sequence := 0;
-      if f.last then
-        ghost.sent[f.context] := 0;
-      else
-        ghost.sent[f.context] := 1;
-      end;
-    else
-      f.sequence := ghost.sent[f.context];
-      if f.last then
-        ghost.sent[f.context] := 0;
-      else
-        ghost.sent[f.context] := ghost.sent[f.context] + 1;
-      end;
+    enqueue(now, ghost, arrival, flagged);
+  end;
+  if load != 0 then
+    enqueue(now, ghost, 4 * (CONTEXTS + load), false);
+    if LOAD_STREAM then
+      ghost.load_next := (ghost.load_next + 1) % LOAD_CONTEXTS;
     end;
-    now.buffer[now.buffered] := f;
-    now.buffered := now.buffered + 1;
   end;
 
   -- tick change
   if tick then
     now.tick_pending := true;
+    if TICKS > 0 then
+      ghost.ticks := ghost.ticks + 1;
+    end;
   end;
   switch was.step
   case Resting:
@@ -841,9 +1059,7 @@ begin
     for i : Entry do
       age(now.entry[i].image);
     end;
-    if timeout_next != now.timeout_cur then
-      cover "the timeout changes at a tick" true;
-    end;
+    cover "the timeout changes at a tick" TIMEOUT_MAX = 1 | timeout_next != now.timeout_cur;
     now.timeout_cur := timeout_next;
     now.step := Loading;
   case Loading:
@@ -854,8 +1070,10 @@ begin
     now.step := Reading;
   case Reading:
     now.cursor := now.heads[0];
-    now.heads[0] := NO_CONTEXT;
-    now.cursor_wait := false;
+    for q : Port do
+      now.heads[0][q] := NO_CONTEXT;
+      now.cursor_wait[q] := false;
+    end;
     now.step := Walking;
   case Walking:
     if sweep_lane_empty(was) then
@@ -869,8 +1087,14 @@ startstate "reset"
 begin
   undefine now;
   undefine ghost;
-  now.buffered := 0;
-  now.blocked := NO_ENTRY;
+  for q : Port do
+    now.buffered[q] := 0;
+    now.blocked[q] := NO_ENTRY;
+    now.held[q] := NO_CONTEXT;
+    now.cursor_wait[q] := false;
+  end;
+  now.merge_next := 0;
+  now.list_next := 0;
   now.claim.valid := false;
   now.read.valid := false;
   now.update.valid := false;
@@ -889,19 +1113,26 @@ begin
     ghost.yielded[c] := false;
   end;
   ghost.unclaimed := 0;
+  if LOAD_STREAM then
+    ghost.load_next := 0;
+  end;
+  if TICKS > 0 then
+    ghost.ticks := 0;
+  end;
   now.writeback.valid := false;
   now.last_pick := ENTRIES - 1;
   for s : Slot do
-    now.heads[s] := NO_CONTEXT;
+    for q : Port do
+      now.heads[s][q] := NO_CONTEXT;
+    end;
   end;
   now.timeout_cur := TIMEOUT_MAX;
-  now.held := NO_CONTEXT;
   undefine now.heads[TIMEOUT_MAX];
   now.step := Resting;
   now.tick_pending := false;
-  now.cursor_wait := false;
   now.candidate := NO_CONTEXT;
   now.candidate_yield := false;
+  now.candidate_wait := NO_ENTRY;
   now.waited := 0;
   now.hold := NoHold;
   now.hold_entry := NO_ENTRY;
@@ -915,16 +1146,18 @@ end;
 -- a tick arriving in mid-walk waits for the controller, and the timeout written
 -- last in a tick is the one taken at its flush, so both inputs are offered only
 -- where they take effect
-ruleset arrival : Arrival; flagged : boolean; tick : boolean; timeout_next : Timeout do
+ruleset arrival : Arrival; load : Load; flagged : boolean; tick : boolean; timeout_next : Timeout do
   rule "cycle"
     (!flagged | ERRORS & arrival != 0)
-    & may_send(ghost, arrival)
-    & (arrival = 0 | now.buffered < BUFFER_DEPTH)
-    & (!tick | (now.step = Resting & !now.tick_pending))
     & (now.step = Flushing | timeout_next = now.timeout_cur)
+    & may_send(ghost, arrival)
+    & (!LOAD_STREAM | load = (now.buffered[PORTS - 1] < BUFFER_DEPTH ? ghost.load_next + 1 : 0))
+    & (arrival = 0 | now.buffered[0] < BUFFER_DEPTH)
+    & (load = 0 | now.buffered[PORTS - 1] < BUFFER_DEPTH)
+    & (!tick | (now.step = Resting & !now.tick_pending & (TICKS = 0 | ghost.ticks < TICKS)))
   ==>
   begin
-    cycle(arrival, flagged, tick, timeout_next);
+    cycle(arrival, load, flagged, tick, timeout_next);
   end;
 end;
 
@@ -951,7 +1184,7 @@ invariant "a walk leaves no frame open past its deadline"
 
 liveness "the slice can return to rest"
   !REST_CHECK
-  | now.step = Resting & !now.tick_pending & now.buffered = 0
+  | now.step = Resting & !now.tick_pending & forall q : Port do now.buffered[q] = 0 end
   & !now.claim.valid & !now.read.valid & !now.update.valid & !now.result.valid
   & !now.writeback.valid
   & forall e : Entry do !now.entry[e].valid end
