@@ -43,6 +43,35 @@ $(eval $(call model_run,slice_base_wide,slice_pipe,4,pass,CONTEXTS=2 FRAGMENTS=2
 $(eval $(call model_run,slice_revised_wide,slice_pipe,4,pass,REVISED=true CONTEXTS=2 FRAGMENTS=2 REST_CHECK=false))
 $(eval $(call model_run,slice_revised_errored,slice_pipe,4,pass,REVISED=true ERRORS=true REST_CHECK=false WAIT_BOUND=7))
 
+# The sweep candidate's wait under the design's guard of 8 cycles. Each bound
+# is the smallest that holds, and the short run one cycle below it must fail.
+# The ports runs take any descriptors on two ports with one context to visit,
+# the contexts runs two contexts to visit on one port, and the load runs two
+# contexts to visit in one tick while port 1 sends at its full rate.
+bound_ports := PORTS=2 LOAD_CONTEXTS=2 FRAGMENTS=2 TIMEOUT_MAX=1 PATIENCE=8 REST_CHECK=false
+bound_contexts := CONTEXTS=2 FRAGMENTS=2 TIMEOUT_MAX=1 PATIENCE=8 REST_CHECK=false
+bound_load := PORTS=2 CONTEXTS=2 LOAD_CONTEXTS=2 LOAD_STREAM=true TICKS=1 FRAGMENTS=1 TIMEOUT_MAX=1 PATIENCE=8 \
+  REST_CHECK=false
+bound_failure := a sweep candidate goes unclaimed too long
+$(eval $(call model_run,slice_base_bound_ports,slice_pipe,4,pass,$(bound_ports) WAIT_BOUND=13))
+$(eval $(call model_run,slice_revised_bound_ports,slice_pipe,4,pass,$(bound_ports) REVISED=true WAIT_BOUND=13))
+$(eval $(call model_run,slice_base_bound_contexts,slice_pipe,4,pass,$(bound_contexts) WAIT_BOUND=14))
+$(eval $(call model_run,slice_revised_bound_contexts,slice_pipe,4,pass,$(bound_contexts) REVISED=true WAIT_BOUND=14))
+$(eval $(call model_run,slice_base_bound_load,slice_pipe,4,pass,$(bound_load) WAIT_BOUND=14))
+$(eval $(call model_run,slice_revised_bound_load,slice_pipe,4,pass,$(bound_load) REVISED=true WAIT_BOUND=14))
+$(eval $(call model_run,slice_base_bound_ports_short,slice_pipe,4,$(bound_failure),$(bound_ports) WAIT_BOUND=12))
+$(eval $(call model_run,slice_revised_bound_ports_short,slice_pipe,4,$(bound_failure),$(bound_ports) REVISED=true WAIT_BOUND=12))
+$(eval $(call model_run,slice_base_bound_contexts_short,slice_pipe,4,$(bound_failure),$(bound_contexts) WAIT_BOUND=13))
+$(eval $(call model_run,slice_revised_bound_contexts_short,slice_pipe,4,$(bound_failure),$(bound_contexts) REVISED=true WAIT_BOUND=13))
+$(eval $(call model_run,slice_base_bound_load_short,slice_pipe,4,$(bound_failure),$(bound_load) WAIT_BOUND=13))
+$(eval $(call model_run,slice_revised_bound_load_short,slice_pipe,4,$(bound_failure),$(bound_load) REVISED=true WAIT_BOUND=13))
+
+# Release 1.0.1 held out only the candidate's port, let no guard fire while
+# another was armed and wrote back in turn. Its candidate waits without bound
+# in the load runs, where no claim ever issues once port 1 keeps both entries.
+release_1_0_1 := GUARD_STOPS_MERGE=false GUARD_TAKES_OVER=false WRITEBACK_FOR_CANDIDATE=false
+$(eval $(call model_run,slice_release_1_0_1_load,slice_pipe,4,$(bound_failure),$(bound_load) $(release_1_0_1) WAIT_BOUND=40))
+
 # Each of these leaves out one rule that the design keeps and must fail on the
 # check that the rule protects. One thread gives the same counterexample every
 # time, and two buffers make the free list empty when the splice arrives.
