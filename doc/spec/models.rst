@@ -94,32 +94,43 @@ levels and reset.
 Slice pipeline
 --------------
 
-The model holds the slice chapter for one port. One rule firing is one cycle
-of the whole slice, whose inputs are the rule's parameters: a descriptor for
-any context with any first and last flags, in the order of a frame, and a
-tick. With the constant ``ERRORS`` a descriptor may also carry the error
-flag, so that frames become errored. It contains the following parts of the
-slice.
+The model holds the slice chapter for one port, or for two ports in the runs
+that bound the sweep's wait. One rule firing is one cycle of the whole slice,
+whose inputs are the rule's parameters: a descriptor for each port, for any
+context of that port with any first and last flags, in the order of a frame,
+and a tick. Port 1 sends frames of one fragment only, so its contexts take
+entries but are never filed. With the constant ``ERRORS`` a descriptor may
+also carry the error flag, so that frames become errored. It contains the
+following parts of the slice.
 
-- The two-entry input buffer and the merge, which takes the port at most
-  every other cycle, and not while the port waits for a sweep-held entry,
-  while the starvation guard holds it out or during the drain, flush, load
-  and head steps of a tick change.
+- The two-entry input buffer of each port and the round-robin merge, which
+  takes a port at most every other cycle, and not while the port waits for a
+  sweep-held entry, while the starvation guard holds it out or stops the
+  merge, or during the drain, flush, load and head steps of a tick change.
 - The claims of the arrival and of the sweep candidate in one cycle, with
   the takeover of an arrival-held entry, the wait on a sweep-held one, the
-  collision rule of either policy and the free entries chosen a cycle ahead.
-  Under the revised policy (constant ``REVISED``) the arrival wins as the
+  collision rule of either policy and the same-port rule. The free entries
+  are the two registers of the lock table, loaded a cycle ahead, and the
+  arrival's is loaded first. A candidate that finds an entry holding its key
+  makes no attempt until that entry is released. Under the revised policy (constant ``REVISED``) the arrival wins as the
   change order's patch builds it: also when it has no free entry, with the
   candidate kept and marked until its claim is issued, and with the yielded
   visit refiling into slot ``T + 1`` whatever the context's state.
 - The read, update and result stages, the takeover's copy from the entry or
   from the result stage, and filing in cycle 4 with the filed bit and the
   deadline.
-- The sweep's cursor and candidate, its stages S3 to S5, the push queue and
-  the wheel unit, which pushes into the held slot in one cycle and into any
-  other slot in three.
-- The write-back engine with its round-robin pick, its readiness rule and
-  the release that a takeover cancels.
+- The sweep's cursor on each port's list and its candidate, taken from the
+  lists in turn, its stages S3 to S5, the push queue and the wheel unit,
+  which pushes into the held slot in one cycle and into any other slot in
+  three.
+- The write-back engine with its round-robin pick, its readiness rule, the
+  ports that it leaves out and the release that a takeover cancels. While the
+  candidate waits for an entry that holds its key, that entry goes first.
+- The starvation guard of release 1.1. It fires in the candidate's eighth
+  cycle of waiting and stops the merge until the guarded claim issues, then
+  holds out the candidate's port until the visit's entry is released. A
+  candidate that has waited as long fires a new guard while an earlier one
+  is armed, and takes it over.
 - The held slot-head registers and the tick change from the drain to the end
   of the walk.
 
@@ -131,10 +142,11 @@ slice.
      - model
    * - ports of the slice
      - 4
-     - 1
-   * - contexts of the port
+     - 1, or 2 in the ports and load runs
+   * - contexts of a port
      - 256
-     - 1 in the deep runs, 2 in the wide runs
+     - 1 on port 0 in the deep and ports runs and 2 in the wide, contexts
+       and load runs, and 2 on port 1
    * - lock-table entries
      - 24 to 80
      - 2
@@ -146,13 +158,14 @@ slice.
      - none
    * - timeout
      - 1 to 16,383 ticks
-     - 1 or 2 ticks
+     - 1 or 2 ticks, 1 in the bound runs
    * - fragments of a frame
      - 1 to 1,023
-     - up to 3 in the deep runs, up to 2 in the wide runs
+     - up to 3 in the deep runs, up to 2 in the wide, ports and contexts
+       runs, 1 in the load runs
    * - starvation guard
      - 8 cycles
-     - 2 cycles
+     - 2 cycles, 8 in the bound runs
    * - push queue
      - 8 entries
      - 2 entries
@@ -199,9 +212,9 @@ past 300 s, so that run checks safety alone.
      - when a walk ends, no open frame whose deadline has come is left,
        except one whose visit yielded in that tick
    * - starvation
-     - the sweep candidate never waits 8 cycles in a row (the wide runs
-       reach 7), and never goes 8 cycles without a claim, lost collisions
-       included
+     - a sweep candidate's claim issues at most ``WAIT_BOUND`` cycles after
+       the candidate is loaded, lost collisions included (section Bound on
+       the sweep's wait). A wait without end fails the same check.
    * - deadlock
      - every state has a cycle that leads to another state
    * - liveness
@@ -210,15 +223,21 @@ past 300 s, so that run checks safety alone.
 
 Every run must also reach each of these: a collision of the two claims, a
 takeover, a takeover copied from the result stage, a write-back whose release
-a takeover cancels, a full table, the starvation guard, a push through the
-held registers and one through the wheel word, a wheel push and an arrival's
-filing in one cycle, a timeout change, a yielded visit (revised), an errored
-mark after a won collision (base), and visits that expire, refile and unfile.
-The covers that need two contexts count in the wide runs only, and a yielded
-visit of an errored frame that is due counts in the run with ``ERRORS``.
+a takeover cancels, a full table, the starvation guard, a guard that stops
+the merge on a port that it could take, a guard that takes over an armed
+one, a push through the held registers and one through the wheel word, a
+wheel push and an arrival's filing in one cycle, a timeout change, a frame
+that closes complete, a yielded visit (revised), an errored mark after a won
+collision (base), and visits that expire, refile and unfile. The covers that
+need two contexts of port 0 count only in runs that have them, and a
+takeover of an armed guard counts only where the guard waits 2 cycles
+(section Bound on the sweep's wait). A stopped port needs two ports, a
+wheel-word push and a timeout change need a timeout of 2, a complete frame
+needs two fragments, and a yielded visit of an errored frame that is due
+needs ``ERRORS``.
 
-The model leaves out the other three ports, and with them the round-robin
-merge and the interleaved walk of four lists. It leaves out level 1 and the
+The model leaves out ports 2 and 3, and frames of more than one fragment on
+port 1. It leaves out level 1 and the
 cascade, and the scan of the lowered-timeout rule, which finds nothing to
 expire when the timeout moves between 1 and 2, because the filing slot then
 never moves earlier. The output queues, their levels and the hold-back of
@@ -228,8 +247,8 @@ interface, ``STATUS.sweep_yield``, the counters and initialization are left
 out, and errored fragments are left out but for the run with ``ERRORS``. The
 level-0 read at the start of a walk takes one cycle in place of two. The
 liveness property is checked in the deep runs without ``ERRORS`` only,
-because rumur's liveness pass proved about 550 states a second on the 4.6
-million states of a wide run.
+because rumur's liveness pass proved about 550 states a second on a wide
+run.
 
 Decisions
 ---------
@@ -331,10 +350,10 @@ section Decisions. Without each rule it fails as follows.
    * - ``YIELD_WAITS``
      - Revised policy, timeout 1. A frame opens, and in the next tick its
        middle fragment meets the walk's claim and wins. The frame's last
-       fragment reaches the claim register three cycles later. The guard,
-       whose count restarted at the collision, holds the port out a cycle
+       fragment reaches the claim register two cycles later. The guard,
+       whose count restarted at the collision, stops the merge a cycle
        late, the last fragment takes the arrival's entry over, and the
-       candidate goes 8 cycles without a claim.
+       candidate waits 8 cycles, one more than the deep runs allow.
 
 Each counterexample has a directed test in ``tests/cases``, written for the
 slice or top testbench with the outcome that the specification requires.
@@ -359,13 +378,125 @@ slice or top testbench with the outcome that the specification requires.
    * - lost collisions not counted toward the guard
      - ``yield_stream``
 
+Bound on the sweep's wait
+-------------------------
+
+A counter in the reference state counts the cycles in which the sweep
+candidate is loaded and its claim is not issued, lost collisions included,
+and the checker stops when it passes ``WAIT_BOUND``. A candidate that can
+wait forever therefore fails the same check. The bound runs use the design's
+guard of 8 cycles. Each sets the smallest bound that holds in it, and its
+short run, with the bound one cycle lower, must fail.
+
+The bound follows from the pipeline. The guard fires in the candidate's
+eighth cycle of waiting, and the merge may still take a fragment in that
+cycle. Its claim, read and update take three more cycles, the write-back
+picks the entry in the result cycle and writes and releases it in the next,
+and the sweep claims in the cycle after. That gives 8 + 5 = 13 cycles when
+the sweep's free entry is already loaded. When the visit before took that
+entry, the entry freed first goes to the arrival's free-entry register, which
+the stopped merge leaves unused, and the sweep's register is loaded one cycle
+after the next release, so the bound is 8 + 6 = 14. The deep runs, whose
+guard waits 2 cycles, check 7 by the same reckoning, and the wide runs 8.
+In the model the entry freed first was released before the guard fired. In
+the design it may also come after, which adds one write-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - what they offer
+     - bound
+   * - ports
+     - any descriptors on two ports, with one context of port 0 to visit
+     - 13
+   * - contexts
+     - any descriptors on one port, with two contexts to visit
+     - 14
+   * - load
+     - one tick with two contexts of port 0 to visit, first fragments only on
+       port 0, and on port 1 a one-fragment frame in every cycle in which its
+       buffer has room, its two contexts in turn
+     - 14
+
+The ports runs never need the sixth cycle. Their one context is visited at
+most once a tick and the tick change writes every entry back, so each walk
+starts with the sweep's free entry loaded, and the arrivals cannot take it.
+Both policies give the same bounds, because a lost collision counts toward
+the guard and no collision can follow once the merge has stopped.
+
+Every short run fails. In the short contexts run with one thread, the visit
+of context 1 takes the sweep's free entry and context 0 becomes the
+candidate. A first fragment of context 0 claims the other entry in the
+candidate's second cycle, and the entry that the visit then releases goes to
+the arrival's register, so the candidate has no free entry and makes no
+attempt. Context 0's entry is written back in the sixth cycle, and the next
+fragment of context 0 claims the arrival's entry. The guard fires in the
+eighth cycle, in which the merge takes one more fragment of context 0. That
+fragment takes the entry over, the entry is written back and released in the
+13th cycle, the sweep's register is loaded in the 14th and the claim issues
+in the 15th.
+
+The three parts of the change are the constants ``GUARD_STOPS_MERGE``,
+``GUARD_TAKES_OVER`` and ``WRITEBACK_FOR_CANDIDATE`` of the model, each true
+in the design. With all three false the model has the guard of
+release 1.0.1, which holds out only the candidate's port, fires no guard
+while another is armed and leaves the write-back in turn. In the load runs
+that guard gives no bound, and ``slice_release_1_0_1_load`` fails at a bound
+of 40 cycles. By hand with one thread and a bound of 14 the trace is the
+following. Port 0 opens frames on contexts 0 and 1, and a tick follows. The
+visit of context 1 takes the sweep's free entry, and port 1's contexts 2 and
+3 take the other entry and then the one that the visit releases. From the
+candidate's fourth cycle on, both entries hold port 1's contexts, each taken
+over every fourth cycle, and every write-back that the engine starts is
+cancelled by a takeover in its write cycle, so no entry is released. The
+guard holds out port 0 alone, and the state repeats every four cycles with
+context 0 unclaimed. Under release 1.1 the guard stops port 1 as well.
+
+In the ports and contexts runs the guard of release 1.0.1 gives the same
+bounds as release 1.1, 13 with 2,110,025 states and 14 with 3,348,150 states
+in runs by hand under the base policy. In the ports runs the candidate only ever
+waits for its own key's entry, which port 0 holds, and with one port the
+guard that holds the candidate's port out stops the whole merge.
+
+The trace needs a table that two contexts of one port fill, so the slice
+bench cannot repeat it as it stands. A case of the same kind fits any table
+size. With the table full, port 0's candidate waiting for a free entry and
+ports 1 to 3 sending at their full rate, under release 1.0.1 no claim issues
+for as long as the framers keep up, while under release 1.1 the claim must
+issue within the guard's 8 cycles, the drain of the last claim taken and two
+write-backs.
+
+Two parts of the change are not shown at this size. The write-back's
+priority never changes a pick at two entries, because the candidate waits on
+an entry only after an attempt, which needs the sweep's free entry, so the
+only other entry is free. A run by hand with three entries, two ports and one
+context on each (3,087,063 states) did not change a pick either. The engine
+writes each entry back in the first cycle in which it is ready, and the
+merge takes one claim a cycle, so two entries never become ready together.
+The priority needs at least four entries, which no run tried. A guard takes
+over an armed one only in the wide runs, whose guard waits 2 cycles. With 8
+cycles the visit before has released its entry before a second guard could
+fire. Two contexts to visit with any descriptors on two ports did not end
+either, even with first fragments only. The checker had visited 7.6 million
+states after 15 minutes with the guard of 8 cycles, and 8.9 million after 10
+minutes with that of 2. The load runs therefore restrict port 1 to its
+stream, port 0 to first fragments and the run to one tick.
+
+The bound also assumes that the splice and push queues have room, since the
+sweep attempts no claim without it. The output queues are left out of this
+model. While the guard stops the merge, a full splice queue holds every port
+until the banks drain it.
+
 Runs
 ----
 
 Each run sets the constants given and runs on the threads given. A run that
-must fail passes when the checker stops on the failure named. The times are
-those of one ``make model`` with two runs at a time (``-j2``) on the
-project's machine, which took 7 min 37 s in all.
+must fail passes when the checker stops on the failure named. A run of
+several threads that must fail stops at a different state each time, so its
+count varies. The times are those of one ``make model``, one run at a time
+on four cores of the project's machine while other work shared it, which
+took 27 min 52 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -380,38 +511,116 @@ project's machine, which took 7 min 37 s in all.
      - as written
      - 2
      - 311,432
-     - 17 s
-     - pass
-   * - ``slice_base_deep``
-     - as written
-     - 2
-     - 136,517
      - 16 s
      - pass
-   * - ``slice_revised_deep``
-     - ``REVISED``
+   * - ``slice_base_deep``
+     - bound 7
      - 2
-     - 149,352
-     - 19 s
+     - 315,918
+     - 31 s
+     - pass
+   * - ``slice_revised_deep``
+     - ``REVISED``, bound 7
+     - 2
+     - 272,136
+     - 28 s
      - pass
    * - ``slice_base_wide``
      - two contexts, two fragments, no liveness
-     - 2
-     - 4,635,408
-     - 233 s
+     - 4
+     - 6,963,512
+     - 123 s
      - pass
    * - ``slice_revised_wide``
      - as the last, with ``REVISED``
-     - 2
-     - 4,472,430
-     - 228 s
+     - 4
+     - 5,872,844
+     - 105 s
      - pass
    * - ``slice_revised_errored``
-     - ``REVISED``, ``ERRORS``, no liveness
-     - 2
-     - 1,984,175
-     - 69 s
+     - ``REVISED``, ``ERRORS``, no liveness, bound 7
+     - 4
+     - 3,577,070
+     - 51 s
      - pass
+   * - ``slice_base_bound_ports``
+     - ports runs, bound 13
+     - 4
+     - 2,084,663
+     - 99 s
+     - pass
+   * - ``slice_revised_bound_ports``
+     - ports runs, ``REVISED``, bound 13
+     - 4
+     - 2,525,095
+     - 129 s
+     - pass
+   * - ``slice_base_bound_contexts``
+     - contexts runs, bound 14
+     - 4
+     - 3,348,150
+     - 52 s
+     - pass
+   * - ``slice_revised_bound_contexts``
+     - contexts runs, ``REVISED``, bound 14
+     - 4
+     - 3,864,634
+     - 62 s
+     - pass
+   * - ``slice_base_bound_load``
+     - load runs, bound 14
+     - 4
+     - 2,289,436
+     - 76 s
+     - pass
+   * - ``slice_revised_bound_load``
+     - load runs, ``REVISED``, bound 14
+     - 4
+     - 2,582,730
+     - 92 s
+     - pass
+   * - ``slice_base_bound_ports_short``
+     - ports runs, bound 12
+     - 4
+     - 342,930
+     - 11 s
+     - fails: candidate unclaimed too long
+   * - ``slice_revised_bound_ports_short``
+     - ports runs, ``REVISED``, bound 12
+     - 4
+     - 772,921
+     - 26 s
+     - fails: candidate unclaimed too long
+   * - ``slice_base_bound_contexts_short``
+     - contexts runs, bound 13
+     - 4
+     - 1,451,802
+     - 23 s
+     - fails: candidate unclaimed too long
+   * - ``slice_revised_bound_contexts_short``
+     - contexts runs, ``REVISED``, bound 13
+     - 4
+     - 1,595,391
+     - 24 s
+     - fails: candidate unclaimed too long
+   * - ``slice_base_bound_load_short``
+     - load runs, bound 13
+     - 4
+     - 181,805
+     - 6 s
+     - fails: candidate unclaimed too long
+   * - ``slice_revised_bound_load_short``
+     - load runs, ``REVISED``, bound 13
+     - 4
+     - 722,838
+     - 24 s
+     - fails: candidate unclaimed too long
+   * - ``slice_release_1_0_1_load``
+     - load runs, guard of release 1.0.1, bound 40
+     - 4
+     - 1,100,995
+     - 36 s
+     - fails: candidate unclaimed too long
    * - ``buffers_unordered_slice``
      - ``LINK_FIRST`` false, two buffers
      - 1
@@ -427,24 +636,24 @@ project's machine, which took 7 min 37 s in all.
    * - ``slice_port_rule``
      - ``SAME_KEY_CLAIM`` false
      - 1
-     - 104,158
-     - 5 s
+     - 217,408
+     - 10 s
      - fails: collision cover not reached
    * - ``slice_yield_keeps_deadline``
      - ``REVISED``, ``YIELD_DEADLINE`` false
      - 1
-     - 152,184
-     - 7 s
+     - 247,560
+     - 10 s
      - fails: frame open past its deadline
    * - ``slice_early_release``
      - ``PUSH_OUTSTANDING_IN_S5`` false
      - 1
-     - 98,252
-     - 5 s
+     - 41,833
+     - 2 s
      - fails: wheel link into a released entry
    * - ``slice_yield_not_counted``
-     - ``REVISED``, ``YIELD_WAITS`` false
+     - ``REVISED``, ``YIELD_WAITS`` false, bound 7
      - 1
-     - 94,976
-     - 5 s
-     - fails: candidate 8 cycles without a claim
+     - 41,751
+     - 2 s
+     - fails: candidate waits 8 cycles
