@@ -126,11 +126,16 @@ following parts of the slice.
 - The write-back engine with its round-robin pick, its readiness rule, the
   ports that it leaves out and the release that a takeover cancels. While the
   candidate waits for an entry that holds its key, that entry goes first.
+  The RTL loads its round-robin mask with the held key's entry at the next
+  write-back, one pick later than the model takes it; at the model's size
+  the priority never changes a pick, so the difference does not show.
 - The starvation guard of release 1.1. It fires in the candidate's eighth
   cycle of waiting and stops the merge until the guarded claim issues, then
   holds out the candidate's port until the visit's entry is released. A
   candidate that has waited as long fires a new guard while an earlier one
-  is armed, and takes it over.
+  is armed, and takes it over. The RTL lets the merge pick during the stop
+  and keeps the pick out of the claim register instead, so in both no
+  arrival reaches the lock table while the guard waits.
 - The held slot-head registers and the tick change from the drain to the end
   of the walk.
 
