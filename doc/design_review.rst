@@ -470,11 +470,14 @@ their cases.
        held for a different design and the release's target of a bound on
        the candidate's wait under any arrivals was not met.
      - medium
-     - The slice pipeline model follows the three rules (the stop at the
-       claim register, the takeover of an armed guard and the mask load
-       while a candidate is held) and checks a bound on the candidate's
-       wait under both policies (specification, chapter Protocol models).
-     - ``make model``, slice pipeline model under both policies
+     - The slice pipeline model follows the three rules (the stop, the
+       takeover of an armed guard and the held key's priority) and checks a
+       bound on the candidate's wait under both policies: 13 cycles with two
+       ports and 14 with two contexts to visit, each failing at one cycle
+       less. The release 1.0.1 guard gives no bound under a full-rate load
+       on the other port (specification, chapter Protocol models).
+     - ``make model``, the slice pipeline model's bound runs under both
+       policies and their runs at one cycle less
    * - R37
      - The bound on a tick's work is untested in its binding case. A visit on
        a single list adds the cursor's 3 cycles, a full level-1 slot is such
