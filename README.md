@@ -13,6 +13,11 @@ master and the timebase.
 
 <img src="runs/linth_rts_routed.png" alt="The routed top level" width="480">
 
+**Release 1.1 is in sign-off.** Its RTL, benches, models, documents and
+layout have landed (commits 0fcbf5a to 3996f6a), and run 17, one `make
+signoff` of commit 6cad5a1 from a clean clone, is running; until its record
+lands, the figures below are release 1.0.1's.
+
 **Release 1.0.1.** Every figure below comes from run 16: one `make signoff`
 of commit ac4100c from a clean clone with an empty build folder, with
 `make signoff-release` beside it on the same build and `make handoff` after
@@ -35,13 +40,26 @@ Revisions).
 | base | the sweep wins; the fragment is discarded and counted in `COLLIDED` | reads 0 | `rts_slice`, `rts_bufmgr`, `linth_rts` |
 | revised (change order) | the arrival wins; the sweep refiles the context one level-0 slot later | sticky, set by each such collision, cleared by writing 1 | `rts_slice_eco`, `rts_bufmgr`, `linth_rts_eco` |
 
-The frozen RTL is the base revision. The revised RTL is the patch
+The base revision's RTL is in `rtl/`. The revised RTL is the patch
 `eco/revised_policy.patch`, which `make eco-rtl` applies to a copy. The
-revised slice is a layout change of the routed base slice
-(`flow/change_order.tcl`): it adds 163 cells, removes 13
-and moves none, against the 300 cells allowed, and keeps the clock tree,
-SRAM places, outline and pins. The revised top is the base top's layout with
-the revised slice in all four places.
+revised slice of release 1.0 was a layout change of the routed base slice
+(`flow/change_order.tcl`): it added 163 cells, removed 13 and moved none,
+against the 300 cells allowed, and kept the clock tree, SRAM places, outline
+and pins. The revised top is the base top's layout with the revised slice
+in all four places.
+
+Release 1.1 gives the sweep its share of the lock table in both revisions
+(slice chapter, sections Starvation guard, Write-back engine and Minimum
+tick interval; review rows R22 and R31 to R40). It is a change order of its
+own on each revision's released routed slice: `make sweep-share` rebuilds
+release 1.0.1's slices from the released RTL, which `eco/released.patch`
+restores on a copy of `rtl/`, and patches only the logic that differs onto
+them (`flow/eco_patch.py`). The base slice gains 104 cells and loses 3, the
+revised slice gains 120 and loses 4, and neither moves a cell. Each slice's
+abstract is release 1.0.1's byte for byte (`make abstract-rts_slice
+abstract-rts_slice_eco`), so both tops keep their released layouts and are
+signed off again over the new slices. Release 1.0.1 builds from tag
+v1.0.1.
 
 ## Targets and results
 
@@ -140,7 +158,10 @@ gives their versions and which one runs each step).
 |---|---|
 | `make ci` | the test command: what CI runs on every landing |
 | `make` | synthesis and layout of the base revision's levels, their views, GDS and pictures |
-| `make eco-layout gds-linth_rts_eco` | the revised slice from the routed base slice, and the revised top's GDS |
+| `make eco-layout gds-linth_rts_eco` | the revised slice of release 1.0.1 from the routed base slice and its release 1.1 change order, and the revised top's GDS |
+| `make sweep-share` | release 1.1's change order on each revision's released routed slice, with its views |
+| `make abstract-rts_slice abstract-rts_slice_eco` | each release 1.1 slice's LEF compared byte for byte with release 1.0.1's |
+| `make released-patch` | writes `eco/released.patch` from the RTL of tag v1.0.1 (a generated file) |
 | `make signoff` | every level of both revisions rebuilt to GDS, the whole sign-off run of each of the five configurations, and the project's own checks; `build/signoff/summary.txt` has one row a check |
 | `make signoff-release` | each configuration's whole run again under the release bars, into `build/signoff-release/`; it records nothing and can run beside `make signoff` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and plain SDC by mode of every level of both revisions, in `build/handoff/` |
@@ -148,7 +169,8 @@ gives their versions and which one runs each step).
 | `make targets` | flat timing (with the lock loops apart), clock offsets, SLVT share and SRAM power from the whole sign-off runs |
 | `make eco-entries` | the revised slice bench at 24 and 80 lock entries |
 | `make throughput` | the base slice's workload at 24 and 80 lock entries |
-| `make sweep-load` | the slice bench's `distinct_load` tick under both policies at 24, 64 and 80 lock entries and two tick intervals, as one table (review row R22; fails on its listed misses at 24) |
+| `make sweep-load` | the slice bench's `distinct_load` scan tick under both policies at 24, 32, 48, 64 and 80 lock entries and two tick intervals, judged on release 1.1's targets (`make sweep-load-fault` shows the check failing on edited logs) |
+| `make cascade-load` | a tick that cascades a full level-1 slot and scans, under the same load, at 24 and 80 entries |
 | `make frozen-linth_rts_eco` | the revised top's database compared byte for byte with the base top's |
 | `make model` | the protocol models (needs Debian's rumur; outside CI) |
 
@@ -161,7 +183,7 @@ to `build/`, which is never committed.
 |---|---|
 | `doc/` | specification (with each level's chapter in `doc/spec/`), interface manual, design review, integration notes |
 | `rtl/` | the frozen RTL, one module per file: `common/`, `slice/`, `bufmgr/`, `top/` |
-| `eco/` | the change order: the RTL patch and its make rules |
+| `eco/` | the change orders: the revised policy's RTL patch, the released RTL of release 1.0.1 as patches, and their make rules |
 | `model/` | reference models of each level, and the protocol models in `murphi/` |
 | `tb/` | testbenches, and the project's own simulation models of the SRAMs in `macros/` |
 | `tests/cases/` | directed cases written by the project |
@@ -169,5 +191,5 @@ to `build/`, which is never committed.
 | `flow/` | one script per layout stage, and each level's settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `checks/` | CI and the project's own checks |
-| `signoff/` | sign-off configurations and locked limits; a pending list when an item is open (none in release 1.0.1) |
+| `signoff/` | sign-off configurations and locked limits; `signoff/pending` lists what is open (one row, the slice's own eqcheck proof in CI) |
 | `runs/` | table of runs, run records, layout pictures |
