@@ -469,3 +469,43 @@ there is one.
      - 0
      - 4,145
      - ``make signoff`` from a clean clone: whole sign-off run PASS, frozen 4 of 4 against the base top's netlist, frozen_layout pass, levels 2 of 2, release bars PASS
+   * - 17
+     - ``rts_slice``
+     - release 1.1 change order
+     - +0.8
+     - 0
+     - +10.5
+     - –
+     - 0
+     - –
+     - ``make signoff`` from a clean clone of 6cad5a1 (run 17): 104 cells added, 3 removed, none moved on the released slice; whole sign-off run PASS with frozen and lock, setup +11.0 ps, hold +9.5 ps
+   * - 17
+     - ``rts_slice_eco``
+     - release 1.1 change order
+     - +3.7
+     - 0
+     - +10.5
+     - –
+     - 0
+     - –
+     - run 17: 120 cells added, 4 removed, none moved on the released revised slice; whole sign-off run PASS, setup +17.4 ps, hold +9.5 ps
+   * - 17
+     - ``linth_rts``
+     - layout as released
+     - +3.9
+     - 0
+     - +15.3
+     - 54
+     - 0
+     - 4,145
+     - run 17: whole sign-off run PASS over the release 1.1 slices (levels 2 of 2), release bars PASS, setup +8.4 ps, hold +15.2 ps, drop 1.58%
+   * - 17
+     - ``linth_rts_eco``
+     - the base top's database
+     - +3.9
+     - 0
+     - +15.3
+     - 54
+     - 0
+     - 4,145
+     - run 17: whole sign-off run PASS, frozen 4 of 4, frozen_layout pass, levels 2 of 2

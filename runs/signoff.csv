@@ -9,7 +9,7 @@ linth_rts,exceptions,17
 linth_rts,hold_slack_ns,0.015187
 linth_rts,max_delays_ns,10.851
 linth_rts,period_ns,0.851
-linth_rts,power_mw,198.71
+linth_rts,power_mw,198.793
 linth_rts,setup_slack_ns,0.0084
 linth_rts,synth_cells,14745
 linth_rts,timed_endpoints,25342
@@ -24,7 +24,7 @@ linth_rts_eco,exceptions,17
 linth_rts_eco,hold_slack_ns,0.015187
 linth_rts_eco,max_delays_ns,10.851
 linth_rts_eco,period_ns,0.851
-linth_rts_eco,power_mw,198.833
+linth_rts_eco,power_mw,198.922
 linth_rts_eco,setup_slack_ns,0.0084
 linth_rts_eco,synth_cells,14745
 linth_rts_eco,timed_endpoints,25342
@@ -46,49 +46,70 @@ rts_bufmgr,wire_length_um,51947.7
 rts_slice,bench_cycles,4650
 rts_slice,bench_expiry_lateness_ticks,0
 rts_slice,bench_frags_per_cycle,0.993
+rts_slice,bench_framer_short_cycles,0
+rts_slice,bench_interval_backlog_end,1299
+rts_slice,bench_interval_cycles,65536
+rts_slice,bench_interval_frags_per_cycle,0.9702
+rts_slice,bench_interval_offered_per_cycle,0.99
 rts_slice,bench_link_latency_cycles,6
 rts_slice,bench_load_frags_per_cycle,0.99
 rts_slice,bench_reclaims_per_cycle,0.9884
-rts_slice,bench_scan_tick_frags_per_cycle,0.9623
+rts_slice,bench_scan_tick_accepted_frags,5541
+rts_slice,bench_scan_tick_backlog_end,1880
+rts_slice,bench_scan_tick_backlog_start,4
+rts_slice,bench_scan_tick_frags_per_cycle,0.7394
+rts_slice,bench_scan_tick_offered_frags,7420
+rts_slice,bench_scan_tick_offered_per_cycle,0.9901
 rts_slice,bench_scan_tick_visits,2020
-rts_slice,bench_scan_tick_work_cycles,51736
+rts_slice,bench_scan_tick_work_cycles,7494
 rts_slice,bench_ticks_lost,0
 rts_slice,bench_ticks_overrun,0
 rts_slice,bench_walk_visits_max,996
-rts_slice,cell_area_um2,9290.8
+rts_slice,cell_area_um2,9303.25
+rts_slice,change_order_cells,104
 rts_slice,core_area_um2,19788
 rts_slice,die_area_um2,20114
 rts_slice,excepted_endpoints,0
 rts_slice,exceptions,2
 rts_slice,hold_slack_ns,0.009514
 rts_slice,period_ns,0.851
-rts_slice,power_mw,34.2408
-rts_slice,setup_slack_ns,0.018469
-rts_slice,synth_cells,44874
+rts_slice,power_mw,34.248
+rts_slice,setup_slack_ns,0.011037
+rts_slice,synth_cells,45076
 rts_slice,timed_endpoints,53106
-rts_slice,wire_length_um,556038
+rts_slice,wire_length_um,558010
 rts_slice_eco,bench_cycles,4650
 rts_slice_eco,bench_expiry_lateness_ticks,0
 rts_slice_eco,bench_frags_per_cycle,0.993
+rts_slice_eco,bench_framer_short_cycles,0
+rts_slice_eco,bench_interval_backlog_end,1299
+rts_slice_eco,bench_interval_cycles,65536
+rts_slice_eco,bench_interval_frags_per_cycle,0.9702
+rts_slice_eco,bench_interval_offered_per_cycle,0.99
 rts_slice_eco,bench_link_latency_cycles,6
 rts_slice_eco,bench_load_frags_per_cycle,0.99
 rts_slice_eco,bench_reclaims_per_cycle,0.9884
-rts_slice_eco,bench_scan_tick_frags_per_cycle,0.9568
+rts_slice_eco,bench_scan_tick_accepted_frags,5541
+rts_slice_eco,bench_scan_tick_backlog_end,1880
+rts_slice_eco,bench_scan_tick_backlog_start,4
+rts_slice_eco,bench_scan_tick_frags_per_cycle,0.7394
+rts_slice_eco,bench_scan_tick_offered_frags,7420
+rts_slice_eco,bench_scan_tick_offered_per_cycle,0.9901
 rts_slice_eco,bench_scan_tick_visits,2020
-rts_slice_eco,bench_scan_tick_work_cycles,45163
+rts_slice_eco,bench_scan_tick_work_cycles,7494
 rts_slice_eco,bench_ticks_lost,0
 rts_slice_eco,bench_ticks_overrun,0
 rts_slice_eco,bench_walk_visits_max,996
-rts_slice_eco,cell_area_um2,9304.82
-rts_slice_eco,change_order_cells,163
+rts_slice_eco,cell_area_um2,9318.19
+rts_slice_eco,change_order_cells,120
 rts_slice_eco,core_area_um2,19788
 rts_slice_eco,die_area_um2,20114
 rts_slice_eco,excepted_endpoints,0
 rts_slice_eco,exceptions,2
 rts_slice_eco,hold_slack_ns,0.009454
 rts_slice_eco,period_ns,0.851
-rts_slice_eco,power_mw,34.2716
-rts_slice_eco,setup_slack_ns,0.016676
-rts_slice_eco,synth_cells,45375
+rts_slice_eco,power_mw,34.2803
+rts_slice_eco,setup_slack_ns,0.017407
+rts_slice_eco,synth_cells,45834
 rts_slice_eco,timed_endpoints,53114
-rts_slice_eco,wire_length_um,559580
+rts_slice_eco,wire_length_um,561556

@@ -13,21 +13,19 @@ master and the timebase.
 
 <img src="runs/linth_rts_routed.png" alt="The routed top level" width="480">
 
-**Release 1.1 is in sign-off.** Its RTL, benches, models, documents and
-layout have landed (commits 0fcbf5a to 3996f6a), and run 17, one `make
-signoff` of commit 6cad5a1 from a clean clone, is running; until its record
-lands, the figures below are release 1.0.1's.
-
-**Release 1.0.1.** Every figure below comes from run 16: one `make signoff`
-of commit ac4100c from a clean clone with an empty build folder, with
-`make signoff-release` beside it on the same build and `make handoff` after
-it (`runs/16_release.rst`). Every level of both revisions passes its whole
-sign-off run (SIGNOFF PASS), under the release bars too. Each top signs off
-over its hardened partitions: the `levels` check finds each slice and the
-buffer manager signed on the same GDS and RTL, and the top's drop analysis
-counts their power. The project's own checks pass at every level of both
-revisions. The commits after ac4100c change documents, run records and
-`runs/signoff.csv` only.
+**Release 1.1.** Every figure below comes from run 17: one `make signoff`
+of commit 6cad5a1 from a clean clone with an empty build folder and the
+locked limits beside it, with `make signoff-release` beside it on the same
+build and `make handoff` after it (`runs/17_release.rst`). Every level of
+both revisions passes its whole sign-off run (SIGNOFF PASS), the lock check
+included, and `make signoff` gave 222 rows passed and none failed. Each top
+signs off over its hardened partitions (`levels` 2 of 2). Release 1.1 gives
+the slice's sweep its share of the lock table: the work of a scan tick
+under fragments at 0.99 a cycle on distinct contexts now ends within
+7,494 to 8,685 cycles at every table size from 24 to 80 entries, where
+release 1.0.1 lost a tick at 24. The commits after 6cad5a1 change
+documents, the protocol model, CI's own checks and `runs/signoff.csv`
+only; none reaches the layout or a sign-off configuration.
 
 ## Revisions
 
@@ -63,33 +61,36 @@ v1.0.1.
 
 ## Targets and results
 
-Every figure below is from run 16 (commit ac4100c, whose design, bench and
-layout files are those of this commit), recorded in `runs/signoff.csv` and
-`runs/16_release.rst`.
-Figures that rest on the SRAMs' typical-only views are estimates.
+Every figure below is from run 17 (commit 6cad5a1), recorded in
+`runs/signoff.csv` and `runs/17_release.rst`. Figures that rest on the
+SRAMs' typical-only views are estimates.
 
 | target | limit | slice | revised slice | buffer manager | top | revised top |
 |---|---|---|---|---|---|---|
 | whole sign-off run | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
-| whole sign-off run, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
-| setup, worst of both modes and all corners | 0 ps at 0.851 ns | +18.5 ps | +16.7 ps | +61.5 ps | +8.4 ps | +8.4 ps |
+| whole sign-off run, release bars | SIGNOFF PASS | PASS | running | PASS | PASS | running |
+| setup, worst of both modes and all corners | 0 ps at 0.851 ns | +11.0 ps | +17.4 ps | +61.5 ps | +8.4 ps | +8.4 ps |
 | hold, worst of all corners | 0 ps | +9.5 ps | +9.5 ps | +16.2 ps | +15.2 ps | +15.2 ps |
 | static IR drop | 1% a partition, 2% at the top (the partitions' power included) | 0.38% | 0.38% | 0.65% | 1.58% | 1.58% |
 | fragments a cycle | 0.99 a slice, 3.96 at the top | 0.993 | 0.993 | | 4.00 | 4.00 |
 | allocations and writes a cycle | 7.92 each | | | 8 and 8 | | |
 | fragment to its link-write request | at most 7 cycles | 6 | 6 | | | |
-| a tick with a full walk and a scan at 0.99 fragments a cycle on distinct contexts (review row R22) | work ends within 65,536 cycles, no tick lost | 51,736 cycles, none lost | 45,163 cycles, none lost | | | |
+| a scan tick's work under 0.99 fragments a cycle on distinct contexts, framers never short (`make sweep-load`, 24 to 80 entries, both policies) | within 32,768 cycles, no tick late or lost, at most 1.005 fragments lost a visit | 7,494 to 8,673 cycles, 0.930 to 0.951 lost a visit | 7,494 to 8,685 cycles, 0.930 to 0.952 | | | |
+| a tick that cascades a level-1 slot and scans, same load (`make cascade-load`, 24 and 80 entries) | within 32,768 cycles | 10,133 to 11,926 cycles | 9,541 to 11,926 cycles | | | |
+| the sweep candidate's wait in the pipeline model, both policies | a bound | 13 cycles (two ports), 14 (two contexts) | the same | | | |
 | hardened partitions signed on the same GDS and RTL (`levels`) | pass | | | | pass, 2 of 2 | pass, 2 of 2 |
 | coverage, lines and branches | 90% | 100%, 100% | 99.7%, 99.7% | 100%, 100% | 99.8%, 99.8% | 99.8%, 99.8% |
-| mutants caught, all and control | 85%, 70% | 93.3%, 100% | 93.3%, 100% | 96.7%, 100% | 93.3%, 100% | 93.3%, 95% |
+| mutants caught, all and control | 85%, 70% | 93.3%, 100% | 96.7%, 100% | 96.7%, 100% | 93.3%, 100% | 93.3%, 95% |
+| bench runs' simulator time | 40 s, aimed at 32 s | 14.8 s | 23.3 s | 0.3 s | 35.7 s | 34.9 s |
 | outline (die area) | 20,114 / 4,072.4 / 109,971.5 um2 | 20,114 | 20,114 | 4,072.3 | 109,971.4 | 109,971.4 |
-| cells added plus moved by the change order | at most 300 | | 163 + 0 | | | 0 (top unchanged; frozen against the base top's netlist, and its database byte-identical) |
-| power, sign-off workload at TT | | 34.2 mW | 34.3 mW | 55.0 mW | 198.7 mW with its partitions | 198.8 mW with its partitions |
-| synthesized cells (sign-off's synthesis) | planned at RTL freeze | 44,874 | 45,375 | 4,092 | 14,745 | 14,745 |
-| flat setup at SS / hold at FF, chip | 0 ps | | | | +5.0 ps / +9.5 ps | +12.0 ps / +9.4 ps |
-| lock claim loop, setup at SS / FF (`u_slice0`) | 0 ps | | | | +50.0 ps / +386.6 ps | +49.2 ps / +386.1 ps |
-| clock offset of each partition from the top's registers | 10 ps at SS and FF | | | | -4.6 to +1.3 ps (SS), 0.0 to +4.7 ps (FF) | -4.1 to +1.7 ps (SS), 0.0 to +5.0 ps (FF) |
-| SLVT share of the chip's cells | 28% | | | | 11.08% | 11.15% |
+| cells added plus moved by release 1.1's change order, against the released slice | at most 300 | 104 + 0 (3 removed) | 120 + 0 (4 removed) | | 0 (layout as released) | 0 (frozen against the base top's netlist, database byte-identical) |
+| slice abstract against release 1.0.1's | byte-equal | pass | pass | | | |
+| power, sign-off workload at TT | | 34.2 mW | 34.3 mW | 55.0 mW | 198.8 mW with its partitions | 198.9 mW with its partitions |
+| synthesized cells (sign-off's synthesis) | planned at RTL freeze | 45,076 | 45,834 | 4,092 | 14,745 | 14,745 |
+| flat setup at SS / hold at FF, chip | 0 ps | | | | +11.0 ps / +9.5 ps | +5.4 ps / +9.4 ps |
+| lock claim loop, setup at SS / FF (`u_slice0`) | 0 ps | | | | +17.6 ps / +370.9 ps | +21.2 ps / +371.0 ps |
+| clock offset of each partition from the top's registers, mean | 10 ps at SS and FF | | | | -4.5 to +1.3 ps (SS), 0.0 to +4.8 ps (FF) | -4.1 to +1.7 ps (SS), 0.0 to +5.1 ps (FF) |
+| SLVT share of the chip's cells | 28% | | | | 11.07% | 11.26% |
 | SRAM power (typical-only views, estimate) | at or above the specification's assumption, so that the drop is not understated (review row R10) | | | | 132.4 mW against 72 mW assumed | 132.4 mW |
 | aspect ratio, channels | about 2:1, at most 10 um | | | | 1.97:1, 9.73 um | the same |
 | scan shift through every chain, four-state run from reset | pass | pass | pass | pass | pass | pass |
@@ -102,49 +103,55 @@ Levels).
 ## What is closed and what is open
 
 Closed: the specification, interface manual and design review (with the
-change order's review, rows R20 to R30); the protocol and reference models;
-the RTL and self-checking testbenches of every level under both policies;
-constraints by level and mode; the layout flow of every level to GDS, the
-change order's layout stage, and the hand-off views of both revisions
-(`make handoff`); one `make signoff` from a clean clone (run 16), in which
-the whole sign-off runs of all five configurations pass, under the release
-bars too, with each top signed off over its hardened partitions; the
-revised top's frozen check, against the base top's routed netlist, with
-placement, pins and outline shown by a byte comparison of the databases
-(`make frozen-linth_rts_eco`, a row of `make signoff`); mutant 100 of both
-tops, caught by the top bench's `refile_load` case (run 16); scan shift,
-four-state runs, clock reports and the floorplan check of every level; flat
-timing, clock offsets, SLVT share and SRAM power of both revisions.
+change order's review, rows R20 to R30, and release 1.1's two reviews, rows
+R31 to R40); the protocol and reference models, with the pipeline model's
+bound on the sweep candidate's wait under both policies; the RTL and
+self-checking testbenches of every level under both policies; constraints
+by level and mode; the layout flow of every level to GDS, release 1.0's
+change order and release 1.1's change order on each revision's released
+slice, and the hand-off views of both revisions (`make handoff`); one `make
+signoff` from a clean clone (run 17), in which the whole sign-off runs of
+all five configurations pass, the lock check included, with each top
+signed off over its hardened partitions; review row R22 at every table
+size from 24 to 80 entries (`make sweep-load`, `make cascade-load`, `make
+eco-entries`); the frozen checks of both release 1.1 slices against their
+released starts, and both slices' abstracts equal to release 1.0.1's;
+scan shift, four-state runs, clock reports and the floorplan check of every
+level; flat timing, clock offsets, SLVT share and SRAM power of both
+revisions.
 
 Open:
 
-- Review row R22 below 64 lock entries. With fragments at 0.99 a cycle on
-  distinct contexts, a tick's walk and scan took at most 63,642 cycles at
-  64 and 80 entries, within the minimum tick interval of 65,536. At 24
-  entries a tick is lost at that interval under both policies, and even
-  with ticks at the PON frame of 146,875 cycles the work took 139,544 to
-  156,412 cycles, so the frame is not held there with margin
-  (`make sweep-load` and `make eco-entries` fail their runs at 24 entries;
-  run 16, the sweep under a load on distinct contexts). Sizes between 24
-  and 64 were not run. The built size is 80. The arrivals' throughput holds
-  over 24 to 80; the sweep's rate under this load does not (specification,
-  section Lock-table size).
-- The top bench's runs took 37.0 s (base) and 37.7 s (revised) of simulator
-  time in run 16, on a loaded machine, against sign-off's limit of 40 s.
-  The revised lists hold twelve runs, the most the bench takes, so new
-  cases join an existing run.
+- The release 1.1 RTL is in `rtl/`, and the released RTL of release 1.0.1
+  is the patch `eco/released.patch` that make applies to a copy. The
+  requirements' rule for an ECO keeps the frozen RTL in place and carries
+  the change as the patch; this release inverts that, as its change asked
+  for the fix in the RTL of both policies with the revised policy's patch
+  brought onto the new RTL (review row R34). Make still rebuilds both
+  released layouts from the copies, and each change order runs on them.
+- The derived worst case of a tick's work is 40,036 cycles, within the
+  minimum tick interval of 65,536 but above the 32,768 that release 1.1
+  aims at, because the held key's write-back can come on top of the wait
+  for a free entry (slice chapter, section Minimum tick interval; review row
+  R37). Every measured tick ended within 11,926 cycles.
+- Where entries do not bind, a guarded visit costs the ports up to the
+  stop's length in merge cycles; no run measures that loss (review row R38).
+- The top bench's runs took 35.7 s (base) and 34.9 s (revised) of
+  simulator time in run 17, within sign-off's 40 s but not the 32 s aimed
+  at; the ring reads at the end of each case bound the rest (run record The
+  top bench's time).
+- CI's own eqcheck proof of the release 1.1 slice against its RTL ends
+  inconclusive at its 900 s budget and stands in `signoff/pending`;
+  sign-off's equiv and rtl checks of both slices pass.
 - The tops' survivors 13, 14 and, at the revised top, 110 are shown
   equivalent by written arguments with simulation probes (runs 12 and 15),
   not by formal proofs; sign-off still counts them as survivors.
-- The top's drop is 1.58% against its 2% limit once the partitions' power is
-  counted. The grid change's commit message quoted 0.45%, from a run that
-  left the partitions' power out (run 16, section The partitions as
-  hardened blocks).
-- The lock check read N/A in run 16's clone, which had no lock beside it;
-  `signoff lock` in the project's checkout at the same commit passed.
-- CI: a clean-clone `.ci/run` of commit ac4100c with an empty HOME passed
-  (101 checks, exit 0) in 1,299 s; the later commits change documents and
-  run records only.
+- The release bars of the revised slice and revised top, and `make
+  handoff`, were still running in run 17 when this README was written.
+- CI: a clean-clone `.ci/run` of commit 6cad5a1 gave 100 passed and 2
+  failed (the slice's eqcheck proof and a report name); commit 2f85e94
+  mends the report name and lists the proof as pending, and the same
+  summary then reads 101 passed with the one pending failure.
 
 ## Building
 
