@@ -100,9 +100,13 @@ checks pass 2 of 2 over the new slices' runs. Under the release bars:
    SIGNOFF PASS rts_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS rts_bufmgr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS linth_rts: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rts_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS linth_rts_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-The release bars of ``rts_slice_eco`` and ``linth_rts_eco``, and ``make
-handoff``, were still running when this record was written.
+``make signoff-release`` ran from 02:24 to 04:57, and its record check
+passed in each configuration against the figures that ``make signoff`` had
+recorded. ``make handoff`` followed and exited 0, with the SDC checks of
+every level and mode passing.
 
 Results
 -------

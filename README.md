@@ -17,8 +17,8 @@ master and the timebase.
 of commit 6cad5a1 from a clean clone with an empty build folder and the
 locked limits beside it, with `make signoff-release` beside it on the same
 build and `make handoff` after it (`runs/17_release.rst`). Every level of
-both revisions passes its whole sign-off run (SIGNOFF PASS), the lock check
-included, and `make signoff` gave 222 rows passed and none failed. Each top
+both revisions passes its whole sign-off run (SIGNOFF PASS), under the
+release bars too and with the lock check included, and `make signoff` gave 222 rows passed and none failed. Each top
 signs off over its hardened partitions (`levels` 2 of 2). Release 1.1 gives
 the slice's sweep its share of the lock table: the work of a scan tick
 under fragments at 0.99 a cycle on distinct contexts now ends within
@@ -68,7 +68,7 @@ SRAMs' typical-only views are estimates.
 | target | limit | slice | revised slice | buffer manager | top | revised top |
 |---|---|---|---|---|---|---|
 | whole sign-off run | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
-| whole sign-off run, release bars | SIGNOFF PASS | PASS | running | PASS | PASS | running |
+| whole sign-off run, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
 | setup, worst of both modes and all corners | 0 ps at 0.851 ns | +11.0 ps | +17.4 ps | +61.5 ps | +8.4 ps | +8.4 ps |
 | hold, worst of all corners | 0 ps | +9.5 ps | +9.5 ps | +16.2 ps | +15.2 ps | +15.2 ps |
 | static IR drop | 1% a partition, 2% at the top (the partitions' power included) | 0.38% | 0.38% | 0.65% | 1.58% | 1.58% |
@@ -146,8 +146,6 @@ Open:
 - The tops' survivors 13, 14 and, at the revised top, 110 are shown
   equivalent by written arguments with simulation probes (runs 12 and 15),
   not by formal proofs; sign-off still counts them as survivors.
-- The release bars of the revised slice and revised top, and `make
-  handoff`, were still running in run 17 when this README was written.
 - CI: a clean-clone `.ci/run` of commit 6cad5a1 gave 100 passed and 2
   failed (the slice's eqcheck proof and a report name); commit 2f85e94
   mends the report name and lists the proof as pending, and the same
