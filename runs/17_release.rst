@@ -182,6 +182,7 @@ Not run, and open
   rtl checks of both slices pass.
 - The release 1.1 RTL is in ``rtl/`` and the released RTL is the patch,
   the reverse of the requirements' rule for an ECO (review row R34).
-- A clean-clone ``.ci/run`` of 6cad5a1 gave 100 passed and 2 failed; the
-  fixes of commit 2f85e94 were run on that clone's build (101 passed, the
-  proof pending), not in a second clean-clone CI run.
+- A clean-clone ``.ci/run`` of 6cad5a1 gave 100 passed and 2 failed (the
+  proof and the change-order stage's report name). After commit 2f85e94, a
+  clean-clone ``.ci/run`` of c1b2838 with an empty HOME gave 101 passed and
+  the pending proof, exit 0, in 1,378 s.

@@ -146,10 +146,9 @@ Open:
 - The tops' survivors 13, 14 and, at the revised top, 110 are shown
   equivalent by written arguments with simulation probes (runs 12 and 15),
   not by formal proofs; sign-off still counts them as survivors.
-- CI: a clean-clone `.ci/run` of commit 6cad5a1 gave 100 passed and 2
-  failed (the slice's eqcheck proof and a report name); commit 2f85e94
-  mends the report name and lists the proof as pending, and the same
-  summary then reads 101 passed with the one pending failure.
+- CI: a clean-clone `.ci/run` of commit c1b2838 with an empty HOME gave
+  101 passed and the one pending failure, exit 0, in 1,378 s; the later
+  commits change this README and the run record only.
 
 ## Building
 
