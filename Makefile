@@ -10,7 +10,7 @@ PARTITIONS := rts_slice rts_bufmgr
 # output:script:input of each layout stage, in order
 STAGES := 1_floorplan:floorplan:synth.v 2_macros:macros:1_floorplan.odb 3_pins:pins:2_macros.odb \
           4_pdn:pdn:3_pins.odb 5_scan_swap:scan_swap:4_pdn.odb 6_gpl:gpl:5_scan_swap.odb \
-          7_scan_stitch:scan_stitch:6_gpl.odb 8_place:place:7_scan_stitch.odb 9_cts:cts:8_place.odb \
+          6_spares:spares:6_gpl.odb 7_scan_stitch:scan_stitch:6_spares.odb 8_place:place:7_scan_stitch.odb 9_cts:cts:8_place.odb \
           10_grt:grt:9_cts.odb 11_route:route:10_grt.odb \
           12_eco:eco:11_route.odb
 # the last stage, whose database the views, the GDS and the checks take
@@ -84,6 +84,7 @@ section_of_pins = views pin
 section_of_pdn = views power macro
 section_of_scan_swap = views scan
 section_of_gpl = views placement
+section_of_spares = views spare
 section_of_scan_stitch = views scan
 section_of_place = views placement
 section_of_cts = views placement clock

@@ -37,6 +37,18 @@ set pdn_macro_connects {{{M4 M5}}}
 # scan
 set scan_skip {}
 
+# spare cells: a cluster at each point of a grid over the rows of logic, for
+# changes in metal alone. Logic that the grid leaves farther than the reach
+# at global placement gets a cluster of its own, which leaves room for the
+# moves of detailed placement within the pitch.
+set spare_pitch 15.0
+set spare_reach 13.0
+set spare_clock clk
+set spare_cells {
+  tiehi TIEHIx1 tielo TIELOx1 inverter0 INVx1 inverter1 INVx1 nand2 NAND2x1 nor2 NOR2x1
+  aoi21 AOI21x1 oai21 OAI21x1 xor2 XOR2x1 buffer BUFx2 flop SDFHx1
+}
+
 # placement
 set place_regions {}
 set place_density 0.72
