@@ -126,6 +126,28 @@ if {[llength $block_views]} {
     set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
     puts [format "clock offset: %s %.1f ps from the top's mean (pin %.1f ps, insertion %.1f ps, top %.1f ps)" \
       [$inst getName] [expr {$arrival + $insertion - $top_mean}] $arrival $insertion $top_mean]
+
+    # Routed wires make a partition's pin later against the top's registers,
+    # and the last stage can only delay a pin. A pin that is not ahead by
+    # that much takes its driver's input one level up the tree.
+    if {$arrival + $insertion - $top_mean > -$clock_offset_lead} {
+      set driver ""
+      foreach term [[[$inst findITerm clk] getNet] getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
+      set input [$driver findITerm A]
+      set parent ""
+      foreach term [[$input getNet] getITerms] { if {[$term isOutputSignal]} { set parent [$term getInst] } }
+      if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
+        puts "clock offset: [$inst getName] has no level of the tree above [$driver getName]"
+        continue
+      }
+      set upper [[$parent findITerm A] getNet]
+      $input disconnect
+      $input connect $upper
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+      puts [format "clock offset: %s %.1f ps once %s takes %s" \
+        [$inst getName] [expr {$arrival + $insertion - $top_mean}] [$driver getName] [$upper getName]]
+    }
   }
 }
 

@@ -72,6 +72,9 @@ set cts_hold_margin 10
 # buffers that may stand ahead of a partition's clk pin at the top, whose
 # sizes give steps of 12 to 30 ps at SS
 set clock_offset_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+# how far ahead of the top's mean a partition's pin must stand once the tree
+# is built, since routing made the pins 25 to 40 ps later (runs 17 and 18)
+set clock_offset_lead 25
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing: partitions on M2 to M6, clocks from M4
