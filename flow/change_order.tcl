@@ -16,6 +16,8 @@ foreach inst [$block getInsts] {
   if {$clock ne "NULL" && [$clock getNet] ne "NULL"} { dict set start_clocks [$inst getName] [[$clock getNet] getName] }
 }
 
+set spares [llength [spare_cells]]
+
 remove_fillers
 set_routing_layers -signal $route_layers -clock $cts_layers
 set_global_routing_layer_adjustment $route_layers $route_adjustment
@@ -218,6 +220,10 @@ dict for {name clock} $start_clocks {
   if {$inst ne "NULL" && [[[$inst findITerm CLK] getNet] getName] ne $clock} { puts "  clock of $name now [[[$inst findITerm CLK] getNet] getName]" }
 }
 puts "change order: [llength $added] cells added, [llength $removed] removed, [llength $resized] resized, [llength $moved] moved"
+set spares_left 0
+foreach inst [spare_cells] { if {[dict exists $start [$inst getName]] && [lindex [dict get $start [$inst getName]] 0] eq [[$inst getMaster] getName]} { incr spares_left } }
+puts "change order: $spares_left of $spares spare cells kept"
+if {$spares_left != $spares || [llength [spare_cells]] != $spares} { error "change order: spare cells were lost or changed" }
 if {[llength $added] + [llength $moved] > 300} {
   error "change order: [llength $added] cells added and [llength $moved] moved, over the 300 that the change order allows"
 }

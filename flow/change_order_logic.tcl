@@ -390,6 +390,7 @@ proc compare_designs {file} {
     set master [[$inst getMaster] getName]
     set info [cell_function $master]
     if {[dict get $info kind] ne "leaf" || [clock_gate $master] || [llength [dict get $info inputs]] == 0} continue
+    if {[is_spare $inst]} continue
     set name [source_name [$inst getName]]
     dict set base_registers $name $inst
     foreach pin [data_pins $master] {
@@ -527,6 +528,10 @@ proc base_cone {net revised_by_source} {
   return $name
 }
 
+# spare cells, which no netlist of the design holds
+proc is_spare {inst} { string match spare_* [$inst getName] }
+proc spare_cells {} { lmap inst [[ord::get_db_block] getInsts] { if {[is_spare $inst]} { set inst } else continue } }
+
 proc verilog_name {name} { return "\\[string map {\\ {}} $name] " }
 
 proc write_target_netlist {file} {
@@ -619,6 +624,12 @@ proc write_target_netlist {file} {
     }
   }
 
+  # spare flops pass their chains on like any other
+  foreach inst [spare_cells] {
+    set qn [$inst findITerm QN]
+    if {$qn ne "NULL" && [$qn getNet] ne "NULL"} { dict set outputs [source_name [$inst getName]] [[$qn getNet] getName] }
+  }
+
   set lines {}
   set nets {}
   set chain_inverters 0
@@ -660,6 +671,30 @@ proc write_target_netlist {file} {
       lappend connections ".$bus\(\{[join [lmap index $order { verilog_net [dict get $bits $index] }] {, }]\})"
     }
     lappend lines "  $master [verilog_name $instance]([join $connections {, }]);"
+  }
+
+  # Spare cells stay as placed, on their tie nets, the ungated clock and
+  # their chains, since the revised netlist has none of them.
+  foreach inst [spare_cells] {
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
+      set net [[$iterm getNet] getName]
+      switch $pin {
+        CLK { set net $::spare_clock }
+        SE { set net scan_en }
+        SI {
+          lassign [dict get $previous [source_name [$inst getName]]] kind from inverted
+          if {$kind eq "port"} { set net $from } elseif {[dict exists $outputs $from] && !$inverted} { set net [dict get $outputs $from] } else {
+            error "change order: the chain into [$inst getName] comes from $kind $from"
+          }
+        }
+      }
+      dict set nets $net 1
+      lappend connections ".$pin\([verilog_net $net]\)"
+    }
+    lappend lines "  [[$inst getMaster] getName] [verilog_name [$inst getName]]([join $connections {, }]);"
   }
 
   lappend lines {*}$kept_lines {*}$::cone_lines
