@@ -15,10 +15,6 @@ STAGES := 1_floorplan:floorplan:synth.v 2_macros:macros:1_floorplan.odb 3_pins:p
           12_eco:eco:11_route.odb
 # the last stage, whose database the views, the GDS and the checks take
 last_stage = $(word 1,$(subst :, ,$(lastword $(STAGES))))
-# The slice of release 1.1 is a change order on the released slice: the
-# stages above rebuild release 1.0.1's layout, whose views the top's layout
-# takes, and the slice's GDS and checks take the change order's database.
-FINAL_DATABASE_rts_slice = $(BUILD)/rts_slice/sweep_share/13_sweep_share
 final_database = $(or $(FINAL_DATABASE_$(1)),$(BUILD)/$(1)/$(last_stage))
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -30,7 +26,7 @@ include tools/tools.mk
 .PHONY: all place route gds views pictures early FORCE
 .DELETE_ON_ERROR:
 
-all: route views gds pictures sweep-share
+all: route views gds pictures
 
 -include model/model.mk
 -include checks/checks.mk
@@ -42,11 +38,6 @@ include checks/release.mk
 # The RTL of each level is the file list of its design description.
 design_json = $(if $(filter linth_rts,$(1)),design.json,$(if $(filter linth_rts_eco,$(1)),design_eco.json,designs/$(1).json))
 rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1)) 2>/dev/null)
-
-# The slice's stages take its RTL as release 1.0.1 had it (eco/eco.mk).
-RELEASED_RTL_FILES = $(patsubst rtl/%,$(BUILD)/released/rtl/%,$(call rtl_files,rts_slice))
-layout_rtl_files = $(if $(filter rts_slice,$(1)),$(RELEASED_RTL_FILES),$(call rtl_files,$(1)))
-$(foreach file,$(RELEASED_RTL_FILES),$(eval $(STAMPS)/$(file).sha: $(BUILD)/released/rtl/applied))
 
 # Content stamps: a stamp is rewritten only when the sum of its file
 # changes, so a stage reruns on new content and never on a new date.
@@ -95,11 +86,11 @@ section_of_eco = views clock routing
 define level_rules
 
 # synthesis
-$(BUILD)/$(1)/synth.v: $(call stamp,$(call layout_rtl_files,$(1)) tools/synth.tcl tools/tools.mk flow/platform.tcl $(call sdc_of,$(1))) \
+$(BUILD)/$(1)/synth.v: $(call stamp,$(call rtl_files,$(1)) tools/synth.tcl tools/tools.mk flow/platform.tcl $(call sdc_of,$(1))) \
     $(call sections,$(1),synthesis) $(STAMPS)/tools.version
 	@test -n "$(call rtl_files,$(1))" || { echo "$(call design_json,$(1)) names no RTL"; exit 1; }
 	mkdir -p $(BUILD)/$(1)
-	printf '%s\n' $(call layout_rtl_files,$(1)) > $(BUILD)/$(1)/rtl.f
+	printf '%s\n' $(call rtl_files,$(1)) > $(BUILD)/$(1)/rtl.f
 	$(call synthesize,$(1),$(BUILD)/$(1),$(BUILD)/$(1)/rtl.f)
 
 synth-$(1): $(BUILD)/$(1)/synth.v

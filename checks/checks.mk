@@ -18,7 +18,7 @@ ci_stage_target = $(word 2,$(subst :, ,$(lastword $(STAGES))))
 ci_start_stage = $(basename $(firstword $(foreach stage,$(STAGES),$(if $(filter gpl,$(word 2,$(subst :, ,$(stage)))),$(word 3,$(subst :, ,$(stage)))))))
 # the database that a level's checks judge, and the target that makes it
 ci_database = $(call final_database,$(1))
-ci_target = $(if $(FINAL_DATABASE_$(1)),sweep-share-$(1),$(ci_stage_target)-$(1))
+ci_target = $(if $(FINAL_DATABASE_$(1)),metal-change-$(1),$(ci_stage_target)-$(1))
 
 # $(call ci_record,KEY,LOG,TEXT) after a command: pass when it exited 0
 ci_record = status=$$?; { if [ $$status = 0 ]; then echo "pass $(1) $(3)"; \

@@ -17,11 +17,6 @@ GATE_DESIGN_linth_rts := linth_rts rts_slice rts_bufmgr
 # or of another with GATE_STAGE=8_place (say); GATE_STAGE=final takes
 # build/flow/LEVEL/final.v. Its chains are those that the stitch reported.
 gate_netlist = $(if $(filter final,$(GATE_STAGE)),$(BUILD)/$(1)/final.v,$(GATE)/netlist/$(1).$(GATE_STAGE).v)
-# the slice of release 1.1 is its change order's database, with that stage's chains
-ifeq ($(GATE_STAGE),$(last_stage))
-GATE_NETLIST_rts_slice ?= $(GATE)/netlist/rts_slice.sweep_share/13_sweep_share.v
-GATE_CHAINS_rts_slice ?= $(BUILD)/rts_slice/sweep_share/13_sweep_share.log
-endif
 $(foreach level,$(GATE_LEVELS),$(eval GATE_NETLIST_$(level) ?= $$(call gate_netlist,$(level))))
 $(foreach level,$(GATE_LEVELS),$(eval GATE_CHAINS_$(level) ?= $$(BUILD)/$(level)/7_scan_stitch.log))
 
@@ -35,9 +30,9 @@ GATE_MODULE_rts_slice_eco := rts_slice
 GATE_MODULE_linth_rts_eco := linth_rts
 GATE_DESIGN_rts_slice_eco := rts_slice_eco
 GATE_DESIGN_linth_rts_eco := linth_rts_eco rts_slice_eco rts_bufmgr
-GATE_NETLIST_rts_slice_eco ?= $(GATE)/netlist/rts_slice_eco.sweep_share/14_sweep_share.v
+GATE_NETLIST_rts_slice_eco ?= $(GATE)/netlist/rts_slice_eco.13_change_order.v
 GATE_NETLIST_linth_rts_eco ?= $(GATE_NETLIST_linth_rts)
-GATE_CHAINS_rts_slice_eco ?= $(BUILD)/rts_slice_eco/sweep_share/14_sweep_share.log
+GATE_CHAINS_rts_slice_eco ?= $(BUILD)/rts_slice_eco/13_change_order.log
 GATE_CHAINS_linth_rts_eco ?= $(GATE_CHAINS_linth_rts)
 gate_module = $(or $(GATE_MODULE_$(1)),$(1))
 

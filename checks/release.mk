@@ -5,13 +5,13 @@
 # layout in build/flow/NAME. A configuration NAME_eco of the revised drop
 # policy takes the place of NAME in the flat checks of its revision.
 SIGNOFF_CONFIGS ?= rts_slice rts_bufmgr linth_rts rts_slice_eco linth_rts_eco
-SIGNOFF_BUILD ?= route views gds pictures sweep-share eco-layout gds-linth_rts_eco netlist-linth_rts
+SIGNOFF_BUILD ?= route views gds pictures eco-layout gds-linth_rts_eco netlist-linth_rts
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_RECORD ?= --record
 SIGNOFF_ROWS := $(SIGNOFF_OUT)/rows
 SIGNOFF_LAYOUT_FROZEN := linth_rts_eco
-SIGNOFF_ABSTRACT := rts_slice rts_slice_eco
+SIGNOFF_ABSTRACT :=
 SIGNOFF_CHECKS := $(SIGNOFF_OUT)/checks
 
 top_level := $(filter-out $(PARTITIONS),$(LEVELS))
@@ -225,3 +225,20 @@ handoff-$(1): $(HANDOFF)/$(1)/README.txt
 .PHONY: handoff-$(1)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# Releases by the commit that their sign-off run built, since a clone holds
+# no tags. make release-source RELEASE=1.1 (or COMMIT=id) unpacks that tree
+# into build/releases, where make builds the release as it was signed off.
+RELEASE_COMMIT_1.0 := 0312c87fb2177f9edd5bae9d5616224a0fb1e865
+RELEASE_COMMIT_1.0.1 := ac4100c6241c371987ecae002caf4630bc18ef6a
+RELEASE_COMMIT_1.1 := 6cad5a19142397f0bb39e46ab1af78963134838b
+release_commit = $(or $(COMMIT),$(RELEASE_COMMIT_$(RELEASE)))
+
+release-source:
+	@test -n "$(release_commit)" || { echo "give RELEASE (1.0, 1.0.1, 1.1) or COMMIT"; exit 1; }
+	@git cat-file -e $(release_commit)^{commit} || { echo "commit $(release_commit) is not in this clone"; exit 1; }
+	rm -rf build/releases/$(release_commit)
+	mkdir -p build/releases/$(release_commit)
+	git archive $(release_commit) | tar -x -C build/releases/$(release_commit)
+	@echo "the tree of $(release_commit) is in build/releases/$(release_commit): run make there"
+.PHONY: release-source

@@ -2,27 +2,9 @@ include = "signoff/rts_slice.limits.toml"
 design = "designs/rts_slice.json"
 
 [files]
-synth = "build/flow/rts_slice/sweep_share/synth.v"
-def = "build/flow/rts_slice/sweep_share/13_sweep_share.def"
+synth = "build/flow/rts_slice/synth.v"
+def = "build/flow/rts_slice/12_eco.def"
 gds = "build/flow/rts_slice/final.gds"
-
-# Release 1.1 is a change order on the slice of release 1.0.1, which make
-# rebuilds from the released RTL: its clock tree, cell places, pins and
-# outline stay.
-[frozen]
-start = "build/flow/rts_slice/12_eco.def"
-keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = [
-  # released logic that the patch replaces
-  "_074140_", "_075817_", "rebuffer6816"
-]
-reason = "the change order of release 1.1 adds cells beside the released slice's and removes three whose logic it replaces; no other cell moves, and no SRAM"
-
-# at most 300 cells added or moved, as a change order allows
-[[goal]]
-figure = "change_order_cells"
-value = "cells_added + cells_moved"
-max = 300
 
 [[mode]]
 name = "func"

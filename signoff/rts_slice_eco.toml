@@ -2,21 +2,23 @@ include = "signoff/rts_slice_eco.limits.toml"
 design = "designs/rts_slice_eco.json"
 
 [files]
-synth = "build/flow/rts_slice_eco/sweep_share/synth.v"
-def = "build/flow/rts_slice_eco/sweep_share/14_sweep_share.def"
+synth = "build/flow/rts_slice_eco/synth.v"
+def = "build/flow/rts_slice_eco/13_change_order.def"
 gds = "build/flow/rts_slice_eco/final.gds"
 
-# Release 1.1 is a change order on the revised slice of release 1.0.1, which
-# make rebuilds from the released RTL and policy patch: its clock tree, cell
-# places, pins and outline stay.
+# The change order is laid out on the routed base slice: its clock tree,
+# cell places, pins and outline stay.
 [frozen]
-start = "build/flow/rts_slice_eco/13_change_order.def"
+start = "build/flow/rts_slice/12_eco.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-  # released logic that the patch replaces
-  "_053210_", "_075817_", "_076570_", "remap14086"
+  # the two flops that the change order adds, each on an existing leaf
+  "u_lock.candidate_yield$_SDFF_PP0_", "u_regs.sweep_yield$_SDFF_PP0_",
+  # base logic that the revised logic replaces
+  "_047058_", "_048022_", "_071696_", "_072244_", "_072245_", "_072248_", "_072249_", "_076216_", "_076221_",
+  "rebuffer6802", "rebuffer7919", "rebuffer8437", "rebuffer8892", "rebuffer9308", "rebuffer9310"
 ]
-reason = "the change order of release 1.1 adds cells beside the released revised slice's and removes four whose logic it replaces; no other cell moves, and no SRAM"
+reason = "the change order adds two flops on existing leaves of the tree and replaces fifteen cells of the base's logic; no other cell of the base moves, no SRAM, and no spare cell"
 
 # at most 300 cells added or moved, as the change order allows
 [[goal]]
