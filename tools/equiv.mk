@@ -6,9 +6,7 @@ EQUIV_WALL_S ?= 900
 # the slice registers rst_n at its boundary, so its proof starts from reset
 EQUIV_RESET_rts_slice ?= rst_n
 
-# the hints of the synthesis that made the netlist's logic: the change
-# order's for the slice of release 1.1
-EQUIV_HINTS_rts_slice ?= $(BUILD)/rts_slice/sweep_share/hints
+# the hints of the synthesis that made the netlist's logic
 equiv_hints = $(or $(EQUIV_HINTS_$(1)),$(BUILD)/$(1)/hints)
 
 # $(call prove,LEVEL,NETLIST,NAME) leaves the exit code of eqcheck in
