@@ -545,3 +545,44 @@ their cases.
        loop stay as they were.
      - timing of each slice's sign-off run, with the lock loop's slack
        reported apart
+   * - R41
+     - The base slice of release 1.2 carries 60 spare clusters, each with a
+       scan flop whose data input is tied. The change order that makes the
+       revised slice builds its target from the revised synthesis, which has
+       no spare cells. Dropped, they leave the revised slice without spares
+       and its frozen check fails on removed cells. Kept, the register
+       comparison counts each spare flop as a register that the revised
+       netlist lacks and stops, and the netlist patcher stops on data pins
+       that only one netlist has.
+     - high
+     - The change order's target netlist carries every spare cell as placed,
+       on its tie nets, the ungated clock and its place in the chain. The
+       register comparison and both patchers leave spare cells out, and the
+       change order stops if the number of spare cells or any spare's cell
+       changes.
+     - ``make eco-layout`` (the change order's log gives the spare cells
+       kept) and the frozen check of ``rts_slice_eco``
+   * - R42
+     - A spare flop with tied scan inputs and no chain breaks the rule that
+       every flop but a synchronizer's first stage is on a chain. Stitched
+       with its scan enable tied low, it shifts a constant and the scan
+       shift run fails.
+     - high
+     - The spare stage runs after global placement and ahead of the stitch.
+       The spare flop takes ``scan_en`` on its scan enable and the ungated
+       clock, only its data input is tied, and the stitch takes it into its
+       nearest chain like any other flop.
+     - the floorplan check's chain and spare rules and the scan shift run
+       of every level
+   * - R43
+     - The starvation guard's change is a patch that make applies to a copy
+       of the RTL. A reference model that keeps the 8-cycle guard stops the
+       merge later than the patched RTL at the first visit whose key is held
+       by an arrival, and the bench stops on the mismatch, so the trial of
+       the change gives no figures.
+     - medium
+     - The patch applies to copies of the RTL and of the reference model for
+       both revisions, and the pipeline model and the slice chapter state
+       the changed guard.
+     - the slice and top benches on the patched copies, under both policies
+       at 24 and 80 entries
