@@ -576,4 +576,189 @@ dict for {chain length} $lengths {
 }
 verdict chain_length [expr {[llength $over] == 0}] "longest chain $longest flops, at most 1000 accepted [some $over]"
 
+# Spare cells are named spare_CLUSTER_KIND. A cluster holds one cell of
+# each kind in the settings, in any of the kit's thresholds, FIRM or FIXED
+# so that no later stage moves it.
+set faults {}
+foreach {setting empty} {spare_cells {} spare_pitch 0 spare_clock {}} {
+  if {![info exists $setting]} {
+    lappend faults "the settings have no $setting"
+    set $setting $empty
+  }
+}
+set clusters {}
+set spare_count 0
+set spare_kinds [dict keys $spare_cells]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  incr spare_count
+  set kind ""
+  foreach candidate $spare_kinds {
+    if {[string match *_$candidate $name]} { set kind $candidate }
+  }
+  if {$kind eq ""} {
+    lappend faults "$name is of no spare kind"
+    continue
+  }
+  set cluster [string range $name 6 end-[expr {[string length $kind] + 1}]]
+  dict set clusters $cluster $kind $inst
+  set master [[$inst getMaster] getName]
+  if {![regexp "^[dict get $spare_cells $kind]_ASAP7_75t_(R|L|SL)\$" $master]} { lappend faults "$name is $master" }
+  if {[$inst getPlacementStatus] ni {FIRM FIXED}} { lappend faults "$name is [$inst getPlacementStatus]" }
+}
+set added 0
+dict for {cluster cells} $clusters {
+  if {[string match extra_* $cluster]} { incr added }
+  set missing [lmap kind $spare_kinds { if {[dict exists $cells $kind]} continue; set kind }]
+  if {[llength $missing]} { lappend faults "cluster $cluster lacks [join $missing {, }]" }
+}
+if {[dict size $clusters] == 0} { lappend faults "no spare clusters" }
+verdict spares [expr {[llength $faults] == 0}] \
+  "[dict size $clusters] clusters ([expr {[dict size $clusters] - $added}] on the grid, $added added), $spare_count spare cells, [llength $faults] faults [some $faults 4]"
+
+# Distance from each logic cell to its nearest cluster, centre to centre.
+# The search widens over buckets of one pitch, ring by ring, until no
+# bucket left unread can hold a nearer cluster.
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} { return 0 }
+  if {[string match spare_* [$inst getName]] || ![$inst isPlaced]} { return 0 }
+  expr {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}
+}
+
+proc centre_of {boxes} {
+  set left [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set right [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set top [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]
+}
+
+proc nearest_cluster {x y} {
+  global bucket buckets rings
+  set column [expr {int(floor($x / $bucket))}]
+  set line [expr {int(floor($y / $bucket))}]
+  set best -1
+  set best_name ""
+  for {set ring 0} {$ring <= $rings} {incr ring} {
+    for {set i -$ring} {$i <= $ring} {incr i} {
+      for {set j -$ring} {$j <= $ring} {incr j} {
+        if {max(abs($i), abs($j)) != $ring} continue
+        set key "[expr {$column + $i}] [expr {$line + $j}]"
+        if {![dict exists $buckets $key]} continue
+        foreach entry [dict get $buckets $key] {
+          lassign $entry cx cy name
+          set distance [expr {hypot($cx - $x, $cy - $y)}]
+          if {$best < 0 || $distance < $best} {
+            set best $distance
+            set best_name $name
+          }
+        }
+      }
+    }
+    if {$best >= 0 && $best <= $ring * $bucket} break
+  }
+  list $best $best_name
+}
+
+set logic_count 0
+set farthest -1
+set farthest_text ""
+set beyond 0
+if {[dict size $clusters] && $spare_pitch > 0} {
+  set bucket [expr {$spare_pitch * [$block getDbUnitsPerMicron]}]
+  set buckets {}
+  dict for {cluster cells} $clusters {
+    lassign [centre_of [lmap inst [dict values $cells] { $inst getBBox }]] x y
+    dict lappend buckets "[expr {int(floor($x / $bucket))}] [expr {int(floor($y / $bucket))}]" [list $x $y $cluster]
+  }
+  set rings [expr {int(ceil(max([$die getDX], [$die getDY]) / $bucket)) + 1}]
+  foreach inst [$block getInsts] {
+    if {![is_logic $inst]} continue
+    incr logic_count
+    lassign [centre_of [list [$inst getBBox]]] x y
+    lassign [nearest_cluster $x $y] distance cluster
+    set distance [microns $distance]
+    if {$distance > $spare_pitch} { incr beyond }
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_text "[$inst getName] from cluster $cluster"
+    }
+  }
+}
+if {$logic_count} {
+  set text [format "%d logic cells, farthest %.2f um from its nearest cluster (%s), %d beyond %.1f um" \
+    $logic_count $farthest $farthest_text $beyond $spare_pitch]
+} else {
+  set text "not measured, no clusters or no pitch"
+}
+verdict spare_distance [expr {$logic_count > 0 && $farthest <= $spare_pitch}] $text
+
+# Each spare flop is on a chain, with SE from scan_en and CLK from the
+# clock port, and D alone tied low. Repair rebuilds the scan_en tree with
+# pairs of inverters, so SE and CLK may pass inverters as well as buffers,
+# as long as their count is even.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# what drives a pin other than the port through buffers and inverter pairs
+proc fed_from {inst pin port} {
+  set net [[$inst findITerm $pin] getNet]
+  set inversions 0
+  for {set stage 0} {$stage < 100} {incr stage} {
+    if {$net eq "NULL"} { return "nothing" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} continue
+      if {[$bterm getName] ne $port} { return "port [$bterm getName]" }
+      if {$inversions % 2} { return "$port through $inversions inverters" }
+      return ""
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "no driver on [$net getName]" }
+    set cell [$driver getInst]
+    if {![is_buffer $cell]} { return "[[$cell getMaster] getName] [$cell getName]" }
+    if {[inverts $cell]} { incr inversions }
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+  }
+  return "over 100 stages"
+}
+
+set faults {}
+set spare_flops 0
+set chained 0
+dict for {cluster cells} $clusters {
+  if {![dict exists $cells flop]} continue
+  set flop [dict get $cells flop]
+  set name [$flop getName]
+  incr spare_flops
+  if {[dict exists $on_chain $flop]} {
+    incr chained
+  } else {
+    set input [[$flop findITerm SI] getNet]
+    if {$input eq "NULL" || ([driver_of $input] eq "" && [llength [$input getBTerms]] == 0)} {
+      lappend faults "$name has SI undriven"
+    } else {
+      lappend faults "$name is on no chain"
+    }
+  }
+  set stop [next_stop [[$flop findITerm QN] getNet]]
+  if {[lindex $stop 0] ni {flop block port}} { lappend faults "$name/QN: [lindex $stop 1]" }
+  set source [fed_from $flop SE scan_en]
+  if {$source ne ""} { lappend faults "$name/SE from $source" }
+  set source [fed_from $flop CLK $spare_clock]
+  if {$source ne ""} { lappend faults "$name/CLK from $source" }
+  set data [[$flop findITerm D] getNet]
+  set tie [expr {$data eq "NULL" ? "" : [driver_of $data]}]
+  if {$tie eq "" || [[[$tie getInst] getMaster] getType] ne "CORE_TIELOW"} { lappend faults "$name/D not tied low" }
+}
+verdict spare_flops [expr {$spare_flops > 0 && [llength $faults] == 0}] \
+  "$spare_flops spare flops, $chained of them on chains, [llength $faults] faults [some $faults 3]"
+
 verdicts_end
