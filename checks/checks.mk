@@ -165,3 +165,41 @@ ci-gate-fault: ci-gate-rts_bufmgr
 ci-sweep-load-fault:
 	@$(MAKE) --no-print-directory sweep-load-fault > $(CI)/sweep_load_fault.log 2>&1; \
 	$(call ci_record,rts_slice.sweep_load_fault,$(CI)/sweep_load_fault.log,$$(grep -c ': caught' $(CI)/sweep_load_fault.log) edited logs caught)
+
+# The floorplan check must pass the spare items on a level's last database
+# and fail them on copies with one fault in a spare cluster, written by
+# checks/floorplan_fault.tcl. Each entry is FAULT:ITEM, the item that the
+# fault must fail.
+FLOORPLAN_FAULT_LEVEL ?= rts_bufmgr
+FLOORPLAN_FAULTS := cluster:spare_distance cell:spares flop:spare_flops enable:spare_flops clock:spare_flops data:spare_flops
+FLOORPLAN_FAULT_DIR = $(CI)/floorplan_fault
+
+.PHONY: floorplan-fault
+floorplan-fault:
+	@mkdir -p $(FLOORPLAN_FAULT_DIR); status=0; level=$(FLOORPLAN_FAULT_LEVEL); \
+	database=$(call ci_database,$(FLOORPLAN_FAULT_LEVEL)).odb; \
+	test -f $$database || { echo "no $$database"; exit 1; }; \
+	for entry in clean:spare $(FLOORPLAN_FAULTS); do \
+	  fault=$${entry%%:*}; item=$${entry#*:}; copy=$$database; \
+	  results=$(FLOORPLAN_FAULT_DIR)/$$fault.txt; rm -f $$results; \
+	  if [ $$fault != clean ]; then \
+	    copy=$(FLOORPLAN_FAULT_DIR)/$$fault; \
+	    LEVEL=$$level FLOW_IN=$$database FLOW_OUT=$$copy FLOW_BUILD=$(BUILD) FLOORPLAN_FAULT=$$fault \
+	      $(call session,$(CI_THREADS),checks/floorplan_fault.tcl) > $$copy.log 2>&1 && test -f $$copy.odb \
+	      || { echo "$$fault: no damaged copy, see $$copy.log"; status=1; continue; }; \
+	    copy=$$copy.odb; \
+	  fi; \
+	  LEVEL=$$level FLOW_IN=$$copy FLOW_OUT=$(FLOORPLAN_FAULT_DIR)/$$fault.check FLOW_BUILD=$(BUILD) CHECK_RESULTS=$$results \
+	    FLOORPLAN_STAGE=placed $(call session,$(CI_THREADS),checks/floorplan.tcl) > $(FLOORPLAN_FAULT_DIR)/$$fault.check.log 2>&1; \
+	  if [ "$$(tail -1 $$results 2>/dev/null)" != end ]; then \
+	    echo "$$fault: the check broke off, see $(FLOORPLAN_FAULT_DIR)/$$fault.check.log"; status=1; \
+	  elif [ $$fault = clean ]; then \
+	    grep "^[a-z]* $$level\.spare" $$results; \
+	    if grep -q "^fail $$level\.spare" $$results; then echo "$$fault: a spare item fails"; status=1; \
+	    else echo "$$fault: spare items pass"; fi; \
+	  else \
+	    grep "^fail " $$results; \
+	    if grep -q "^fail $$level\.$$item " $$results; then echo "$$fault: caught, $$level.$$item fails"; \
+	    else echo "$$fault: NOT caught, $$level.$$item passes"; status=1; fi; \
+	  fi; \
+	done; exit $$status
