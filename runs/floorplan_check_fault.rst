@@ -96,3 +96,98 @@ routed slice, written in scratch sessions outside the project.
    fail rts_slice.chain_entries 16 chain ends read only by a deselected scan input, 1 faults (scan_in[3] reaches 2 pins (_045530_/A, u_wheel.g_row\[41\].row_stored\[1\]$_SDFF_PP0_/SI))
    fail rts_slice.chain_entries 16 chain ends read only by a deselected scan input, 1 faults (u_wheel.g_row\[41\].row_stored\[1\]$_SDFF_PP0_ on chain 3 has SE off the enable)
    pass rts_slice.chain_entries 16 chain ends read only by a deselected scan input, 0 faults
+
+Spare cells
+-----------
+
+The spare items ``spares``, ``spare_distance`` and ``spare_flops`` were
+run with ``make floorplan-fault`` on the routed databases (``12_eco.odb``)
+of the first build of every level with the spare stage, on release 1.1's
+RTL. ``checks/floorplan_fault.tcl`` wrote six damaged copies of each
+database, every fault in one cluster. On both partitions the three items
+passed on the database and the expected item failed on every copy. The
+lines below are from ``floorplan_check_fault.log``.
+
+.. code-block:: text
+
+   cluster 1_0, whose loss leaves hold14446 22.63 um from the next
+   pass rts_slice.spare_distance 56695 logic cells, farthest 14.13 um from its nearest cluster (g_ctx\[3\].u_access.u_ram.u_ram_11343 from cluster 4_8), 0 beyond 15.0 um
+   fail rts_slice.spare_distance 56695 logic cells, farthest 22.63 um from its nearest cluster (hold14446 from cluster 2_0), 341 beyond 15.0 um
+   fail rts_slice.spares 60 clusters (52 on the grid, 8 added), 659 spare cells, 2 faults (spare_1_0_nand2 is PLACED, cluster 1_0 lacks xor2)
+   fail rts_slice.spare_flops 60 spare flops, 59 of them on chains, 2 faults (spare_1_0_flop has SI undriven, spare_1_0_flop/QN: nothing on the chain reads spare_1_0_flop_qn)
+   fail rts_slice.spare_flops 60 spare flops, 60 of them on chains, 1 faults (spare_1_0_flop/CLK from ICGx1_ASAP7_75t_SL clockgate$_1)
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - fault
+     - ``rts_bufmgr``
+     - ``rts_slice``
+     - other items that failed
+   * - database
+     - none
+     - pass
+     - pass
+     -
+   * - cluster
+     - the cluster removed, its chain closed over its flop
+     - ``spare_distance``, 25.58 um
+     - ``spare_distance``, 22.63 um
+     -
+   * - cell
+     - the XOR2 removed, the NAND2 left PLACED
+     - ``spares``
+     - ``spares``
+     -
+   * - flop
+     - the flop taken off its chain, the chain closed over it
+     - ``spare_flops``
+     - ``spare_flops``
+     - ``chain_flops``
+   * - enable
+     - ``SE`` on the cluster's tie-low net
+     - ``spare_flops``
+     - ``spare_flops``
+     - ``chain_entries``
+   * - clock
+     - ``CLK`` on a clock gate's output
+     - ``spare_flops``
+     - ``spare_flops``
+     -
+   * - data
+     - ``D`` on the cluster's tie-high net
+     - ``spare_flops``
+     - ``spare_flops``
+     -
+
+The first version of the rule on ``SE`` accepted buffers alone between
+``scan_en`` and the flop, and it failed nine of the eleven spare flops of
+the routed buffer manager. Repair had rebuilt the ``scan_en`` tree with
+pairs of inverters, for example ``BUFx3 BUFx3 INVx6 INVx2 INVx2 INVx2
+BUFx2`` from the port. The rule now passes buffers and inverters on ``SE``
+and ``CLK`` when the count of inverters is even, as ``chain_entries``
+already does for every flop on a chain.
+
+The first damaged copy took out the grid cluster nearest the core's
+centre. In the slice that left the farthest logic cell 14.32 um from a
+cluster, within the pitch, because on a 15 um grid the neighbours of a
+missing cluster stand about 15 um from its place. The distance rule
+therefore catches the loss of a cluster only where that loss leaves logic
+beyond the pitch, and the generator now takes out the cluster whose loss
+leaves a logic cell farthest from the rest (each cell's second-nearest
+cluster against its nearest).
+
+At the top the database itself fails ``spare_distance``: the farthest
+logic cell of the routed top is 100.71 um from a cluster, and 1,471 cells
+lie beyond 15 um. At ``8_place`` it is 89.12 um with 1,110 cells, 577 in
+the south port band, 503 in the north band and 30 in the channels. Of
+those 1,110 cells, 1,099 are buffers that placement adds after the spare
+stage, where no logic stood at global placement and no cluster was placed.
+The five other copies of the top failed their expected items, but the
+cluster copy shows nothing there, since the database fails the same item.
+The top's miss is listed in ``signoff/pending``.
+
+Not covered by these runs: the threshold of each cluster against the
+logic around it, and the ties of the spare logic inputs other than the
+flop's ``D``, which the check does not judge.
