@@ -356,6 +356,190 @@ synchronizers, stay off the chains.
 Every clock gate takes its test enable from ``scan_en``, and ``scan_en``
 gets a buffer tree from the fanout limit of 24 that placement repairs to.
 
+Spare cells
+-----------
+
+Every level carries clusters of spare cells, so that a change of the logic
+after the base layers are fixed can be made in metal and vias alone. A
+cluster holds eleven cells abutted in one row, 4.43 um long, and two nets of
+its own, ``spare_CLUSTER_high`` and ``spare_CLUSTER_low``, driven by its tie
+cells. Each cell is named ``spare_CLUSTER_KIND``, where ``CLUSTER`` is
+``I_J`` for the grid point in column ``I`` from the west and line ``J`` from
+the south, or ``extra_N`` for a cluster added beside logic out of reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - inputs
+     - use in a change
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     -
+     - drive the high and low nets, which hold every unused input
+   * - ``inverter0``, ``inverter1``
+     - ``INVx1``
+     - low
+     - an inverted signal, or the select of a mux on both polarities
+   * - ``nand2``
+     - ``NAND2x1``
+     - high
+     - a two-input AND or NAND
+   * - ``nor2``
+     - ``NOR2x1``
+     - low
+     - a two-input OR or NOR
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1``
+     - high, low
+     - an and-or or or-and term, or with an inverter a two-input mux
+   * - ``xor2``
+     - ``XOR2x1``
+     - low
+     - a compare of two bits
+   * - ``buffer``
+     - ``BUFx2``
+     - low
+     - drive for a long new wire or a larger load
+   * - ``flop``
+     - ``SDFHx1``
+     - ``D`` low
+     - a new state bit
+
+Spare outputs are left open, and with the inputs tied as above every output
+stands at a fixed level. Every spare cell but the flop, and both tie nets,
+are marked dont_touch, so that repair neither resizes nor removes them. The
+database refuses any edit of a dont_touch cell's or net's connections, so
+the flop stays editable for the scan stitch, and a change lifts dont_touch
+from the cells and nets that it rewires.
+
+Placement
+~~~~~~~~~
+
+The spare stage (``flow/spares.tcl``, settings under "spare cells") runs
+after global placement and before the scan stitch. Global placement shows
+where the logic lies, which decides the grid points that serve logic, the
+threshold around each and the cells left out of reach. The stitch, detailed
+placement, the clock tree, repair and routing then all see the clusters as
+they see any other cell. The clusters are placed FIRM on legal sites, so
+detailed placement legalizes around them and never moves them.
+
+The clusters stand on a grid of 15 um (``spare_pitch``), centred in the
+core. On a square grid the point farthest from every grid point is the
+centre of a square, 15 / sqrt(2) = 10.6 um away, so in open rows the grid
+alone keeps every logic cell within the pitch. A grid point is skipped
+where it falls in a macro or where no logic lies within the square of one
+pitch around it, and otherwise its cluster goes to the free span of the
+rows nearest the point. Logic farther than
+13 um (``spare_reach``) from every cluster at global placement, in channels
+and beside macros, then gets a cluster of its own beside the farthest cell,
+one at a time until none is left. The reach is 2 um short of the pitch
+because detailed placement and repair still move the logic, and the routed
+design must keep every logic cell within 15 um.
+
+Each cluster takes the threshold that most logic cells have within a square
+of one pitch centred on its grid point, counted by cells, so that a change
+keeps the speed of the logic that it joins.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The spare flop's ``CLK`` is put on the net of the ``clk`` port (``spare_clock``),
+which no clock gate drives. The clock tree therefore makes it a sink of an
+ungated branch of the functional tree, and a change that uses the flop
+never touches the tree. The flop is a scan flop like every other, so full
+scan holds for it. The stitch threads it into the chain of its own strip at
+its place in the chain's order, ``SE`` is on ``scan_en`` (after placement a
+leaf of its buffer tree), and only ``D`` is tied.
+
+Use in a change
+~~~~~~~~~~~~~~~
+
+A change that uses a spare cell takes its inputs off the tie nets and puts
+them on the nets of the changed logic, and joins its output to the net that
+the change drives. Only metal and vias change, so the base layers stay as
+released. The spare flop's clock and scan connections are in place already,
+so a new state bit needs only its ``D`` and its output rewired. Inputs that
+a change leaves unused stay on the tie nets.
+
+Spare cells are counted apart from the design. Synthesis runs before the
+spare stage, so its cell counts have none, and the starting utilization is
+measured on the input of global placement, before the stage. Every
+synthesized cell count and size figure in this chapter excludes them.
+
+Counts
+~~~~~~
+
+The figures below are those of the first build of every level with the
+spare stage, on release 1.1's RTL. The clusters, cells and the farthest
+logic cell at the last stage come from the floorplan check of each level's
+last database (``12_eco``), the farthest at global placement from the spare
+stage's own report. The share is that of the level's synthesized cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters (grid, added)
+     - spare cells
+     - synthesized cells
+     - share
+     - farthest logic cell at global placement
+     - at ``8_place``
+     - at ``12_eco``
+   * - ``rts_slice``
+     - 60 (52, 8)
+     - 660
+     - 45,082
+     - 1.46%
+     - 12.86 um
+     - 13.83 um
+     - 14.13 um
+   * - ``rts_bufmgr``
+     - 11 (9, 2)
+     - 121
+     - 4,100
+     - 2.95%
+     - 10.97 um
+     - 10.99 um
+     - 10.99 um
+   * - ``linth_rts``
+     - 51 (29, 22)
+     - 561
+     - 14,750
+     - 3.80%
+     - 12.27 um
+     - 89.12 um
+     - 100.71 um
+
+The partitions meet the pitch. The top does not: placement adds about
+1,100 buffers after the spare stage, in the port band, the north band and
+the channels, where no logic stood at global placement and the stage placed
+no cluster, and 1,471 logic cells of the routed top lie beyond 15 um. This
+miss stands in ``signoff/pending``.
+
+Every cluster of the partitions came out RVT, and 49 of the top's 51, the
+other two LVT. A cluster takes 1.20 um2, so the slice's clusters add
+72 um2, 0.6% of its row area.
+
+Check
+~~~~~
+
+The floorplan check holds every level's last database to these rules. It
+counts the clusters and spare cells and fails when a cell named
+``spare_*`` is of no kind in the settings, when a cluster lacks a kind or a
+cell is neither FIRM nor FIXED, and when no cluster stands at all. It
+measures the distance from every logic cell (not a macro, tap, filler or
+spare) to the centre of its nearest cluster, and fails beyond
+``spare_pitch``. It fails a spare flop that is off the chains, whose ``SE``
+or ``CLK`` comes from anything but ``scan_en`` or the clock port through
+buffers and pairs of inverters, or whose ``D`` is not on a tie-low cell.
+Repair builds the ``scan_en`` tree with pairs of inverters, which is why
+they are passed. The check was seen to fail on damaged copies of the
+routed partitions (record "Floorplan check on a damaged database", section
+Spare cells), and ``make floorplan-fault`` repeats that run.
+
 Clock tree
 ----------
 
