@@ -44,6 +44,8 @@ set scan_skip {}
 set spare_pitch 15.0
 set spare_reach 13.0
 set spare_clock clk
+set spare_cover_rows 0
+set spare_extra_limit 40
 set spare_cells {
   tiehi TIEHIx1 tielo TIELOx1 inverter0 INVx1 inverter1 INVx1 nand2 NAND2x1 nor2 NOR2x1
   aoi21 AOI21x1 oai21 OAI21x1 xor2 XOR2x1 buffer BUFx2 flop SDFHx1

@@ -71,5 +71,11 @@ set scan_chains {clk {72 77} ring_clk {78 78}}
 set cts_layers M4-M7
 set route_layers M2-M7
 
+# spare cells: placement adds most of the top's cells after the spare stage,
+# the port buffers in the south band and repair buffers in the north band and
+# the channels, so every free row is covered as logic is
+set spare_cover_rows 1
+set spare_extra_limit 200
+
 # placement: the port buffers have a band of their own along the south edge
 set port_buffer_band 0

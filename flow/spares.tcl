@@ -119,9 +119,10 @@ set clusters {}
 
 # One cluster in a row, cells abutted. Inputs of NAND2 and AOI21 are tied
 # high and all others low, so that every spare output is at a fixed level.
-proc place_cluster {name x y} {
+proc place_cluster {name x y {empty_vt ""}} {
   global block db spare_cells clock_net scan_enable clusters
   set vt [local_vt $x $y]
+  if {$vt eq ""} { set vt $empty_vt }
   if {$vt eq ""} { return 0 }
   set masters {}
   set width 0
@@ -209,29 +210,57 @@ proc on_rows {x y} {
   }
   return 0
 }
-set reachable [lmap inst $logic {
+set points [lmap inst $logic {
   lassign [centre $inst] x y
   if {[in_macro $x $y] || ![on_rows $x $y]} continue
   list $x $y
 }]
+
+# Where placement adds most of a level's cells later, as the top's port and
+# repair buffers, the free rows count as logic too, sampled every fifth row.
+if {$spare_cover_rows} {
+  set step [expr {round(3.0 * $dbu)}]
+  set index 0
+  foreach entry [lsort -integer -index 2 $rows] {
+    lassign $entry row left bottom right top
+    if {[incr index] % 5} continue
+    for {set x [expr {$left + $step / 2}]} {$x < $right} {incr x $step} { lappend points [list $x [expr {($bottom + $top) / 2}]] }
+  }
+}
+
+# each point's distance to its nearest cluster, brought up to date as
+# clusters are added
+set distances [lmap place $points { nearest {*}$place }]
 set added 0
+set unreachable 0
 while {1} {
   set worst 0
-  set worst_place {}
-  foreach place $reachable {
-    set distance [nearest {*}$place]
-    if {$distance > $worst} { set worst $distance; set worst_place $place }
+  set worst_index -1
+  set index 0
+  foreach distance $distances {
+    if {$distance > $worst} { set worst $distance; set worst_index $index }
+    incr index
   }
   if {$worst <= $reach} break
-  if {$added >= 40} { error "spare cells: logic still [expr {$worst / double($dbu)}] um from a cluster" }
-  lassign $worst_place x y
-  if {![place_cluster spare_extra_$added $x $y]} { error "spare cells: no room near $worst_place" }
+  if {$added >= $spare_extra_limit} { error "spare cells: logic still [expr {$worst / double($dbu)}] um from a cluster" }
+  lassign [lindex $points $worst_index] x y
+  if {![place_cluster spare_extra_$added $x $y R]} {
+    lset distances $worst_index -1
+    incr unreachable
+    continue
+  }
   incr added
+  lassign [lindex $clusters end] name cluster_x cluster_y
+  set distances [lmap place $points distance $distances {
+    if {$distance < 0} { set distance } else { expr {min($distance, hypot($cluster_x - [lindex $place 0], $cluster_y - [lindex $place 1]))} }
+  }]
+  if {[lindex $distances $worst_index] > $reach} { lset distances $worst_index -1; incr unreachable }
 }
+set worst [tcl::mathfunc::max 0 {*}$distances]
 
 global_connect
 set count 0
 foreach inst [$block getInsts] { if {[is_spare $inst]} { incr count } }
-puts [format "spare cells: %d clusters (%d on the %.1f um grid, %d grid points skipped, %d added), %d cells, farthest logic %.2f um" \
-  [llength $clusters] $on_grid $spare_pitch $skipped $added $count [expr {$worst / double($dbu)}]]
+puts [format "spare cells: %d clusters (%d on the %.1f um grid, %d grid points skipped, %d added), %d cells, farthest point %.2f um, %d points out of reach" \
+  [llength $clusters] $on_grid $spare_pitch $skipped $added $count [expr {$worst / double($dbu)}] $unreachable]
 save_stage
