@@ -1104,11 +1104,33 @@ module rts_slice_tb;
     $finish;
   endtask
 
+  // the guard's cost to the merge, counted by the reference model
+  typedef struct {
+    longint fires;
+    longint stop_cycles;
+    longint hold_cycles;
+  } guard_count_t;
+
+  function automatic guard_count_t guard_count();
+    guard_count_t count;
+    count.fires = model.guard_fires;
+    count.stop_cycles = model.guard_stop_cycles;
+    count.hold_cycles = model.guard_hold_cycles;
+    return count;
+  endfunction
+
+  function automatic void print_guard_count(string prefix, guard_count_t first, guard_count_t last);
+    $display("FIGURE %sguard_fires %0d", prefix, last.fires - first.fires);
+    $display("FIGURE %sguard_stop_cycles %0d", prefix, last.stop_cycles - first.stop_cycles);
+    $display("FIGURE %sguard_hold_cycles %0d", prefix, last.hold_cycles - first.hold_cycles);
+  endfunction
+
   // frame mix: 4 to 8 buffers a frame, uniform (6 on average), fragments
   // of one frame back-to-back on every port
   task automatic test_workload();
     longint start_cycle;
     longint start_count;
+    guard_count_t start_guard;
     $display("frame mix: 4 to 8 buffers a frame, uniform, back-to-back fragments on all four ports");
     begin_ticks(3, 1000);
     traffic_stop = 0;
@@ -1130,8 +1152,10 @@ module rts_slice_tb;
     wait_cycles(200);
     start_cycle = cycle;
     start_count = frags_counted;
+    start_guard = guard_count();
     wait_cycles(4000);
     $display("FIGURE frags_per_cycle %0.4f", real'(frags_counted - start_count) / real'(cycle - start_cycle));
+    print_guard_count("", start_guard, guard_count());
     traffic_stop = 1;
     while (running > 0) @(posedge clk);
   endtask
@@ -1565,7 +1589,7 @@ module rts_slice_tb;
         if (model.in_count[model.guard_port] != 0) takeovers_held_out++;
       end
       takeover_due = model.guard_on && model.guard_armed && model.wb_valid && model.wb_entry == model.guard_entry
-                     && model.cand_valid && model.wait_count == 3'd7;
+                     && model.cand_valid;
       takeover_entry = model.guard_entry;
     end
   end
@@ -2483,6 +2507,7 @@ module rts_slice_tb;
   localparam int FRAMER_STAGED = 2;
 
   bit     distinct_stop;
+  bit     frame_load;
   longint framer_short;
 
   // sweep work by the controller's tick, from the reference model
@@ -2501,6 +2526,8 @@ module rts_slice_tb;
   longint offered_at_tick[int];
   int     backlog_at_end[int];
   int     backlog_at_tick[int];
+  guard_count_t guard_at_end[int];
+  guard_count_t guard_at_tick[int];
   int     ticks_overrun;
   int     ticks_lost;
   int     lateness_max;
@@ -2529,6 +2556,7 @@ module rts_slice_tb;
         frags_at_end[model.tick_now] = frags_counted;
         offered_at_end[model.tick_now] = frags_offered;
         backlog_at_end[model.tick_now] = framer_backlog();
+        guard_at_end[model.tick_now] = guard_count();
         work_busy = 0;
       end
 
@@ -2540,6 +2568,7 @@ module rts_slice_tb;
         frags_at_tick[tick_now] = frags_counted;
         offered_at_tick[tick_now] = frags_offered;
         backlog_at_tick[tick_now] = framer_backlog();
+        guard_at_tick[tick_now] = guard_count();
       end
     end
   end
@@ -2829,18 +2858,58 @@ module rts_slice_tb;
         n++;
       end
 
-      // stage
-      while (framer_line[port].size() > 0 && port_queue[port].size() < FRAMER_STAGED) begin
-        frag_t f;
-        logic [11:0] b;
-        if (pool[bank_of_port(port)].size() == 0) begin
-          framer_short++;
-          break;
-        end
-        f = framer_line[port].pop_front();
-        take_buffer(bank_of_port(port), b);
-        queue_frag(port, f.context_id, b, f.length, f.first, f.last, f.error, 0);
+      stage_framer(port);
+      @(posedge clk);
+    end
+    running--;
+  endtask
+
+  task automatic stage_framer(int port);
+    while (framer_line[port].size() > 0 && port_queue[port].size() < FRAMER_STAGED) begin
+      frag_t f;
+      logic [11:0] b;
+      if (pool[bank_of_port(port)].size() == 0) begin
+        framer_short++;
+        break;
       end
+      f = framer_line[port].pop_front();
+      take_buffer(bank_of_port(port), b);
+      queue_frag(port, f.context_id, b, f.length, f.first, f.last, f.error, 0);
+    end
+  endtask
+
+  // The same framers with frames of FRAME_LOAD_FRAGMENTS fragments, each
+  // frame's fragments in a row on one context, so that each fragment takes
+  // over the entry of the one before it and the lock table stays mostly
+  // free. A stop lets the frame in progress end.
+  localparam int FRAME_LOAD_FRAGMENTS = 8;
+
+  task automatic frame_feed(int port);
+    int stride;
+    int credit;
+    int n;
+    int position;
+    running++;
+    stride = 61 + 36 * port;
+    credit = 0;
+    n = 0;
+    position = 0;
+    while (!distinct_stop || position != 0 || framer_line[port].size() > 0) begin
+      credit += 99;
+      if (credit >= 400 && (!distinct_stop || position != 0)) begin
+        frag_t f;
+        credit -= 400;
+        f.context_id = (n * stride) % ROTATION;
+        f.length = 64;
+        f.first = position == 0;
+        f.last = position == FRAME_LOAD_FRAGMENTS - 1;
+        f.error = 0;
+        framer_line[port].push_back(f);
+        frags_offered++;
+        position = f.last ? 0 : position + 1;
+        if (f.last) n++;
+      end
+      stage_framer(port);
       @(posedge clk);
     end
     running--;
@@ -2866,6 +2935,8 @@ module rts_slice_tb;
     offered_at_tick.delete();
     backlog_at_end.delete();
     backlog_at_tick.delete();
+    guard_at_end.delete();
+    guard_at_tick.delete();
     framer_short = 0;
     visit_report = $test$plusargs("visit_report");
     clear_visit_report();
@@ -2881,7 +2952,8 @@ module rts_slice_tb;
     for (int q = 0; q < PORTS; q++)
       fork
         automatic int port = q;
-        distinct_feed(port);
+        if (frame_load) frame_feed(port);
+        else distinct_feed(port);
       join_none
   endtask
 
@@ -2939,6 +3011,7 @@ module rts_slice_tb;
                real'(work_cycles));
       $display("FIGURE scan_tick_backlog_start %0d", backlog_at_tick[work_tick]);
       $display("FIGURE scan_tick_backlog_end %0d", backlog_at_end[work_tick]);
+      print_guard_count("scan_tick_", guard_at_tick[work_tick], guard_at_end[work_tick]);
     end
     if (frags_at_tick.exists(work_tick + 1)) begin
       interval_cycles = tick_cycle[work_tick + 1] - tick_cycle[work_tick];
@@ -2983,6 +3056,14 @@ module rts_slice_tb;
     write_timeout(2);
     wait_ticks(1);
     end_load();
+  endtask
+
+  // the scan tick of distinct_load under frames of several fragments on one
+  // context, where entries do not bind
+  task automatic test_takeover_load();
+    frame_load = 1;
+    test_distinct_load();
+    frame_load = 0;
   endtask
 
   // Under a timeout of 511 every frame opened in ticks 1 to 3 files in
@@ -3030,6 +3111,7 @@ module rts_slice_tb;
       "yield_stream": test_yield_stream();
       "first_meets_expiry": test_first_meets_expiry();
       "distinct_load": test_distinct_load();
+      "takeover_load": test_takeover_load();
       "cascade_load": test_cascade_load();
       "guard_takeover": test_guard_takeover();
       default: fail($sformatf("no test named %s", name));
@@ -3069,6 +3151,7 @@ module rts_slice_tb;
     string names[$];
     cycle = 0;
     running = 0;
+    frame_load = 0;
     errors = 0;
     epoch = 0;
     reg_ids = 0;

@@ -184,6 +184,11 @@ module rts_slice_model #(
   logic        guard_armed;
   int          guard_entry;
 
+  // merge cycles that the guard costs the arrivals, read by the benches
+  longint      guard_fires = 0;
+  longint      guard_stop_cycles = 0;
+  longint      guard_hold_cycles = 0;
+
   // wheel unit
   logic [9:0]  pq_key [PUSH_DEPTH];
   int          pq_entry [PUSH_DEPTH];
@@ -297,6 +302,7 @@ module rts_slice_model #(
     logic [1:0]  pick_port;
     desc_t       pick_desc;
     logic        wrong_bank;
+    logic        takeable;
     logic [3:0]  pop;
 
     logic [9:0]  a_key;
@@ -509,6 +515,7 @@ module rts_slice_model #(
       picked = 1'b0;
       pick_port = '0;
       pop = '0;
+      takeable = 1'b0;
       for (int i = 0; i < 4; i++) begin
         logic [1:0] q;
         logic       eligible;
@@ -524,6 +531,10 @@ module rts_slice_model #(
           picked = 1'b1;
           pick_port = q;
         end
+        if ((in_count[q] != 0) && !(s2_valid && (s2_port == q)) && !held_out && merge_open && credit
+            && (in_buf[q][in_rd[q]].buffer[11:9] == {slice_id[0], q})) begin
+          takeable = 1'b1;
+        end
       end
       pick_desc = in_buf[pick_port][in_rd[pick_port]];
       wrong_bank = pick_desc.buffer[11:9] != {slice_id[0], pick_port};
@@ -538,6 +549,16 @@ module rts_slice_model #(
       n_counter[1] = n_counter[1] + 32'(wrong_q);
       s2_port <= pick_port;
       s2_desc <= pick_desc;
+
+      // A cycle counts as lost when the guard is on, the merge loads no
+      // claim, and without the guard some port could have been taken.
+      if (guard_on && takeable && !(picked && !wrong_bank && guard_armed)) begin
+        if (!guard_armed) begin
+          guard_stop_cycles <= guard_stop_cycles + 1;
+        end else begin
+          guard_hold_cycles <= guard_hold_cycles + 1;
+        end
+      end
 
       // claim
       a_key = {s2_port, s2_desc.frame_context};
@@ -1051,6 +1072,7 @@ module rts_slice_model #(
         wait_count <= '0;
       end
       if (guard_fire) begin
+        guard_fires <= guard_fires + 1;
         guard_on <= 1'b1;
         guard_port <= cand_key[9:8];
         guard_armed <= 1'b0;
