@@ -170,3 +170,4 @@ FORCE:
 include eco/eco.mk
 include eco/layout.mk
 include eco/revision.mk
+include eco/guard.mk
