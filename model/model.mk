@@ -66,6 +66,23 @@ $(eval $(call model_run,slice_revised_bound_contexts_short,slice_pipe,4,$(bound_
 $(eval $(call model_run,slice_base_bound_load_short,slice_pipe,4,$(bound_failure),$(bound_load) WAIT_BOUND=13))
 $(eval $(call model_run,slice_revised_bound_load_short,slice_pipe,4,$(bound_failure),$(bound_load) REVISED=true WAIT_BOUND=13))
 
+# Release 1.2's metal-only change: the guard fires in the candidate's fourth
+# cycle of waiting. The same three kinds of run, and the short runs below
+# each bound, under both policies.
+guard4 = $(subst PATIENCE=8,PATIENCE=4,$(1))
+$(eval $(call model_run,slice_base_guard4_ports,slice_pipe,4,pass,$(call guard4,$(bound_ports)) WAIT_BOUND=9))
+$(eval $(call model_run,slice_revised_guard4_ports,slice_pipe,4,pass,$(call guard4,$(bound_ports)) REVISED=true WAIT_BOUND=9))
+$(eval $(call model_run,slice_base_guard4_contexts,slice_pipe,4,pass,$(call guard4,$(bound_contexts)) WAIT_BOUND=10))
+$(eval $(call model_run,slice_revised_guard4_contexts,slice_pipe,4,pass,$(call guard4,$(bound_contexts)) REVISED=true WAIT_BOUND=10))
+$(eval $(call model_run,slice_base_guard4_load,slice_pipe,4,pass,$(call guard4,$(bound_load)) WAIT_BOUND=10))
+$(eval $(call model_run,slice_revised_guard4_load,slice_pipe,4,pass,$(call guard4,$(bound_load)) REVISED=true WAIT_BOUND=10))
+$(eval $(call model_run,slice_base_guard4_ports_short,slice_pipe,4,$(bound_failure),$(call guard4,$(bound_ports)) WAIT_BOUND=8))
+$(eval $(call model_run,slice_revised_guard4_ports_short,slice_pipe,4,$(bound_failure),$(call guard4,$(bound_ports)) REVISED=true WAIT_BOUND=8))
+$(eval $(call model_run,slice_base_guard4_contexts_short,slice_pipe,4,$(bound_failure),$(call guard4,$(bound_contexts)) WAIT_BOUND=9))
+$(eval $(call model_run,slice_revised_guard4_contexts_short,slice_pipe,4,$(bound_failure),$(call guard4,$(bound_contexts)) REVISED=true WAIT_BOUND=9))
+$(eval $(call model_run,slice_base_guard4_load_short,slice_pipe,4,$(bound_failure),$(call guard4,$(bound_load)) WAIT_BOUND=9))
+$(eval $(call model_run,slice_revised_guard4_load_short,slice_pipe,4,$(bound_failure),$(call guard4,$(bound_load)) REVISED=true WAIT_BOUND=9))
+
 # Release 1.0.1 held out only the candidate's port, let no guard fire while
 # another was armed and wrote back in turn. Its candidate waits without bound
 # in the load runs, where no claim ever issues once port 1 keeps both entries.
