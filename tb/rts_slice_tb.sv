@@ -1125,6 +1125,28 @@ module rts_slice_tb;
     $display("FIGURE %sguard_hold_cycles %0d", prefix, last.hold_cycles - first.hold_cycles);
   endfunction
 
+  // The length of each guard's stop, from the first cycle after the guard
+  // fires to the cycle of its claim, and the candidate's waiting cycles when
+  // it fired. The wait count saturates at 7, so the count is taken in the
+  // cycle in which the guard fires, before it moves on.
+  int     stop_lengths[$];
+  int     stop_fired_after[$];
+  int     stop_running;
+  int     stop_prior_wait;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stop_running = 0;
+    end else if (model.guard_on && !model.guard_armed) begin
+      if (stop_running == 0) stop_fired_after.push_back(stop_prior_wait + 1);
+      stop_running++;
+    end else if (stop_running > 0) begin
+      stop_lengths.push_back(stop_running);
+      stop_running = 0;
+    end
+    stop_prior_wait = model.wait_count;
+  end
+
   // frame mix: 4 to 8 buffers a frame, uniform (6 on average), fragments
   // of one frame back-to-back on every port
   task automatic test_workload();
@@ -2426,6 +2448,52 @@ module rts_slice_tb;
     if (revised) expect_taken(OUT_RCL, rcl_word(frags[frags.size() - 4].buffer, b, 4), t + 4, "frame met three times");
   endtask
 
+  // The walk's candidate finds its key in an entry that port 0's frame keeps
+  // taking over, one fragment every other cycle, so the guard fires. The
+  // fragment merged in the firing cycle takes the entry over once more, and
+  // the claim issues in the sixth cycle of the stop: the fragment's claim,
+  // read, update and result, the write-back in the result cycle's next
+  // cycle, then the sweep's claim. The stream starts one cycle later in the
+  // second round, so that the case does not rest on one phase of the port
+  // against the firing cycle. The frame's deadline is the visit's tick, so
+  // the visit expires it and the stream's later fragments are orphans.
+  task automatic test_guard_held_key();
+    int lead;
+    longint meet;
+    int first_stop;
+    int longest;
+    bit met;
+    begin_ticks(1, 300);
+    sweep_lead(0, 20, lead);
+    met = 0;
+    for (int round = 0; round < 2; round++) begin
+      int key;
+      key = 40 + round;
+      wait_into_tick(20);
+      send(0, key, 64, 1, 0, 0);
+      wait_ports();
+      wait_ticks(1);
+      meet = tick_cycle[$] + lead;
+      while (cycle < meet - 24 + round) @(posedge clk);
+      first_stop = stop_lengths.size();
+      for (int n = 0; n < 30; n++) send(0, key, 64, 0, 0, 0);
+      send(0, key, 64, 0, 1, 0);
+      wait_ports();
+      wait_into_tick(250);
+      if (sweep_claimed_at[key] == 0) fail($sformatf("round %0d: context %0d was not visited", round, key));
+      if (stop_lengths.size() == first_stop) fail($sformatf("round %0d: no guard fired", round));
+      longest = 0;
+      for (int i = first_stop; i < stop_lengths.size(); i++) begin
+        $display("round %0d: guard fired after %0d cycles, stop of %0d cycles", round, stop_fired_after[i],
+                 stop_lengths[i]);
+        if (stop_lengths[i] > longest) longest = stop_lengths[i];
+      end
+      if (longest > 6) fail($sformatf("round %0d: a stop of %0d cycles, limit 6", round, longest));
+      if (longest == 6) met = 1;
+    end
+    if (!met) fail("no round had a fragment merged in the guard's firing cycle");
+  endtask
+
   // A first fragment on a due frame is claimed one cycle before, in, and one
   // and two cycles after the sweep's claim of the expiring visit, and is
   // accepted before the frame's splice is taken. Only RETURNED and EXPIRED
@@ -3031,6 +3099,7 @@ module rts_slice_tb;
     $display("FIGURE expiry_lateness_ticks %0d", lateness_max);
     $display("collisions in the load: %0d", collisions_seen);
     if (visit_report) print_visit_report(interval);
+    check_stop_lengths();
 
     // a tick's work ends before the next tick, and each frame expires in the
     // tick of its deadline
@@ -3043,6 +3112,24 @@ module rts_slice_tb;
       if (taken_tick(OUT_RCL, rcl_word(abandoned[q], abandoned[q], 1)) == work_tick) on_time++;
     if (on_time != PORTS) fail($sformatf("%0d of %0d frames due in tick %0d expired in it", on_time, PORTS, work_tick));
   endtask
+
+  // The stop of a guard that fires after G waiting cycles lasts at most
+  // max(G + 9, 16) - G + 1 cycles while the output queues drain (slice
+  // chapter, section Minimum tick interval): 10 at G = 8 and 13 at G = 4.
+  function automatic void check_stop_lengths();
+    int longest;
+    int limit;
+    longest = 0;
+    foreach (stop_lengths[i]) begin
+      limit = (stop_fired_after[i] + 9 > 16 ? stop_fired_after[i] + 9 : 16) - stop_fired_after[i] + 1;
+      if (stop_lengths[i] > longest) longest = stop_lengths[i];
+      if (stop_lengths[i] > limit)
+        fail($sformatf("a guard fired after %0d cycles stopped the merge for %0d cycles, limit %0d",
+                       stop_fired_after[i], stop_lengths[i], limit));
+    end
+    $display("FIGURE guard_stops %0d", stop_lengths.size());
+    $display("FIGURE guard_stop_longest %0d", longest);
+  endfunction
 
   // Ticks 1 to 3 find nothing to walk, so they come 1,200 cycles apart. The
   // frames opened in tick 1 under a timeout of 3 fill slot 4, and the timeout
@@ -3109,6 +3196,7 @@ module rts_slice_tb;
       "yield_lowered_timeout": test_yield_lowered_timeout();
       "yield_reset": test_yield_reset();
       "yield_stream": test_yield_stream();
+      "guard_held_key": test_guard_held_key();
       "first_meets_expiry": test_first_meets_expiry();
       "distinct_load": test_distinct_load();
       "takeover_load": test_takeover_load();
@@ -3132,6 +3220,8 @@ module rts_slice_tb;
     status_access_at.delete();
     model_swept.delete();
     taken_log.delete();
+    stop_lengths.delete();
+    stop_fired_after.delete();
   endfunction
 
   // Several cases, named by a list such as +test=reopen,yield_at_tick, run
