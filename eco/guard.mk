@@ -66,7 +66,7 @@ $(GUARD_TRIALS)/$(1)/$(4): $(GUARD_TRIALS)/$(1)/$(2)/$(3)/src/done
 endef
 
 # the eco-entries set with the latency case and the guard's load case
-GUARD_CASES := $(sort $(ECO_ENTRIES_RUNS) latency takeover_load)
+GUARD_CASES := $(sort $(ECO_ENTRIES_RUNS) latency takeover_load guard_held_key)
 
 $(foreach variant,$(GUARD_VARIANTS),$(foreach policy,$(GUARD_POLICIES),$(foreach entries,$(SWEEP_LOAD_ENTRIES), \
   $(eval $(call guard_point,$(variant),$(policy),$(entries))))))
@@ -99,7 +99,7 @@ guard-throughput: $(call guard_logs,guard,workload latency)
 	done; exit $$status
 
 guard-entries: $(call guard_logs,guard,$(ECO_ENTRIES_RUNS))
-	@$(call guard_table,$^,frags_per_cycle)
+	@$(call guard_table,$^,)
 	@status=0; for log in $^; do tail -n 20 $$log | grep -q '^BENCH PASS' || status=1; done; exit $$status
 
 # Review row R38: the merge cycles that guards cost, before and after the
@@ -113,7 +113,14 @@ guard-cost: $(foreach variant,$(GUARD_VARIANTS),$(call guard_logs,$(variant),wor
 	  grep -q '^FIGURE \(scan_tick_\)\?guard_stop_cycles ' $$log || status=1; \
 	done; exit $$status
 
-.PHONY: guard-throughput guard-entries guard-cost
+# The pipeline model's counterexample at the guard's bound, as a bench case,
+# on the RTL as it is and on the patched copies
+guard-held-key: $(foreach variant,$(GUARD_VARIANTS),$(call guard_logs,$(variant),guard_held_key))
+	@for log in $^; do printf '%s: %s: %s\n' $$log "$$(grep -h '^round' $$log | tr '\n' ' ')" \
+	  "$$(tail -n 20 $$log | grep -h '^BENCH' | tail -n 1)"; done
+	@status=0; for log in $^; do tail -n 20 $$log | grep -q '^BENCH PASS' || status=1; done; exit $$status
+
+.PHONY: guard-throughput guard-entries guard-cost guard-held-key
 
 # make sweep-load and make cascade-load on the patched copies, judged by the
 # same check
