@@ -200,7 +200,7 @@ reduction.
 A lost collision counts toward the starvation guard like any other cycle in
 which the candidate is loaded and its claim is not issued. Fragments that keep
 meeting the sweep's retries are therefore held out by the guard once the
-candidate has gone 8 cycles without a claim. A frame whose visit yields in
+candidate has gone 4 cycles without a claim. A frame whose visit yields in
 several ticks is postponed by one tick each time. Nothing bounds the number
 of such ticks but the traffic, and each one sets ``STATUS.sweep_yield``.
 
@@ -491,8 +491,8 @@ Starvation guard
 ~~~~~~~~~~~~~~~~
 
 A cycle counts as waiting when the sweep candidate is loaded and its claim is
-not issued, whatever the cause. When the candidate has waited for 8
-consecutive cycles, the guard is set at the end of the eighth, and from the
+not issued, whatever the cause. When the candidate has waited for 4
+consecutive cycles, the guard is set at the end of the fourth, and from the
 next cycle the merge holds the candidate's port out.
 
 The guard first stops arrivals at the merge. From the cycle after the guard
@@ -506,7 +506,7 @@ lanes. The claim issued under the guard is recorded as the guard's entry.
 From the cycle after the claim only the candidate's port is held out, until
 that entry has been released, and the guard is then cleared.
 
-A later candidate that has waited for 8 cycles sets the guard again while
+A later candidate that has waited for 4 cycles sets the guard again while
 the earlier guard holds its port out after its claim. The new guard takes
 over with its port and, once its claim issues, its entry, and the earlier
 entry is no longer watched. When the earlier entry is released in the cycle
@@ -519,6 +519,18 @@ The guard is kept in registers (``guard_on``, ``guard_armed``,
 the valid bit of the claim register. The merge's eligibility, whose path
 through the round-robin pick to the claim descriptor has little slack, and
 the lock claim are not changed.
+
+The wait of 4 cycles is release 1.2's metal-only change. The RTL of the
+base-layer spin sets the guard after 8 cycles, and the change rewires only
+the compare that sets it, from a count of 7 to a count of 3, with spare
+cells.
+The count ``wait_count`` still runs up to 7 and stops there. A stop lasts
+until its own candidate claims, and the claim clears the count, so every
+later candidate reaches 3 with no stop on, and the compare for equality
+sets the guard as a compare for 3 or more would. The change is a patch that
+the build applies to copies of the RTL and of the reference model for both
+revisions (``make guard-rtl``). Section Minimum tick interval gives the
+bound on a tick's work under both waits.
 
 Lowered timeout
 ~~~~~~~~~~~~~~~
@@ -557,10 +569,9 @@ only while they do not wait.
 The table gives the terms of the longest wait, which comes with a full
 table, as under fragments on distinct contexts that need a new entry each.
 Cycle ``c`` is the first in which the candidate is loaded, and ``rcl_*`` is
-taken to be ready, so that the splice queue stays below its limit. The push
-queue holds at most 8 pushes after the sweep's last claim, and the wheel
-unit takes at most 3 cycles for each, so the queue is back within its limit
-by ``c + 12`` and does not lengthen the wait.
+taken to be ready, so that the splice queue stays below its limit. The guard
+is the one of 4 cycles, and the push queue is taken to have room until the
+paragraph after the table.
 
 .. list-table::
    :header-rows: 1
@@ -568,141 +579,171 @@ by ``c + 12`` and does not lengthen the wait.
    * - cycles
      - term
      - what happens
-   * - 8 (``c`` to ``c + 7``)
+   * - 4 (``c`` to ``c + 3``)
      - guard delay
      - the candidate waits, and the starvation guard is set at the end of
-       the eighth cycle
-   * - 1 (``c + 8``)
+       the fourth cycle
+   * - 1 (``c + 4``)
      - guard register
-     - the merge's pick of ``c + 8`` stays in its buffer, but the arrival
-       picked in ``c + 7`` is in the claim register. It may use up the
+     - the merge's pick of ``c + 4`` stays in its buffer, but the arrival
+       picked in ``c + 3`` is in the claim register. It may use up the
        arrival's free entry, or take over the entry that the engine picked
-       in ``c + 7``, which is then not released. The engine's pick in
-       ``c + 8`` leaves the arrival's port out.
-   * - 2 (``c + 9``, ``c + 10``)
+       in ``c + 3``, which is then not released. The engine's pick in
+       ``c + 4`` leaves the arrival's port out.
+   * - 2 (``c + 5``, ``c + 6``)
      - write-backs before the sweep's free entry
-     - from ``c + 9`` no arrival claims, and the sweep makes no attempt
+     - from ``c + 5`` no arrival claims, and the sweep makes no attempt
        without a free entry, so no port is left out and the engine releases
-       an entry in ``c + 10`` and another in ``c + 11``. The arrival's empty
+       an entry in ``c + 6`` and another in ``c + 7``. The arrival's empty
        free-entry register takes a single free entry first, so the first
        release refills it and the second becomes the sweep's.
-   * - 2 (``c + 11``, ``c + 12``)
+   * - 2 (``c + 7``, ``c + 8``)
      - free-entry reload
      - an entry released in cycle ``t`` can be claimed from ``t + 2``, so the
-       sweep's first attempt comes in ``c + 13``
-   * - 4 (``c + 13`` to ``c + 16``)
+       sweep's first attempt comes in ``c + 9``
+   * - 4 (``c + 9`` to ``c + 12``)
      - held key written back first
      - only a claim attempt, which needs the sweep's free entry, finds the
-       key held. The wait mask takes the entry at the end of ``c + 13`` and
-       the held flag is set from ``c + 14``. The pick of ``c + 14`` still
+       key held. The wait mask takes the entry at the end of ``c + 9`` and
+       the held flag is set from ``c + 10``. The pick of ``c + 10`` still
        follows the round robin and may take another entry, and it loads the
-       wait mask into the round-robin mask. The pick of ``c + 15`` takes the
-       held entry, which is written and released in ``c + 16``, and the
-       claim issues in ``c + 17``.
+       wait mask into the round-robin mask. The pick of ``c + 11`` takes the
+       held entry, which is written and released in ``c + 12``, and the
+       claim issues in ``c + 13``.
 
-A visit therefore waits at most 17 cycles, and at most 13 when its key is not
-held. The held entry is ready in ``c + 15``, because no arrival claims after
-``c + 8``, the entry written in ``c + 15`` is the one picked in ``c + 14``,
-and a held candidate makes no attempt, so its port is not left out. An
-arrival holds its entry in cycles 3 and 4, so an entry that the arrival of
-``c + 8`` claims or takes over is ready from ``c + 11`` and its busy time
-adds nothing. While the sweep has no free entry, at least
-``LOCK_ENTRIES - 2`` entries are valid, and at most 11 of them are not
-ready: two arrivals in cycles 3 and 4, the entry being written and eight
+A visit therefore waits at most 13 cycles while the push queue has room, and
+at most 9 when its key is not held. The held entry is ready in ``c + 11``,
+because no arrival claims after ``c + 4``, the entry written in ``c + 11``
+is the one picked in ``c + 10``, and a held candidate makes no attempt, so
+its port is not left out. An arrival holds its entry in cycles 3 and 4, so
+an entry that the arrival of ``c + 4`` claims or takes over is ready from
+``c + 7`` and its busy time adds nothing. While the sweep has no free entry,
+at least ``LOCK_ENTRIES - 2`` entries are valid, and at most 11 of them are
+not ready: two arrivals in cycles 3 and 4, the entry being written and eight
 entries waiting for a wheel link, one for each entry of the push queue. The
-engine therefore finds a ready entry in every cycle from ``c + 9`` at any
+engine therefore finds a ready entry in every cycle from ``c + 5`` at any
 size of 14 or more, and the size enters the bound nowhere else. Without the
 held key's priority the engine would reach the held entry only after a pass
 over the valid entries, about 77 cycles at 80 entries (run record The sweep
 under a load on distinct contexts at three table sizes, section Why the
 larger tables leave more cycles without a claim).
 
-The longest wait needs no release in cycles ``c + 7`` to ``c + 9``. That
-happens only when the arrivals of ``c + 7`` and ``c + 8`` take over the
+The push queue can put the first attempt off. A claim is attempted only
+while the queue holds at most 4 pushes, so at most 8 pushes are queued after
+the sweep's last claim, and the wheel unit takes at most 3 cycles for each,
+so the queue is back within its limit by ``c + 12`` when the candidate is
+loaded at once. With the guard of 8 cycles the first attempt came after
+that, in ``c + 13``, and the queue did not enter the bound. With the guard of
+4 the first attempt can come in ``c + 12`` instead of ``c + 9``, and with a
+held key the claim then issues in ``c + 16``. A candidate whose cursor first
+waits ``k`` cycles for its link follows a claim ``k`` cycles earlier, so its
+queue has room by ``c + 12 - k``. In the scan the queue is empty, because the
+walk ends only with the queue empty and a scan visit pushes nothing.
+
+The longest wait needs no release in cycles ``c + 3`` to ``c + 5``. That
+happens only when the arrivals of ``c + 3`` and ``c + 4`` take over the
 entries just picked, or when every ready entry belongs to the port in the
 claim register. When the engine releases an entry in every cycle, the sweep
-has its free entry by ``c + 10``, and a visit waits at most 10 cycles, or 14
+has its free entry by ``c + 6``, and a visit waits at most 6 cycles, or 10
 with a held key. Under the revised policy a lost collision needs the sweep's
-free entry, and the last one comes in ``c + 8``, when the arrival claims a
-new entry. The attempt of ``c + 9`` finds that entry, which is busy in
-``c + 9`` and ``c + 10``. The engine picks it in ``c + 11``, or in ``c + 12``
-when no write-back in ``c + 10`` loaded the wait mask, so a visit that loses
-a collision waits at most 14 cycles.
+free entry, and the last one comes in ``c + 4``, when the arrival claims a
+new entry. The attempt of ``c + 5`` finds that entry, which is busy in
+``c + 5`` and ``c + 6``. The engine picks it in ``c + 7``, or in ``c + 8``
+when no write-back in ``c + 6`` loaded the wait mask, so a visit that loses
+a collision waits at most 10 cycles. The queue had room for the attempt
+that collided and takes no push before the claim, so it adds nothing here.
 
-The guard's stop lasts from ``c + 8`` to the claim, at most 10 cycles, and
-the claim register stays empty for as many cycles from ``c + 9``.
+The guard's stop lasts from ``c + 4`` to the claim, at most 10 cycles, or 13
+when the push queue puts the first attempt off, and the claim register stays
+empty for as many cycles from ``c + 5``.
 
-The slice pipeline model has one port and two entries (chapter Protocol
-models), so it cannot show how long a pass of the write-back engine over a
-full table lasts, and the bound is derived here instead. The model checks a
-bound on the candidate's wait at its own size under both policies.
+The slice pipeline model has two entries (chapter Protocol models), so it
+cannot show how long a pass of the write-back engine over a full table
+lasts, and the bound is derived here instead. The model checks a bound on
+the candidate's wait at its own size under both policies.
 
 A visit takes its claim cycle on top of its wait. In the scan each cursor
-moves on at once, so a visit takes at most 18 cycles. In the cascade and the
-walk a visit on a single list adds the cursor's 3 cycles and takes at most
-21. The cascade and the walk make at most 1,024 visits between them, and the
-scan 1,024. The controller adds fewer than 100 cycles: 9 from the tick to the
-first read of a slot, 3 to read and set up each slot and load its first
-candidate, at the end of the cascade and of the walk the last visit's stages
-S3 to S5 and at most 8 pushes of 3 cycles, and 7 at the start and end of the
-scan. The work of a tick is therefore at most
-1,024 x 21 + 1,024 x 18 + 100 = 40,036 cycles at every size from 24 to 80.
+moves on at once, so a visit takes at most 13 + 1 = 14 cycles. In the
+cascade and the walk a visit whose cursor waits ``k`` cycles, at most 3,
+waits at most 13 cycles when the queue has room and ``16 - k`` when the
+queue puts the attempt off. With its claim cycle it takes at most
+``k + 1 + max(13, 16 - k)`` = 17 cycles, on a single list (``k`` = 3) as
+behind a full queue (``k`` = 0). The cascade and the walk make at most 1,024
+visits between them, and the scan 1,024. The controller adds fewer than 100
+cycles: 9 from the tick to the first read of a slot, 3 to read and set up
+each slot and load its first candidate, at the end of the cascade and of the
+walk the last visit's stages S3 to S5 and at most 8 pushes of 3 cycles, and
+7 at the start and end of the scan. The work of a tick is therefore at most
+1,024 x 17 + 1,024 x 14 + 100 = 31,844 cycles at every size from 24 to 80.
 Ticks must be at least 65,536 cycles apart, against the PON frame of 146,875
-cycles, and the bound takes 61% of that interval.
+cycles, and the bound takes 49% of that interval.
 
 Release 1.1 aims to end a tick with a full walk and scan within half the
 minimum interval, 32,768 cycles, under fragments on distinct contexts. The
-bound does not show that. At 2,048 visits, 32,768 cycles leave 16 cycles a
-visit, and the bound allows 18 in the scan and 21 on a single list, because
-the held key's 4 cycles come on top of the wait for the free entries.
-Without a held key the bound is 1,024 x 17 + 1,024 x 14 + 100 = 31,844
-cycles. Whether the half interval holds is therefore measured.
+bound of 31,844 cycles meets that with 924 cycles to spare. With the guard
+of 8 cycles in the spin's RTL, each of the first four terms starts 4 cycles
+later, a visit waits at most 17 cycles, a scan visit takes 18 and a visit
+on a single list 21, and the bound is
+1,024 x 21 + 1,024 x 18 + 100 = 40,036 cycles, which does not show the aim.
+Release 1.2 shortens the guard for that reason, and the guard's delay is the
+only term that changes.
 
 ``make sweep-load`` runs the slice bench's scan tick (tick 4), a level-0
 walk of four lists with 996 visits and a scan with 1,024, under fragments
 offered at 0.99 a cycle on distinct contexts by framers that never run short
 of buffers. It runs both policies at five sizes, with the next tick 65,536
-and 146,875 cycles later, and all 20 points pass (run record The sweep under
-an unlimited load at five table sizes). The table gives the larger work and
-the smaller rates of the two policies. The tick has no level-1 cascade, and
-its walk interleaves four lists, so few of its visits wait for a cursor. A
-tick with a full level-1 cascade and a scan under this load was not
-measured, and the half interval is not shown for it.
+and 146,875 cycles later. ``make cascade-load`` runs tick 512, which
+cascades a level-1 slot of 1,024 keys and then scans, under the same load at
+24 and 80 entries with the next tick 65,536 cycles later.
+``make guard-sweep-load`` and ``make guard-cascade-load`` run the same
+points on the copies with the guard of 4 cycles. Every point of the four
+targets passes, with no tick late or lost (run records The sweep under an
+unlimited load at five table sizes for the guard of 8, and The starvation
+guard after 4 cycles of waiting for the guard of 4). The table gives the larger work
+and the smaller rate during the work of the two policies. The rates up to
+the next tick are 0.969 to 0.970 at 65,536 cycles and 0.986 to 0.987 at
+146,875 under either guard.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``LOCK_ENTRIES``
-     - largest work of tick 4 (cycles)
-     - fragments accepted a cycle during the work
-     - fragments accepted a cycle up to the next tick, at 65,536 / 146,875
-       cycles
-     - ticks late or lost
-   * - 24
-     - 8,685
-     - 0.769
-     - 0.969 / 0.986
-     - none
-   * - 32
-     - 8,548
-     - 0.766
-     - 0.970 / 0.986
-     - none
-   * - 48
-     - 8,392
-     - 0.760
-     - 0.970 / 0.987
-     - none
-   * - 64
-     - 7,939
-     - 0.749
-     - 0.970 / 0.987
-     - none
-   * - 80
-     - 7,494
-     - 0.739
-     - 0.970 / 0.987
-     - none
+   * - tick
+     - ``LOCK_ENTRIES``
+     - work, guard of 8 / 4 (cycles)
+     - fragments accepted a cycle during the work, guard of 8 / 4
+   * - 4
+     - 24
+     - 8,685 / 5,987
+     - 0.769 / 0.664
+   * - 4
+     - 32
+     - 8,548 / 5,924
+     - 0.766 / 0.661
+   * - 4
+     - 48
+     - 8,392 / 5,810
+     - 0.760 / 0.657
+   * - 4
+     - 64
+     - 7,939 / 5,492
+     - 0.749 / 0.636
+   * - 4
+     - 80
+     - 7,494 / 5,188
+     - 0.739 / 0.623
+   * - 512
+     - 24
+     - 11,926 / 9,500
+     - 0.829 / 0.785
+   * - 512
+     - 80
+     - 10,133 / 8,297
+     - 0.792 / 0.761
+
+The guard of 4 cycles shortens the work by 18% to 31%, and the arrivals
+accept less during the shorter work, because the merge stops earlier in
+each guarded visit. The fragments lost a visit change little (section
+Throughput of the specification).
 
 When there is less to walk, ticks may come as soon as the controller is
 idle. With nothing filed, a tick keeps the controller busy from the second to
