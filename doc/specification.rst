@@ -648,6 +648,86 @@ the stop (slice chapter, section Minimum tick interval). The arrivals
 therefore lose at most one fragment a visit where entries bind, and
 otherwise at most the stop's length in merge cycles for each guarded visit.
 
+Release 1.2 sets the guard after 4 cycles of waiting in place of 8, as a
+metal-only change (slice chapter, section Starvation guard). Waits of 4 to 7
+cycles then fire a guard too, and the stop lasts at most 10 cycles, or 13
+when the push queue puts the sweep's first attempt off. The pipeline model
+bounds the candidate's wait under the guard of 4 cycles at 9 cycles, and at
+10 when the visit before took the sweep's free entry, under both policies
+(chapter Protocol models).
+
+The reference model counts the merge cycles that guards cost the arrivals.
+A cycle counts when a guard is on, no descriptor is loaded into the claim
+register, and without the guard some port other than the one in the claim
+register would be eligible with a descriptor of the slice's port bank.
+Cycles of the stop (``guard_stop_cycles``) and of the hold-out of the
+candidate's port after the claim (``guard_hold_cycles``) are counted apart.
+``make guard-cost`` runs ``test=workload`` over its 4,000 measured cycles
+and ``test=takeover_load`` over the work of its tick 4, under both policies
+at 24 and 80 entries, on the RTL of the spin and on the copies with the
+guard of 4 cycles. The takeover load offers 0.99 fragments a cycle in frames
+of 8 fragments in a row on one context, so that each fragment takes over
+the entry of the one before and entries do not bind, and its tick 4 makes
+152 walk and 1,024 scan visits. Figures are given as guard of 8 / guard
+of 4 (run record The starvation guard after 4 cycles of waiting).
+
+.. list-table::
+   :header-rows: 1
+
+   * - policy
+     - ``LOCK_ENTRIES``
+     - workload: fragments a cycle
+     - workload: guards, stop and hold-out cycles
+     - takeover load: work (cycles)
+     - takeover load: fragments a cycle in the work
+     - takeover load: guards
+     - takeover load: stop cycles
+     - takeover load: hold-out cycles
+   * - base
+     - 24
+     - 0.9930 / 0.9922
+     - 0, 0, 0 / 3, 3, 0
+     - 1,462 / 1,431
+     - 0.982 / 0.971
+     - 5 / 9
+     - 20 / 25
+     - 0 / 10
+   * - base
+     - 80
+     - 0.9930 / 0.9930
+     - 0, 0, 0 / 0, 0, 0
+     - 1,334 / 1,309
+     - 0.945 / 0.950
+     - 2 / 10
+     - 10 / 17
+     - 3 / 10
+   * - revised
+     - 24
+     - 0.9930 / 0.9922
+     - 0, 0, 0 / 3, 3, 0
+     - 1,455 / 1,431
+     - 0.982 / 0.971
+     - 5 / 9
+     - 21 / 25
+     - 0 / 10
+   * - revised
+     - 80
+     - 0.9930 / 0.9930
+     - 0, 0, 0 / 0, 0, 0
+     - 1,334 / 1,313
+     - 0.945 / 0.947
+     - 2 / 10
+     - 10 / 22
+     - 3 / 9
+
+Where entries do not bind, the guard of 4 cycles costs the arrivals 14 to
+18 more merge cycles in a tick with a full scan, and the sustained workload
+keeps 0.992 fragments a cycle or more. The accepted rate from tick 4 to
+tick 5 stays at 0.990 in every takeover run. With the guard of 4 cycles the
+slice bench's sustained workload also passes at 24 and 80 entries
+(``make guard-throughput``), and the top bench's gives 4.00 fragments a
+cycle for both revisions (``make guard-top``).
+
 What is not accepted waits in the framers. A tick with a full walk and scan
 can leave them a backlog of about 2,048 fragments a slice, which drains at
 ``1 - r`` fragments a cycle once the sweep is idle, at an offered rate ``r``.
@@ -667,8 +747,10 @@ contexts from framers that never run short of buffers, it cost the arrivals
 ``make sweep-load`` holds it to 1.005, which is one fragment a visit and 10
 for the pipeline's edges. The backlog at the end of the tick's work was
 1,880 to 1,925 fragments (run record The sweep under an unlimited load at
-five table sizes). The slice chapter gives the accepted rates of that run in
-section Minimum tick interval.
+five table sizes). With the guard of 4 cycles the loss was 0.942 to 0.965
+fragments a visit and the backlog 1,903 to 1,950 fragments
+(``make guard-sweep-load``). The slice chapter gives the accepted rates of
+those runs in section Minimum tick interval.
 
 Lock-table size
 ===============

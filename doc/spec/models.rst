@@ -129,8 +129,9 @@ following parts of the slice.
   The RTL loads its round-robin mask with the held key's entry at the next
   write-back, one pick later than the model takes it; at the model's size
   the priority never changes a pick, so the difference does not show.
-- The starvation guard of release 1.1. It fires in the candidate's eighth
-  cycle of waiting and stops the merge until the guarded claim issues, then
+- The starvation guard of release 1.1. It fires in the candidate's
+  ``PATIENCE``-th cycle of waiting and stops the merge until the guarded
+  claim issues, then
   holds out the candidate's port until the visit's entry is released. A
   candidate that has waited as long fires a new guard while an earlier one
   is armed, and takes it over. The RTL lets the merge pick during the stop
@@ -169,8 +170,8 @@ following parts of the slice.
      - up to 3 in the deep runs, up to 2 in the wide, ports and contexts
        runs, 1 in the load runs
    * - starvation guard
-     - 8 cycles
-     - 2 cycles, 8 in the bound runs
+     - 8 cycles in the spin's RTL, 4 after release 1.2's change
+     - 2 cycles, 8 or 4 in the bound runs
    * - push queue
      - 8 entries
      - 2 entries
@@ -382,6 +383,9 @@ slice or top testbench with the outcome that the specification requires.
      - ``refile_link_before_write_back``
    * - lost collisions not counted toward the guard
      - ``yield_stream``
+   * - a fragment merged in the guard's firing cycle takes the held entry
+       over (``guard4`` short runs)
+     - ``guard_held_key``
 
 Bound on the sweep's wait
 -------------------------
@@ -389,9 +393,10 @@ Bound on the sweep's wait
 A counter in the reference state counts the cycles in which the sweep
 candidate is loaded and its claim is not issued, lost collisions included,
 and the checker stops when it passes ``WAIT_BOUND``. A candidate that can
-wait forever therefore fails the same check. The bound runs use the design's
-guard of 8 cycles. Each sets the smallest bound that holds in it, and its
-short run, with the bound one cycle lower, must fail.
+wait forever therefore fails the same check. The bound runs use the guard of
+8 cycles of the spin's RTL, and the ``guard4`` runs the guard of 4 cycles of
+release 1.2's metal-only change. Each sets the smallest bound that holds in
+it, and its short run, with the bound one cycle lower, must fail.
 
 The bound follows from the pipeline. The guard fires in the candidate's
 eighth cycle of waiting, and the merge may still take a fragment in that
@@ -429,6 +434,21 @@ most once a tick and the tick change writes every entry back, so each walk
 starts with the sweep's free entry loaded, and the arrivals cannot take it.
 Both policies give the same bounds, because a lost collision counts toward
 the guard and no collision can follow once the merge has stopped.
+
+The guard of 4 cycles gives the bounds by the same reckoning, 4 + 5 = 9 in
+the ports runs and 4 + 6 = 10 in the contexts and load runs, under both
+policies, and every run at one cycle less fails. In the short ports run with
+one thread, port 0 opens a frame on context 0 before a tick, closes it as
+the walk starts, and opens and closes it again while the visit of context 0
+is the candidate. Each fragment takes the entry over from the one before.
+The guard fires in the candidate's fourth cycle, and the merge takes the
+last fragment in that cycle. It takes the entry over, the write-back picks
+the entry in its result cycle and releases it in the next, and the claim
+would issue in the tenth cycle. The short contexts and
+load runs end the same way, one cycle later, because the visit before took
+the sweep's free entry. The slice bench's case ``guard_held_key`` repeats
+the ports trace at the design's sizes, where the stop lasts exactly 6
+cycles under either guard.
 
 Every short run fails. In the short contexts run with one thread, the visit
 of context 1 takes the sweep's free entry and context 0 becomes the
@@ -501,7 +521,9 @@ must fail passes when the checker stops on the failure named. A run of
 several threads that must fail stops at a different state each time, so its
 count varies. The times are those of one ``make model``, one run at a time
 on four cores of the project's machine while other work shared it, which
-took 27 min 52 s in all.
+took 27 min 52 s in all. The ``guard4`` runs were added later and timed in
+one call of make for those 12 runs alone, one at a time, while the slice
+bench ran beside them.
 
 .. list-table::
    :header-rows: 1
@@ -619,6 +641,78 @@ took 27 min 52 s in all.
      - 4
      - 722,838
      - 24 s
+     - fails: candidate unclaimed too long
+   * - ``slice_base_guard4_ports``
+     - ports runs, ``PATIENCE`` 4, bound 9
+     - 4
+     - 1,927,487
+     - 109 s
+     - pass
+   * - ``slice_revised_guard4_ports``
+     - ports runs, ``REVISED``, ``PATIENCE`` 4, bound 9
+     - 4
+     - 2,304,279
+     - 128 s
+     - pass
+   * - ``slice_base_guard4_contexts``
+     - contexts runs, ``PATIENCE`` 4, bound 10
+     - 4
+     - 1,705,538
+     - 32 s
+     - pass
+   * - ``slice_revised_guard4_contexts``
+     - contexts runs, ``REVISED``, ``PATIENCE`` 4, bound 10
+     - 4
+     - 1,775,806
+     - 30 s
+     - pass
+   * - ``slice_base_guard4_load``
+     - load runs, ``PATIENCE`` 4, bound 10
+     - 4
+     - 1,201,520
+     - 42 s
+     - pass
+   * - ``slice_revised_guard4_load``
+     - load runs, ``REVISED``, ``PATIENCE`` 4, bound 10
+     - 4
+     - 1,410,362
+     - 52 s
+     - pass
+   * - ``slice_base_guard4_ports_short``
+     - ports runs, ``PATIENCE`` 4, bound 8
+     - 4
+     - 179,889
+     - 6 s
+     - fails: candidate unclaimed too long
+   * - ``slice_revised_guard4_ports_short``
+     - ports runs, ``REVISED``, ``PATIENCE`` 4, bound 8
+     - 4
+     - 131,478
+     - 6 s
+     - fails: candidate unclaimed too long
+   * - ``slice_base_guard4_contexts_short``
+     - contexts runs, ``PATIENCE`` 4, bound 9
+     - 4
+     - 528,308
+     - 7 s
+     - fails: candidate unclaimed too long
+   * - ``slice_revised_guard4_contexts_short``
+     - contexts runs, ``REVISED``, ``PATIENCE`` 4, bound 9
+     - 4
+     - 599,014
+     - 8 s
+     - fails: candidate unclaimed too long
+   * - ``slice_base_guard4_load_short``
+     - load runs, ``PATIENCE`` 4, bound 9
+     - 4
+     - 643,418
+     - 20 s
+     - fails: candidate unclaimed too long
+   * - ``slice_revised_guard4_load_short``
+     - load runs, ``REVISED``, ``PATIENCE`` 4, bound 9
+     - 4
+     - 226,987
+     - 13 s
      - fails: candidate unclaimed too long
    * - ``slice_release_1_0_1_load``
      - load runs, guard of release 1.0.1, bound 40
