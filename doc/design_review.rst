@@ -488,19 +488,22 @@ their cases.
        the held key's term comes on top of the wait for free entries, above
        the 32,768 aimed at (slice chapter, section Minimum tick interval).
      - medium
-     - The slice chapter derives the bound term by term. ``make sweep-load``
-       measures tick 4, a four-list walk and a scan, at five sizes under
-       both policies with framers that never run short of buffers (slice
-       chapter, section Minimum tick interval). ``make cascade-load``
-       measures a tick that cascades a level-1 slot of 1,024 keys and then
-       scans, under the same load: 9,541 to 11,926 cycles at 24 and 80
-       entries. About 530 of the slot's frames were open, since the load
-       cannot keep all 1,024 open. The derived worst case above 32,768
-       cycles stays open.
-     - ``make sweep-load`` at 24, 32, 48, 64 and 80 entries under both
-       policies (run record The sweep under an unlimited load at five table
-       sizes); slice bench ``test=cascade_load`` (run record A cascade tick
-       under the unlimited load)
+     - Release 1.2 sets the starvation guard after 4 cycles of waiting in
+       place of 8, as a metal-only change carried by a patch on copies of
+       the RTL and the reference model of both revisions. The slice chapter
+       derives the bound term by term as
+       1,024 x 17 + 1,024 x 14 + 100 = 31,844 cycles, within 32,768 at every
+       size from 24 to 80, including the push queue, which can now put the
+       sweep's first attempt off. This closes the row for the changed slice.
+       The spin's RTL keeps the guard of 8 and its bound of 40,036 cycles.
+       Measured under the unlimited load with the guard of 4, tick 4 took
+       5,188 to 5,987 cycles and tick 512, with a full cascade and a scan,
+       8,297 to 9,500, against 7,494 to 8,685 and 9,541 to 11,926 with the
+       guard of 8.
+     - ``make guard-sweep-load`` and ``make guard-cascade-load`` on the
+       patched copies, which also check every guard's stop against the
+       derived limit, and ``make sweep-load`` and ``make cascade-load`` on
+       the spin's RTL; the ``guard4`` runs of ``make model``
    * - R38
      - Port 0 sends one frame's fragments on one context every other cycle,
        and ports 1 to 3 take over their own entries, so the table is not
@@ -509,13 +512,21 @@ their cases.
        the claim issues. Ports 1 to 3 need no new entry, so each cycle of
        the stop costs them a merge cycle, where release 1.0.1 held out port
        0 alone. The loss of about one fragment a visit holds only where
-       entries bind.
+       entries bind. Release 1.2's guard of 4 cycles also fires for waits of
+       4 to 7 cycles.
      - low
      - None in the RTL. The specification states the loss as at most one
        fragment a visit where entries bind, and otherwise at most the stop's
-       length in merge cycles for each guarded visit (section Throughput).
-     - ``make sweep-load`` for the loss a visit where entries bind; no run
-       measures the merge cycles lost where they do not
+       length in merge cycles for each guarded visit. The reference model
+       now counts the merge cycles lost to the stop and to the hold-out.
+       Where entries do not bind, the guard of 4 cycles costs 14 to 18 more
+       merge cycles in a tick with a full scan and 3 in the sustained
+       workload's 4,000 cycles at 24 entries, which keeps 0.992 fragments a
+       cycle (section Throughput).
+     - ``make guard-cost``: ``test=workload`` and ``test=takeover_load``
+       under both policies at 24 and 80 entries, on the spin's RTL and on
+       the patched copies; ``make sweep-load`` and ``make guard-sweep-load``
+       for the loss a visit where entries bind
    * - R39
      - At 80 entries, the built size, no run covers a guard that fires in
        the cycle in which the armed guard's entry is released, where the
