@@ -3008,6 +3008,10 @@ module rts_slice_tb;
     framer_short = 0;
     visit_report = $test$plusargs("visit_report");
     clear_visit_report();
+    takeovers = 0;
+    takeovers_held_out = 0;
+    takeover_due = 0;
+    takeover_watch = 1;
     load_watch = 1;
     expiry_watch = 1;
 
@@ -3044,6 +3048,7 @@ module rts_slice_tb;
     tick_period = WARM_TICK_CYCLES;
     while (running > 0) @(posedge clk);
     load_watch = 0;
+    takeover_watch = 0;
 
     // frames due in the measured tick and not yet expired may still expire late
     stop_at = cycle;
@@ -3097,6 +3102,7 @@ module rts_slice_tb;
     $display("FIGURE ticks_overrun %0d", ticks_overrun);
     $display("FIGURE ticks_lost %0d", ticks_lost);
     $display("FIGURE expiry_lateness_ticks %0d", lateness_max);
+    $display("FIGURE guard_takeovers_at_release %0d", takeovers_held_out);
     $display("collisions in the load: %0d", collisions_seen);
     if (visit_report) print_visit_report(interval);
     check_stop_lengths();
