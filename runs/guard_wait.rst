@@ -28,7 +28,7 @@ every stop against the chapter's limit.
 Runs
 ----
 
-All runs are from commit 3ecd46c, with at most five simulations at once on
+All runs are from the commit that adds this record, with at most five simulations at once on
 two threads each:
 ``make -k -j5 GATE_THREADS=2 guard-held-key guard-throughput guard-entries
 guard-cost guard-sweep-load guard-cascade-load guard-top guard-bench
@@ -129,7 +129,13 @@ pass (``guard-bench``). Three fail, and they stay in the lists:
   its walk so that the armed entry is released in the next port-0
   candidate's eighth waiting cycle. With the guard of 4 no guard fires in
   that cycle, so review row R39's path, a guard fired in the cycle of the
-  armed entry's release, has no directed test on the changed slice.
+  armed entry's release, has no directed test on the changed slice. The
+  load cases now count that event over their whole run
+  (``guard_takeovers_at_release``). With the guard of 4 it came 1 to 5
+  times at every sweep-load point and 1 to 2 times at every cascade-load
+  point, against 0 to 22 with the guard of 8. Twelve other patterns of
+  expiring contexts in an edited copy of the takeover case gave no such
+  event under either guard.
 
   .. code-block:: text
 
