@@ -28,15 +28,15 @@ every stop against the chapter's limit.
 Runs
 ----
 
-All runs are from the commit that adds this record, with at most five simulations at once on
+All runs are from commit 4d72396, with at most five simulations at once on
 two threads each:
 ``make -k -j5 GATE_THREADS=2 guard-held-key guard-throughput guard-entries
 guard-cost guard-sweep-load guard-cascade-load guard-top guard-bench
-guard-bench-before``, and ``make -k -j5 GATE_THREADS=2 sweep-load
-cascade-load`` for the spin's RTL. The spin's ``distinct_load`` and
-``latency`` cases at 24 and 80 entries were made by their logs under
-``build/flow/guard_trials/before``. The pipeline model's ``guard4`` runs
-came from one ``make`` of their 12 logs.
+guard-bench-before sweep-load cascade-load``. The spin's ``distinct_load``
+and ``latency`` cases at 24 and 80 entries were made by their logs under
+``build/flow/guard_trials/before`` from commit 14c3553, whose bench differs
+only by the count of guards fired at a release. The pipeline model's
+``guard4`` runs came from one ``make`` of their 12 logs.
 
 .. list-table::
    :header-rows: 1
