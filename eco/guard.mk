@@ -203,8 +203,10 @@ $(GUARD_TRIALS)/bench/$(1)/$(2)/$(3)_$(4).log: $(ready_$(1)_$(2)) $(bench_files_
 guard_bench_logs_$(1) += $(GUARD_TRIALS)/bench/$(1)/$(2)/$(3)_$(4).log
 endef
 
+$(foreach policy,$(GUARD_POLICIES),$(foreach top,rts_slice_tb linth_rts_tb, \
+  $(eval bench_lines_$(policy)_$(top) := $(call guard_bench_lines,$(bench_json_$(policy)_$(top))))))
 $(foreach variant,$(GUARD_VARIANTS),$(foreach policy,$(GUARD_POLICIES),$(foreach top,rts_slice_tb linth_rts_tb, \
-  $(foreach line,$(call guard_bench_lines,$(bench_json_$(policy)_$(top))), \
+  $(foreach line,$(bench_lines_$(policy)_$(top)), \
     $(eval $(call guard_bench_run,$(variant),$(policy),$(top),$(words $(guard_bench_logs_$(variant))),$(line)))))))
 
 guard-bench: $(guard_bench_logs_guard)
