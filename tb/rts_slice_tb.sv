@@ -1595,7 +1595,8 @@ module rts_slice_tb;
   // look inside the slice. It counts as held out when a descriptor waits on
   // the new guard's port in the next cycle, which the merge would pick had
   // the release cleared the guard.
-  localparam int TAKEOVER_CONTEXTS = 32;
+  localparam int TAKEOVER_CONTEXTS = 48;
+  localparam int TAKEOVER_PAIRED = 16;
 
   bit     takeover_watch;
   bit     takeover_stop;
@@ -1626,16 +1627,32 @@ module rts_slice_tb;
     running--;
   endtask
 
-  // Every context of the four ports opens a frame in one tick and opens
-  // again in the next, except the even contexts of ports 1 and 2. The walk
-  // two ticks on expires those and refiles the rest through the wheel SRAM,
-  // in groups of eight visits, port 0 first, with six pushes a group. The
-  // wheel unit takes three cycles a push, so each port-0 candidate waits for
-  // room in the push queue and fires a guard. Its refile's entry waits for
-  // its wheel link and is written back 15 cycles after its claim, which is
-  // the eighth waiting cycle of the next port-0 candidate, loaded after the 7
-  // claims that follow. Port 0 sends descriptors of another bank through
-  // the walk, so that a cleared guard shows as an early pick of port 0.
+  // contexts refiled by the walk of the takeover case
+  function automatic bit takeover_refiles(int k, int q);
+    if (k >= TAKEOVER_PAIRED) return ((TAKEOVER_CONTEXTS - 1 - k) % 3 == 2) ? (q == 1 || q == 3) : (q == 0 || q == 1);
+    return k % 2 == 1 || q == 0 || q == 3;
+  endfunction
+
+  // Every context of the four ports opens a frame in one tick, and some open
+  // again in the next. The walk two ticks on expires the others and refiles
+  // these through the wheel SRAM, four ports a context. The wheel unit takes
+  // three cycles a push, so the first port-0 candidate of each group waits
+  // for room in the push queue and fires a guard. Its refile's entry waits
+  // for its wheel link, and the watch needs its release in the firing cycle
+  // of the next port-0 candidate. The walk has two parts, one for each wait
+  // that the guard can be built with.
+  //
+  // Contexts 47 to 16 come in groups of three with six refiles (ports 0 and
+  // 1 twice, then ports 1 and 3). A port-0 candidate waits 5 cycles, the next
+  // one is loaded 13 cycles after its claim, and the entry is written back
+  // 16 cycles after the claim, in the fourth waiting cycle of the next one.
+  // Contexts 15 to 0 come in pairs, the odd context refiled on every port
+  // and the even one on ports 0 and 3. A port-0 candidate waits 10 cycles,
+  // the next one is loaded 8 cycles after its claim, and the entry is
+  // written back 15 cycles after the claim, in the eighth waiting cycle.
+  // Each part leaves the other guard's firing cycle clear of a release.
+  // Port 0 sends descriptors of another bank through the walk, so that a
+  // cleared guard shows as an early pick of port 0.
   task automatic test_guard_takeover();
     int t;
     takeovers = 0;
@@ -1650,7 +1667,7 @@ module rts_slice_tb;
     wait_into_tick(20);
     for (int k = 0; k < TAKEOVER_CONTEXTS; k++)
       for (int q = 0; q < PORTS; q++)
-        if (k % 2 == 1 || q == 0 || q == 3) send(q, k, 64, 1, 0, 0);
+        if (takeover_refiles(k, q)) send(q, k, 64, 1, 0, 0);
     wait_ports();
 
     // the walk
