@@ -119,39 +119,97 @@ Both benches' whole lists, as the design descriptions give them, pass on
 the spin's RTL under both policies (47 runs, ``guard-bench-before``), which
 shows that the figures added to the bench change no verdict.
 
-Misses
-------
+Directed cases on the copies
+----------------------------
 
-On the copies with the guard of 4, 44 of the 47 runs of the benches' lists
-pass (``guard-bench``). Three fail, and they stay in the lists:
+With the bench as the runs above had it, 44 of the 47 runs of the benches'
+lists passed on the copies with the guard of 4 (``guard-bench``). The three
+that failed had stimulus timed for the guard of 8:
+``test=starve,guard_takeover`` under both policies and
+``test=timeout_one,yield_held_slot`` under the revised one.
 
-- ``test=starve,guard_takeover``, base and revised. The takeover case times
-  its walk so that the armed entry is released in the next port-0
-  candidate's eighth waiting cycle. With the guard of 4 no guard fires in
-  that cycle, so review row R39's path, a guard fired in the cycle of the
-  armed entry's release, has no directed test on the changed slice. The
-  load cases now count that event over their whole run
-  (``guard_takeovers_at_release``). With the guard of 4 it came 1 to 5
-  times at every sweep-load point and 1 to 2 times at every cascade-load
-  point, against 0 to 22 with the guard of 8. Twelve other patterns of
-  expiring contexts in an edited copy of the takeover case gave no such
-  event under either guard.
+``guard_takeover`` times its walk so that the armed guard's entry is
+released in a firing cycle of the next port-0 candidate. In the walk's pairs
+of contexts the next port-0 candidate is loaded 8 cycles after the armed
+claim and the entry is released 15 cycles after it, the candidate's eighth
+waiting cycle. A guard of 4 fires in the fourth, 4 cycles before the
+release. An edited copy tried all 255 patterns of refiles over pairs of
+contexts, and none gave the event with the guard of 4. Groups of three
+contexts with six refiles (ports 0 and 1 twice, then ports 1 and 3) load the
+next port-0 candidate 13 cycles after the claim and release the entry 16
+cycles after it, in the fourth waiting cycle. The walk now has 32 contexts
+in such groups ahead of 16 in the old pairs, so the same case and plusargs
+meet either guard. The case still runs 22,658 cycles, which the tick period
+sets.
 
-  .. code-block:: text
+.. code-block:: text
 
-     guard takeovers at a release: 0, 0 with a descriptor held out
-     BENCH FAIL cycle 21597: no guard fired in the cycle of the armed entry's release with a descriptor held out
+   guard takeovers at a release: 8, 8 with a descriptor held out
+   BENCH PASS
 
-- ``test=timeout_one,yield_held_slot``, revised. No round put the yielded
-  visit's push through the held registers and an arrival's filing in one
-  cycle. An edited copy that tried offsets up to 12 cycles either side found
-  none either, and offsets beyond 4 set the fragment up too late. The
-  pipeline model's ``guard4`` runs still reach that cover at their size.
+``yield_held_slot`` still fails, and it stays in the revised list. The
+yielded candidate waits 5 cycles for the arrival's entry (the collision's
+cycle, the arrival's two pipeline cycles, the write-back's pick and the
+release). A guard of 8 never fires there, but a guard of 4 fires at every
+yield. The guard stops the merge until the candidate's claim and then holds
+port 0 out until the candidate's entry is released, and that release waits
+for the push into the held slot. The first fragment must be on port 0 to be
+filed in the same list. A trace of an edited copy, with edges counted from
+the collision's, showed the guard set at +3, the sweep's claim at +4, the
+held push at +9 and the guard cleared at +11. The first fragment was claimed
+at +13 for every offset from -2 to +4, and offsets of -3 and -4 put its
+filing 3 and 5 cycles ahead of the push. No offset can reach the push's
+cycle while the guard holds the port. Only a guard of another port that
+takes over between the sweep's claim and the push would free port 0, and no
+case builds that yet. The pipeline model's ``guard4`` runs still reach this
+cover at their size.
 
-  .. code-block:: text
+.. code-block:: text
 
-     held push 9 cycles after the collision
-     BENCH FAIL cycle 20452: no round put the held push and a filing in one cycle
+   held push 9 cycles after the collision
+   BENCH FAIL cycle 20452: no round put the held push and a filing in one cycle
+
+Runs from commit 661e3d9: ``make -k -j6 GATE_THREADS=2 guard-bench-before
+guard-bench``, and the slice lists of the sign-off descriptions of the
+changed slices, run one line at a time on the copies at the design's 80
+entries, at most six at once on two threads each. The two directed cases
+ran alone at 24 and 80 entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - guard of 8 (spin)
+     - guard of 4, before
+     - guard of 4, after
+   * - ``test=starve,guard_takeover``, base, takeovers at a release
+     - 14, now 7, pass
+     - 0, fail
+     - 8, pass
+   * - ``test=starve,guard_takeover``, revised, takeovers at a release
+     - 14, now 7, pass
+     - 0, fail
+     - 8, pass
+   * - ``test=timeout_one,yield_held_slot``, revised
+     - pass
+     - fail
+     - fail
+   * - ``guard-bench-before``, 47 runs
+     - 47 pass
+     -
+     -
+   * - ``guard-bench``, 47 runs
+     -
+     - 44 pass
+     - 46 pass
+   * - slice list, base / revised, simulator time of 12 runs (s)
+     - 28.5 / 31.0
+     -
+     - 30.2 / 33.4
+
+The times are wall time of compile and run under a shared load, within the
+40 s that sign-off allows a list. Each list ran in the simulator only, and
+sign-off's own bench check was not run on the copies.
 
 Not run
 -------
