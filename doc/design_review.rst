@@ -537,9 +537,9 @@ their cases.
        32, 48 and 64 entries.
      - low
      - A directed case at 80 entries meets the armed entry's release in the
-       next candidate's eighth waiting cycle 14 times in one walk. With the
-       unlimited load source, ``test=distinct_load`` fails the mutant at 80
-       entries too.
+       next candidate's firing cycle in one walk, 7 times with the guard of
+       8 and 8 times with the guard of 4. With the unlimited load source,
+       ``test=distinct_load`` fails the mutant at 80 entries too.
      - slice bench ``test=starve,guard_takeover`` under both policies (run
        record A guard that fires as the armed guard's entry is released)
    * - R40
