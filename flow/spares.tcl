@@ -220,10 +220,12 @@ set points [lmap inst $logic {
 # repair buffers, the free rows count as logic too, sampled every fifth row.
 if {$spare_cover_rows} {
   set step [expr {round(3.0 * $dbu)}]
-  set index 0
-  foreach entry [lsort -integer -index 2 $rows] {
+  set levels [lsort -integer -unique [lmap entry $rows { lindex $entry 2 }]]
+  set sampled {}
+  foreach level [lmap {level a b c d} $levels { set level }] { dict set sampled $level 1 }
+  foreach entry $rows {
     lassign $entry row left bottom right top
-    if {[incr index] % 5} continue
+    if {![dict exists $sampled $bottom]} continue
     for {set x [expr {$left + $step / 2}]} {$x < $right} {incr x $step} { lappend points [list $x [expr {($bottom + $top) / 2}]] }
   }
 }
