@@ -18,6 +18,19 @@ foreach inst [masters_matching $macro_masters] {
 }
 puts "clock tree: [llength $memory_clocks] memory clock pins held off the tree"
 
+# Spare flops stand where the logic is thin, in the top's bands and channels
+# too, and as sinks of the tree they made its branches uneven: the top's port
+# registers spread to 52 ps from the mean against a bound of 43 (run 18).
+# They are held off the tree and hung on the nearest ungated leaf after it.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  lappend spare_clocks [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "clock tree: [llength $spare_clocks] spare flops held off the tree"
+
 set_wire_rc -clock -layer $cts_wire_layer
 set_routing_layers -clock $cts_layers
 set_cts_config -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -43,6 +56,65 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# the nearest net of the tree below a root that drives registers and no
+# partition, and its driver
+proc nearest_leaf {root x y} {
+  set best ""
+  set best_distance 0
+  set best_driver ""
+  foreach net [tree_nets $root] {
+    if {[string match clknet_spare_* [$net getName]]} continue
+    set driver ""
+    set registers 0
+    set blocks 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} { set driver $load; continue }
+      set master [[$load getInst] getMaster]
+      if {[$master isBlock]} { incr blocks } elseif {[$master isSequential]} { incr registers }
+    }
+    if {$driver eq "" || $registers == 0 || $blocks > 0} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance; set best_driver $driver }
+  }
+  list $best $best_driver
+}
+
+# The spare flops of each leaf share a buffer of their own beside the leaf's
+# buffer, from its input: a spare far from the leaf then slows no register
+# on it. Hung on the leaves themselves, spares in the top's bands put its
+# registers 182 ps apart (run 18).
+set spare_leaves {}
+foreach entry $spare_clocks {
+  lassign $entry iterm root
+  lassign [centre [[$iterm getInst] getBBox]] x y
+  lassign [nearest_leaf [$block findNet $root] $x $y] leaf driver
+  if {$leaf eq ""} {
+    $iterm connect [$block findNet $root]
+    continue
+  }
+  dict lappend spare_leaves [$driver getInst] $iterm
+}
+set count 0
+dict for {leaf_buffer iterms} $spare_leaves {
+  set parent ""
+  foreach input [$leaf_buffer getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set parent [$input getNet] }
+  }
+  incr count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts_buffers 0]] clkbuf_spare_$count]
+  set net [odb::dbNet_create $block clknet_spare_$count]
+  $net setSigType CLOCK
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} { $term connect $parent }
+    if {[$term isOutputSignal]} { $term connect $net }
+  }
+  foreach iterm $iterms { $iterm connect $net }
+}
+puts "clock tree: [llength $spare_clocks] spare flops on $count buffers beside leaves of the ungated tree"
+
 # Each memory gets a clock buffer of its own beside the nearest leaf buffer
 # of the register tree, driven from that buffer's input: its clock then
 # comes with the leaf's, and the leaf keeps its own load. Hung on the leaf
@@ -58,20 +130,7 @@ set count 0
 dict for {key iterms} $memory_pins {
   lassign [split $key |] memory root
   lassign [centre [[lindex $iterms 0] getBBox]] x y
-  set best ""
-  set best_distance 0
-  foreach net [tree_nets [$block findNet $root]] {
-    set driver ""
-    set registers 0
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} { set driver $load; continue }
-      if {[[[$load getInst] getMaster] isSequential]} { incr registers }
-    }
-    if {$driver eq "" || $registers == 0} continue
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance; set best_driver $driver }
-  }
+  lassign [nearest_leaf [$block findNet $root] $x $y] best best_driver
   # the leaf buffer's input, or the root itself where no leaf is found
   set parent ""
   if {$best ne ""} {
@@ -108,46 +167,67 @@ read_constraints
 
 # The partitions' views carry their insertion delay, so the tree reaches
 # each partition's clk pin that much ahead of the top's registers. The
-# offset left at SS, late arrivals, with the placement's wires:
+# offsets at SS, late arrivals, with the placement's wires:
 if {[llength $block_views]} {
-  set top_arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-    set owner [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {[[$owner getMaster] getType] ne "CORE"} continue
-    lappend top_arrivals [get_property $pin arrival_max_rise]
+  proc top_mean {} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+      set owner [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {[[$owner getMaster] getType] ne "CORE"} continue
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
   }
-  set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
-  foreach inst [$block getInsts] {
+  proc offset_of {inst} {
     set master [[$inst getMaster] getName]
-    if {$master ni $block_views} continue
     set file [open [block_folder $master]/views/${master}_SS.insertion]
     set insertion [lindex [read $file] 0]
     close $file
-    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    puts [format "clock offset: %s %.1f ps from the top's mean (pin %.1f ps, insertion %.1f ps, top %.1f ps)" \
-      [$inst getName] [expr {$arrival + $insertion - $top_mean}] $arrival $insertion $top_mean]
+    expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] + $insertion - [top_mean]}
+  }
+  proc driver_of {net} {
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { return [$term getInst] } }
+    return ""
+  }
+  set partitions [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] in $block_views} { set inst } else continue }]
+  foreach inst $partitions { puts [format "clock offset: %s %.1f ps from the top's mean" [$inst getName] [offset_of $inst]] }
 
-    # Routed wires make a partition's pin later against the top's registers,
-    # and the last stage can only delay a pin. A pin that is not ahead by
-    # that much takes its driver's input one level up the tree.
-    if {$arrival + $insertion - $top_mean > -$clock_offset_lead} {
-      set driver ""
-      foreach term [[[$inst findITerm clk] getNet] getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
-      set input [$driver findITerm A]
-      set parent ""
-      foreach term [[$input getNet] getITerms] { if {[$term isOutputSignal]} { set parent [$term getInst] } }
-      if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
-        puts "clock offset: [$inst getName] has no level of the tree above [$driver getName]"
-        continue
-      }
+  # Routed wires make a partition's pin later against the top's registers,
+  # and the last stage can only delay a pin. A pin that is not ahead by
+  # that much takes its driver's input up the tree, a level at a time.
+  foreach inst $partitions {
+    while {[offset_of $inst] > -$clock_offset_lead} {
+      set input [[driver_of [[$inst findITerm clk] getNet]] findITerm A]
+      set parent [driver_of [$input getNet]]
+      if {$parent eq "" || [$parent findITerm A] eq "NULL"} break
       set upper [[$parent findITerm A] getNet]
       $input disconnect
       $input connect $upper
       estimate_parasitics -placement
-      set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-      puts [format "clock offset: %s %.1f ps once %s takes %s" \
-        [$inst getName] [expr {$arrival + $insertion - $top_mean}] [$driver getName] [$upper getName]]
     }
+    puts [format "clock offset: %s %.1f ps with its leaf driver on %s" [$inst getName] [offset_of $inst] \
+      [[[[driver_of [[$inst findITerm clk] getNet]] findITerm A] getNet] getName]]
+  }
+
+  # A pin that stands at the root and still lacks the lead gets it from a
+  # buffer stage that the registers' branches take below the root.
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set late [lmap inst $partitions { if {[offset_of $inst] > -$clock_offset_lead} { set inst } else continue }]
+    if {[llength $late] == 0} break
+    set root [[[driver_of [[[lindex $late 0] findITerm clk] getNet]] findITerm A] getNet]
+    set leaves [lmap inst $partitions { driver_of [[$inst findITerm clk] getNet] }]
+    set loads {}
+    foreach term [$root getITerms] {
+      if {[$term isOutputSignal] || [$term getInst] in $leaves} continue
+      lappend loads [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell $cts_root_buffer -load_pins $loads \
+      -buffer_name clkbuf_register_delay_$stage -net_name clknet_register_delay_$stage
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    puts "clock offset: [llength $loads] branches of [$root getName] take clkbuf_register_delay_$stage"
+    foreach inst $partitions { puts [format "clock offset: %s %.1f ps" [$inst getName] [offset_of $inst]] }
   }
 }
 

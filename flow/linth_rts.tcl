@@ -70,6 +70,13 @@ set scan_chains {clk {72 77} ring_clk {78 78}}
 # since their views take M1 to M6
 set cts_layers M4-M7
 set route_layers M2-M7
+# A partition pin that the tree stage moved up a level can stand 35 ps ahead
+# once routed, more than the SLVT buffers' steps can take back (run 18), so
+# the offset buffers come in RVT too.
+set clock_offset_buffers {
+  BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+}
 
 # spare cells: placement adds most of the top's cells after the spare stage,
 # the port buffers in the south band and repair buffers in the north band and
