@@ -106,6 +106,17 @@ def parse_netlist(path):
     return cells, assigns, ports, order
 
 
+SPARE = re.compile(r'^spare_')
+
+
+def without_spares(network):
+    """the network as synthesis knows it: spare cells left out"""
+    for name in [name for name in network.cells if SPARE.match(name)]:
+        del network.cells[name]
+    network.order = [name for name in network.order if not SPARE.match(name)]
+    network.driver = {net: driver for net, driver in network.driver.items() if not SPARE.match(driver[0])}
+
+
 def net_name(text):
     text = text.strip()
     if text.startswith('\\'):
@@ -391,7 +402,12 @@ def main():
     random.seed(args.seed)
 
     functions = read_functions(args.libs)
+    # Spare cells take no part in the patch and pass to the target as they
+    # stand, so that the change order keeps every one of them.
+    routed = Network(args.base, functions, source_name)
     base = Network(args.base, functions, source_name)
+    without_spares(base)
+    spares = [name for name in routed.order if SPARE.match(name)]
     revised = Network(args.revised, functions, source_name)
 
     # Both netlists have the same registers, clock gates and macros. A net of
@@ -592,6 +608,8 @@ def main():
         raise SystemExit('eco patch: changed inputs still not proved after six attempts')
 
     # the base, with the changed inputs moved and the new cells added
+    for name in spares:
+        cells[name] = routed.cells[name]
     out_ports = {}
     for port, direction in base.ports.items():
         out_ports.setdefault(port.split('[')[0], []).append((port, direction))
@@ -617,7 +635,7 @@ def main():
             handle.write('  wire %s;\n' % verilog_net(net))
         for left, right in base.assigns:
             handle.write('  assign %s = %s;\n' % (verilog_net(left), verilog_net(right)))
-        for name in base.order + list(new_cells):
+        for name in base.order + spares + list(new_cells):
             master, pins = cells[name]
             buses = {}
             connections = []
@@ -632,7 +650,8 @@ def main():
             handle.write('  %s %s (%s);\n' % (master, verilog_net(name), ', '.join(connections)))
         handle.write('endmodule\n')
 
-    print('eco patch: %d of %d inputs changed, %d cells added' % (len(changed), len(revised_points), len(new_cells)), file=report)
+    print('eco patch: %d of %d inputs changed, %d cells added, %d spare cells kept' % (
+        len(changed), len(revised_points), len(new_cells), len(spares)), file=report)
     for point in sorted(changed):
         print('  changed %s' % ' '.join(str(part) for part in point), file=report)
     for name, (master, pins) in new_cells.items():

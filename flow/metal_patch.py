@@ -9,29 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_patch import (Network, Patched, Prover, compile_function, is_sequential, observed_inputs,  # noqa: E402
-                       read_functions, short_master, simulate, source_name, truth_rows)
-
-SPARE = re.compile(r'^spare_')
-
-# the spare cells' logic, as the mapper's library: name, area, function
-SPARE_GATES = [
-    ('inverter', 1, 'Y=!A;', ['A']),
-    ('buffer', 2, 'Y=A;', ['A']),
-    ('nand2', 2, 'Y=!(A*B);', ['A', 'B']),
-    ('nor2', 2, 'Y=!(A+B);', ['A', 'B']),
-    ('aoi21', 3, 'Y=!((A1*A2)+B);', ['A1', 'A2', 'B']),
-    ('oai21', 3, 'Y=!((A1+A2)*B);', ['A1', 'A2', 'B']),
-    ('xor2', 4, 'Y=(A*!B)+(!A*B);', ['A', 'B']),
-]
-
-
-def without_spares(network):
-    """the network as synthesis knows it: spare cells left out"""
-    for name in [name for name in network.cells if SPARE.match(name)]:
-        del network.cells[name]
-    network.order = [name for name in network.order if not SPARE.match(name)]
-    network.driver = {net: driver for net, driver in network.driver.items() if not SPARE.match(driver[0])}
-
+                       read_functions, short_master, simulate, source_name, truth_rows, without_spares)
 
 def loads_of(network):
     loads = {}
