@@ -19,7 +19,7 @@ $(ECO_BUILD)/synth.v: $(ECO_RTL)/applied $(call stamp,$(filter-out $(ECO_RTL)/%,
 	SYNTH_LIKE=$(BUILD)/rts_slice/synth_choices.txt $(call synthesize,rts_slice,$(ECO_BUILD),$(ECO_BUILD)/rtl.f)
 
 $(ECO_BUILD)/13_change_order.odb: $(BUILD)/rts_slice/$(last_stage).odb $(ECO_BUILD)/synth.v \
-    $(call stamp,flow/change_order.tcl flow/change_order_logic.tcl tools/hooks/change_order.tcl tools/hooks/eco.tcl \
+    $(call stamp,flow/change_order.tcl flow/change_order_logic.tcl tools/hooks/change_order.tcl tools/hooks/change_order_repair.tcl \
       $(COMMON_INPUTS) $(call sdc_of,rts_slice)) \
     $(call sections,rts_slice,views clock routing) $(STAMPS)/tools.version
 	FLOW_BUILD=$(BUILD) CHANGE_ORDER_NETLIST=$(ECO_BUILD)/synth.v \

@@ -184,7 +184,7 @@ read_constraints
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   hold_base 1
   unset_dont_use $hold_cells
-  source tools/hooks/eco.tcl
+  source tools/hooks/change_order_repair.tcl
   set_dont_use $hold_cells
   hold_base 0
 }
