@@ -63,10 +63,10 @@ METAL_START_rts_slice := $(BUILD)/rts_slice/$(last_stage)
 METAL_START_rts_slice_eco := $(ECO_BUILD)/13_change_order
 METAL_STAGE_rts_slice := 13_metal_change
 METAL_STAGE_rts_slice_eco := 14_metal_change
-METAL_RTL_rts_slice = $(patsubst rtl/%,$(GUARD_RTL)/%,$(call rtl_files,rts_slice))
-METAL_RTL_rts_slice_eco = $(patsubst $(ECO_RTL)/%,$(GUARD_ECO_RTL)/%,$(eco_rtl_files))
-METAL_APPLIED_rts_slice := $(GUARD_RTL)/applied
-METAL_APPLIED_rts_slice_eco := $(GUARD_ECO_RTL)/applied
+METAL_RTL_rts_slice = $(patsubst rtl/%,$(BUILD)/guard/rtl/%,$(call rtl_files,rts_slice))
+METAL_RTL_rts_slice_eco = $(patsubst $(ECO_RTL)/%,$(BUILD)/guard_eco/rtl/%,$(eco_rtl_files))
+METAL_APPLIED_rts_slice := $(BUILD)/guard/rtl/applied
+METAL_APPLIED_rts_slice_eco := $(BUILD)/guard_eco/rtl/applied
 metal_database = $(BUILD)/$(1)/metal_change/$(METAL_STAGE_$(1))
 
 define metal_change_rules
