@@ -75,8 +75,20 @@ dict for {clock bits} $scan_chains {
     set up [lsort -integer -increasing -index 1 [lrange $strip $half end]]
     set bit [expr {$first + $chain}]
 
+    # A spare flop neither starts nor ends a chain, so that the registers at
+    # the scan ports are the design's, clocked at the tree's mean.
+    set order [concat $down $up]
+    foreach end {0 end} step {1 -1} {
+      set index [expr {$end eq "end" ? [llength $order] - 1 : 0}]
+      set swap $index
+      while {[string match spare_* [[lindex $order $swap 2] getName]]} { incr swap $step }
+      set entry [lindex $order $index]
+      lset order $index [lindex $order $swap]
+      lset order $swap $entry
+    }
+
     set previous [port_net scan_in\[$bit\]]
-    foreach entry [concat $down $up] {
+    foreach entry $order {
       set flop [lindex $entry 2]
       set iterm [scan_input $flop]
       if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
