@@ -178,15 +178,20 @@ beyond the pitch, and the generator now takes out the cluster whose loss
 leaves a logic cell farthest from the rest (each cell's second-nearest
 cluster against its nearest).
 
-At the top the database itself fails ``spare_distance``: the farthest
-logic cell of the routed top is 100.71 um from a cluster, and 1,471 cells
-lie beyond 15 um. At ``8_place`` it is 89.12 um with 1,110 cells, 577 in
-the south port band, 503 in the north band and 30 in the channels. Of
-those 1,110 cells, 1,099 are buffers that placement adds after the spare
-stage, where no logic stood at global placement and no cluster was placed.
-The five other copies of the top failed their expected items, but the
-cluster copy shows nothing there, since the database fails the same item.
-The top's miss is listed in ``signoff/pending``.
+At the top the first build's database itself failed ``spare_distance``:
+the farthest logic cell of the routed top stood 100.71 um from a cluster,
+and 1,471 cells lay beyond 15 um, nearly all of them buffers that placement
+adds after the spare stage (run 18). With the free rows of the top covered
+as logic, the routed top of run 18 passes at 12.78 um, and
+``make floorplan-fault FLOORPLAN_FAULT_LEVEL=linth_rts`` then caught all
+six damaged copies, the missing cluster at 24.00 um with 121 cells beyond
+the pitch:
+
+.. code-block:: text
+
+   pass linth_rts.spare_distance 27746 logic cells, farthest 12.78 um from its nearest cluster (u_crossbar.g_bank\[0\].u_queue.entries\[4\]\[9\]$_DFFE_PP_ from cluster extra_53), 0 beyond 15.0 um
+   fail linth_rts.spare_distance 27746 logic cells, farthest 24.00 um from its nearest cluster (input342 from cluster extra_57), 121 beyond 15.0 um
+   cluster: caught, linth_rts.spare_distance fails
 
 Not covered by these runs: the threshold of each cluster against the
 logic around it, and the ties of the spare logic inputs other than the

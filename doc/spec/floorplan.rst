@@ -438,6 +438,13 @@ one at a time until none is left. The reach is 2 um short of the pitch
 because detailed placement and repair still move the logic, and the routed
 design must keep every logic cell within 15 um.
 
+At the top, placement adds most of the cells after the spare stage: the
+port buffers in the south band and repair buffers in the north band and
+the channels. There every free row counts as logic (``spare_cover_rows``),
+sampled every 3 um along every fifth row level, and the added clusters
+cover it to the same reach. Rows too narrow for a cluster, along the die's
+east and west edges, stay out of reach (266 sampled points in run 18).
+
 Each cluster takes the threshold that most logic cells have within a square
 of one pitch centred on its grid point, counted by cells, so that a change
 keeps the speed of the logic that it joins.
@@ -446,11 +453,19 @@ Clock and scan
 ~~~~~~~~~~~~~~
 
 The spare flop's ``CLK`` is put on the net of the ``clk`` port (``spare_clock``),
-which no clock gate drives. The clock tree therefore makes it a sink of an
-ungated branch of the functional tree, and a change that uses the flop
-never touches the tree. The flop is a scan flop like every other, so full
-scan holds for it. The stitch threads it into the chain of its own strip at
-its place in the chain's order, ``SE`` is on ``scan_en`` (after placement a
+which no clock gate drives. The clock tree stage takes it off before the
+tree is built and hangs the spare flops of each leaf on a buffer of their
+own beside the nearest ungated leaf buffer, driven from that buffer's
+input. Each spare flop is thus a sink of an ungated branch of the
+functional tree, and a change that uses it never touches the tree. As
+sinks of the tree builder, the top's spare flops in the bands and channels
+made its branches uneven, and hung on the leaves themselves they slowed the
+registers there (run 18).
+
+The flop is a scan flop like every other, so full scan holds for it. The
+stitch threads it into the chain of its own strip at its place in the
+chain's order, but never at either end of a chain, so that the registers at
+the scan ports are the design's. ``SE`` is on ``scan_en`` (after placement a
 leaf of its buffer tree), and only ``D`` is tied.
 
 Use in a change
@@ -471,11 +486,11 @@ synthesized cell count and size figure in this chapter excludes them.
 Counts
 ~~~~~~
 
-The figures below are those of the first build of every level with the
-spare stage, on release 1.1's RTL. The clusters, cells and the farthest
-logic cell at the last stage come from the floorplan check of each level's
-last database (``12_eco``), the farthest at global placement from the spare
-stage's own report. The share is that of the level's synthesized cells.
+The figures below are those of run 18, the spin of release 1.2 on release
+1.1's RTL. The clusters, cells and the farthest logic cell of the routed
+level come from the floorplan check of each level's last database
+(``12_eco``), the farthest point at global placement from the spare stage's
+own report. The share is that of the level's synthesized cells.
 
 .. list-table::
    :header-rows: 1
@@ -485,16 +500,14 @@ stage's own report. The share is that of the level's synthesized cells.
      - spare cells
      - synthesized cells
      - share
-     - farthest logic cell at global placement
-     - at ``8_place``
-     - at ``12_eco``
+     - farthest at global placement
+     - farthest logic cell, routed
    * - ``rts_slice``
      - 60 (52, 8)
      - 660
      - 45,082
      - 1.46%
      - 12.86 um
-     - 13.83 um
      - 14.13 um
    * - ``rts_bufmgr``
      - 11 (9, 2)
@@ -503,24 +516,21 @@ stage's own report. The share is that of the level's synthesized cells.
      - 2.95%
      - 10.97 um
      - 10.99 um
-     - 10.99 um
    * - ``linth_rts``
-     - 51 (29, 22)
-     - 561
+     - 149 (29, 120)
+     - 1,639
      - 14,750
-     - 3.80%
-     - 12.27 um
-     - 89.12 um
-     - 100.71 um
+     - 11.1%
+     - 12.99 um
+     - 12.87 um
 
-The partitions meet the pitch. The top does not: placement adds about
-1,100 buffers after the spare stage, in the port band, the north band and
-the channels, where no logic stood at global placement and the stage placed
-no cluster, and 1,471 logic cells of the routed top lie beyond 15 um. This
-miss stands in ``signoff/pending``.
+Every level meets the pitch. The top's share is high because its rows are
+spread thin over a die that the partitions mostly fill, and the free rows
+count as logic there. The revised slice keeps the base slice's 660 spare
+cells through its change order.
 
-Every cluster of the partitions came out RVT, and 49 of the top's 51, the
-other two LVT. A cluster takes 1.20 um2, so the slice's clusters add
+Every cluster of the partitions came out RVT. At the top the clusters
+added where no logic stood take RVT, the threshold of most of its logic. A cluster takes 1.20 um2, so the slice's clusters add
 72 um2, 0.6% of its row area.
 
 Check
