@@ -2206,11 +2206,21 @@ module rts_slice_tb;
 
   // Under a timeout of 1 the yielded visit refiles into slot T + 1, which is
   // the held slot, and a frame that opens on another context of the port is
-  // filed into the same list in the same cycle. The first round finds the
-  // cycle of the wheel unit's push, and later rounds move the new frame
-  // around it until both fall in one cycle. A yielded cascade visit follows.
+  // filed into the same list in the same cycle. Round 0 measures the cycle of
+  // the yielded context's claim, round 1 the cycle of the wheel unit's push,
+  // and later rounds move the new frame around it until both fall in one
+  // cycle. A yielded cascade visit follows.
+  //
+  // A guard of 4 cycles fires at every yield and holds port 0 out until the
+  // yielded entry is released, which waits for the push, so a guard of port 1
+  // must take over in between. Seven contexts walked ahead of the yielded one
+  // were reopened with deadline T + 2, and their refiles keep the wheel unit
+  // busy and delay the push. Two arrivals hold the port 1 context walked
+  // after it until that candidate has waited 4 cycles. A marker on port 3 in
+  // slot T - 1 starts every walk of slot T at port 0, so the order is fixed.
   task automatic test_yield_held_slot();
     int lead;
+    int claim_lead;
     int push_delay;
     int tries[$] = '{0, -1, 1, -2, 2, -3, 3, -4, 4};
     bit met;
@@ -2218,30 +2228,93 @@ module rts_slice_tb;
     sweep_lead(0, 20, lead);
     met = 0;
     push_delay = -1;
-    for (int round = 0; round <= tries.size() && !met; round++) begin
+    claim_lead = -1;
+
+    // Lowering the timeout from 3 to 1 starts a scan of every context at the
+    // end of the next ticks, which takes over 1,000 cycles.
+    tick_period = 1200;
+    for (int round = 0; round <= tries.size() + 1 && !met; round++) begin
+      int yielded;
+      int holder;
       longint meet;
       logic [11:0] b;
       logic [11:0] opener;
+      logic [11:0] held[2];
+      yielded = 80 + 2 * round;
+      holder = 130 + round;
+
+      // marker in slot T - 1
       wait_ticks(1);
-      meet_sweep(0, 80 + 2 * round, lead, meet, b);
-      if (round > 0 && revised) begin
-        opener = pool[bank_of_port(0)][0];
-        claim_at(0, 81 + 2 * round, opener, 1, 0, meet + push_delay - 2 + tries[round - 1]);
+      write_timeout(2);
+      wait_ticks(1);
+      wait_into_tick(20);
+      send(3, 200 + round, 64, 1, 0, 0);
+      wait_ports();
+
+      // frames in slot T
+      wait_ticks(1);
+      wait_into_tick(20);
+      send(0, yielded, 64, 1, 0, 0);
+      send(1, holder, 64, 1, 0, 0);
+      for (int q = 0; q < 3; q++) send(q, 160 + round, 64, 1, 0, 0);
+      for (int q = 0; q < PORTS; q++) send(q, 110 + round, 64, 1, 0, 0);
+      wait_ports();
+      write_timeout(3);
+
+      // reopened with deadline T + 2
+      wait_ticks(1);
+      wait_into_tick(20);
+      for (int q = 0; q < 3; q++) send(q, 160 + round, 64, 1, 0, 0);
+      for (int q = 0; q < PORTS; q++) send(q, 110 + round, 64, 1, 0, 0);
+      wait_ports();
+      write_timeout(1);
+      wait_ticks(1);
+
+      if (round == 0) begin
+        sweep_claimed_at[yielded] = 0;
+        while (sweep_claimed_at[yielded] == 0 && cycle < tick_cycle[$] + 200) @(posedge clk);
+        if (sweep_claimed_at[yielded] == 0) fail("the yielded context was not visited");
+        claim_lead = int'(sweep_claimed_at[yielded] - tick_cycle[$]);
+        $display("context %0d claimed %0d cycles after the tick", yielded, claim_lead);
+        continue;
       end
+
+      // collision, holder arrivals and new frame
+      meet = tick_cycle[$] + claim_lead;
+      b = pool[bank_of_port(0)][0];
+      opener = pool[bank_of_port(0)][1];
+      held[0] = pool[bank_of_port(1)][0];
+      held[1] = pool[bank_of_port(1)][1];
+      fork
+        begin
+          claim_at(0, yielded, b, 0, 0, meet);
+          if (round > 1 && revised) claim_at(0, 81 + 2 * round, opener, 1, 0, meet + push_delay - 2 + tries[round - 2]);
+        end
+        begin
+          claim_at(1, holder, held[0], 0, 0, meet + 3);
+          claim_at(1, holder, held[1], 0, 0, meet + 6);
+        end
+      join
       expect_claim(b, meet);
       if (last_collision_at != meet) fail($sformatf("round %0d: the claims did not meet", round));
       wait_into_tick(150);
       if (!revised) break;
-      if (round == 0) begin
+      if (round == 1) begin
         push_delay = int'(held_push_at - meet);
         $display("held push %0d cycles after the collision", push_delay);
       end else if (update_at[opener] == held_push_at) begin
         met = 1;
         $display("held push and filing in one cycle, round %0d", round);
+      end else begin
+        $display("round %0d: filing %0d cycles after the collision", round, int'(update_at[opener] - meet));
       end
       reg_expect(REG_STATUS, 32'd3, "STATUS after the collision");
       clear_yield();
     end
+
+    // the last round's scans end before the shorter period starts
+    wait_ticks(2);
+    tick_period = 300;
     if (revised && !met) fail("no round put the held push and a filing in one cycle");
     wait_ticks(2);
 
