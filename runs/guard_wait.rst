@@ -147,22 +147,19 @@ sets.
    guard takeovers at a release: 8, 8 with a descriptor held out
    BENCH PASS
 
-``yield_held_slot`` still fails, and it stays in the revised list. The
-yielded candidate waits 5 cycles for the arrival's entry (the collision's
-cycle, the arrival's two pipeline cycles, the write-back's pick and the
-release). A guard of 8 never fires there, but a guard of 4 fires at every
-yield. The guard stops the merge until the candidate's claim and then holds
-port 0 out until the candidate's entry is released, and that release waits
-for the push into the held slot. The first fragment must be on port 0 to be
-filed in the same list. A trace of an edited copy, with edges counted from
-the collision's, showed the guard set at +3, the sweep's claim at +4, the
-held push at +9 and the guard cleared at +11. The first fragment was claimed
-at +13 for every offset from -2 to +4, and offsets of -3 and -4 put its
-filing 3 and 5 cycles ahead of the push. No offset can reach the push's
-cycle while the guard holds the port. Only a guard of another port that
-takes over between the sweep's claim and the push would free port 0, and no
-case builds that yet. The pipeline model's ``guard4`` runs still reach this
-cover at their size.
+``yield_held_slot`` still failed in these runs. The yielded candidate waits
+5 cycles for the arrival's entry (the collision's cycle, the arrival's two
+pipeline cycles, the write-back's pick and the release). A guard of 8 never
+fires there, but a guard of 4 fires at every yield. The guard stops the merge
+until the candidate's claim and then holds port 0 out until the candidate's
+entry is released, and that release waits for the push into the held slot.
+The first fragment must be on port 0 to be filed in the same list. A trace of
+an edited copy, with edges counted from the collision's, showed the guard set
+at +3, the sweep's claim at +4, the held push at +9 and the guard cleared at
++11. The first fragment was claimed at +13 for every offset from -2 to +4,
+and offsets of -3 and -4 put its filing 3 and 5 cycles ahead of the push. No
+offset can reach the push's cycle while the guard holds the port. The
+pipeline model's ``guard4`` runs still reach this cover at their size.
 
 .. code-block:: text
 
@@ -210,6 +207,96 @@ ran alone at 24 and 80 entries.
 The times are wall time of compile and run under a shared load, within the
 40 s that sign-off allows a list. Each list ran in the simulator only, and
 sign-off's own bench check was not run on the copies.
+
+The held push and a filing under the guard of 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A guard of another port that takes over between the sweep's claim and the
+push frees port 0, but a takeover alone comes too late. The next candidate is
+loaded after the claim at +4, so its guard is set at +9 at the earliest, and
+its stop lasts through its claim. The push must therefore come later as well.
+Only the sweep fills the push queue, so the round now walks refiles ahead of
+the yielded context. Seven contexts in slot T are reopened with deadline
+T + 2 in tick T - 1, under a timeout of 3, and the walk of tick T refiles them
+through the wheel word, 3 cycles each. The port 1 context walked next is held
+by two arrivals, at +3 and +6, so that its candidate waits 4 cycles and its
+guard takes over. A marker on port 3 in slot T - 1 ends the walk of tick T - 1
+on port 3, so the walk of slot T starts at port 0 in every round. Without it
+the first trial started at another list after the previous round's scans, and
+the collision missed. The lowered timeout starts a scan at the end of the
+next ticks, so the rounds run on ticks 1,200 cycles apart. Round 0 now
+measures the yielded context's claim, and round 1 the push.
+
+Trials on edited copies of the bench at 80 entries, with the guard of 4, gave
+these cycles from the collision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stimulus
+     - held push
+     - earliest filing on port 0
+     - takeover
+   * - no refiles (runs above)
+     - +9
+     - +15
+     - none
+   * - six refiles, one arrival on the port 1 context
+     - +14
+     - +20
+     - none, the candidate waited 3 cycles
+   * - six refiles, two arrivals
+     - +14
+     - +16
+     - guard of port 1 set at +9
+   * - seven refiles, two arrivals
+     - +17
+     - +17, met in round 2
+     - guard of port 1 set at +9
+
+In the committed case the guard of port 1 is set at +9, its candidate claims
+at +11 and the guard is cleared at +16. The first fragment on port 0 files at
++17 in the push's cycle. The same plusargs meet the event under both guards,
+in round 2 at 24 and 80 entries. The case now runs 38,190 cycles against
+23,790 before.
+
+.. code-block:: text
+
+   context 80 claimed 17 cycles after the tick
+   held push 17 cycles after the collision
+   held push and filing in one cycle, round 2
+   BENCH PASS
+
+Runs from commit f36dc69, at most four simulations at once on two threads
+each, under a load average of 11 to 15 from other work. The case ran alone as
+``+test=timeout_one,yield_held_slot``, with the files and options of
+``guard_run``, on the copies under ``build/flow/guard_trials``. The lists are
+the ``guard-bench`` and ``guard-bench-before`` logs of the revised slice,
+whose plusargs equal those of the changed revised slice's sign-off
+description (12 runs each): ``make -j4 GATE_THREADS=2`` on those 24 logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - guard of 8, rtl/ revised
+     - guard of 4, patched revised copy
+   * - ``test=timeout_one,yield_held_slot``, 80 entries
+     - pass, 3.4 s
+     - pass, 3.6 s
+   * - ``test=timeout_one,yield_held_slot``, 24 entries
+     - pass, 2.8 s
+     - pass, 3.0 s
+   * - revised slice list, 12 runs, simulator time
+     - 12 pass, 22.0 s
+     - 12 pass, 24.7 s
+
+An earlier run of the same bench code, under a heavier load, took 25.0 and
+32.4 s for the two lists. A lint of the patched revised bench at 80 entries
+passed in Verilator (``--lint-only --timing``), but no Verilator build ran.
+The base slice list, the top bench's lists and sign-off were not run after
+this change. The slice bench's file is shared by the base list, whose cases
+did not change.
 
 Not run
 -------
