@@ -83,7 +83,9 @@ proc nearest_leaf {root x y} {
 # The spare flops of each leaf share a buffer of their own beside the leaf's
 # buffer, from its input: a spare far from the leaf then slows no register
 # on it. Hung on the leaves themselves, spares in the top's bands put its
-# registers 182 ps apart (run 18).
+# registers 182 ps apart (run 18). A spare flop farther from that buffer
+# than the reach gets a buffer of its own beside it, since one long wire
+# gave the top's far spares a clock slew of 218 ps against 60 (run 18).
 set spare_leaves {}
 foreach entry $spare_clocks {
   lassign $entry iterm root
@@ -95,25 +97,41 @@ foreach entry $spare_clocks {
   }
   dict lappend spare_leaves [$driver getInst] $iterm
 }
+proc clock_buffer {master name x y input} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} { $term connect $input }
+    if {[$term isOutputSignal]} { $term connect $net }
+  }
+  return $net
+}
+set reach [expr {round($spare_clock_reach * [$block getDbUnitsPerMicron])}]
 set count 0
+set local 0
 dict for {leaf_buffer iterms} $spare_leaves {
   set parent ""
   foreach input [$leaf_buffer getITerms] {
     if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set parent [$input getNet] }
   }
   incr count
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts_buffers 0]] clkbuf_spare_$count]
-  set net [odb::dbNet_create $block clknet_spare_$count]
-  $net setSigType CLOCK
-  $buffer setLocation {*}[$leaf_buffer getLocation]
-  $buffer setPlacementStatus PLACED
-  foreach term [$buffer getITerms] {
-    if {[$term isInputSignal]} { $term connect $parent }
-    if {[$term isOutputSignal]} { $term connect $net }
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  set shared [clock_buffer [lindex $cts_buffers end] clkbuf_spare_$count $leaf_x $leaf_y $parent]
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $reach} {
+      incr local
+      $iterm connect [clock_buffer [lindex $cts_buffers 0] clkbuf_spare_${count}_$local $x $y $shared]
+    } else {
+      $iterm connect $shared
+    }
   }
-  foreach iterm $iterms { $iterm connect $net }
 }
-puts "clock tree: [llength $spare_clocks] spare flops on $count buffers beside leaves of the ungated tree"
+puts "clock tree: [llength $spare_clocks] spare flops on $count buffers beside leaves of the ungated tree, $local of them through a buffer of their own"
 
 # Each memory gets a clock buffer of its own beside the nearest leaf buffer
 # of the register tree, driven from that buffer's input: its clock then

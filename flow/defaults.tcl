@@ -77,6 +77,8 @@ set clock_offset_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_
 # how far ahead of the top's mean a partition's pin must stand once the tree
 # is built, since routing made the pins 25 to 40 ps later (runs 17 and 18)
 set clock_offset_lead 25
+# how far a spare flop may stand from its shared clock buffer
+set spare_clock_reach 20
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing: partitions on M2 to M6, clocks from M4
