@@ -56,8 +56,9 @@ eco-layout: route-$(ECO_LEVEL) gds-$(ECO_LEVEL) views-$(ECO_LEVEL) picture-$(ECO
 
 # Release 1.2's change in metal alone: each revision's routed slice takes the
 # changed RTL (eco/guard.mk) on pins moved between nets it already has and on
-# its spare cells. The changed RTL is synthesized as the slice was, and the
-# patch is worked out between that netlist and the routed one
+# its spare cells. The changed RTL is synthesized as the slice was, the
+# change is what differs between that netlist and the synthesis of the RTL
+# before it, and the patch is worked out on the routed netlist
 # (flow/metal_patch.py).
 METAL_START_rts_slice := $(BUILD)/rts_slice/$(last_stage)
 METAL_START_rts_slice_eco := $(ECO_BUILD)/13_change_order
@@ -67,6 +68,8 @@ METAL_RTL_rts_slice = $(patsubst rtl/%,$(BUILD)/guard/rtl/%,$(call rtl_files,rts
 METAL_RTL_rts_slice_eco = $(patsubst $(ECO_RTL)/%,$(BUILD)/guard_eco/rtl/%,$(eco_rtl_files))
 METAL_APPLIED_rts_slice := $(BUILD)/guard/rtl/applied
 METAL_APPLIED_rts_slice_eco := $(BUILD)/guard_eco/rtl/applied
+METAL_REFERENCE_rts_slice := $(BUILD)/rts_slice/synth.v
+METAL_REFERENCE_rts_slice_eco := $(ECO_BUILD)/synth.v
 metal_database = $(BUILD)/$(1)/metal_change/$(METAL_STAGE_$(1))
 
 define metal_change_rules
@@ -76,10 +79,10 @@ $(BUILD)/$(1)/metal_change/synth.v: $(METAL_APPLIED_$(1)) $(call stamp,tools/syn
 	printf '%s\n' $(METAL_RTL_$(1)) > $$(@D)/rtl.f
 	SYNTH_LIKE=$(BUILD)/rts_slice/synth_choices.txt $$(call synthesize,rts_slice,$$(@D),$$(@D)/rtl.f)
 
-$(call metal_database,$(1)).odb: $(METAL_START_$(1)).odb $(BUILD)/$(1)/metal_change/synth.v \
+$(call metal_database,$(1)).odb: $(METAL_START_$(1)).odb $(BUILD)/$(1)/metal_change/synth.v $(METAL_REFERENCE_$(1)) \
     $(call stamp,flow/metal_change.tcl flow/metal_patch.py flow/eco_patch.py $(COMMON_INPUTS) $(call sdc_of,rts_slice)) \
     $(call sections,rts_slice,views clock routing) $(STAMPS)/tools.version
-	FLOW_BUILD=$(BUILD) PYTHON=$(PYTHON) METAL_CHANGE_NETLIST=$(BUILD)/$(1)/metal_change/synth.v \
+	FLOW_BUILD=$(BUILD) PYTHON=$(PYTHON) METAL_CHANGE_NETLIST=$(BUILD)/$(1)/metal_change/synth.v METAL_CHANGE_REFERENCE=$(METAL_REFERENCE_$(1)) \
 	  $$(call layout,rts_slice,metal_change,$(METAL_START_$(1)).odb,$(call metal_database,$(1)))
 
 $(BUILD)/$(1)/metal_change/views/done: $(call metal_database,$(1)).odb \

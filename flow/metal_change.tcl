@@ -23,8 +23,8 @@ foreach lib [[ord::get_db] getLibs] {
 set start_netlist $::results/metal_change_start.v
 write_verilog -remove_cells $physical $start_netlist
 set patch_file [file rootname $::env(FLOW_OUT)]_patch.txt
-puts [exec $::env(PYTHON) flow/metal_patch.py --base $start_netlist --revised $::env(METAL_CHANGE_NETLIST) --libs $lib_dir \
-  --out $patch_file --report [file rootname $::env(FLOW_OUT)]_patch_report.txt]
+puts [exec $::env(PYTHON) flow/metal_patch.py --base $start_netlist --revised $::env(METAL_CHANGE_NETLIST) \
+  --reference $::env(METAL_CHANGE_REFERENCE) --libs $lib_dir --out $patch_file --report [file rootname $::env(FLOW_OUT)]_patch_report.txt]
 
 # nets and cells by their names in the netlist
 set net_by_name {}

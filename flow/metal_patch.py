@@ -104,6 +104,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--base', required=True, help='netlist written from the routed database')
     parser.add_argument('--revised', required=True, help='synthesized netlist of the changed RTL')
+    parser.add_argument('--reference', help='synthesized netlist of the RTL before the change, where the routed one '
+                        'is a change order of its own and may differ from the changed netlist beyond the change')
     parser.add_argument('--libs', required=True, help='folder of the kit Liberty files')
     parser.add_argument('--out', required=True, help='the patch: rewired pins and spare gates')
     parser.add_argument('--report', required=True)
@@ -118,6 +120,7 @@ def main():
     base = Network(args.base, functions, source_name)
     without_spares(base)
     revised = Network(args.revised, functions, source_name)
+    reference = Network(args.reference, functions, source_name) if args.reference else None
 
     free_values = {}
     base_value, base_values = simulate(base, free_values, args.width)
@@ -126,6 +129,9 @@ def main():
         base_value(net)
     for net in list(revised.driver):
         revised_value(net)
+    if reference:
+        reference_value, _ = simulate(reference, free_values, args.width)
+        reference_points = observed_inputs(reference)
 
     base_points = observed_inputs(base)
     revised_points = observed_inputs(revised)
@@ -135,8 +141,16 @@ def main():
         for point in missing[:20]:
             print('only in one netlist:', point, file=report)
         raise SystemExit('metal patch: the netlists differ in registers or ports, see ' + args.report)
-    changed = sorted(point for point, net in revised_points.items()
-                     if revised_value(net) != base_value(base_points[point]))
+    # The change is what differs between the two syntheses where a reference
+    # is given: a change order's routed netlist can enable its clock gates
+    # otherwise than a synthesis does, with the same next states.
+    if reference:
+        changed = sorted(point for point, net in revised_points.items()
+                         if point in reference_points and revised_value(net) != reference_value(reference_points[point]))
+    else:
+        changed = sorted(point for point, net in revised_points.items()
+                         if revised_value(net) != base_value(base_points[point]))
+    changed_set = set(changed)
     print('metal patch: %d of %d register inputs and ports changed' % (len(changed), len(revised_points)))
     for point in changed:
         print('  changed %s' % ' '.join(str(part) for part in point), file=report)
@@ -177,7 +191,11 @@ def main():
                 for point in touched:
                     net_here = base.resolve(base_points[point])
                     value = changed_nets.get(net_here, base_values[net_here])
-                    allowed[index] &= ~(value ^ revised_value(revised_points[point])) & MASK
+                    if point in changed_set:
+                        wanted = revised_value(revised_points[point])
+                    else:
+                        wanted = base_values[net_here]
+                    allowed[index] &= ~(value ^ wanted) & MASK
             if (allowed[0] | allowed[1]) != MASK:
                 continue
             must_one = allowed[1] & ~allowed[0] & MASK
@@ -347,7 +365,11 @@ def main():
                 if is_sequential(cell_master) and source_name(name) == point[1]:
                     net_here = cell_pins[point[2]]
                     break
-        if not prover.equal(revised, revised_points[point], patched, net_here):
+        if point in changed_set:
+            equal = prover.equal(revised, revised_points[point], patched, net_here)
+        else:
+            equal = prover.equal(base, base_points[point], patched, net_here)
+        if not equal:
             failed.append(point)
     print('metal patch: %d observed inputs behind the pin, %d not proved' % (len(touched), len(failed)), file=report)
     for point in failed:
@@ -355,7 +377,8 @@ def main():
     report.close()
     if failed:
         raise SystemExit('metal patch: %d inputs not proved equal to the revised netlist' % len(failed))
-    print('metal patch: %d observed inputs proved equal to the revised netlist' % len(touched))
+    print('metal patch: %d observed inputs behind the pin proved, the %d changed ones equal to the changed netlist and '
+          'the rest to the routed one' % (len(touched), len(changed)))
 
 
 if __name__ == '__main__':
