@@ -15,11 +15,10 @@ except = [
   # the two flops that the change order adds, each on an existing leaf
   "u_lock.candidate_yield$_SDFF_PP0_", "u_regs.sweep_yield$_SDFF_PP0_",
   # base logic that the revised logic replaces
-  "_046188_", "_046285_", "_046380_", "_046475_", "_046476_", "_047491_", "_047613_", "_047708_", "_047804_",
-  "_047829_", "_048021_", "_055297_", "_057104_", "_057105_", "_057106_", "_071696_", "_071702_", "_072244_",
-  "_072245_", "_072248_", "_072249_"
+  "_055298_", "_057104_", "_057105_", "_057106_", "_071696_", "_072240_", "_072245_", "_072247_", "rebuffer4008",
+  "rebuffer4014", "rebuffer4015", "remap9810", "rebuffer13327"
 ]
-reason = "the change order adds two flops on existing leaves of the tree and replaces 21 cells of the base's logic; no other cell of the base moves, no SRAM, and no spare cell"
+reason = "the change order adds two flops on existing leaves of the tree and replaces 13 cells of the base's logic; no other cell of the base moves, no SRAM, and no spare cell"
 
 # at most 300 cells added or moved, as the change order allows
 [[goal]]
