@@ -77,6 +77,9 @@ set clock_offset_buffers {
   BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
   BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 }
+# Sign-off read the top's worst path from a slice's output 4 ps worse than
+# the last stage's repair did (run 18), so that repair keeps more in hand.
+set eco_setup_margin 8
 
 # spare cells: placement adds most of the top's cells after the spare stage,
 # the port buffers in the south band and repair buffers in the north band and
