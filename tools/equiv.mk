@@ -9,11 +9,12 @@ EQUIV_RESET_rts_slice ?= rst_n
 # the hints of the synthesis that made the netlist's logic
 equiv_hints = $(or $(EQUIV_HINTS_$(1)),$(BUILD)/$(1)/hints)
 
-# $(call prove,LEVEL,NETLIST,NAME) leaves the exit code of eqcheck in
-# $(EQUIV_DIR)/LEVEL.NAME/status, 0 only for a proof
+# $(call prove,LEVEL,NETLIST,NAME[,DESIGN]) leaves the exit code of eqcheck
+# in $(EQUIV_DIR)/LEVEL.NAME/status, 0 only for a proof; DESIGN is the
+# design description whose RTL it takes, the level's own by default
 prove = rm -rf $(EQUIV_DIR)/$(1).$(3) && mkdir -p $(EQUIV_DIR)/$(1).$(3) && \
   if GATESYN=$(GATESYN) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_RESET=$(EQUIV_RESET_$(1)) \
-      tclsh tools/equiv.tcl $(1) $(call design_json,$(1)) $(2) $(call equiv_hints,$(1)) $(EQUIV_DIR)/$(1).$(3) \
+      tclsh tools/equiv.tcl $(1) $(or $(4),$(call design_json,$(1))) $(2) $(call equiv_hints,$(1)) $(EQUIV_DIR)/$(1).$(3) \
       > $(EQUIV_DIR)/$(1).$(3)/prepare.log 2>&1; then \
     ( cd "$$(cd $(EQUIV_DIR)/$(1).$(3) && pwd -P)" && $(EQCHECK) --config job.yaml > proof.out 2>&1; echo $$? > status ); \
   else \
