@@ -15,6 +15,10 @@ STAGES := 1_floorplan:floorplan:synth.v 2_macros:macros:1_floorplan.odb 3_pins:p
           12_eco:eco:11_route.odb
 # the last stage, whose database the views, the GDS and the checks take
 last_stage = $(word 1,$(subst :, ,$(lastword $(STAGES))))
+# Release 1.2's slice is its metal-only change on the spin's routed slice:
+# the stages above build the spin, whose views the top's layout takes, and
+# the slice's GDS and checks take the changed database.
+FINAL_DATABASE_rts_slice = $(BUILD)/rts_slice/metal_change/13_metal_change
 final_database = $(or $(FINAL_DATABASE_$(1)),$(BUILD)/$(1)/$(last_stage))
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -26,7 +30,7 @@ include tools/tools.mk
 .PHONY: all place route gds views pictures early FORCE
 .DELETE_ON_ERROR:
 
-all: route views gds pictures
+all: route views gds pictures metal-change
 
 -include model/model.mk
 -include checks/checks.mk

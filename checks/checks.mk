@@ -19,6 +19,14 @@ ci_start_stage = $(basename $(firstword $(foreach stage,$(STAGES),$(if $(filter 
 # the database that a level's checks judge, and the target that makes it
 ci_database = $(call final_database,$(1))
 ci_target = $(if $(FINAL_DATABASE_$(1)),metal-change-$(1),$(ci_stage_target)-$(1))
+# the design description of that database: the slice's metal-only change
+# implements the changed copy of its RTL
+FINAL_DESIGN_rts_slice := designs/rts_slice_guard.json
+final_design = $(or $(FINAL_DESIGN_$(1)),$(call design_json,$(1)))
+# the changed copies of the RTL and model that the slice's and the top's
+# sign-off configurations test
+FUNCTION_INPUTS_rts_slice := $(BUILD)/guard/rtl/applied
+FUNCTION_INPUTS_linth_rts := $(BUILD)/guard/rtl/applied
 
 # $(call ci_record,KEY,LOG,TEXT) after a command: pass when it exited 0
 ci_record = status=$$?; { if [ $$status = 0 ]; then echo "pass $(1) $(3)"; \
@@ -96,7 +104,7 @@ ci-placed-$(1): $$(call ci_target,$(1))
 	@touch $$(CI)/placed/$(1)
 
 # lock, design, bench, coverage and mutants from the sources
-ci-function-$(1):
+ci-function-$(1): $(FUNCTION_INPUTS_$(1))
 	@signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $$(CI)/$(1).function -j $$(CI_THREADS) \
 	  > $$(CI)/$(1).function.log 2>&1; $$(call ci_signoff_record,$(1).function,$$(CI)/$(1).function.log)
 
@@ -129,10 +137,10 @@ ci-equiv-$(1): $(2)
 	if [ -f $$(CI)/placed/$(1) ]; then \
 	  rm -f $$(EQUIV_DIR)/$(1).$$(ci_stage).v; \
 	  $$(call stage_netlist,$(1),$$(call ci_database,$(1)).odb,$$(EQUIV_DIR)/$(1).$$(ci_stage).v); \
-	  netlist=$$(EQUIV_DIR)/$(1).$$(ci_stage).v; name=$$(ci_stage); \
-	else netlist=$$(BUILD)/$(1)/synth.v; name=synth; fi; \
+	  netlist=$$(EQUIV_DIR)/$(1).$$(ci_stage).v; name=$$(ci_stage); design=$$(call final_design,$(1)); \
+	else netlist=$$(BUILD)/$(1)/synth.v; name=synth; design=$$(call design_json,$(1)); fi; \
 	if [ -f $$$$netlist ]; then \
-	  $$(call prove,$(1),$$$$netlist,$$$$name); \
+	  $$(call prove,$(1),$$$$netlist,$$$$name,$$$$design); \
 	  ( $$(call proof_verdict,$(1),$$$$name) ) > $$(EQUIV_DIR)/$(1).verdict; \
 	  $$(call ci_record,$(1).equiv,$$(EQUIV_DIR)/$(1).$$$$name/proof.out,$$$$name netlist $$$$(sed 's/:.*//' $$(EQUIV_DIR)/$(1).verdict)); \
 	else \

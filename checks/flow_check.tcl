@@ -114,9 +114,7 @@ if {$tree_built} {
 # change-order stage writes under its own name
 if {$::env(CHECK_DESIGN) && $routed} {
   set report [file join [file dirname $::env(FLOW_IN)] route_drc.rpt]
-  if {![file exists $report] && [string match *_sweep_share* [file tail $::env(FLOW_IN)]]} {
-    set report [file join [file dirname $::env(FLOW_IN)] change_order_drc.rpt]
-  }
+  if {![file exists $report]} { set report [file rootname $::env(FLOW_IN)]_drc.rpt }
   if {![file exists $report]} {
     verdict route_drc 0 "no report $report"
   } else {

@@ -22,6 +22,12 @@ $(foreach level,$(GATE_LEVELS),$(eval GATE_CHAINS_$(level) ?= $$(BUILD)/$(level)
 
 gate_netlists = $(foreach level,$(GATE_DESIGN_$(1)),$(GATE_NETLIST_$(level)))
 
+# the slice of release 1.2 is its metal-only change's database, whose chains
+# are the spin's
+ifeq ($(GATE_STAGE),$(last_stage))
+GATE_NETLIST_rts_slice ?= $(GATE)/netlist/rts_slice.metal_change/13_metal_change.v
+endif
+
 # The change order's levels keep their modules' names: the revised slice's
 # netlist is its change-order stage's, with that stage's chain report, and
 # the revised top's is the base top's.
@@ -30,7 +36,7 @@ GATE_MODULE_rts_slice_eco := rts_slice
 GATE_MODULE_linth_rts_eco := linth_rts
 GATE_DESIGN_rts_slice_eco := rts_slice_eco
 GATE_DESIGN_linth_rts_eco := linth_rts_eco rts_slice_eco rts_bufmgr
-GATE_NETLIST_rts_slice_eco ?= $(GATE)/netlist/rts_slice_eco.13_change_order.v
+GATE_NETLIST_rts_slice_eco ?= $(GATE)/netlist/rts_slice_eco.metal_change/14_metal_change.v
 GATE_NETLIST_linth_rts_eco ?= $(GATE_NETLIST_linth_rts)
 GATE_CHAINS_rts_slice_eco ?= $(BUILD)/rts_slice_eco/13_change_order.log
 GATE_CHAINS_linth_rts_eco ?= $(GATE_CHAINS_linth_rts)

@@ -5,13 +5,13 @@
 # layout in build/flow/NAME. A configuration NAME_eco of the revised drop
 # policy takes the place of NAME in the flat checks of its revision.
 SIGNOFF_CONFIGS ?= rts_slice rts_bufmgr linth_rts rts_slice_eco linth_rts_eco
-SIGNOFF_BUILD ?= route views gds pictures eco-layout gds-linth_rts_eco netlist-linth_rts
+SIGNOFF_BUILD ?= route views gds pictures metal-change eco-layout gds-linth_rts_eco netlist-linth_rts
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_RECORD ?= --record
 SIGNOFF_ROWS := $(SIGNOFF_OUT)/rows
 SIGNOFF_LAYOUT_FROZEN := linth_rts_eco
-SIGNOFF_ABSTRACT :=
+SIGNOFF_ABSTRACT := rts_slice rts_slice_eco
 SIGNOFF_CHECKS := $(SIGNOFF_OUT)/checks
 
 top_level := $(filter-out $(PARTITIONS),$(LEVELS))

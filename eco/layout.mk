@@ -25,9 +25,9 @@ $(ECO_BUILD)/13_change_order.odb: $(BUILD)/rts_slice/$(last_stage).odb $(ECO_BUI
 	FLOW_BUILD=$(BUILD) CHANGE_ORDER_NETLIST=$(ECO_BUILD)/synth.v \
 	  $(call layout,rts_slice,change_order,$(BUILD)/rts_slice/$(last_stage).odb,$(ECO_BUILD)/13_change_order)
 
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/13_change_order.odb $(call stamp,flow/stream.tcl flow/gds.py flow/platform.tcl) \
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/metal_change/14_metal_change.odb $(call stamp,flow/stream.tcl flow/gds.py flow/platform.tcl) \
     $(call sections,rts_slice,views)
-	FLOW_BUILD=$(BUILD) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tclsh flow/stream.tcl rts_slice $(ECO_BUILD)/13_change_order.def $@ \
+	FLOW_BUILD=$(BUILD) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tclsh flow/stream.tcl rts_slice $(ECO_BUILD)/metal_change/14_metal_change.def $@ \
 	  > $(ECO_BUILD)/final.gds.log 2>&1
 
 # views for the top, one corner a session, from constraints without port drivers
@@ -41,15 +41,15 @@ $(ECO_BUILD)/views/done: $(ECO_BUILD)/13_change_order.odb $(call stamp,flow/view
 	done
 	touch $@
 
-runs/$(ECO_LEVEL)_routed.png: $(ECO_BUILD)/13_change_order.odb $(call stamp,flow/picture.tcl flow/platform.tcl flow/defaults.tcl) \
+runs/$(ECO_LEVEL)_routed.png: $(ECO_BUILD)/metal_change/14_metal_change.odb $(call stamp,flow/picture.tcl flow/platform.tcl flow/defaults.tcl) \
     $(call sections,rts_slice,views)
-	FLOW_BUILD=$(BUILD) LEVEL=rts_slice PICTURE_DEF=$(ECO_BUILD)/13_change_order.def PICTURE_PNG=$@ PICTURE_WIRES=1 \
+	FLOW_BUILD=$(BUILD) LEVEL=rts_slice PICTURE_DEF=$(ECO_BUILD)/metal_change/14_metal_change.def PICTURE_PNG=$@ PICTURE_WIRES=1 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/picture_routed.log 2>&1
 
 synth-$(ECO_LEVEL): $(ECO_BUILD)/synth.v
-route-$(ECO_LEVEL): $(ECO_BUILD)/13_change_order.odb
+route-$(ECO_LEVEL): $(ECO_BUILD)/metal_change/14_metal_change.odb
 gds-$(ECO_LEVEL): $(ECO_BUILD)/final.gds
-views-$(ECO_LEVEL): $(ECO_BUILD)/views/done
+views-$(ECO_LEVEL): $(ECO_BUILD)/metal_change/views/done $(ECO_BUILD)/views/done
 picture-$(ECO_LEVEL): runs/$(ECO_LEVEL)_routed.png
 eco-layout: route-$(ECO_LEVEL) gds-$(ECO_LEVEL) views-$(ECO_LEVEL) picture-$(ECO_LEVEL)
 .PHONY: synth-$(ECO_LEVEL) route-$(ECO_LEVEL) gds-$(ECO_LEVEL) views-$(ECO_LEVEL) picture-$(ECO_LEVEL) eco-layout

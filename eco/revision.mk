@@ -20,7 +20,7 @@ gds-linth_rts_eco: $(ECO_TOP)/final.gds
 # The clock report and the floorplan check of the revision's levels, on
 # their own databases, as checks/checks.mk makes them for the base. They run
 # under their modules' names, with the revision's settings.
-eco_database_rts_slice_eco = $(BUILD)/rts_slice_eco/13_change_order.odb
+eco_database_rts_slice_eco = $(BUILD)/rts_slice_eco/metal_change/14_metal_change.odb
 eco_database_linth_rts_eco = $(ECO_TOP)/$(last_stage).odb
 eco_module = $(patsubst %_eco,%,$(1))
 

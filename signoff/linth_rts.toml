@@ -1,5 +1,5 @@
 include = "signoff/linth_rts.limits.toml"
-design = "design.json"
+design = "designs/linth_rts_guard.json"
 
 [files]
 synth = "build/flow/linth_rts/synth.v"
@@ -18,9 +18,9 @@ sdc = ["constraints/linth_rts_shift.sdc"]
 # timing view written with one corner loaded
 [[macro]]
 name = "rts_slice"
-lef = "build/flow/rts_slice/views/rts_slice.lef"
+lef = "build/flow/rts_slice/metal_change/views/rts_slice.lef"
 gds = "build/flow/rts_slice/final.gds"
-lib = { slow = "build/flow/rts_slice/views/rts_slice_SS.lib", typical = "build/flow/rts_slice/views/rts_slice_TT.lib", fast = "build/flow/rts_slice/views/rts_slice_FF.lib" }
+lib = { slow = "build/flow/rts_slice/metal_change/views/rts_slice_SS.lib", typical = "build/flow/rts_slice/metal_change/views/rts_slice_TT.lib", fast = "build/flow/rts_slice/metal_change/views/rts_slice_FF.lib" }
 
 [[macro]]
 name = "rts_bufmgr"

@@ -1,5 +1,5 @@
 include = "signoff/linth_rts_eco.limits.toml"
-design = "design_eco.json"
+design = "designs/linth_rts_eco_guard.json"
 
 [files]
 synth = "build/flow/linth_rts/synth.v"
@@ -27,10 +27,10 @@ reason = "the change order alters the slice alone; the top's ports, cells, conne
 
 [[macro]]
 name = "rts_slice"
-lef = "build/flow/rts_slice_eco/views/rts_slice.lef"
+lef = "build/flow/rts_slice_eco/metal_change/views/rts_slice.lef"
 gds = "build/flow/rts_slice_eco/final.gds"
 report = "build/signoff/rts_slice_eco/report.json"
-lib = { slow = "build/flow/rts_slice_eco/views/rts_slice_SS.lib", typical = "build/flow/rts_slice_eco/views/rts_slice_TT.lib", fast = "build/flow/rts_slice_eco/views/rts_slice_FF.lib" }
+lib = { slow = "build/flow/rts_slice_eco/metal_change/views/rts_slice_SS.lib", typical = "build/flow/rts_slice_eco/metal_change/views/rts_slice_TT.lib", fast = "build/flow/rts_slice_eco/metal_change/views/rts_slice_FF.lib" }
 
 [[macro]]
 name = "rts_bufmgr"

@@ -1,10 +1,19 @@
 include = "signoff/rts_slice.limits.toml"
-design = "designs/rts_slice.json"
+design = "designs/rts_slice_guard.json"
 
 [files]
-synth = "build/flow/rts_slice/synth.v"
-def = "build/flow/rts_slice/12_eco.def"
+synth = "build/flow/rts_slice/metal_change/synth.v"
+def = "build/flow/rts_slice/metal_change/13_metal_change.def"
 gds = "build/flow/rts_slice/final.gds"
+
+# Release 1.2's guard change is made in metal and vias alone on the spin's
+# routed slice: every cell in its place, the clock tree, the pins and the
+# layers that the change does not rewire stay.
+[frozen]
+start = "build/flow/rts_slice/12_eco.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M4", "M5", "M6", "V3", "V4", "V5"]
+reason = "the change moves one gate input (_057004_/B) from the complement output of wait_count[2] to the output of the inverter that already stands on it (_042792_), so that the guard fires at a wait count of 3; only those two nets are routed again, on M1 to M3 with vias V1 and V2, no spare gate is needed, and M4 to M6 with vias V3 to V5 stay as the spin has them"
 
 [[mode]]
 name = "func"

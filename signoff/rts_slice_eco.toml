@@ -1,30 +1,20 @@
 include = "signoff/rts_slice_eco.limits.toml"
-design = "designs/rts_slice_eco.json"
+design = "designs/rts_slice_eco_guard.json"
 
 [files]
-synth = "build/flow/rts_slice_eco/synth.v"
-def = "build/flow/rts_slice_eco/13_change_order.def"
+synth = "build/flow/rts_slice_eco/metal_change/synth.v"
+def = "build/flow/rts_slice_eco/metal_change/14_metal_change.def"
 gds = "build/flow/rts_slice_eco/final.gds"
 
-# The change order is laid out on the routed base slice: its clock tree,
-# cell places, pins and outline stay.
+# Release 1.2's guard change is made in metal and vias alone on the spin's
+# revised slice, the change order on the spin's base slice (run 19): every
+# cell in its place, the clock tree, the pins and the layers that the change
+# does not rewire stay.
 [frozen]
-start = "build/flow/rts_slice/12_eco.def"
-keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = [
-  # the two flops that the change order adds, each on an existing leaf
-  "u_lock.candidate_yield$_SDFF_PP0_", "u_regs.sweep_yield$_SDFF_PP0_",
-  # base logic that the revised logic replaces
-  "_055298_", "_057104_", "_057105_", "_057106_", "_071696_", "_072240_", "_072245_", "_072247_", "rebuffer4008",
-  "rebuffer4014", "rebuffer4015", "remap9810", "rebuffer13327"
-]
-reason = "the change order adds two flops on existing leaves of the tree and replaces 13 cells of the base's logic; no other cell of the base moves, no SRAM, and no spare cell"
-
-# at most 300 cells added or moved, as the change order allows
-[[goal]]
-figure = "change_order_cells"
-value = "cells_added + cells_moved"
-max = 300
+start = "build/flow/rts_slice_eco/13_change_order.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M4", "M5", "M6", "V3", "V4", "V5"]
+reason = "the change moves one gate input (_057004_/B) from the complement output of wait_count[2] to the output of the inverter that already stands on it (_042792_), so that the guard fires at a wait count of 3; only those two nets are routed again, on M1 to M3 with vias V1 and V2, no spare gate is needed, and M4 to M6 with vias V3 to V5 stay as the spin has them"
 
 [[mode]]
 name = "func"
