@@ -13,19 +13,27 @@ master and the timebase.
 
 <img src="runs/linth_rts_routed.png" alt="The routed top level" width="480">
 
-**Release 1.1.** Every figure below comes from run 17: one `make signoff`
-of commit 6cad5a1 from a clean clone with an empty build folder and the
-locked limits beside it, with `make signoff-release` beside it on the same
-build and `make handoff` after it (`runs/17_release.rst`). Every level of
-both revisions passes its whole sign-off run (SIGNOFF PASS), under the
-release bars too and with the lock check included, and `make signoff` gave 222 rows passed and none failed. Each top
-signs off over its hardened partitions (`levels` 2 of 2). Release 1.1 gives
-the slice's sweep its share of the lock table: the work of a scan tick
-under fragments at 0.99 a cycle on distinct contexts now ends within
-7,494 to 8,685 cycles at every table size from 24 to 80 entries, where
-release 1.0.1 lost a tick at 24. The commits after 6cad5a1 change
-documents, the protocol model, CI's own checks and `runs/signoff.csv`
-only; none reaches the layout or a sign-off configuration.
+**Status.** Release 1.1 is signed off: every figure of the table below
+comes from its run 17, one `make signoff` of commit 6cad5a1 from a clean
+clone with the locked limits beside it, with `make signoff-release` and
+`make handoff` after it (`runs/17_release.rst`). All five configurations
+gave SIGNOFF PASS, under the release bars too. Main now holds release 1.2,
+which is not signed off yet: a base-layer spin of every level with spare
+cells (run 18), then the starvation guard's change from 8 cycles of
+waiting to 4, made in metal alone on each revision's routed spin slice.
+The spin's own `make signoff` (run 19, commit a7fecfe) and the release's
+are open; the sign-off configurations on main judge the changed slices.
+
+| release | commit of its sign-off run | run | content |
+|---|---|---|---|
+| 1.0 | 0312c87 | 15 | both revisions, the revised slice as a change order |
+| 1.0.1 | ac4100c | 16 | fixes of the sweep under load |
+| 1.1 | 6cad5a1 | 17 | the sweep's share of the lock table, a change order on each released slice |
+| 1.2 | open | 19 (spin), 20 | spare cells at every level, the guard of 4 cycles as a metal-only change |
+
+A clone holds no tags, so each release is named by its commit: `make
+release-source RELEASE=1.1` (or `COMMIT=id`) unpacks that tree into
+`build/releases/`, where `make` builds the release as it was signed off.
 
 ## Revisions
 
@@ -46,23 +54,34 @@ against the 300 cells allowed, and kept the clock tree, SRAM places, outline
 and pins. The revised top is the base top's layout with the revised slice
 in all four places.
 
-Release 1.1 gives the sweep its share of the lock table in both revisions
+Release 1.1 gave the sweep its share of the lock table in both revisions
 (slice chapter, sections Starvation guard, Write-back engine and Minimum
-tick interval; review rows R22 and R31 to R40). It is a change order of its
-own on each revision's released routed slice: `make sweep-share` rebuilds
-release 1.0.1's slices from the released RTL, which `eco/released.patch`
-restores on a copy of `rtl/`, and patches only the logic that differs onto
-them (`flow/eco_patch.py`). The base slice gains 104 cells and loses 3, the
-revised slice gains 120 and loses 4, and neither moves a cell. Each slice's
-abstract is release 1.0.1's byte for byte (`make abstract-rts_slice
-abstract-rts_slice_eco`), so both tops keep their released layouts and are
-signed off again over the new slices. Release 1.0.1 builds from tag
-v1.0.1.
+tick interval; review rows R22 and R31 to R40), as a change order on each
+revision's released slice (104 and 120 cells added, none moved).
+
+Release 1.2 implements every level again from `rtl/`, which holds release
+1.1's RTL unchanged, with clusters of spare cells designed in (floorplan
+chapter, section Spare cells; review rows R41 to R43): 60 clusters in a
+slice, 11 in the buffer manager and 149 at the top, each of two ties, two
+inverters, NAND2, NOR2, AOI21, OAI21, XOR2, a buffer and a scan flop on an
+ungated clock leaf and its chain, every logic cell within 15 um of one. The
+revised slice is again the change order on the routed base slice (147
+cells added, 13 removed, none moved, every spare kept). The guard's change
+is `eco/guard_wait.patch`, which `make guard-rtl` applies to copies of the
+RTL and of the reference model for both revisions; it brings the derived
+worst case of a tick's work from 40,036 to 31,844 cycles (review row R37).
+`make metal-change` makes it on each routed spin slice in metal and vias
+alone (`flow/metal_change.tcl`): one gate input moves from the complement
+output of `wait_count[2]` to the inverter that already stands on it, no
+spare gate is needed, two nets are routed again on M1 to M3, and no cell is
+added, moved or resized. Each changed slice's abstract is the spin's byte
+for byte (`make abstract-rts_slice abstract-rts_slice_eco`), so both tops
+keep the spin's layout.
 
 ## Targets and results
 
-Every figure below is from run 17 (commit 6cad5a1), recorded in
-`runs/signoff.csv` and `runs/17_release.rst`. Figures that rest on the
+Every figure below is release 1.1's, from run 17 (commit 6cad5a1), recorded in
+`runs/17_release.rst`. Figures that rest on the
 SRAMs' typical-only views are estimates.
 
 | target | limit | slice | revised slice | buffer manager | top | revised top |
@@ -100,55 +119,55 @@ nearest the planned 60,000 cells (run 07). The planned size of each level
 is its measured cell count from RTL freeze on (specification, section
 Levels).
 
+## Release 1.2 so far
+
+The layout figures are the flow's own reports of run 18 with wires
+extracted (`runs/18_spin.rst`); the others come from the changed copies'
+runs (`runs/guard_wait.rst`). None of them is a sign-off figure yet.
+
+| target | limit | slice | revised slice | buffer manager | top |
+|---|---|---|---|---|---|
+| setup / hold of the spin, flow's own report | 0 ps | +19.7 / +11.7 ps | +2.5 / +11.7 ps | +90.2 / +14.8 ps | +9.8 / +14.4 ps (sign-off's slack check +5.5 ps) |
+| spare clusters, cells, farthest logic cell | within 15 um | 60, 660, 14.07 um | 60, 660 (kept) | 11, 121, 10.99 um | 149, 1,639, 12.84 um |
+| metal-only change: cells added, moved, resized | 0 | 0 | 0 | | |
+| changed slice's abstract against the spin's | byte-equal | pass | pass | | |
+| fragments a cycle with the guard of 4, 24 and 80 entries | 0.99 | 0.9922, 0.9930 | 0.9922, 0.9930 | | 4.00 |
+| a scan tick's work, `make guard-sweep-load` (20 points) | within 32,768 cycles | 5,188 to 5,985 | 5,188 to 5,987 | | |
+| a cascading tick, `make guard-cascade-load` | within 32,768 cycles | 8,297 to 9,463 | 8,297 to 9,500 | | |
+| derived worst case of a tick's work | within 32,768 cycles | 31,844 | 31,844 | | |
+| the candidate's wait in the pipeline model, guard of 4 | a bound | 9 cycles (ports), 10 (contexts, load) | the same | | |
+
 ## What is closed and what is open
 
 Closed: the specification, interface manual and design review (with the
-change order's review, rows R20 to R30, and release 1.1's two reviews, rows
-R31 to R40); the protocol and reference models, with the pipeline model's
-bound on the sweep candidate's wait under both policies; the RTL and
-self-checking testbenches of every level under both policies; constraints
-by level and mode; the layout flow of every level to GDS, release 1.0's
-change order and release 1.1's change order on each revision's released
-slice, and the hand-off views of both revisions (`make handoff`); one `make
-signoff` from a clean clone (run 17), in which the whole sign-off runs of
-all five configurations pass, the lock check included, with each top
-signed off over its hardened partitions; review row R22 at every table
-size from 24 to 80 entries (`make sweep-load`, `make cascade-load`, `make
-eco-entries`); the frozen checks of both release 1.1 slices against their
-released starts, and both slices' abstracts equal to release 1.0.1's;
-scan shift, four-state runs, clock reports and the floorplan check of every
-level; flat timing, clock offsets, SLVT share and SRAM power of both
-revisions.
+reviews of release 1.1, rows R31 to R40, and of release 1.2, rows R41 to
+R43); the protocol and reference models; the RTL and self-checking
+testbenches of every level under both policies; constraints by level and
+mode; release 1.1, signed off in run 17 with its hand-off views; the
+spare-cell stage, the floorplan check's spare rules (seen to fail on six
+damaged copies of each level) and the spin's layout of every level to GDS
+(run 18); the change order that keeps every spare cell; the guard's change
+as a patch of the RTL and the reference model, with its trials under both
+policies at 24 and 80 entries, the pipeline model's bound and the merge
+cycles that guards cost (review row R38, specification, section
+Throughput); the metal-only change on both revisions' routed spin slices,
+proved by the patcher and with abstracts equal to the spin's; CI's own
+eqcheck proof of the spin's slice, now conclusive.
 
 Open:
 
-- The release 1.1 RTL is in `rtl/`, and the released RTL of release 1.0.1
-  is the patch `eco/released.patch` that make applies to a copy. The
-  requirements' rule for an ECO keeps the frozen RTL in place and carries
-  the change as the patch; this release inverts that, as its change asked
-  for the fix in the RTL of both policies with the revised policy's patch
-  brought onto the new RTL (review row R34). Make still rebuilds both
-  released layouts from the copies, and each change order runs on them.
-- The derived worst case of a tick's work is 40,036 cycles, within the
-  minimum tick interval of 65,536 but above the 32,768 that release 1.1
-  aims at, because the held key's write-back can come on top of the wait
-  for a free entry (slice chapter, section Minimum tick interval; review row
-  R37). Every measured tick ended within 11,926 cycles.
-- Where entries do not bind, a guarded visit costs the ports up to the
-  stop's length in merge cycles; no run measures that loss (review row R38).
-- The top bench's runs took 35.7 s (base) and 34.9 s (revised) of
-  simulator time in run 17, within sign-off's 40 s but not the 32 s aimed
-  at; the ring reads at the end of each case bound the rest (run record The
-  top bench's time).
-- CI's own eqcheck proof of the release 1.1 slice against its RTL ends
-  inconclusive at its 900 s budget and stands in `signoff/pending`;
-  sign-off's equiv and rtl checks of both slices pass.
+- Release 1.2 is not signed off. The spin's `make signoff` (run 19, commit
+  a7fecfe) and the release's own run, with `make signoff-release` and
+  `make handoff`, are still to come; until the release's run, the figures
+  of release 1.2 above are the flow's and the benches' own.
+- The top carries 1,639 spare cells, 11% of its synthesized cells, because
+  its rows are spread thin over a die that the partitions mostly fill and
+  placement adds most of its cells after the spare stage.
 - The tops' survivors 13, 14 and, at the revised top, 110 are shown
   equivalent by written arguments with simulation probes (runs 12 and 15),
   not by formal proofs; sign-off still counts them as survivors.
-- CI: a clean-clone `.ci/run` of commit c1b2838 with an empty HOME gave
-  101 passed and the one pending failure, exit 0, in 1,378 s; the later
-  commits change this README and the run record only.
+- The top bench took 35.7 s and 34.9 s of simulator time in run 17, within
+  sign-off's 40 s but not the 32 s aimed at.
 
 ## Building
 
@@ -161,11 +180,13 @@ gives their versions and which one runs each step).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what CI runs on every landing |
-| `make` | synthesis and layout of the base revision's levels, their views, GDS and pictures |
-| `make eco-layout gds-linth_rts_eco` | the revised slice of release 1.0.1 from the routed base slice and its release 1.1 change order, and the revised top's GDS |
-| `make sweep-share` | release 1.1's change order on each revision's released routed slice, with its views |
-| `make abstract-rts_slice abstract-rts_slice_eco` | each release 1.1 slice's LEF compared byte for byte with release 1.0.1's |
-| `make released-patch` | writes `eco/released.patch` from the RTL of tag v1.0.1 (a generated file) |
+| `make` | synthesis and layout of the base revision's levels with the spare cells, the metal-only change of the slice, their views, GDS and pictures |
+| `make eco-layout gds-linth_rts_eco` | the revised slice as the change order on the routed base slice, and the revised top's GDS |
+| `make guard-rtl` | the guard's change applied to copies of the RTL and the reference model of both revisions (`make guard-throughput`, `guard-entries`, `guard-sweep-load`, `guard-cascade-load`, `guard-top` and `guard-bench` run the trials on them) |
+| `make metal-change` | the guard's change in metal alone on each revision's routed slice, with its views |
+| `make abstract-rts_slice abstract-rts_slice_eco` | each changed slice's LEF compared byte for byte with the spin's |
+| `make floorplan-fault FLOORPLAN_FAULT_LEVEL=rts_slice` | the floorplan check's spare rules on six damaged copies of a level's database |
+| `make release-source RELEASE=1.1` | the tree of a release's sign-off commit, unpacked into `build/releases/` |
 | `make signoff` | every level of both revisions rebuilt to GDS, the whole sign-off run of each of the five configurations, and the project's own checks; `build/signoff/summary.txt` has one row a check |
 | `make signoff-release` | each configuration's whole run again under the release bars, into `build/signoff-release/`; it records nothing and can run beside `make signoff` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and plain SDC by mode of every level of both revisions, in `build/handoff/` |
@@ -187,7 +208,7 @@ to `build/`, which is never committed.
 |---|---|
 | `doc/` | specification (with each level's chapter in `doc/spec/`), interface manual, design review, integration notes |
 | `rtl/` | the frozen RTL, one module per file: `common/`, `slice/`, `bufmgr/`, `top/` |
-| `eco/` | the change orders: the revised policy's RTL patch, the released RTL of release 1.0.1 as patches, and their make rules |
+| `eco/` | the change orders: the revised policy's RTL patch, the guard's patch of the RTL and reference model, and their make rules |
 | `model/` | reference models of each level, and the protocol models in `murphi/` |
 | `tb/` | testbenches, and the project's own simulation models of the SRAMs in `macros/` |
 | `tests/cases/` | directed cases written by the project |
@@ -195,5 +216,5 @@ to `build/`, which is never committed.
 | `flow/` | one script per layout stage, and each level's settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `checks/` | CI and the project's own checks |
-| `signoff/` | sign-off configurations and locked limits; `signoff/pending` lists what is open (one row, the slice's own eqcheck proof in CI) |
+| `signoff/` | sign-off configurations and locked limits; `signoff/pending` lists what is open (no row at present) |
 | `runs/` | table of runs, run records, layout pictures |
