@@ -509,3 +509,43 @@ there is one.
      - 0
      - 4,145
      - run 17: whole sign-off run PASS, frozen 4 of 4, frozen_layout pass, levels 2 of 2
+   * - 18
+     - ``rts_slice``
+     - routed spin
+     - +19.7
+     - 0
+     - +11.7
+     - –
+     - 0
+     - –
+     - spin with 60 spare clusters (run 18); metal-only change: one pin moved, 0 cells changed, same slack
+   * - 18
+     - ``rts_slice_eco``
+     - change order on the spin
+     - +2.5
+     - 0
+     - +11.7
+     - –
+     - 0
+     - –
+     - 147 cells added, 13 removed, none moved, 660 spares kept (run 18); metal-only change as on the base
+   * - 18
+     - ``rts_bufmgr``
+     - routed spin
+     - +90.2
+     - 0
+     - +14.8
+     - –
+     - 0
+     - –
+     - spin with 11 spare clusters (run 18)
+   * - 18
+     - ``linth_rts``
+     - routed spin
+     - +9.8
+     - 0
+     - +14.4
+     - –
+     - 0
+     - –
+     - spin with 149 spare clusters, offsets within 7.5 ps (run 18); sign-off slack check +5.5 ps; overflow and cell area of run 18 not read
