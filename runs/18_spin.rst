@@ -7,7 +7,7 @@ folder, and the revised slice again as the change order on the spin's
 routed base slice. Each fault below was seen in that build and fixed before
 the next; the figures are the flow's own reports and the floorplan and
 clock checks of CI, with wires extracted. The sign-off run of the spin is
-still to come.
+still to come (run 19).
 
 Spare cells at the top
 ----------------------
@@ -41,6 +41,12 @@ driven from its input. Spare flops at the chain ends still counted as
 registers on port paths (the scan ports), up to 486 ps against a mean of
 363 ps, so the stitch no longer starts or ends a chain on a spare flop.
 
+Sign-off's clock check then read a clock slew of 218 ps against 60 at the
+top's far spare flops, which one long wire from the shared buffer fed. A
+spare flop more than 20 um from that buffer now gets a buffer of its own
+beside it (97 of the top's 149, 7 of the slice's 60), and the shared buffer
+is a ``BUFx12f``. The clock check then passed at the top (16 of 16 items).
+
 Partition clock offsets
 -----------------------
 
@@ -63,6 +69,14 @@ any gain with extra rounds (a hook of its own), which took that base to
 -135 ps. On the final base, whose slack the spare flops no longer eat, it
 closes.
 
+Top setup margin
+----------------
+
+Sign-off's slack check read the top's worst path, from ``u_slice3/rcl_valid``
+to a bank queue, at -0.6 ps where the flow's last stage read +3.4 ps. That
+stage's repair at the top now keeps 8 ps in hand, and the top ends at
++9.8 ps, which sign-off's slack check reads as +5.5 ps.
+
 Results
 -------
 
@@ -79,36 +93,45 @@ Results
      - 60
      - 660
      - 1.46%
-     - +19.3
-     - +11.9
+     - +19.7
+     - +11.7
    * - ``rts_slice_eco``
      - 60 (kept)
      - 660
      - 1.46%
-     - +2.9
-     - +10.1
+     - +2.5
+     - +11.7
    * - ``rts_bufmgr``
      - 11
      - 121
      - 2.95%
-     - +45.2
-     - +15.0
+     - +90.2
+     - +14.8
    * - ``linth_rts``
      - 149
      - 1,639
      - 11.1%
-     - +3.5
-     - +15.6
+     - +9.8
+     - +14.4
 
-The revised slice's change order adds 180 cells, removes 21 and moves none,
+The revised slice's change order adds 147 cells, removes 13 and moves none,
 and keeps all 660 spare cells. The top's share is high because its rows are
 spread thin over a die of which the partitions take most.
 
-The metal-only change of the guard (``make metal-change-rts_slice``) on the
-spin's base slice moved one gate input from a register's complement output
-to the existing inverter's output, with no spare gate, and routed two nets
-again. The patcher proved the four changed register inputs equal to the
-changed RTL's netlist; no sign-off run has judged it yet.
+The RTL with and without the guard's change, synthesized alike, differ in
+the next state of four registers (``guard_on``, ``guard_armed`` and the two
+bits of ``guard_port``). The metal-only change (``make metal-change``) on
+each revision's routed spin slice moved one gate input, ``_057004_/B``, from
+the complement output of ``wait_count[2]`` to the output of the inverter
+that already stands on it, so that the compare with 7 becomes one with 3.
+It needed no spare gate and routed two nets again, on M1 to M3. For the
+revised slice, a change order whose clock gates are enabled otherwise than
+synthesis enables them, the change is taken between the two syntheses: taken
+against the routed netlist it read 77 changed inputs in place of 4. The
+patcher proved the four changed inputs equal to the changed netlist and the
+rest behind the pin unchanged. Sign-off's design, bench, equiv, structure
+and frozen checks then passed on both changed slices, each abstract is the
+spin's byte for byte, and both stages report the same slack as the spin.
 
 .. code-block:: text
 
