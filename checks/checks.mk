@@ -23,6 +23,9 @@ ci_target = $(if $(FINAL_DATABASE_$(1)),metal-change-$(1),$(ci_stage_target)-$(1
 # implements the changed copy of its RTL
 FINAL_DESIGN_rts_slice := designs/rts_slice_guard.json
 final_design = $(or $(FINAL_DESIGN_$(1)),$(call design_json,$(1)))
+# Its proof takes the hints of the changed RTL's synthesis: with the spin's
+# it ended inconclusive at its 900 s budget, with these it proves.
+ci-equiv-rts_slice: EQUIV_HINTS_rts_slice = $(BUILD)/rts_slice/metal_change/hints
 # the changed copies of the RTL and model that the slice's and the top's
 # sign-off configurations test
 FUNCTION_INPUTS_rts_slice := $(BUILD)/guard/rtl/applied
