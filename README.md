@@ -152,7 +152,9 @@ policies at 24 and 80 entries, the pipeline model's bound and the merge
 cycles that guards cost (review row R38, specification, section
 Throughput); the metal-only change on both revisions' routed spin slices,
 proved by the patcher and with abstracts equal to the spin's; CI's own
-eqcheck proof of the spin's slice, now conclusive.
+eqcheck proof of the changed slice, now conclusive with the hints of the
+changed RTL's synthesis. A clean-clone `.ci/run` of commit d2b01fc with an
+empty HOME gave 111 passed and none failed, exit 0, in 1,391 s.
 
 Open:
 
