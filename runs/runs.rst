@@ -549,3 +549,53 @@ there is one.
      - 0
      - –
      - spin with 149 spare clusters, offsets within 7.5 ps (run 18); sign-off slack check +5.5 ps; overflow and cell area of run 18 not read
+   * - 19
+     - ``rts_slice``
+     - sign-off of the spin
+     - +25.5
+     - 0
+     - +11.4
+     - –
+     - 0
+     - –
+     - run 19: whole sign-off run PASS of the spin (a7fecfe)
+   * - 19
+     - ``rts_slice_eco``
+     - sign-off of the spin
+     - +8.7
+     - 0
+     - +11.3
+     - –
+     - 0
+     - –
+     - run 19: whole sign-off run PASS, frozen against the spin base, 147 added, 13 removed, none moved
+   * - 19
+     - ``rts_bufmgr``
+     - sign-off of the spin
+     - +99.8
+     - 0
+     - +14.2
+     - –
+     - 0
+     - –
+     - run 19: whole sign-off run PASS
+   * - 19
+     - ``linth_rts``
+     - sign-off of the spin
+     - +5.5
+     - 0
+     - +14.1
+     - –
+     - 0
+     - –
+     - run 19: whole sign-off run PASS, levels 2 of 2, drop 1.58%
+   * - 19
+     - ``linth_rts_eco``
+     - sign-off of the spin
+     - +3.9
+     - 0
+     - +14.1
+     - –
+     - 0
+     - –
+     - run 19: whole sign-off run PASS, levels 2 of 2

@@ -1,52 +1,58 @@
 name,figure,value
 linth_rts,bench_frags_per_cycle,4
 linth_rts,bench_one_buffer_frags_per_cycle,1
-linth_rts,cell_area_um2,4145.33
+linth_rts,cell_area_um2,4428.21
 linth_rts,core_area_um2,109214
 linth_rts,die_area_um2,109971
 linth_rts,excepted_endpoints,1870
 linth_rts,exceptions,17
-linth_rts,hold_slack_ns,0.015187
+linth_rts,hold_slack_ns,0.01405
 linth_rts,max_delays_ns,10.851
 linth_rts,period_ns,0.851
-linth_rts,power_mw,198.793
-linth_rts,setup_slack_ns,0.0084
+linth_rts,power_mw,202.563
+linth_rts,setup_slack_ns,0.0055
 linth_rts,synth_cells,14745
-linth_rts,timed_endpoints,25342
-linth_rts,wire_length_um,251813
+linth_rts,timed_endpoints,25640
+linth_rts,wire_length_um,264087
 linth_rts_eco,bench_frags_per_cycle,4
 linth_rts_eco,bench_one_buffer_frags_per_cycle,1
-linth_rts_eco,cell_area_um2,4145.33
+linth_rts_eco,cell_area_um2,4428.21
 linth_rts_eco,core_area_um2,109214
 linth_rts_eco,die_area_um2,109971
 linth_rts_eco,excepted_endpoints,1870
 linth_rts_eco,exceptions,17
-linth_rts_eco,hold_slack_ns,0.015187
+linth_rts_eco,hold_slack_ns,0.01405
 linth_rts_eco,max_delays_ns,10.851
 linth_rts_eco,period_ns,0.851
-linth_rts_eco,power_mw,198.922
-linth_rts_eco,setup_slack_ns,0.0084
+linth_rts_eco,power_mw,202.714
+linth_rts_eco,setup_slack_ns,0.003913
 linth_rts_eco,synth_cells,14745
-linth_rts_eco,timed_endpoints,25342
-linth_rts_eco,wire_length_um,251813
+linth_rts_eco,timed_endpoints,25640
+linth_rts_eco,wire_length_um,264087
 rts_bufmgr,bench_allocs_per_cycle,8
 rts_bufmgr,bench_writes_per_cycle,8
-rts_bufmgr,cell_area_um2,808.082
+rts_bufmgr,cell_area_um2,829.033
 rts_bufmgr,core_area_um2,3888.92
 rts_bufmgr,die_area_um2,4072.34
 rts_bufmgr,excepted_endpoints,0
 rts_bufmgr,exceptions,2
-rts_bufmgr,hold_slack_ns,0.016208
+rts_bufmgr,hold_slack_ns,0.014157
 rts_bufmgr,period_ns,0.851
-rts_bufmgr,power_mw,54.9611
-rts_bufmgr,setup_slack_ns,0.061536
+rts_bufmgr,power_mw,55.1305
+rts_bufmgr,setup_slack_ns,0.099772
 rts_bufmgr,synth_cells,4092
-rts_bufmgr,timed_endpoints,6466
-rts_bufmgr,wire_length_um,51947.7
+rts_bufmgr,timed_endpoints,6488
+rts_bufmgr,wire_length_um,51533.3
 rts_slice,bench_cycles,4650
 rts_slice,bench_expiry_lateness_ticks,0
 rts_slice,bench_frags_per_cycle,0.993
 rts_slice,bench_framer_short_cycles,0
+rts_slice,bench_guard_fires,0
+rts_slice,bench_guard_hold_cycles,0
+rts_slice,bench_guard_stop_cycles,0
+rts_slice,bench_guard_stop_longest,7
+rts_slice,bench_guard_stops,588
+rts_slice,bench_guard_takeovers_at_release,4
 rts_slice,bench_interval_backlog_end,1299
 rts_slice,bench_interval_cycles,65536
 rts_slice,bench_interval_frags_per_cycle,0.9702
@@ -58,6 +64,9 @@ rts_slice,bench_scan_tick_accepted_frags,5541
 rts_slice,bench_scan_tick_backlog_end,1880
 rts_slice,bench_scan_tick_backlog_start,4
 rts_slice,bench_scan_tick_frags_per_cycle,0.7394
+rts_slice,bench_scan_tick_guard_fires,450
+rts_slice,bench_scan_tick_guard_hold_cycles,379
+rts_slice,bench_scan_tick_guard_stop_cycles,1433
 rts_slice,bench_scan_tick_offered_frags,7420
 rts_slice,bench_scan_tick_offered_per_cycle,0.9901
 rts_slice,bench_scan_tick_visits,2020
@@ -65,23 +74,28 @@ rts_slice,bench_scan_tick_work_cycles,7494
 rts_slice,bench_ticks_lost,0
 rts_slice,bench_ticks_overrun,0
 rts_slice,bench_walk_visits_max,996
-rts_slice,cell_area_um2,9303.25
-rts_slice,change_order_cells,104
+rts_slice,cell_area_um2,9467.93
 rts_slice,core_area_um2,19788
 rts_slice,die_area_um2,20114
 rts_slice,excepted_endpoints,0
 rts_slice,exceptions,2
-rts_slice,hold_slack_ns,0.009514
+rts_slice,hold_slack_ns,0.011447
 rts_slice,period_ns,0.851
-rts_slice,power_mw,34.248
-rts_slice,setup_slack_ns,0.011037
+rts_slice,power_mw,34.8712
+rts_slice,setup_slack_ns,0.025504
 rts_slice,synth_cells,45076
-rts_slice,timed_endpoints,53106
-rts_slice,wire_length_um,558010
+rts_slice,timed_endpoints,53226
+rts_slice,wire_length_um,530095
 rts_slice_eco,bench_cycles,4650
 rts_slice_eco,bench_expiry_lateness_ticks,0
 rts_slice_eco,bench_frags_per_cycle,0.993
 rts_slice_eco,bench_framer_short_cycles,0
+rts_slice_eco,bench_guard_fires,0
+rts_slice_eco,bench_guard_hold_cycles,0
+rts_slice_eco,bench_guard_stop_cycles,0
+rts_slice_eco,bench_guard_stop_longest,7
+rts_slice_eco,bench_guard_stops,611
+rts_slice_eco,bench_guard_takeovers_at_release,5
 rts_slice_eco,bench_interval_backlog_end,1299
 rts_slice_eco,bench_interval_cycles,65536
 rts_slice_eco,bench_interval_frags_per_cycle,0.9702
@@ -93,6 +107,9 @@ rts_slice_eco,bench_scan_tick_accepted_frags,5541
 rts_slice_eco,bench_scan_tick_backlog_end,1880
 rts_slice_eco,bench_scan_tick_backlog_start,4
 rts_slice_eco,bench_scan_tick_frags_per_cycle,0.7394
+rts_slice_eco,bench_scan_tick_guard_fires,450
+rts_slice_eco,bench_scan_tick_guard_hold_cycles,379
+rts_slice_eco,bench_scan_tick_guard_stop_cycles,1433
 rts_slice_eco,bench_scan_tick_offered_frags,7420
 rts_slice_eco,bench_scan_tick_offered_per_cycle,0.9901
 rts_slice_eco,bench_scan_tick_visits,2020
@@ -100,16 +117,16 @@ rts_slice_eco,bench_scan_tick_work_cycles,7494
 rts_slice_eco,bench_ticks_lost,0
 rts_slice_eco,bench_ticks_overrun,0
 rts_slice_eco,bench_walk_visits_max,996
-rts_slice_eco,cell_area_um2,9318.19
-rts_slice_eco,change_order_cells,120
+rts_slice_eco,cell_area_um2,9480.27
+rts_slice_eco,change_order_cells,147
 rts_slice_eco,core_area_um2,19788
 rts_slice_eco,die_area_um2,20114
 rts_slice_eco,excepted_endpoints,0
 rts_slice_eco,exceptions,2
-rts_slice_eco,hold_slack_ns,0.009454
+rts_slice_eco,hold_slack_ns,0.011263
 rts_slice_eco,period_ns,0.851
-rts_slice_eco,power_mw,34.2803
-rts_slice_eco,setup_slack_ns,0.017407
+rts_slice_eco,power_mw,34.909
+rts_slice_eco,setup_slack_ns,0.008673
 rts_slice_eco,synth_cells,45834
-rts_slice_eco,timed_endpoints,53114
-rts_slice_eco,wire_length_um,561556
+rts_slice_eco,timed_endpoints,53232
+rts_slice_eco,wire_length_um,533622

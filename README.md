@@ -21,15 +21,18 @@ gave SIGNOFF PASS, under the release bars too. Main now holds release 1.2,
 which is not signed off yet: a base-layer spin of every level with spare
 cells (run 18), then the starvation guard's change from 8 cycles of
 waiting to 4, made in metal alone on each revision's routed spin slice.
-The spin's own `make signoff` (run 19, commit a7fecfe) and the release's
-are open; the sign-off configurations on main judge the changed slices.
+The spin is signed off on its own: `make signoff` of commit a7fecfe from
+a clean clone (run 19, `runs/19_spin_signoff.rst`) gave SIGNOFF PASS in all
+five configurations and 235 rows passed, none failed. The release's own
+run over the metal-only change is open; the sign-off configurations on
+main judge the changed slices.
 
 | release | commit of its sign-off run | run | content |
 |---|---|---|---|
 | 1.0 | 0312c87 | 15 | both revisions, the revised slice as a change order |
 | 1.0.1 | ac4100c | 16 | fixes of the sweep under load |
 | 1.1 | 6cad5a1 | 17 | the sweep's share of the lock table, a change order on each released slice |
-| 1.2 | open | 19 (spin), 20 | spare cells at every level, the guard of 4 cycles as a metal-only change |
+| 1.2 | spin a7fecfe; release open | 19 (spin) | spare cells at every level, the guard of 4 cycles as a metal-only change |
 
 A clone holds no tags, so each release is named by its commit: `make
 release-source RELEASE=1.1` (or `COMMIT=id`) unpacks that tree into
@@ -122,8 +125,10 @@ Levels).
 ## Release 1.2 so far
 
 The layout figures are the flow's own reports of run 18 with wires
-extracted (`runs/18_spin.rst`); the others come from the changed copies'
-runs (`runs/guard_wait.rst`). None of them is a sign-off figure yet.
+extracted (`runs/18_spin.rst`), which the spin's sign-off run 19 confirmed
+(slice +25.5 ps, revised slice +8.7 ps, buffer manager +99.8 ps, top
++5.5 ps setup, `runs/19_spin_signoff.rst`); the others come from the
+changed copies' runs (`runs/guard_wait.rst`).
 
 | target | limit | slice | revised slice | buffer manager | top |
 |---|---|---|---|---|---|
@@ -146,7 +151,7 @@ testbenches of every level under both policies; constraints by level and
 mode; release 1.1, signed off in run 17 with its hand-off views; the
 spare-cell stage, the floorplan check's spare rules (seen to fail on six
 damaged copies of each level) and the spin's layout of every level to GDS
-(run 18); the change order that keeps every spare cell; the guard's change
+(run 18), signed off whole in run 19; the change order that keeps every spare cell; the guard's change
 as a patch of the RTL and the reference model, with its trials under both
 policies at 24 and 80 entries, the pipeline model's bound and the merge
 cycles that guards cost (review row R38, specification, section
@@ -158,10 +163,12 @@ empty HOME gave 111 passed and none failed, exit 0, in 1,391 s.
 
 Open:
 
-- Release 1.2 is not signed off. The spin's `make signoff` (run 19, commit
-  a7fecfe) and the release's own run, with `make signoff-release` and
-  `make handoff`, are still to come; until the release's run, the figures
-  of release 1.2 above are the flow's and the benches' own.
+- Release 1.2 is not signed off. The spin passed its own `make signoff`
+  (run 19), but the release's run over the metal-only change, with `make
+  signoff-release` and `make handoff`, is still to come; until then the
+  figures of release 1.2 above are the flow's, the benches' and run 19's,
+  and sign-off's partial checks (design, bench, equiv, structure, frozen)
+  of both changed slices.
 - The top carries 1,639 spare cells, 11% of its synthesized cells, because
   its rows are spread thin over a die that the partitions mostly fill and
   placement adds most of its cells after the spare stage.
