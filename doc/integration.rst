@@ -155,7 +155,7 @@ ended, ``frag_ready``, ``alloc_valid`` and ``efree_ready`` stay low.
 ``pon_tick`` is sampled on ``clk``, so the chip must bring the PON frame
 tick into the ``clk`` domain before the block. The block counts one tick at
 each rising edge, which must come every 125 us, and two rising edges must not
-come closer than the slice chapter gives in section Minimum tick interval.
+come closer than Linth-RTS interface, section Top ports, gives.
 ``ring_node`` is a static strap, tied to the block's node number on the
 register ring (0 to 63), which no other node of that ring may use.
 
@@ -347,7 +347,8 @@ What the chip must hold
 - Each reset meets the pulse width of the specification, section Clocks,
   resets and modes.
 - ``pon_tick`` arrives on ``clk`` with one rising edge every 125 us, and its
-  rising edges lie at least the slice's minimum tick interval apart.
+  rising edges lie at least the interval apart that Linth-RTS interface,
+  section Top ports, gives.
 - ``ring_node`` is tied to a node number that no other node of the ring
   uses, and is static.
 - ``scan_en`` and ``scan_mode`` are low in function.

@@ -134,7 +134,8 @@ The top module is ``linth_rts``.
      - in
      - 1
      - clk
-     - PON frame tick, one rising edge each 125 us
+     - PON frame tick, one rising edge each 125 us, with rising edges at
+       least 65,536 cycles apart
    * - ``ring_in_valid``
      - in
      - 1
@@ -463,8 +464,9 @@ Slice registers (unit ``s``):
      - ``TIMEOUT``
      - rw
      - 16,383
-     - ``[13:0]``: frame timeout in ticks, 1 to 16,383. A write of 0 sets 1.
-       A new value applies to frames opened from the next tick on.
+     - ``[13:0]``: frame timeout in ticks, 1 to 16,383. A write whose bits
+       ``[13:0]`` are 0 sets 1, and bits ``[31:14]`` are ignored. A new value
+       applies to frames opened from the next tick on.
    * - 0x01
      - ``STATUS``
      - ro, w1c
@@ -498,7 +500,8 @@ Slice registers (unit ``s``):
      - ``FRAMES``
      - ro
      - 0
-     - frame descriptors sent
+     - frame descriptors issued, counted as they enter the slice's frame
+       queue, before their transfer
    * - 0x09
      - ``EXPIRED``
      - ro
@@ -663,7 +666,10 @@ Collisions
        fragment returns the whole chain.
    * - the same, revised policy
      - the fragment wins. The sweep does not visit the context in this tick:
-       it refiles it one level-0 slot later, and ``sweep_yield`` is set.
+       it refiles it one level-0 slot later, and ``sweep_yield`` is set. A
+       frame due in this tick becomes due in the next, so each such collision
+       postpones the frame's expiry by one tick, with no bound but the
+       traffic.
    * - fragment finds its context held by the sweep
      - the fragment waits in its port buffer while the other ports are
        served. If the sweep expired the frame, the fragment is then handled
@@ -683,7 +689,7 @@ Collisions
      - the new value applies to frames opened from the next tick on.
    * - timeout lowered while frames are filed under the old value
      - every frame still expires at its own deadline (see the specification,
-       lowered timeout).
+       lowered timeout), or later as the revised policy's row above gives.
 
 Reset and initialization
 ------------------------
@@ -697,10 +703,14 @@ counters clear and ``TIMEOUT`` returns to 16,383. The framers and the queue
 manager must be reset with the block, because the buffers that they hold are
 free again afterwards. From the edge at which ``rst_n`` falls until
 initialization has ended, ``frag_ready``, ``alloc_valid`` and ``efree_ready``
-are low, so no transfer completes. Initialization takes a fixed number of
-cycles after the partitions' registered reset rises, which the specification
-gives. Ring requests during this time are answered with status 1, and a ring
-request in flight at the core reset gets no response.
+are low, so no transfer completes on those ports. ``fdesc_valid`` is not
+gated, and can stay high until the third ``clk`` edge after ``rst_n`` falls,
+so a frame descriptor can still transfer at any of those three edges.
+Initialization takes a fixed number of cycles after the partitions' registered
+reset rises, which the specification gives. A ring request is answered with
+status 1 while the core is in reset and, after it, while the addressed unit
+is initializing. ``TICK`` is answered normally as soon as the core has left
+reset. A ring request in flight at the core reset gets no response.
 
 A ring reset alone drops the ring request in flight, which gets no response,
 and leaves the core running: no register changes and no transfer on the core
@@ -709,7 +719,7 @@ left reset, a fixed number of ``ring_clk`` edges after ``ring_rst_n`` rises,
 which the specification gives.
 
 A core reset alone leaves the ring side running. It passes frames on, and
-answers requests for this node with status 1 until the core has initialized.
+answers requests for this node as given above.
 
 Scan
 ----

@@ -675,8 +675,9 @@ each slot and load its first candidate, at the end of the cascade and of the
 walk the last visit's stages S3 to S5 and at most 8 pushes of 3 cycles, and
 7 at the start and end of the scan. The work of a tick is therefore at most
 1,024 x 17 + 1,024 x 14 + 100 = 31,844 cycles at every size from 24 to 80.
-Ticks must be at least 65,536 cycles apart, against the PON frame of 146,875
-cycles, and the bound takes 49% of that interval.
+Rising edges of ``pon_tick`` must be at least 65,536 cycles apart (Linth-RTS
+interface, section Top ports), against the PON frame of 146,875 cycles, and
+the bound takes 49% of that interval.
 
 Release 1.1 aims to end a tick with a full walk and scan within half the
 minimum interval, 32,768 cycles, under fragments on distinct contexts. The
@@ -745,9 +746,11 @@ accept less during the shorter work, because the merge stops earlier in
 each guarded visit. The fragments lost a visit change little (section
 Throughput of the specification).
 
-When there is less to walk, ticks may come as soon as the controller is
-idle. With nothing filed, a tick keeps the controller busy from the second to
-the eighth cycle after its ``tick_valid``.
+The slice's own tolerance at ``tick_valid`` is wider than the interval at
+``pon_tick``. When there is less to walk, a tick may come at ``tick_valid`` as
+soon as the controller is idle. With nothing filed, a tick keeps the
+controller busy from the second to the eighth cycle after its
+``tick_valid``.
 
 Output queues
 -------------

@@ -309,7 +309,7 @@ Ring latency
 In the table, edge ``k1`` is the first ``clk`` edge after ``ring_request``
 rises, ``L`` is the partition's register latency (the request is sampled by
 the partition at edge ``x`` and its answer by the top at edge ``x + L``; 2
-for the slice and for the buffer manager), and edge ``r_a`` is the first
+for the slice and 3 for the buffer manager), and edge ``r_a`` is the first
 ``ring_clk`` edge after ``core_acknowledge`` rises.
 
 .. list-table::
@@ -363,7 +363,7 @@ in one cycle, through a register beside each slice.
        ``tick_count`` the new number
 
 ``tick_count`` holds the current number in every cycle. A ``pon_tick`` that
-is already high when the core reset ends is not counted, and its next rising
+is high at edge ``e4`` (section Resets) is not counted, and its next rising
 edge is.
 
 Resets
@@ -402,8 +402,8 @@ falls and releases it on the second edge of its clock after its input rises.
 The core reset synchronizer's output feeds eleven registered copies: one on
 the ``rst_n`` pin of each partition and one for each region of the top's
 ``clk`` logic (the core side and timebase, the four slice sides and the bank
-side). All copies are one register deep, so the partitions and the top's
-``clk`` logic leave reset at the same edge.
+side). All copies are one register deep, so the partitions' ``rst_n`` pins
+and the top's ``clk`` logic leave reset at the same edge.
 
 The half of the crossing on each side is held in reset by its own reset and
 by the copy of the other side's reset. The copy of the core reset is taken
@@ -426,9 +426,13 @@ request and no response (the design review, row R4).
      - ``e2``
    * - registered copies released
      - ``e3``
-   * - first edge at which the partitions and the top's ``clk`` logic run,
-       edge 1 of the partition chapters' initialization
+   * - first edge at which the buffer manager and the top's ``clk`` logic
+       run, edge 1 of the buffer-manager chapter's initialization
      - ``e4``
+   * - first edge at which the slices run, one edge later because each slice
+       registers its ``rst_n`` pin. It ends cycle 0 of the slice chapter's
+       initialization.
+     - ``e5``
    * - ring side's copy of the core reset released
      - second ``ring_clk`` edge after ``e2``
    * - first edge at which the ring side sends requests to the core side
