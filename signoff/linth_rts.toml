@@ -77,9 +77,21 @@ reason = "held by the core side from before the acknowledge rises until the requ
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ring_rst_n", "u_resets.u_core_reset.stage2", "u_resets.u_ring_reset.stage2"]
+from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through reset_sync, and each side's synchronized reset is synchronized again into the other side"
+reason = "each reset pin is asserted asynchronously at its reset_sync and released through it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_resets.u_core_reset.stage2"]
+to = ["u_resets.u_core_on_ring_reset.stage1", "u_resets.u_core_on_ring_reset.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset clears a reset_sync on ring_clk and is released through it; its output is the synchronous reset of the ring side's half of the handshake and of nothing else"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_resets.u_core_reset.stage2", "u_resets.u_ring_reset.stage2"]
+reason = "each side's synchronized reset is taken into the other clock by a sync_2ff, which falls and rises at that clock's edges: the ring side's copy selects its answers, captures and responses, and the core side's copy resets its half of the handshake and gates its requests to the partitions"
 
 [[allow]]
 what = "unread_input"

@@ -42,6 +42,7 @@ module linth_rts_model #(
   logic core_reset_n;
   logic ring_reset_n;
   logic core_reset_ring_n;
+  logic core_sync_ring_n;
   logic ring_reset_core_n;
   logic top_reset_n;
 
@@ -66,11 +67,18 @@ module linth_rts_model #(
     .rst_sync_n (core_reset_ring_n)
   );
 
-  reset_sync u_ring_on_core_reset (
-    .clk        (clk),
-    .rst_n      (ring_reset_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (ring_reset_core_n)
+  sync_2ff u_core_on_ring_sync (
+    .clk      (ring_clk),
+    .rst_n    (1'b1),
+    .async_in (core_reset_n),
+    .sync_out (core_sync_ring_n)
+  );
+
+  sync_2ff u_ring_on_core_reset (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (ring_reset_n),
+    .sync_out (ring_reset_core_n)
   );
 
   // every registered copy is one register deep
@@ -376,7 +384,7 @@ module linth_rts_model #(
     logic answered;
 
     mine = ring_in_valid && !ring_in_data[47] && ring_in_data[53:48] == ring_node;
-    core_up = core_reset_ring_n;
+    core_up = core_sync_ring_n;
     answered = core_up && ring_request && acknowledge_stages[1];
 
     if (!ring_reset_n) begin
@@ -414,7 +422,7 @@ module linth_rts_model #(
         ring_out_data <= '0;
       end
 
-      if (!core_up) begin
+      if (!core_reset_ring_n) begin
         ring_pending <= 1'b0;
         ring_request <= 1'b0;
         response_ready <= 1'b0;

@@ -36,6 +36,7 @@ module linth_rts (
   logic [5:0] region_rst_n;
   logic       ring_side_rst_n;
   logic       core_on_ring_rst_n;
+  logic       core_on_ring_sync_n;
   logic       ring_on_core_rst_n;
 
   reset_distribution u_resets (
@@ -50,6 +51,7 @@ module linth_rts (
     .region_rst_n       (region_rst_n),
     .ring_side_rst_n    (ring_side_rst_n),
     .core_on_ring_rst_n (core_on_ring_rst_n),
+    .core_on_ring_sync_n (core_on_ring_sync_n),
     .ring_on_core_rst_n (ring_on_core_rst_n)
   );
 
@@ -287,6 +289,7 @@ module linth_rts (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_side_rst_n),
     .core_up_n        (core_on_ring_rst_n),
+    .core_up_sync_n   (core_on_ring_sync_n),
     .ring_in_valid    (ring_in_valid),
     .ring_in_data     (ring_in_data),
     .ring_out_valid   (ring_out_valid),

@@ -10,6 +10,7 @@ module reset_distribution (
   output logic [5:0] region_rst_n,
   output logic       ring_side_rst_n,
   output logic       core_on_ring_rst_n,
+  output logic       core_on_ring_sync_n,
   output logic       ring_on_core_rst_n
 );
 
@@ -35,11 +36,22 @@ module reset_distribution (
     .rst_sync_n (core_on_ring_rst_n)
   );
 
-  reset_sync u_ring_on_core_reset (
-    .clk        (clk),
-    .rst_n      (ring_side_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (ring_on_core_rst_n)
+  sync_2ff u_ring_on_core_reset (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (ring_side_rst_n),
+    .sync_out (ring_on_core_rst_n)
+  );
+
+  // The ring side's answers take a copy of the core reset that also falls
+  // at a ring_clk edge. The asynchronous copy above would reach the 55
+  // output registers inside their setup window, and each bit could then
+  // resolve on its own.
+  sync_2ff u_core_on_ring_sync (
+    .clk      (ring_clk),
+    .rst_n    (1'b1),
+    .async_in (core_rst_n),
+    .sync_out (core_on_ring_sync_n)
   );
 
   // The gates of the reset-gated outputs take a synchronizer of their own by

@@ -2,6 +2,7 @@ module ring_master_ring_side (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        core_up_n,
+  input  logic        core_up_sync_n,
   input  logic        ring_in_valid,
   input  logic [53:0] ring_in_data,
   output logic        ring_out_valid,
@@ -42,13 +43,13 @@ module ring_master_ring_side (
 
   // slot contents
   assign mine = ring_in_valid && !ring_in_data[47] && ring_in_data[53:48] == ring_node;
-  assign answered = core_up_n && ring_request && acknowledge_seen;
+  assign answered = core_up_sync_n && ring_request && acknowledge_seen;
   assign pass = ring_in_valid && !mine;
-  assign refuse = mine && (!core_up_n || pending);
-  assign capture = mine && core_up_n && !pending;
-  assign emit = !ring_in_valid && core_up_n && (response_ready || answered);
+  assign refuse = mine && (!core_up_sync_n || pending);
+  assign capture = mine && core_up_sync_n && !pending;
+  assign emit = !ring_in_valid && core_up_sync_n && (response_ready || answered);
 
-  assign refuse_status = core_up_n ? 2'd2 : 2'd1;
+  assign refuse_status = core_up_sync_n ? 2'd2 : 2'd1;
   assign refuse_frame = {ring_in_data[53:48], 1'b1, ring_in_data[46], refuse_status,
                          ring_in_data[43:32], ring_in_data[46] ? ring_in_data[31:0] : 32'd0};
   assign response_frame = {ring_node, 1'b1, held_write, 1'b0, core_error, held_addr,
