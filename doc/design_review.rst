@@ -87,10 +87,16 @@ their cases.
      - high
      - A four-phase level handshake in which a response counts only while
        its request is high. Each half of the crossing is also held in reset
-       by a synchronized copy of the other side's reset.
+       by a copy of the other side's reset, taken after that side's
+       synchronizer. The ring side's answers and the core side's half take
+       copies through a ``sync_2ff``, which change only at their clock's
+       edges, and the ring side's asynchronously asserted copy resets only
+       its half of the handshake.
      - top bench ``test=ring_reset`` and ``test=core_reset``, each in
        mid-traffic with a ring access in flight and another in the first
-       cycle after the reset ends
+       cycle after the reset ends, and the crossing check of both tops'
+       sign-off runs, which takes each copy of a reset into the other clock
+       as a synchronizer or a reset synchronizer
    * - R5
      - The top's port delays count from the mean clock arrival at the top's
        registers, while a slice's registers sit behind the slice's clock

@@ -706,11 +706,16 @@ initialization has ended, ``frag_ready``, ``alloc_valid`` and ``efree_ready``
 are low, so no transfer completes on those ports. ``fdesc_valid`` is not
 gated, and can stay high until the third ``clk`` edge after ``rst_n`` falls,
 so a frame descriptor can still transfer at any of those three edges.
-Initialization takes a fixed number of cycles after the partitions' registered
-reset rises, which the specification gives. A ring request is answered with
-status 1 while the core is in reset and, after it, while the addressed unit
-is initializing. ``TICK`` is answered normally as soon as the core has left
-reset. A ring request in flight at the core reset gets no response.
+Initialization takes a fixed number of cycles after the partitions'
+registered reset rises, which the specification gives. A ring request is
+answered with status 1 while the core is in reset and, after it, while the
+addressed unit is initializing. ``TICK`` is answered normally as soon as the
+core has left reset. A ring request in flight at the core reset gets no
+response, unless its response is ready to leave at the first ``ring_clk``
+edge after ``rst_n`` falls. The ring side answers with status 1 from the
+third ``ring_clk`` edge after ``rst_n`` falls, and a request that arrives at
+the first or second edge is dropped with no response as well (the
+specification's top chapter, section Resets).
 
 A ring reset alone drops the ring request in flight, which gets no response,
 and leaves the core running: no register changes and no transfer on the core

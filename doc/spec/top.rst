@@ -233,11 +233,11 @@ its response bit ``[47]`` is low and its node ``[53:48]`` equals
      - ``ring_out_valid`` low; the request is captured and becomes pending
 
 A request is pending from its capture until its response leaves. The core is
-in reset, as the ring side sees it, while the ring side's synchronized copy
-of the core reset is low (section Resets). An answer and a response carry the
-request's node, write bit and address, with the response bit set. Their data
-is the request's data for a write, the read data for a read with status 0,
-and zero for a read with another status. ``ring_out_data`` is zero while
+in reset, as the ring side sees it, while the ring side's copy of the core
+reset for its answers is low (section Resets). An answer and a response carry
+the request's node, write bit and address, with the response bit set. Their
+data is the request's data for a write, the read data for a read with status
+0, and zero for a read with another status. ``ring_out_data`` is zero while
 ``ring_out_valid`` is low.
 
 The ring side holds the captured request's write bit, address and data in
@@ -379,7 +379,7 @@ Resets
    * - core reset
      - ``clk``
      - ``rst_n``
-     - the registered copies, the ring side's copy of the core reset
+     - the registered copies, the ring side's two copies of the core reset
    * - port reset, one for each port group
      - ``clk``
      - ``rst_n``
@@ -388,17 +388,26 @@ Resets
      - ``ring_clk``
      - ``ring_rst_n``
      - the ring side, the core side's copy of the ring reset
-   * - core reset on the ring side
+   * - core reset on the ring side (``reset_sync``)
      - ``ring_clk``
      - the core reset synchronizer's output
-     - the ring side's half of the crossing and its error answers
-   * - ring reset on the core side
+     - the reset of the ring side's half of the crossing
+   * - core reset for the ring side's answers (``sync_2ff``)
+     - ``ring_clk``
+     - the core reset synchronizer's output
+     - the ring side's choice of pass, answer, capture or response
+   * - ring reset on the core side (``sync_2ff``)
      - ``clk``
      - the ring reset synchronizer's output
-     - the core side's half of the crossing
+     - the reset of the core side's half of the crossing, the gate of its
+       requests to the partitions
 
-Each is a ``reset_sync``, which asserts its output as soon as its input
-falls and releases it on the second edge of its clock after its input rises.
+The first four rows are ``reset_sync`` instances, which assert their output as
+soon as their input falls and release it on the second edge of their clock
+after their input rises. The other two are ``sync_2ff`` instances, whose
+output follows the input on the second edge of their clock, both as it falls
+and as it rises.
+
 The core reset synchronizer's output feeds eleven registered copies: one on
 the ``rst_n`` pin of each partition and one for each region of the top's
 ``clk`` logic (the core side and timebase, the four slice sides and the bank
@@ -406,12 +415,21 @@ side). All copies are one register deep, so the partitions' ``rst_n`` pins
 and the top's ``clk`` logic leave reset at the same edge.
 
 The half of the crossing on each side is held in reset by its own reset and
-by the copy of the other side's reset. The copy of the core reset is taken
-from the core reset synchronizer's output, and the copy of the ring reset
-from the ring reset synchronizer's output, so each copy is asserted as soon
-as the other side's reset is asserted and is released only after the other
-side has cleared its half. A reset of one domain alone therefore creates no
-request and no response (the design review, row R4).
+by a copy of the other side's reset. Every copy is taken from the other
+side's synchronizer output, so it is released only after the other side has
+cleared its half. The ring side's reset copy falls as soon as the core reset
+is asserted, and its registers of the handshake (request level, pending
+request, response ready and the acknowledge synchronizer) are reset at the
+next ``ring_clk`` edge. Nothing else reads that copy. Each slot's outcome
+selects ``ring_out_valid`` and all 54 bits of ``ring_out_data``, so it is
+taken from the second copy, which changes only at ``ring_clk`` edges. The
+core side's copy also changes only at ``clk`` edges. It resets the core
+side's state, whose two bits could otherwise take a code that neither the
+next state nor the reset gives and send a request a second time, and it
+gates ``reg_req_valid`` of the partitions. No register takes data or a load
+enable from an asynchronously asserted copy of the other domain's reset, so a
+reset of one domain alone creates no request and no response (the design
+review, row R4).
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +451,7 @@ request and no response (the design review, row R4).
        registers its ``rst_n`` pin. It ends cycle 0 of the slice chapter's
        initialization.
      - ``e5``
-   * - ring side's copy of the core reset released
+   * - both of the ring side's copies of the core reset released
      - second ``ring_clk`` edge after ``e2``
    * - first edge at which the ring side sends requests to the core side
      - third ``ring_clk`` edge after ``e2``
@@ -462,17 +480,26 @@ covers that gap, so that no transfer completes at those edges (the design
 review, row R11). From ``e2`` on, the partitions hold their own outputs low
 until they have initialized.
 
-A core reset alone leaves the ring side running. It passes frames on, drops a
-request in flight and answers requests for this node with status 1 while the
-core is in reset. From the edge at which it sees the core out of reset it
-sends requests to the core side again, and the partitions answer them with
-status 1 until they have initialized. ``TICK`` answers normally at once.
+A core reset alone leaves the ring side running, and it passes frames on.
+At the first ``ring_clk`` edge after the core reset is asserted the ring side
+drops its request in flight. A response that is ready may still leave at that
+edge, and a request for this node that arrives at that edge or the next is
+taken and dropped with no answer, as a request in flight is. From the third
+edge on, requests for this node are answered with status 1 until the ring
+side sees the core out of reset. The two copies are released at the same edge
+unless the core reset's release falls inside the window of an edge, and a
+request that arrives at the one edge between them is either answered with
+status 1 or dropped with no answer. From the edge at which the ring side sees
+the core out of reset it sends requests to the core side again, and the
+partitions answer them with status 1 until they have initialized. ``TICK``
+answers normally at once.
 
 A ring reset alone drops the request in flight, which gets no response, and
 clears ``ring_out_valid``. Frames that arrive before edge ``f3`` are lost. The
-core keeps running: a request that reached its partition before the reset
-takes effect there, and no other register changes. The ring reset holds the
-core side in reset for at least 30 ns, the shortest reset that the
+core keeps running. The core side sees the ring reset at the second ``clk``
+edge after it is asserted. A request that it has sent to a partition by then
+takes effect there whole, and no other register changes. The ring reset
+holds the core side in reset for at least 30 ns, the shortest reset that the
 specification allows (section Clocks, resets and modes).
 
 Size
