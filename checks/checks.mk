@@ -65,7 +65,7 @@ ci:
 ci-steps: ci-place-partitions ci-place-linth_rts ci-function-linth_rts \
   $(foreach level,$(CI_PARTITIONS),ci-function-$(level)) ci-lock \
   $(foreach step,flow early equiv floorplan gate clocks,$(foreach level,$(CI_LEVELS),ci-$(step)-$(level))) ci-gate-fault \
-  ci-sweep-load-fault
+  ci-sweep-load-fault ci-reset-fanout
 
 ci-lock:
 	@signoff lock > $(CI)/lock.log 2>&1; $(call ci_record,project.lock,$(CI)/lock.log,$$(tail -1 $(CI)/lock.log))
@@ -170,6 +170,19 @@ $(eval $(call ci_level_rules,linth_rts,ci-place-linth_rts,ci-gate-fault))
 ci-gate-fault: ci-gate-rts_bufmgr
 	@$(MAKE) --no-print-directory scan-shift-fault > $(CI)/scan_shift_fault.log 2>&1; \
 	$(call ci_record,rts_slice.scan_shift_fault,$(CI)/scan_shift_fault.log,$$(grep -c ': caught' $(CI)/scan_shift_fault.log) broken copies caught)
+
+# The ring side's copy of the core reset is asserted asynchronously, so it
+# may reach only the handshake registers that it resets. The crossing check
+# stops at the reset_sync that makes the copy and does not see its loads.
+RESET_COPY_NET := u_resets.u_core_on_ring_reset.bypassed
+RESET_COPY_LOADS := ^u_ring_side[.](pending|ring_request|response_ready|u_acknowledge_sync[.]stage[12])[$$]
+RESET_COPY_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*)
+
+.PHONY: ci-reset-fanout
+ci-reset-fanout: ci-place-linth_rts
+	@$(PYTHON) checks/reset_fanout.py $(BUILD)/linth_rts/synth.v $(RESET_COPY_NET) '$(RESET_COPY_LOADS)' $(RESET_COPY_LIBERTY) \
+	  > $(CI)/reset_fanout.log 2>&1; \
+	$(call ci_record,linth_rts.reset_fanout,$(CI)/reset_fanout.log,$$(sed -n 's/^[a-z]* reset_fanout //p' $(CI)/reset_fanout.log))
 
 # the sweep-load check must fail on edited copies of one run's log
 .PHONY: ci-sweep-load-fault
