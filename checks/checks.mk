@@ -176,11 +176,11 @@ ci-gate-fault: ci-gate-rts_bufmgr
 # stops at the reset_sync that makes the copy and does not see its loads.
 RESET_COPY_NET := u_resets.u_core_on_ring_reset.bypassed
 RESET_COPY_LOADS := ^u_ring_side[.](pending|ring_request|response_ready|u_acknowledge_sync[.]stage[12])[$$]
-RESET_COPY_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*)
 
 .PHONY: ci-reset-fanout
 ci-reset-fanout: ci-place-linth_rts
-	@$(PYTHON) checks/reset_fanout.py $(BUILD)/linth_rts/synth.v $(RESET_COPY_NET) '$(RESET_COPY_LOADS)' $(RESET_COPY_LIBERTY) \
+	@$(PYTHON) checks/reset_fanout.py $(BUILD)/linth_rts/synth.v $(RESET_COPY_NET) '$(RESET_COPY_LOADS)' \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	  > $(CI)/reset_fanout.log 2>&1; \
 	$(call ci_record,linth_rts.reset_fanout,$(CI)/reset_fanout.log,$$(sed -n 's/^[a-z]* reset_fanout //p' $(CI)/reset_fanout.log))
 
