@@ -185,8 +185,8 @@ their cases.
        with the core reset as it is asserted. The framers and the queue
        manager share ``rst_n`` with the block.
      - top bench ``test=core_reset``, with ``rst_n`` asserted between edges
-       in mid-traffic and a check that no transfer completes until
-       initialization has ended
+       in mid-traffic and a check that no transfer completes on the three
+       gated ports until initialization has ended
    * - R12
      - The locked cell counts are 120,000, 60,000 and 44,000, twice the
        planned ones, so the size check lets a slice synthesize to 180,000
