@@ -11,7 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'flow'))
 from eco_patch import Network, is_sequential, read_functions, short_master  # noqa: E402
-from metal_patch import loads_of  # noqa: E402
+from metal_patch import fanout_gates, loads_of  # noqa: E402
 
 
 def main():
@@ -22,25 +22,22 @@ def main():
     network = Network(netlist, functions, lambda name: name)
     loads = loads_of(network)
     start = network.resolve(start)
-    if not functions or not network.cells or start not in loads:
+    if not functions or start not in loads or start not in network.driver:
         print(f'fail reset_fanout net {start} drives nothing in {netlist}, or no cell functions in {folder}')
         print('end')
         return 1
 
     reached = {}
-    seen = set()
-    todo = [start]
-    while todo:
-        net = todo.pop()
-        if net in seen:
+    for name in fanout_gates(network, loads, network.driver[start][0]):
+        master, pins = network.cells[name]
+        if short_master(master) not in functions:
+            reached.setdefault(name, set()).add('input')
             continue
-        seen.add(net)
-        for name, pin in loads.get(net, []):
-            master, pins = network.cells[name]
-            if is_sequential(master) or short_master(master) not in functions:
-                reached.setdefault(name, set()).add(pin)
-                continue
-            todo.extend(network.resolve(out) for out_pin, out in pins.items() if network.is_output(master, out_pin))
+        for pin, net in pins.items():
+            if network.is_output(master, pin):
+                for load, load_pin in loads.get(network.resolve(net), []):
+                    if is_sequential(network.cells[load][0]):
+                        reached.setdefault(load, set()).add(load_pin)
 
     bad = sorted(name for name in reached if not allowed.match(name))
     for name in bad:
