@@ -665,11 +665,12 @@ Collisions
        instead of expiring it, the frame becomes errored, so that its last
        fragment returns the whole chain.
    * - the same, revised policy
-     - the fragment wins. The sweep does not visit the context in this tick:
-       it refiles it one level-0 slot later, and ``sweep_yield`` is set. A
+     - the fragment wins, the sweep's visit waits for its entry, and
+       ``sweep_yield`` is set. A visit of the wheel walk or cascade then
+       refiles the context one level-0 slot later and expires nothing. A
        frame due in this tick becomes due in the next, so each such collision
        postpones the frame's expiry by one tick, with no bound but the
-       traffic.
+       traffic. A visit of the scan is made as usual.
    * - fragment finds its context held by the sweep
      - the fragment waits in its port buffer while the other ports are
        served. If the sweep expired the frame, the fragment is then handled

@@ -200,9 +200,10 @@ reduction.
 A lost collision counts toward the starvation guard like any other cycle in
 which the candidate is loaded and its claim is not issued. Fragments that keep
 meeting the sweep's retries are therefore held out by the guard once the
-candidate has gone 4 cycles without a claim. A frame whose visit yields in
-several ticks is postponed by one tick each time. Nothing bounds the number
-of such ticks but the traffic, and each one sets ``STATUS.sweep_yield``.
+candidate has gone 4 cycles without a claim. A frame whose walk or cascade
+visit yields in the tick of its deadline is postponed by one tick, and again
+in each later tick in which that happens. Nothing bounds the number of such
+ticks but the traffic, and each one sets ``STATUS.sweep_yield``.
 
 Write-back engine
 ~~~~~~~~~~~~~~~~~
