@@ -402,8 +402,8 @@ Resets
      - the reset of the core side's half of the crossing, the gate of its
        requests to the partitions
 
-The first four rows are ``reset_sync`` instances, which assert their output as
-soon as their input falls and release it on the second edge of their clock
+The first four rows are ``reset_sync`` instances, which assert their output
+as soon as their input falls and release it on the second edge of their clock
 after their input rises. The other two are ``sync_2ff`` instances, whose
 output follows the input on the second edge of their clock, both as it falls
 and as it rises.
@@ -421,14 +421,15 @@ cleared its half. The ring side's reset copy falls as soon as the core reset
 is asserted, and its registers of the handshake (request level, pending
 request, response ready and the acknowledge synchronizer) are reset at the
 next ``ring_clk`` edge. Nothing else reads that copy. Each slot's outcome
-selects ``ring_out_valid`` and all 54 bits of ``ring_out_data``, so it is
-taken from the second copy, which changes only at ``ring_clk`` edges. The
-core side's copy also changes only at ``clk`` edges. It resets the core
-side's state, whose two bits could otherwise take a code that neither the
-next state nor the reset gives and send a request a second time, and it
-gates ``reg_req_valid`` of the partitions. No register takes data or a load
-enable from an asynchronously asserted copy of the other domain's reset, so a
-reset of one domain alone creates no request and no response (the design
+selects ``ring_out_valid`` and all 54 bits of ``ring_out_data``, and its
+capture term loads the held request, so it is taken from the second copy,
+which changes only at ``ring_clk`` edges. The core side's copy also changes
+only at ``clk`` edges. It resets the core side's state, whose two bits could
+otherwise take a code that neither the next state nor the reset gives and
+send a request a second time, and it gates ``reg_req_valid`` of the
+partitions. No register takes data or a load enable from an asynchronously
+asserted copy of the other domain's reset unless that copy also resets it, so
+a reset of one domain alone creates no request and no response (the design
 review, row R4).
 
 .. list-table::
