@@ -649,3 +649,53 @@ there is one.
      - 0
      - –
      - run 20: whole sign-off run PASS over the changed revised slice, levels 2 of 2
+   * - 21
+     - ``rts_slice``
+     - sign-off, reset copies
+     - +25.5
+     - 0
+     - +11.4
+     - –
+     - 0
+     - –
+     - run 21 (c4ae9b9): whole sign-off run PASS, the same layout and figures as run 20
+   * - 21
+     - ``rts_slice_eco``
+     - sign-off, reset copies
+     - +8.7
+     - 0
+     - +11.3
+     - –
+     - 0
+     - –
+     - run 21: whole sign-off run PASS, as run 20
+   * - 21
+     - ``rts_bufmgr``
+     - sign-off, reset copies
+     - +99.8
+     - 0
+     - +14.2
+     - –
+     - 0
+     - –
+     - run 21: whole sign-off run PASS, as run 20
+   * - 21
+     - ``linth_rts``
+     - sign-off, reset copies
+     - +5.1
+     - 0
+     - +13.1
+     - –
+     - 0
+     - –
+     - run 21: the top laid out again with the ring crossing's reset copies; whole sign-off run PASS, crossings 8 of 8, levels 2 of 2, drop 1.58%
+   * - 21
+     - ``linth_rts_eco``
+     - sign-off, reset copies
+     - +3.6
+     - 0
+     - +13.1
+     - –
+     - 0
+     - –
+     - run 21: whole sign-off run PASS, the base top's database with the revised slice, levels 2 of 2

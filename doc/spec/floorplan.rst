@@ -527,7 +527,10 @@ own report. The share is that of the level's synthesized cells.
 Every level meets the pitch. The floorplan check of release 1.2's signed
 databases (run 20) gives the same clusters and spare cells, and the farthest
 logic cell at 14.07 um in the slice, 10.99 um in the buffer manager and
-12.84 um at the top. The top's share is high because its rows are
+12.84 um at the top. The top laid out again with the reset copies of the
+ring crossing (run 21) has 143 clusters (29 on the grid, 114 added) and
+1,573 spare cells, 10.8% of its 14,556 synthesized cells, with its farthest
+logic cell at 13.11 um. The top's share is high because its rows are
 spread thin over a die that the partitions mostly fill, and the free rows
 count as logic there. The revised slice keeps the base slice's 660 spare
 cells through its change order.
