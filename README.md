@@ -169,7 +169,9 @@ under the release bars, the narrowed reset entries of both tops' crossing
 check (seen to fail on the top laid out before the change), and CI's
 reset-copy check (seen to fail on the top synthesized before it).
 A clean-clone `.ci/run` of commit 905daeb with an empty HOME gave 112
-passed and none failed, exit 0, in 1,698 s, beside run 21's release bars.
+passed and none failed, exit 0, in 1,698 s, beside run 21's release bars,
+and one of commit 8b5629d, the run record's, gave 112 passed and none
+failed, exit 0, in 1,551 s.
 
 Open:
 
