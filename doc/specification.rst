@@ -32,9 +32,9 @@ list in one splice.
 
 A frame that has not closed within the programmed timeout is expired by the
 sweep (under the revised policy, one tick later for each collision that the
-wheel walk's visit at its deadline loses), and its chain is returned. The
-timeout counts ticks of the 125 us PON frame and is programmed for each
-slice. A frame that carried an errored fragment is returned whole when it
+visit of the walk or cascade at its deadline loses), and its chain is
+returned. The timeout counts ticks of the 125 us PON frame and is programmed
+for each slice. A frame that carried an errored fragment is returned whole when it
 closes, and a first fragment on an open context aborts the old frame. The
 outcome of each combination of context state and fragment flags is given in
 Linth-RTS interface, section Frame handling.
