@@ -65,7 +65,7 @@ ci:
 ci-steps: ci-place-partitions ci-place-linth_rts ci-function-linth_rts \
   $(foreach level,$(CI_PARTITIONS),ci-function-$(level)) ci-lock \
   $(foreach step,flow early equiv floorplan gate clocks,$(foreach level,$(CI_LEVELS),ci-$(step)-$(level))) ci-gate-fault \
-  ci-sweep-load-fault ci-reset-fanout
+  ci-sweep-load-fault ci-reset-fanout ci-reset-release
 
 ci-lock:
 	@signoff lock > $(CI)/lock.log 2>&1; $(call ci_record,project.lock,$(CI)/lock.log,$$(tail -1 $(CI)/lock.log))
@@ -172,10 +172,11 @@ ci-gate-fault: ci-gate-rts_bufmgr
 	$(call ci_record,rts_slice.scan_shift_fault,$(CI)/scan_shift_fault.log,$$(grep -c ': caught' $(CI)/scan_shift_fault.log) broken copies caught)
 
 # The ring side's copy of the core reset is asserted asynchronously, so it
-# may reach only the handshake registers that it resets. The crossing check
+# may reach only the handshake registers that it resets and the first stage
+# of the synchronizer that takes the answers' copy from it. The crossing check
 # stops at the reset_sync that makes the copy and does not see its loads.
 RESET_COPY_NET := u_resets.u_core_on_ring_reset.bypassed
-RESET_COPY_LOADS := ^u_ring_side[.](pending|ring_request|response_ready|u_acknowledge_sync[.]stage[12])[$$]
+RESET_COPY_LOADS := ^(u_ring_side[.](pending|ring_request|response_ready|u_acknowledge_sync[.]stage[12])|u_resets[.]u_core_on_ring_sync[.]stage1)[$$]
 
 .PHONY: ci-reset-fanout
 ci-reset-fanout: ci-place-linth_rts
@@ -183,6 +184,24 @@ ci-reset-fanout: ci-place-linth_rts
 	  $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	  > $(CI)/reset_fanout.log 2>&1; \
 	$(call ci_record,linth_rts.reset_fanout,$(CI)/reset_fanout.log,$$(sed -n 's/^[a-z]* reset_fanout //p' $(CI)/reset_fanout.log))
+
+# The ring side's two copies of the core reset are released one ring_clk edge
+# late in turn, as a release inside an edge's window may resolve, with a
+# request for this node at each edge around the release. The bench forces
+# registers by their RTL names, so it runs on the RTL alone.
+RESET_RELEASE := $(CI)/reset_release
+
+.PHONY: reset-release ci-reset-release
+reset-release:
+	@rm -rf $(RESET_RELEASE) && mkdir -p $(RESET_RELEASE)
+	@$(call bench_sim,$(RESET_RELEASE)/sim.log,reset_release_tb,tb/linth_rts_tb_pkg.sv $(call rtl_files,linth_rts) \
+	  $(GATE_MACROS) $(ECO_ICG_MODEL) tb/reset_release_tb.sv); status=$$?; \
+	grep -h "^RESET RELEASE \(PASS\|FAIL\)" $(RESET_RELEASE)/sim.log || echo "RESET RELEASE FAIL: no verdict, see $(RESET_RELEASE)/sim.log"; \
+	test $$status = 0 && grep -q "^RESET RELEASE PASS" $(RESET_RELEASE)/sim.log
+
+ci-reset-release:
+	@$(MAKE) --no-print-directory reset-release > $(CI)/reset_release.log 2>&1; \
+	$(call ci_record,linth_rts.reset_release,$(CI)/reset_release.log,$$(grep -h '^RESET RELEASE' $(CI)/reset_release.log | tail -1))
 
 # the sweep-load check must fail on edited copies of one run's log
 .PHONY: ci-sweep-load-fault

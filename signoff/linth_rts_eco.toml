@@ -96,12 +96,12 @@ scheme = "reset"
 from = ["u_resets.u_core_reset.stage2"]
 to = ["u_resets.u_core_on_ring_reset.stage1", "u_resets.u_core_on_ring_reset.stage2"]
 modes = ["func"]
-reason = "the synchronized core reset clears a reset_sync on ring_clk and is released through it; its output is the synchronous reset of the ring side's half of the handshake and of nothing else"
+reason = "the synchronized core reset clears a reset_sync on ring_clk and is released through it; its output is the synchronous reset of the ring side's half of the handshake and the input of the sync_2ff on ring_clk that gives the ring side's answers their copy, two ring_clk edges after it, so that copy crosses no clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_resets.u_core_reset.stage2", "u_resets.u_ring_reset.stage2"]
-reason = "each side's synchronized reset is taken into the other clock by a sync_2ff, which falls and rises at that clock's edges: the ring side's copy selects its answers, captures and responses, and the core side's copy resets its half of the handshake and gates its requests to the partitions"
+from = ["u_resets.u_ring_reset.stage2"]
+reason = "the ring side's synchronized reset is taken into clk by a sync_2ff, which falls and rises at clk edges: the core side's copy resets its half of the handshake and gates its requests to the partitions"
 
 [[allow]]
 what = "unread_input"

@@ -962,7 +962,7 @@ module linth_rts_tb;
     // core seen out of reset
     if (gate_open_time > 0.0 && $realtime > gate_open_time) begin
       ring_edges_since_gate++;
-      if (ring_edges_since_gate == 2)
+      if (ring_edges_since_gate == 4)
         core_down_ring = 1'b0;
     end
 

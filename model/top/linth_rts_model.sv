@@ -70,7 +70,7 @@ module linth_rts_model #(
   sync_2ff u_core_on_ring_sync (
     .clk      (ring_clk),
     .rst_n    (1'b1),
-    .async_in (core_reset_n),
+    .async_in (core_reset_ring_n),
     .sync_out (core_sync_ring_n)
   );
 

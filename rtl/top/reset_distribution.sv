@@ -46,11 +46,13 @@ module reset_distribution (
   // The ring side's answers take a copy of the core reset that also falls
   // at a ring_clk edge. The asynchronous copy above would reach the 55
   // output registers inside their setup window, and each bit could then
-  // resolve on its own.
+  // resolve on its own. The copy is taken from the handshake's copy, not
+  // from core_rst_n, so that it is released two ring_clk edges after the
+  // handshake and never before it.
   sync_2ff u_core_on_ring_sync (
     .clk      (ring_clk),
     .rst_n    (1'b1),
-    .async_in (core_rst_n),
+    .async_in (core_on_ring_rst_n),
     .sync_out (core_on_ring_sync_n)
   );
 
