@@ -91,12 +91,15 @@ their cases.
        synchronizer. The ring side's answers and the core side's half take
        copies through a ``sync_2ff``, which change only at their clock's
        edges, and the ring side's asynchronously asserted copy resets only
-       its half of the handshake.
+       its half of the handshake. The ring side's answers take their copy
+       from that one, so they are never released before the handshake.
      - top bench ``test=ring_reset`` and ``test=core_reset``, each in
        mid-traffic with a ring access in flight and another in the first
-       cycle after the reset ends, and the crossing check of both tops'
+       cycle after the reset ends, the crossing check of both tops'
        sign-off runs, which takes each copy of a reset into the other clock
-       as a synchronizer or a reset synchronizer
+       as a synchronizer or a reset synchronizer, and the reset-release
+       bench (``linth_rts.reset_release``), which releases each ring-side
+       copy of the core reset one edge late in turn
    * - R5
      - The top's port delays count from the mean clock arrival at the top's
        registers, while a slice's registers sit behind the slice's clock

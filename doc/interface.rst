@@ -438,10 +438,11 @@ write, the write data is echoed). The response leaves in the first
 ``ring_clk`` cycle in which no frame is being passed on.
 
 Status 1 (error) is returned for an unmapped unit or register, and for any
-request while the core is in reset or while the addressed unit is
-initializing. A request that arrives while another is pending is answered at
-once with status 2 (busy), in the cycle in which it would have been passed
-on. The pending request is still answered.
+request while the core is in reset as the ring side sees it or while the
+addressed unit is initializing (section Reset and initialization). A request
+that arrives while another is pending is answered at once with status 2
+(busy), in the cycle in which it would have been passed on. The pending
+request is still answered.
 
 Registers
 ---------
@@ -708,15 +709,21 @@ are low, so no transfer completes on those ports. ``fdesc_valid`` is not
 gated, and can stay high until the third ``clk`` edge after ``rst_n`` falls,
 so a frame descriptor can still transfer at any of those three edges.
 Initialization takes a fixed number of cycles after the partitions'
-registered reset rises, which the specification gives. A ring request is
-answered with status 1 while the core is in reset and, after it, while the
-addressed unit is initializing. ``TICK`` is answered normally as soon as the
-core has left reset. A ring request in flight at the core reset gets no
-response, unless its response is ready to leave at the first ``ring_clk``
-edge after ``rst_n`` falls. The ring side answers with status 1 from the
-third ``ring_clk`` edge after ``rst_n`` falls, and a request that arrives at
-the first or second edge is dropped with no response as well (the
-specification's top chapter, section Resets).
+registered reset rises, which the specification gives.
+
+The ring side sees the core in reset from the third ``ring_clk`` edge after
+``rst_n`` falls until the fifth ``ring_clk`` edge after the second ``clk``
+edge at which ``rst_n`` is sampled high. A ring request is answered with
+status 1 while the ring side sees the core in reset and, after that, while
+the addressed unit is initializing. ``TICK`` is answered normally from that
+fifth edge on. A ring request in flight at the core reset gets no response,
+unless its response is ready to leave at the first ``ring_clk`` edge after
+``rst_n`` falls. A request for this node that arrives at that first edge is
+answered with status 2 (busy) if another is pending, and any other request
+that arrives at the first or second edge is dropped with no response as
+well. Where ``rst_n`` changes inside the window of a ``ring_clk`` edge,
+these edges can each come one later (the specification's top chapter,
+section Resets).
 
 A ring reset alone drops the ring request in flight, which gets no response,
 and leaves the core running: no register changes and no transfer on the core

@@ -318,17 +318,18 @@ cycles later.
 
 Each half of the ring crossing is also held in reset by a copy of the other
 side's reset. A copy that selects data or a load enable is a ``sync_2ff``,
-which changes only at an edge of the clock that reads it. The one copy that
-is asserted asynchronously resets the ring side's half of the handshake and
-nothing else (top chapter, section Resets). A reset of one domain alone
+which changes only at an edge of the clock that reads it. The one copy that is
+asserted asynchronously resets the ring side's half of the handshake and feeds
+the ``sync_2ff`` of the ring side's other copy, so that this copy is released
+after the handshake (top chapter, section Resets). A reset of one domain alone
 therefore creates no request and no response. A ring reset alone drops the
-ring request in flight and leaves the core running. A core reset alone
-empties the block, as Linth-RTS interface, section Reset and initialization,
-states. The ring side answers requests for the block with the error status
-while the core is in reset and, after it, while the addressed unit is
-initializing, and it answers ``TICK`` at once. The framers and the queue
-manager must be reset with the block, because initialization returns all
-4,096 buffers to the free lists.
+ring request in flight and leaves the core running. A core reset alone empties
+the block, as Linth-RTS interface, section Reset and initialization, states.
+The ring side answers requests for the block with the error status while the
+core is in reset as the ring side sees it (top chapter, section Resets) and,
+after that, while the addressed unit is initializing, and it answers ``TICK``
+at once. The framers and the queue manager must be reset with the block,
+because initialization returns all 4,096 buffers to the free lists.
 
 .. list-table::
    :header-rows: 1

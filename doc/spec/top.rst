@@ -379,7 +379,7 @@ Resets
    * - core reset
      - ``clk``
      - ``rst_n``
-     - the registered copies, the ring side's two copies of the core reset
+     - the registered copies, the core reset on the ring side
    * - port reset, one for each port group
      - ``clk``
      - ``rst_n``
@@ -394,7 +394,7 @@ Resets
      - the reset of the ring side's half of the crossing
    * - core reset for the ring side's answers (``sync_2ff``)
      - ``ring_clk``
-     - the core reset synchronizer's output
+     - the output of the core reset on the ring side
      - the ring side's choice of pass, answer, capture or response
    * - ring reset on the core side (``sync_2ff``)
      - ``clk``
@@ -420,17 +420,22 @@ side's synchronizer output, so it is released only after the other side has
 cleared its half. The ring side's reset copy falls as soon as the core reset
 is asserted, and its registers of the handshake (request level, pending
 request, response ready and the acknowledge synchronizer) are reset at the
-next ``ring_clk`` edge. Nothing else reads that copy. Each slot's outcome
-selects ``ring_out_valid`` and all 54 bits of ``ring_out_data``, and its
-capture term loads the held request, so it is taken from the second copy,
-which changes only at ``ring_clk`` edges. The core side's copy also changes
-only at ``clk`` edges. It resets the core side's state, whose two bits could
-otherwise take a code that neither the next state nor the reset gives and
-send a request a second time, and it gates ``reg_req_valid`` of the
-partitions. No register takes data or a load enable from an asynchronously
-asserted copy of the other domain's reset unless that copy also resets it, so
-a reset of one domain alone creates no request and no response (the design
-review, row R4).
+next ``ring_clk`` edge. Nothing else reads that copy, apart from the
+``sync_2ff`` that makes the second copy from it. Each slot's outcome selects
+``ring_out_valid`` and all 54 bits of ``ring_out_data``, and its capture term
+loads the held request, so it is taken from the second copy, which changes
+only at ``ring_clk`` edges. Because the second copy follows the first, it is
+released two edges after it, also when the core reset's release falls inside
+the window of a ``ring_clk`` edge, and a request that the ring side captures
+always finds its half of the handshake out of reset. The core side's copy
+also changes only at ``clk`` edges. It resets the core side's state, whose
+two bits could otherwise take a code that neither the next state nor the
+reset gives and send a request a second time, and it gates ``reg_req_valid``
+of the partitions. No register takes data or a load enable from an
+asynchronously asserted copy of the other domain's reset unless that copy
+also resets it or the register is a synchronizer's first stage, so a reset
+of one domain alone creates no request and no response (the design review,
+row R4).
 
 .. list-table::
    :header-rows: 1
@@ -452,10 +457,12 @@ review, row R4).
        registers its ``rst_n`` pin. It ends cycle 0 of the slice chapter's
        initialization.
      - ``e5``
-   * - both of the ring side's copies of the core reset released
+   * - core reset on the ring side released, handshake runs
      - second ``ring_clk`` edge after ``e2``
+   * - core reset for the ring side's answers released
+     - fourth ``ring_clk`` edge after ``e2``
    * - first edge at which the ring side sends requests to the core side
-     - third ``ring_clk`` edge after ``e2``
+     - fifth ``ring_clk`` edge after ``e2``
    * - ``ring_rst_n`` sampled high
      - ``ring_clk`` edge ``f1``
    * - ring reset synchronizer released
@@ -481,19 +488,22 @@ covers that gap, so that no transfer completes at those edges (the design
 review, row R11). From ``e2`` on, the partitions hold their own outputs low
 until they have initialized.
 
+When ``e2`` falls inside the window of the first ``ring_clk`` edge after it,
+the three rows of the ring side's copies can each come one edge later.
+
 A core reset alone leaves the ring side running, and it passes frames on.
-At the first ``ring_clk`` edge after the core reset is asserted the ring side
-drops its request in flight. A response that is ready may still leave at that
-edge, and a request for this node that arrives at that edge or the next is
-taken and dropped with no answer, as a request in flight is. From the third
-edge on, requests for this node are answered with status 1 until the ring
-side sees the core out of reset. The two copies are released at the same edge
-unless the core reset's release falls inside the window of an edge, and a
-request that arrives at the one edge between them is either answered with
-status 1 or dropped with no answer. From the edge at which the ring side sees
-the core out of reset it sends requests to the core side again, and the
-partitions answer them with status 1 until they have initialized. ``TICK``
-answers normally at once.
+At the first ``ring_clk`` edge after ``rst_n`` falls the ring side drops its
+request in flight, and a response that is ready may still leave. A request
+for this node that arrives at that edge is answered with status 2 (busy) if
+another is pending, and is otherwise taken and dropped with no answer, as a
+request in flight is. One that arrives at the second edge is taken and
+dropped. From the third edge on, requests for this node are answered with
+status 1 until the ring side sees the core out of reset, at the fifth
+``ring_clk`` edge after ``e2``. When ``rst_n`` falls inside the window of
+the first edge, each of these steps can come one edge later. From the edge
+at which the ring side sees the core out of reset it sends requests to the
+core side again, and the partitions answer them with status 1 until they
+have initialized. ``TICK`` answers normally at once.
 
 A ring reset alone drops the request in flight, which gets no response, and
 clears ``ring_out_valid``. Frames that arrive before edge ``f3`` are lost. The
