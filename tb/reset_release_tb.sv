@@ -59,25 +59,19 @@ module reset_release_tb;
   int     ring_edge;
   int     held_edge;
 
-  always @(posedge dut.u_resets.u_core_on_ring_reset.stage2)
-    if (delayed == HANDSHAKE && !delay_used) begin
-      delay_used = 1'b1;
-      held_edge = ring_edge;
-      force dut.u_resets.u_core_on_ring_reset.stage2 = 1'b0;
-      @(posedge ring_clk);
-      #0.1 force dut.u_resets.u_core_on_ring_reset.stage2 = 1'b1;
-      release dut.u_resets.u_core_on_ring_reset.stage2;
-    end
+  `define HOLD_BACK(WHICH, REGISTER) \
+    always @(posedge REGISTER) \
+      if (delayed == WHICH && !delay_used) begin \
+        delay_used = 1'b1; \
+        held_edge = ring_edge; \
+        force REGISTER = 1'b0; \
+        @(posedge ring_clk); \
+        #0.1 force REGISTER = 1'b1; \
+        release REGISTER; \
+      end
 
-  always @(posedge dut.u_resets.u_core_on_ring_sync.stage2[0])
-    if (delayed == ANSWERS && !delay_used) begin
-      delay_used = 1'b1;
-      held_edge = ring_edge;
-      force dut.u_resets.u_core_on_ring_sync.stage2 = 1'b0;
-      @(posedge ring_clk);
-      #0.1 force dut.u_resets.u_core_on_ring_sync.stage2 = 1'b1;
-      release dut.u_resets.u_core_on_ring_sync.stage2;
-    end
+  `HOLD_BACK(HANDSHAKE, dut.u_resets.u_core_on_ring_reset.stage2)
+  `HOLD_BACK(ANSWERS, dut.u_resets.u_core_on_ring_sync.stage2)
 
   // responses
   int         answers;
