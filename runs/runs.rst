@@ -699,3 +699,53 @@ there is one.
      - 0
      - –
      - run 21: whole sign-off run PASS, the base top's database with the revised slice, levels 2 of 2
+   * - 22
+     - ``rts_slice``
+     - sign-off, reset release order
+     - +25.5
+     - 0
+     - +11.4
+     - –
+     - 0
+     - –
+     - run 22 (ac2589b): whole sign-off run PASS, the same layout and figures as runs 20 and 21
+   * - 22
+     - ``rts_slice_eco``
+     - sign-off, reset release order
+     - +8.7
+     - 0
+     - +11.3
+     - –
+     - 0
+     - –
+     - run 22: whole sign-off run PASS, as run 21
+   * - 22
+     - ``rts_bufmgr``
+     - sign-off, reset release order
+     - +99.8
+     - 0
+     - +14.2
+     - –
+     - 0
+     - –
+     - run 22: whole sign-off run PASS, as run 21
+   * - 22
+     - ``linth_rts``
+     - sign-off, reset release order
+     - +9.8
+     - 0
+     - +15.2
+     - –
+     - 0
+     - –
+     - run 22: the top laid out again with the answers' copy of the core reset taken from the handshake's; whole sign-off run PASS, crossings 8 of 8, levels 2 of 2, drop 1.58%; flat timing: u_slice0's mean clock offset at FF +11.3 ps against 10 ps
+   * - 22
+     - ``linth_rts_eco``
+     - sign-off, reset release order
+     - +9.8
+     - 0
+     - +15.2
+     - –
+     - 0
+     - –
+     - run 22: whole sign-off run PASS, the base top's database with the revised slice, levels 2 of 2; flat timing: u_slice0 at FF +11.4 ps

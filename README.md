@@ -13,20 +13,23 @@ master and the timebase.
 
 <img src="runs/linth_rts_routed.png" alt="The routed top level" width="480">
 
-**Status.** The main line is signed off in run 21: one `make signoff` of
-commit c4ae9b9 from a clean clone with the locked limits beside it, with
-`make signoff-release` beside its last runs and `make handoff` after them on
-the same build (`runs/21_reset_copies.rst`). All five configurations gave
-SIGNOFF PASS with 237 rows passed and none failed, and SIGNOFF PASS again
-under the release bars. Commit c4ae9b9 is release 1.2 with one change at the
-top: no register of one clock domain takes data or a load enable from an
-asynchronously asserted copy of the other domain's reset (specification, top
-chapter, section Resets; review row R4). Both tops were laid out again by
-the same flow, and the partitions, rebuilt by it, give release 1.2's
-figures. The commits after c4ae9b9 change documents, the reset-copy check's
-code (with the same results), the run record, the top's pictures and
-`runs/signoff.csv`; none reaches the layout, a sign-off configuration or a
-sign-off check. Release 1.2 itself is the one signed off in run 20.
+**Status.** The main line is not signed off. Run 22, one `make signoff` of
+commit ac2589b from a clean clone with the locked limits beside it, gave
+SIGNOFF PASS at all five configurations, and again under the release bars
+(`make signoff-release` beside it on the same build), and `make handoff`
+passed after it (`runs/22_reset_release.rst`). Of the project's own checks,
+235 passed and 2 failed: flat timing reads u_slice0's mean clock offset at
+FF as +11.3 ps in the base chip and +11.4 ps in the revised one, against
+10 ps (`signoff/pending`). Commit ac2589b changes the top after run 21: the
+ring side's answers take their copy of the core reset from the handshake's
+copy, so they are never released before it (specification, top chapter,
+section Resets; review row R4). Both tops were laid out again by the same
+flow, and the partitions come out as in runs 20 and 21. The commits after
+ac2589b change the reset-release bench's code (with the same results), the
+run record, `runs/signoff.csv`, the top's pictures, `signoff/pending` and
+this file; none reaches the layout, a sign-off configuration or a sign-off
+check. The last run with every check passed is run 21 (commit c4ae9b9),
+before that change, and release 1.2 is the one signed off in run 20.
 
 | release | commit of its sign-off run | run | content |
 |---|---|---|---|
@@ -81,24 +84,28 @@ spare gate is needed, two nets are routed again on M1 to M3, and no cell is
 added, moved or resized. Each changed slice's abstract is the spin's byte
 for byte (`make abstract-rts_slice abstract-rts_slice_eco`), so both tops
 keep the spin's layout. The layout pictures in `runs/` show the spare cells
-in cyan; the top's were drawn by run 21, the partitions' by run 20, and run
-21 drew the partitions' again byte for byte.
+in cyan; the top's were drawn by run 22, the partitions' by run 20, and
+runs 21 and 22 drew the partitions' again byte for byte.
 
 After release 1.2 the ring side of the top takes two copies of the core
 reset: a `reset_sync` output that resets only its half of the handshake,
-and a `sync_2ff` output that selects each slot's outcome. The core side's
-copy of the ring reset is a `sync_2ff` (top chapter, section Resets). Both
-tops' sign-off configurations list these copies apart, and CI's reset-copy
-check holds the asynchronous copy to the registers that it resets
-(`checks/reset_fanout.py`).
+and a `sync_2ff` of that output, released two `ring_clk` edges after it,
+that selects each slot's outcome. The core side's copy of the ring reset is
+a `sync_2ff` (top chapter, section Resets). Both tops' sign-off
+configurations list these copies apart. CI's reset-copy check holds the
+asynchronous copy to the registers that it resets and the `sync_2ff`'s
+first stage (`checks/reset_fanout.py`), and its reset-release bench
+(`tb/reset_release_tb.sv`) releases each ring-side copy one edge late in
+turn, with a request at each edge around the release.
 
 ## Targets and results
 
-Every figure below is from run 21 (commit c4ae9b9), recorded in
-`runs/21_reset_copies.rst`: the layout, timing, power and bench figures from
-its `make signoff`, the load and throughput figures of the guard of 4 from
-`make guard-sweep-load guard-cascade-load guard-cost` in a second clone of
-the same commit. The pipeline model's bound is the one figure from an
+Every figure below is from run 22 (commit ac2589b), recorded in
+`runs/22_reset_release.rst`: the layout, timing, power and bench figures
+from its `make signoff`. The load and throughput figures of the guard of 4
+come from `make guard-sweep-load guard-cascade-load guard-cost` in a second
+clone of commit c4ae9b9 (run 21), whose slice RTL, slice reference model,
+slice bench and settings are those of ac2589b. The pipeline model's bound is the one figure from an
 earlier run (`runs/guard_wait.rst`, commit 4d72396); `make model` needs
 Debian's rumur and is not part of sign-off. Figures that rest on the SRAMs'
 typical-only views are estimates.
@@ -107,8 +114,8 @@ typical-only views are estimates.
 |---|---|---|---|---|---|---|
 | whole sign-off run | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
 | whole sign-off run, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
-| setup, worst of both modes and all corners | 0 ps at 0.851 ns | +25.5 ps | +8.7 ps | +99.8 ps | +5.1 ps | +3.6 ps |
-| hold, worst of all corners | 0 ps | +11.4 ps | +11.3 ps | +14.2 ps | +13.1 ps | +13.1 ps |
+| setup, worst of both modes and all corners | 0 ps at 0.851 ns | +25.5 ps | +8.7 ps | +99.8 ps | +9.8 ps | +9.8 ps |
+| hold, worst of all corners | 0 ps | +11.4 ps | +11.3 ps | +14.2 ps | +15.2 ps | +15.2 ps |
 | static IR drop | 1% a partition, 2% at the top (the partitions' power included) | 0.39% | 0.40% | 0.59% | 1.58% | 1.58% |
 | fragments a cycle, sign-off's bench | 0.99 a slice, 3.96 at the top | 0.993 | 0.993 | | 4.00 | 4.00 |
 | fragments a cycle, sustained workload at 24 and 80 entries (`make guard-cost`) | 0.99 | 0.9922, 0.9930 | 0.9922, 0.9930 | | | |
@@ -122,22 +129,22 @@ typical-only views are estimates.
 | hardened partitions signed on the same GDS and RTL (`levels`) | pass | | | | pass, 2 of 2 | pass, 2 of 2 |
 | coverage, lines and branches | 90% | 100%, 100% | 99.7%, 99.7% | 100%, 100% | 99.8%, 99.8% | 99.8%, 99.8% |
 | mutants caught, all and control | 85%, 70% | 93.3%, 100% | 93.3%, 100% | 96.7%, 100% | 93.3%, 95% | 93.3%, 90% |
-| bench runs' simulator time | 40 s, aimed at 32 s | 19.5 s | 24.6 s | 0.3 s | 37.6 s | 38.4 s |
+| bench runs' simulator time | 40 s, aimed at 32 s | 17.1 s | 24.2 s | 0.3 s | 35.5 s | 33.6 s |
 | outline (die area) | 20,114 / 4,072.4 / 109,971.5 um2 | 20,114 | 20,114 | 4,072.3 | 109,971.4 | 109,971.4 |
-| spare clusters, spare cells, farthest logic cell from its cluster | every logic cell within 15 um | 60, 660, 14.07 um | 60, 660, 14.07 um | 11, 121, 10.99 um | 143, 1,573, 13.11 um | the same |
+| spare clusters, spare cells, farthest logic cell from its cluster | every logic cell within 15 um | 60, 660, 14.07 um | 60, 660, 14.07 um | 11, 121, 10.99 um | 147, 1,617, 13.79 um | the same |
 | revised slice's change order against the spin's base slice, cells added plus moved | at most 300 | | 147 + 0 (13 removed, 660 spares kept) | | | |
 | metal-only change: cells added, removed, moved, resized; nets rerouted | no cell | 0, 0, 0, 0; 2 on M1 to M3 | 0, 0, 0, 0; 2 | | | |
 | frozen against the routed spin slice: base layers, clock tree, pins, pin order, outline, M4 to M6 and V3 to V5 | 0 changes | pass | pass | | | pass (database the base top's, byte for byte) |
 | slice abstract against the spin's | byte-equal | pass | pass | | | |
-| power, sign-off workload at TT | | 34.9 mW | 34.9 mW | 55.1 mW | 203.1 mW with its partitions | 203.3 mW with its partitions |
+| power, sign-off workload at TT | | 34.9 mW | 34.9 mW | 55.1 mW | 202.7 mW with its partitions | 202.9 mW with its partitions |
 | synthesized cells (sign-off's synthesis, spare cells apart) | planned at RTL freeze | 44,989 | 45,748 | 4,092 | 14,556 | 14,556 |
-| flat setup at SS / hold at FF, chip | 0 ps | | | | +6.3 ps / +11.4 ps | +7.5 ps / +11.3 ps |
+| flat setup at SS / hold at FF, chip | 0 ps | | | | +9.9 ps / +11.4 ps | +6.2 ps / +11.3 ps |
 | lock claim loop, setup at SS / FF (each slice) | 0 ps | | | | +57.0 ps / +396.5 ps | +50.8 ps / +396.6 ps |
-| clock offset of each partition from the top's registers, mean | 10 ps at SS and FF | | | | -4.3 to +4.6 ps (SS), -0.9 to +5.5 ps (FF) | -4.3 to +4.6 ps (SS), -0.9 to +5.6 ps (FF) |
-| SLVT share of the chip's cells | 28% | | | | 11.49% | 11.56% |
+| clock offset of each partition from the top's registers, mean | 10 ps at SS and FF | | | | -5.6 to +4.0 ps (SS), +0.2 to +11.3 ps (FF): u_slice0 misses at FF | -5.5 to +4.1 ps (SS), +0.2 to +11.4 ps (FF): u_slice0 misses at FF |
+| SLVT share of the chip's cells | 28% | | | | 11.36% | 11.43% |
 | SRAM power (typical-only views, estimate) | at or above the specification's assumption, so that the drop is not understated (review row R10) | | | | 132.4 mW against 72 mW assumed | 132.4 mW |
 | aspect ratio, channels | about 2:1, at most 10 um | | | | 1.97:1, 9.73 um | the same |
-| longest scan chain | at most 1,000 flops | 796 | 797 | 129 | 865 | 865 |
+| longest scan chain | at most 1,000 flops | 796 | 797 | 129 | 866 | 866 |
 | scan shift through every chain, four-state run from reset | pass | pass | pass | pass | pass | pass |
 
 The slice's sizing parameter `LOCK_ENTRIES` is 80, the accepted value
@@ -167,39 +174,43 @@ changed slice. After release 1.2: the reset copies of the ring crossing
 (review row R4), with both tops laid out again and signed off in run 21
 under the release bars, the narrowed reset entries of both tops' crossing
 check (seen to fail on the top laid out before the change), and CI's
-reset-copy check (seen to fail on the top synthesized before it).
-A clean-clone `.ci/run` of commit 905daeb with an empty HOME gave 112
-passed and none failed, exit 0, in 1,698 s, beside run 21's release bars,
-and one of commit 8b5629d, the run record's, gave 112 passed and none
-failed, exit 0, in 1,551 s.
+reset-copy check (seen to fail on the top synthesized before it). Then the
+release order of the ring side's two copies of the core reset (review row
+R4): the answers' copy follows the handshake's, both tops laid out again
+and given SIGNOFF PASS at every level and under the release bars in run 22,
+and CI's reset-release bench, seen to fail on the RTL before the change.
+A clean-clone `.ci/run` of commit fb069e4 with an empty HOME gave 113
+passed and none failed, exit 0, in 1,422 s.
 
 Open:
 
-- The top carries 1,573 spare cells, 10.8% of its 14,556 synthesized cells,
+- Flat timing reads u_slice0's mean clock offset at FF against the top's
+  registers as +11.3 ps (base chip) and +11.4 ps (revised chip) in run 22,
+  against 10 ps, so the main line is not signed off. The tree stage keeps
+  its lead at SS alone, and the last stage can only delay a pin; two
+  attempts at a fix missed and were not kept (`runs/22_reset_release.rst`,
+  `signoff/pending`).
+- The top carries 1,617 spare cells, 11.1% of its 14,556 synthesized cells,
   because its rows are spread thin over a die that the partitions mostly
   fill and placement adds most of its cells after the spare stage.
-- The revised top keeps +3.6 ps of setup at SS: it passes, with little
-  margin.
 - The tops' survivors 13, 14 and, at the revised top, 110 are shown
   equivalent by written arguments with simulation probes (runs 12 and 15),
   not by formal proofs; sign-off still counts them as survivors.
 - Control mutant 100 (`link_wait` of the lock table, on the guard's patched
-  copy) survives at both tops in run 21, as the control shares of run 20
+  copy) survives at both tops in runs 21 and 22, as the control shares of run 20
   (95% and 90%) show it did there. The case of run 16 that caught it, the
   top bench's `sweep,refile_load`, no longer does with the guard of 4, and
   no better test has been written yet.
-- The top bench took 37.6 s and 38.4 s of simulator time in run 21, within
-  sign-off's 40 s but not the 32 s aimed at. Every level's bench ran slower
-  than in run 20 (the slice's 19.5 s against 13.5 s), and the revised top's
-  ran beside the release bars.
+- The top bench took 35.5 s and 33.6 s of simulator time in run 22, within
+  sign-off's 40 s but not the 32 s aimed at.
 - The top bench's reference expects status 1 for a request for this node
   from the first `ring_clk` edge after a core reset and no response after
   it, while the design drops a request at the first two edges and may send
   a ready response at the first (top chapter, section Resets). The bench's
   reset tests put neither at those edges, so no test checks the design
-  there. The release of the ring side's two copies of the core reset at
-  different edges, inside an edge's window, rests on the same chapter's
-  written argument.
+  there.
+- The reset-release bench runs on the RTL alone, and holds a copy back by
+  forcing its output register.
 - The pipeline model's runs need Debian's rumur and stay outside CI and
   sign-off; their figures come from commit 4d72396.
 
@@ -230,6 +241,7 @@ gives their versions and which one runs each step).
 | `make throughput` | the base slice's workload at 24 and 80 lock entries |
 | `make sweep-load` | the slice bench's `distinct_load` scan tick under both policies at 24, 32, 48, 64 and 80 lock entries and two tick intervals, judged on release 1.1's targets (`make sweep-load-fault` shows the check failing on edited logs) |
 | `make cascade-load` | a tick that cascades a full level-1 slot and scans, under the same load, at 24 and 80 entries |
+| `make reset-release` | the top's RTL with each ring-side copy of the core reset released one `ring_clk` edge late in turn, and a ring request at each edge around the release |
 | `make frozen-linth_rts_eco` | the revised top's database compared byte for byte with the base top's |
 | `make model` | the protocol models (needs Debian's rumur; outside CI) |
 
@@ -250,5 +262,5 @@ to `build/`, which is never committed.
 | `flow/` | one script per layout stage, and each level's settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `checks/` | CI and the project's own checks |
-| `signoff/` | sign-off configurations and locked limits; `signoff/pending` lists what is open (no row at present) |
+| `signoff/` | sign-off configurations and locked limits; `signoff/pending` lists what is open (one row: the flat clock offset of u_slice0) |
 | `runs/` | table of runs, run records, layout pictures |
