@@ -74,9 +74,12 @@ set cts_hold_margin 10
 # buffers that may stand ahead of a partition's clk pin at the top, whose
 # sizes give steps of 12 to 30 ps at SS
 set clock_offset_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
-# how far ahead of the top's mean a partition's pin must stand once the tree
-# is built, since routing made the pins 25 to 40 ps later (runs 17 and 18)
-set clock_offset_lead 25
+# how far ahead of the top's mean a partition's pin must stand at SS once the
+# tree is built, since routing made the pins 25 to 40 ps later (runs 17 and
+# 18) and the slices' pins stand 7 to 10 ps later again at FF. With 25 ps,
+# u_slice0 ended at +11.3 ps at FF, which the last stage cannot take back
+# (run 22).
+set clock_offset_lead 35
 # how far a spare flop may stand from its shared clock buffer
 set spare_clock_reach 20
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
