@@ -1,5 +1,5 @@
-Run 22: the release order of the ring side's core reset copies, make signoff from a clean clone
-==============================================================================================
+Runs 22 and 23: the release order of the ring side's core reset copies, make signoff from clean clones
+=====================================================================================================
 
 After run 21 the ring side took two copies of the core reset synchronizer's
 output on ``ring_clk``: ``u_core_on_ring_reset``, a ``reset_sync`` whose
@@ -71,8 +71,8 @@ The reset-copy check on that top's synthesized netlist:
    pass reset_fanout u_resets.u_core_on_ring_reset.bypassed reaches 6 registers, 0 outside the allowed set
    (with run 21's set: fail, u_resets.u_core_on_ring_sync.stage1$_DFF_P_ (D) outside it)
 
-The run
--------
+Run 22
+------
 
 Commit ac2589b was cloned into an empty folder on this machine, with no
 ``build/`` and with the locked limits beside it. ``make -j3 signoff
@@ -129,9 +129,9 @@ among them.
 Clock offset
 ------------
 
-Two attempts at the offset were tried on the top in the checkout, at commit
-fb069e4 with the clock tree's or the last stage's script changed, and neither
-was kept. The first judged the tree stage's lead at both corners on the
+Three attempts at the offset were tried on the top in the checkout, at
+commit fb069e4 with the clock tree's or the last stage's script or settings
+changed. The first judged the tree stage's lead at both corners on the
 placement's wires. There the FF offset read about 20 ps later than the SS one,
 so every slice's driver went up a level or to the root, and the partitions
 stood so early during the tree's and global routing's hold repair that 1,401
@@ -156,10 +156,55 @@ top (``signoff run signoff/linth_rts.toml --only slack,parasitics``, slack
 passed) with run 22's partitions. The raised driver stood at the tree's
 first level, 111 um of wire from the pin and 85 um from the root buffer. A
 likely cause, not checked, is that wire delay falls less from SS to FF than
-the delay of the gates that clock the top's registers. The miss is
-listed in ``signoff/pending`` under ``flat.FF.offset.u_slice0``, with both
-attempts. A clean-clone ``make signoff`` of the second attempt was started
+the delay of the gates that clock the top's registers. Neither change
+was kept. A clean-clone ``make signoff`` of the second attempt was started
 and stopped after its build, once flat timing in the checkout had failed.
+
+The third attempt, commit eb6f0af, raises the tree stage's lead at SS from
+25 ps to 35 ps (``clock_offset_lead``). Every partition's leaf driver then
+goes up one level at the tree stage, as in the first attempt, but the lead
+is still judged at SS on the placement's wires, so the pins stand about
+14 ps earlier than in run 22 instead of the first attempt's 30 ps and more
+at FF. The last stage delays them back. On the top laid out from eb6f0af in
+the checkout, with sign-off's parasitics (``--only slack,parasitics``:
+setup +13.2 ps, hold +15.0 ps) and run 22's partitions, flat timing passed
+every offset:
+
+.. code-block:: text
+
+   last stage: clock offset: u_slice0 buffer {} driver {clkbuf_leaf_0_clk BUFx4f_ASAP7_75t_SL}, -5.8 ps at SS, 6.7 ps at FF
+   flat:       pass flat.FF.offset.u_slice0 mean offset 6.6 ps (-55.9 to 22.4) against 10 ps
+               FF -3.9 to +6.6 ps, SS -6.9 to -2.1 ps over the five partitions
+
+This change was kept, and run 23 signs it off.
+
+Run 23
+------
+
+Commit eb6f0af was cloned into an empty folder, with the locked limits
+beside it. ``make -j3 signoff SIGNOFF_JOBS=8`` ran there from 22:11 to 00:09
+and rebuilt every level of both revisions, ``make signoff-release
+SIGNOFF_JOBS=8`` ran on the same build from 22:21 to 00:07, and ``make
+handoff`` after them from 00:08 to 00:11 (exit 0, 40 SDC checks passed,
+none failed). The partitions come out as in runs 20 to 22, byte for byte in
+their pictures, and the top's last stage as in the checkout:
+
+.. code-block:: text
+
+   SIGNOFF PASS rts_slice: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rts_bufmgr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS linth_rts: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS rts_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS linth_rts_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   237 passed, 0 failed; logs in build/signoff
+   release bars: SIGNOFF PASS at all five (31 passed at linth_rts_eco)
+
+   pass flat.FF.offset.u_slice0 mean offset 6.6 ps (-55.9 to 22.4) against 10 ps
+   pass flat.FF.offset.u_slice0 mean offset 6.7 ps (-55.9 to 22.4) against 10 ps   (revised chip)
+
+Both tops' crossing checks passed 8 of 8 with the same reset rows as run
+22. ``runs/signoff.csv`` and the top's routed picture were written by this
+run; its placed picture came out as run 22's.
 
 Results
 -------
@@ -170,65 +215,84 @@ Results
    * - figure
      - run 21
      - run 22
+     - run 23
    * - setup, top / revised top
      - +5.1 / +3.6 ps
      - +9.8 / +9.8 ps
+     - +13.2 / +13.2 ps
    * - hold, top / revised top
      - +13.1 / +13.1 ps
      - +15.2 / +15.2 ps
+     - +15.0 / +15.0 ps
    * - setup and hold, slice / revised slice / buffer manager
      - +25.5 / +8.7 / +99.8 ps, +11.4 / +11.3 / +14.2 ps
+     - the same
      - the same
    * - flat setup at SS / hold at FF, base chip
      - +6.3 / +11.4 ps
      - +9.9 / +11.4 ps
+     - +16.9 / +11.4 ps
    * - flat setup at SS / hold at FF, revised chip
      - +7.5 / +11.3 ps
      - +6.2 / +11.3 ps
+     - +7.5 / +11.3 ps
    * - lock claim loop, setup at SS / FF, base and revised
      - +57.0 / +396.5, +50.8 / +396.6 ps
+     - the same
      - the same
    * - mean clock offsets of the partitions, SS / FF, base chip
      - -4.3 to +4.6 / -0.9 to +5.5 ps
      - -5.6 to +4.0 / +0.2 to +11.3 ps (u_slice0 over 10 ps)
+     - -6.9 to -2.1 / -3.9 to +6.6 ps
    * - mean clock offsets, SS / FF, revised chip
      - -4.3 to +4.6 / -0.9 to +5.6 ps
      - -5.5 to +4.1 / +0.2 to +11.4 ps (u_slice0 over 10 ps)
+     - -6.9 to -2.1 / -3.9 to +6.7 ps
    * - static IR drop, top
+     - 1.58%
      - 1.58%
      - 1.58%
    * - power at TT, top / revised top, with the partitions
      - 203.1 / 203.3 mW
      - 202.7 / 202.9 mW
+     - 202.8 / 202.9 mW
    * - synthesized cells of the top, spare cells apart
+     - 14,556
      - 14,556
      - 14,556
    * - spare clusters and cells at the top, farthest logic cell
      - 143, 1,573, 13.11 um
      - 147, 1,617, 13.79 um
+     - 147, 1,617, 13.84 um
    * - SLVT share of the chip, base / revised
      - 11.49% / 11.56%
      - 11.36% / 11.43%
+     - 11.40% / 11.47%
    * - longest scan chain of the top
      - 865
      - 866
+     - 866
    * - coverage, top, lines / branches
+     - 99.8% / 99.8%
      - 99.8% / 99.8%
      - 99.8% / 99.8%
    * - mutants caught, top / revised top, all and control
      - 93.3% and 95% / 93.3% and 90%
      - the same, with the same survivors
+     - the same, with the same survivors
    * - bench runs' simulator time, slice / revised slice / buffer manager / top / revised top
      - 19.5 / 24.6 / 0.3 / 37.6 / 38.4 s
      - 17.1 / 24.2 / 0.3 / 35.5 / 33.6 s
+     - 13.0 / 24.4 / 0.2 / 27.0 / 35.2 s
    * - project checks of make signoff
      - 237 passed, 0 failed
      - 235 passed, 2 failed
+     - 237 passed, 0 failed
 
-The partitions come out as in run 21, byte for byte in their pictures and
-equal in every figure, since their RTL, settings and thread count are
-unchanged. ``runs/signoff.csv`` and the top's pictures were written by this
-run.
+The partitions come out as in run 21 in both runs, byte for byte in their
+pictures and equal in every figure, since their RTL, settings and thread
+count are unchanged. The bench times of run 22 ran beside the release bars,
+as did those of run 23.
 
 Not checked
 -----------

@@ -749,3 +749,53 @@ there is one.
      - 0
      - –
      - run 22: whole sign-off run PASS, the base top's database with the revised slice, levels 2 of 2; flat timing: u_slice0 at FF +11.4 ps
+   * - 23
+     - ``rts_slice``
+     - sign-off, clock offset lead
+     - +25.5
+     - 0
+     - +11.4
+     - –
+     - 0
+     - –
+     - run 23 (eb6f0af): whole sign-off run PASS, the same layout and figures as runs 20 to 22
+   * - 23
+     - ``rts_slice_eco``
+     - sign-off, clock offset lead
+     - +8.7
+     - 0
+     - +11.3
+     - –
+     - 0
+     - –
+     - run 23: whole sign-off run PASS, as run 22
+   * - 23
+     - ``rts_bufmgr``
+     - sign-off, clock offset lead
+     - +99.8
+     - 0
+     - +14.2
+     - –
+     - 0
+     - –
+     - run 23: whole sign-off run PASS, as run 22
+   * - 23
+     - ``linth_rts``
+     - sign-off, clock offset lead
+     - +13.2
+     - 0
+     - +15.0
+     - –
+     - 0
+     - –
+     - run 23: the tree stage's lead at SS 35 ps, every partition pin a level up and delayed back by the last stage; whole sign-off run PASS, levels 2 of 2; flat offsets SS -6.9 to -2.1 ps, FF -3.9 to +6.6 ps; make signoff 237 passed, 0 failed
+   * - 23
+     - ``linth_rts_eco``
+     - sign-off, clock offset lead
+     - +13.2
+     - 0
+     - +15.0
+     - –
+     - 0
+     - –
+     - run 23: whole sign-off run PASS, the base top's database with the revised slice, levels 2 of 2; flat FF offsets up to +6.7 ps

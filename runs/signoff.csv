@@ -1,34 +1,34 @@
 name,figure,value
 linth_rts,bench_frags_per_cycle,4
 linth_rts,bench_one_buffer_frags_per_cycle,1
-linth_rts,cell_area_um2,4444.49
+linth_rts,cell_area_um2,4480.33
 linth_rts,core_area_um2,109214
 linth_rts,die_area_um2,109971
 linth_rts,excepted_endpoints,786
 linth_rts,exceptions,17
-linth_rts,hold_slack_ns,0.015189
+linth_rts,hold_slack_ns,0.014997
 linth_rts,max_delays_ns,10.851
 linth_rts,period_ns,0.851
-linth_rts,power_mw,202.735
-linth_rts,setup_slack_ns,0.009843
+linth_rts,power_mw,202.752
+linth_rts,setup_slack_ns,0.013248
 linth_rts,synth_cells,14556
 linth_rts,timed_endpoints,25724
-linth_rts,wire_length_um,272998
+linth_rts,wire_length_um,273920
 linth_rts_eco,bench_frags_per_cycle,4
 linth_rts_eco,bench_one_buffer_frags_per_cycle,1
-linth_rts_eco,cell_area_um2,4444.49
+linth_rts_eco,cell_area_um2,4480.33
 linth_rts_eco,core_area_um2,109214
 linth_rts_eco,die_area_um2,109971
 linth_rts_eco,excepted_endpoints,786
 linth_rts_eco,exceptions,17
-linth_rts_eco,hold_slack_ns,0.015189
+linth_rts_eco,hold_slack_ns,0.014997
 linth_rts_eco,max_delays_ns,10.851
 linth_rts_eco,period_ns,0.851
-linth_rts_eco,power_mw,202.886
-linth_rts_eco,setup_slack_ns,0.009843
+linth_rts_eco,power_mw,202.903
+linth_rts_eco,setup_slack_ns,0.013248
 linth_rts_eco,synth_cells,14556
 linth_rts_eco,timed_endpoints,25724
-linth_rts_eco,wire_length_um,272998
+linth_rts_eco,wire_length_um,273920
 rts_bufmgr,bench_allocs_per_cycle,8
 rts_bufmgr,bench_writes_per_cycle,8
 rts_bufmgr,cell_area_um2,829.033

@@ -13,23 +13,23 @@ master and the timebase.
 
 <img src="runs/linth_rts_routed.png" alt="The routed top level" width="480">
 
-**Status.** The main line is not signed off. Run 22, one `make signoff` of
-commit ac2589b from a clean clone with the locked limits beside it, gave
-SIGNOFF PASS at all five configurations, and again under the release bars
-(`make signoff-release` beside it on the same build), and `make handoff`
-passed after it (`runs/22_reset_release.rst`). Of the project's own checks,
-235 passed and 2 failed: flat timing reads u_slice0's mean clock offset at
-FF as +11.3 ps in the base chip and +11.4 ps in the revised one, against
-10 ps (`signoff/pending`). Commit ac2589b changes the top after run 21: the
-ring side's answers take their copy of the core reset from the handshake's
-copy, so they are never released before it (specification, top chapter,
-section Resets; review row R4). Both tops were laid out again by the same
-flow, and the partitions come out as in runs 20 and 21. The commits after
-ac2589b change the reset-release bench's code (with the same results), the
-run record, `runs/signoff.csv`, the top's pictures, `signoff/pending` and
-this file; none reaches the layout, a sign-off configuration or a sign-off
-check. The last run with every check passed is run 21 (commit c4ae9b9),
-before that change, and release 1.2 is the one signed off in run 20.
+**Status.** The main line is signed off in run 23: one `make signoff` of
+commit eb6f0af from a clean clone with the locked limits beside it, with `make
+signoff-release` beside it and `make handoff` after them on the same build
+(`runs/22_reset_release.rst`). All five configurations gave SIGNOFF PASS with
+237 rows of the project's own checks passed and none failed, and SIGNOFF PASS
+again under the release bars. After run 21 (commit c4ae9b9) two commits reach
+the top's layout: 89f312a, in which the ring side's answers take their copy of
+the core reset from the handshake's copy, so that they are never released
+before it (specification, top chapter, section Resets; review row R4), and
+eb6f0af, in which the tree stage keeps each partition's clk pin 35 ps ahead at
+SS, not 25, so that u_slice0's mean clock offset at FF comes within 10 ps (run
+22 read +11.3 ps). Both tops were laid out again by the same flow, and the
+partitions come out as in runs 20 to 22. The commits after eb6f0af change the
+run record, the runs table, `runs/signoff.csv`, the top's routed picture,
+`signoff/pending` (its row closed) and this file; none reaches the layout, a
+sign-off configuration or a sign-off check. Release 1.2 itself is the one
+signed off in run 20.
 
 | release | commit of its sign-off run | run | content |
 |---|---|---|---|
@@ -84,8 +84,9 @@ spare gate is needed, two nets are routed again on M1 to M3, and no cell is
 added, moved or resized. Each changed slice's abstract is the spin's byte
 for byte (`make abstract-rts_slice abstract-rts_slice_eco`), so both tops
 keep the spin's layout. The layout pictures in `runs/` show the spare cells
-in cyan; the top's were drawn by run 22, the partitions' by run 20, and
-runs 21 and 22 drew the partitions' again byte for byte.
+in cyan; the top's were drawn by runs 22 (placed) and 23 (routed), the
+partitions' by run 20, and runs 21 to 23 drew the partitions' again byte
+for byte.
 
 After release 1.2 the ring side of the top takes two copies of the core
 reset: a `reset_sync` output that resets only its half of the handshake,
@@ -100,12 +101,12 @@ turn, with a request at each edge around the release.
 
 ## Targets and results
 
-Every figure below is from run 22 (commit ac2589b), recorded in
+Every figure below is from run 23 (commit eb6f0af), recorded in
 `runs/22_reset_release.rst`: the layout, timing, power and bench figures
 from its `make signoff`. The load and throughput figures of the guard of 4
 come from `make guard-sweep-load guard-cascade-load guard-cost` in a second
 clone of commit c4ae9b9 (run 21), whose slice RTL, slice reference model,
-slice bench and settings are those of ac2589b. The pipeline model's bound is the one figure from an
+slice bench and settings are those of eb6f0af. The pipeline model's bound is the one figure from an
 earlier run (`runs/guard_wait.rst`, commit 4d72396); `make model` needs
 Debian's rumur and is not part of sign-off. Figures that rest on the SRAMs'
 typical-only views are estimates.
@@ -114,8 +115,8 @@ typical-only views are estimates.
 |---|---|---|---|---|---|---|
 | whole sign-off run | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
 | whole sign-off run, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
-| setup, worst of both modes and all corners | 0 ps at 0.851 ns | +25.5 ps | +8.7 ps | +99.8 ps | +9.8 ps | +9.8 ps |
-| hold, worst of all corners | 0 ps | +11.4 ps | +11.3 ps | +14.2 ps | +15.2 ps | +15.2 ps |
+| setup, worst of both modes and all corners | 0 ps at 0.851 ns | +25.5 ps | +8.7 ps | +99.8 ps | +13.2 ps | +13.2 ps |
+| hold, worst of all corners | 0 ps | +11.4 ps | +11.3 ps | +14.2 ps | +15.0 ps | +15.0 ps |
 | static IR drop | 1% a partition, 2% at the top (the partitions' power included) | 0.39% | 0.40% | 0.59% | 1.58% | 1.58% |
 | fragments a cycle, sign-off's bench | 0.99 a slice, 3.96 at the top | 0.993 | 0.993 | | 4.00 | 4.00 |
 | fragments a cycle, sustained workload at 24 and 80 entries (`make guard-cost`) | 0.99 | 0.9922, 0.9930 | 0.9922, 0.9930 | | | |
@@ -129,19 +130,19 @@ typical-only views are estimates.
 | hardened partitions signed on the same GDS and RTL (`levels`) | pass | | | | pass, 2 of 2 | pass, 2 of 2 |
 | coverage, lines and branches | 90% | 100%, 100% | 99.7%, 99.7% | 100%, 100% | 99.8%, 99.8% | 99.8%, 99.8% |
 | mutants caught, all and control | 85%, 70% | 93.3%, 100% | 93.3%, 100% | 96.7%, 100% | 93.3%, 95% | 93.3%, 90% |
-| bench runs' simulator time | 40 s, aimed at 32 s | 17.1 s | 24.2 s | 0.3 s | 35.5 s | 33.6 s |
+| bench runs' simulator time | 40 s, aimed at 32 s | 13.0 s | 24.4 s | 0.2 s | 27.0 s | 35.2 s |
 | outline (die area) | 20,114 / 4,072.4 / 109,971.5 um2 | 20,114 | 20,114 | 4,072.3 | 109,971.4 | 109,971.4 |
-| spare clusters, spare cells, farthest logic cell from its cluster | every logic cell within 15 um | 60, 660, 14.07 um | 60, 660, 14.07 um | 11, 121, 10.99 um | 147, 1,617, 13.79 um | the same |
+| spare clusters, spare cells, farthest logic cell from its cluster | every logic cell within 15 um | 60, 660, 14.07 um | 60, 660, 14.07 um | 11, 121, 10.99 um | 147, 1,617, 13.84 um | the same |
 | revised slice's change order against the spin's base slice, cells added plus moved | at most 300 | | 147 + 0 (13 removed, 660 spares kept) | | | |
 | metal-only change: cells added, removed, moved, resized; nets rerouted | no cell | 0, 0, 0, 0; 2 on M1 to M3 | 0, 0, 0, 0; 2 | | | |
 | frozen against the routed spin slice: base layers, clock tree, pins, pin order, outline, M4 to M6 and V3 to V5 | 0 changes | pass | pass | | | pass (database the base top's, byte for byte) |
 | slice abstract against the spin's | byte-equal | pass | pass | | | |
-| power, sign-off workload at TT | | 34.9 mW | 34.9 mW | 55.1 mW | 202.7 mW with its partitions | 202.9 mW with its partitions |
+| power, sign-off workload at TT | | 34.9 mW | 34.9 mW | 55.1 mW | 202.8 mW with its partitions | 202.9 mW with its partitions |
 | synthesized cells (sign-off's synthesis, spare cells apart) | planned at RTL freeze | 44,989 | 45,748 | 4,092 | 14,556 | 14,556 |
-| flat setup at SS / hold at FF, chip | 0 ps | | | | +9.9 ps / +11.4 ps | +6.2 ps / +11.3 ps |
+| flat setup at SS / hold at FF, chip | 0 ps | | | | +16.9 ps / +11.4 ps | +7.5 ps / +11.3 ps |
 | lock claim loop, setup at SS / FF (each slice) | 0 ps | | | | +57.0 ps / +396.5 ps | +50.8 ps / +396.6 ps |
-| clock offset of each partition from the top's registers, mean | 10 ps at SS and FF | | | | -5.6 to +4.0 ps (SS), +0.2 to +11.3 ps (FF): u_slice0 misses at FF | -5.5 to +4.1 ps (SS), +0.2 to +11.4 ps (FF): u_slice0 misses at FF |
-| SLVT share of the chip's cells | 28% | | | | 11.36% | 11.43% |
+| clock offset of each partition from the top's registers, mean | 10 ps at SS and FF | | | | -6.9 to -2.1 ps (SS), -3.9 to +6.6 ps (FF) | -6.9 to -2.1 ps (SS), -3.9 to +6.7 ps (FF) |
+| SLVT share of the chip's cells | 28% | | | | 11.40% | 11.47% |
 | SRAM power (typical-only views, estimate) | at or above the specification's assumption, so that the drop is not understated (review row R10) | | | | 132.4 mW against 72 mW assumed | 132.4 mW |
 | aspect ratio, channels | about 2:1, at most 10 um | | | | 1.97:1, 9.73 um | the same |
 | longest scan chain | at most 1,000 flops | 796 | 797 | 129 | 866 | 866 |
@@ -177,19 +178,15 @@ check (seen to fail on the top laid out before the change), and CI's
 reset-copy check (seen to fail on the top synthesized before it). Then the
 release order of the ring side's two copies of the core reset (review row
 R4): the answers' copy follows the handshake's, both tops laid out again
-and given SIGNOFF PASS at every level and under the release bars in run 22,
-and CI's reset-release bench, seen to fail on the RTL before the change.
-A clean-clone `.ci/run` of commit fb069e4 with an empty HOME gave 113
-passed and none failed, exit 0, in 1,422 s.
+and given SIGNOFF PASS at every level and under the release bars in runs
+22 and 23, and CI's reset-release bench, seen to fail on the RTL before the
+change; the mean clock offset of u_slice0 at FF, +11.3 ps in run 22, within
+10 ps from run 23 on with a lead of 35 ps at the tree stage. Clean-clone
+`.ci/run`s with an empty HOME: commit fb069e4 gave 113 passed and none
+failed, exit 0, in 1,422 s, and commit f495d60 the same in 1,370 s.
 
 Open:
 
-- Flat timing reads u_slice0's mean clock offset at FF against the top's
-  registers as +11.3 ps (base chip) and +11.4 ps (revised chip) in run 22,
-  against 10 ps, so the main line is not signed off. The tree stage keeps
-  its lead at SS alone, and the last stage can only delay a pin; two
-  attempts at a fix missed and were not kept (`runs/22_reset_release.rst`,
-  `signoff/pending`).
 - The top carries 1,617 spare cells, 11.1% of its 14,556 synthesized cells,
   because its rows are spread thin over a die that the partitions mostly
   fill and placement adds most of its cells after the spare stage.
@@ -197,12 +194,13 @@ Open:
   equivalent by written arguments with simulation probes (runs 12 and 15),
   not by formal proofs; sign-off still counts them as survivors.
 - Control mutant 100 (`link_wait` of the lock table, on the guard's patched
-  copy) survives at both tops in runs 21 and 22, as the control shares of run 20
+  copy) survives at both tops in runs 21 to 23, as the control shares of run 20
   (95% and 90%) show it did there. The case of run 16 that caught it, the
   top bench's `sweep,refile_load`, no longer does with the guard of 4, and
   no better test has been written yet.
-- The top bench took 35.5 s and 33.6 s of simulator time in run 22, within
-  sign-off's 40 s but not the 32 s aimed at.
+- The revised top's bench took 35.2 s of simulator time in run 23, beside
+  the release bars, within sign-off's 40 s but not the 32 s aimed at (the
+  base top's 27.0 s).
 - The top bench's reference expects status 1 for a request for this node
   from the first `ring_clk` edge after a core reset and no response after
   it, while the design drops a request at the first two edges and may send
@@ -262,5 +260,5 @@ to `build/`, which is never committed.
 | `flow/` | one script per layout stage, and each level's settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `checks/` | CI and the project's own checks |
-| `signoff/` | sign-off configurations and locked limits; `signoff/pending` lists what is open (one row: the flat clock offset of u_slice0) |
+| `signoff/` | sign-off configurations and locked limits; `signoff/pending` lists what is open (no row at present) |
 | `runs/` | table of runs, run records, layout pictures |
