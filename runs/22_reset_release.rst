@@ -163,9 +163,9 @@ and stopped after its build, once flat timing in the checkout had failed.
 The third attempt, commit eb6f0af, raises the tree stage's lead at SS from
 25 ps to 35 ps (``clock_offset_lead``). Every partition's leaf driver then
 goes up one level at the tree stage, as in the first attempt, but the lead
-is still judged at SS on the placement's wires, so the pins stand about
-14 ps earlier than in run 22 instead of the first attempt's 30 ps and more
-at FF. The last stage delays them back. On the top laid out from eb6f0af in
+is still judged at SS on the placement's wires: at the tree stage u_slice0
+stands at -40.9 ps against run 22's -26.3 ps, one level up, where the first
+attempt had taken it to the root. The last stage delays the pins back. On the top laid out from eb6f0af in
 the checkout, with sign-off's parasitics (``--only slack,parasitics``:
 setup +13.2 ps, hold +15.0 ps) and run 22's partitions, flat timing passed
 every offset:
