@@ -183,7 +183,8 @@ and given SIGNOFF PASS at every level and under the release bars in runs
 change; the mean clock offset of u_slice0 at FF, +11.3 ps in run 22, within
 10 ps from run 23 on with a lead of 35 ps at the tree stage. Clean-clone
 `.ci/run`s with an empty HOME: commit fb069e4 gave 113 passed and none
-failed, exit 0, in 1,422 s, and commit f495d60 the same in 1,370 s.
+failed, exit 0, in 1,422 s, commit f495d60 the same in 1,370 s, and
+commit 21f15f7, run 23's record, the same in 1,330 s.
 
 Open:
 
